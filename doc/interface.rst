@@ -1,0 +1,247 @@
+.. ----------------------------------------------------------------
+.. interface.rst: ports, words, ring frames and registers
+.. ----------------------------------------------------------------
+
+==========================================
+Ushuaia-SMA interface
+==========================================
+
+1 Ports
+=======
+
+The block has four data interfaces, two clocks with their resets, and scan. Every port is
+registered at the boundary. The ports are listed in the following table.
+
+================== ===== ========= ========== ==================================================
+Port               Width Direction Clock      Function
+================== ===== ========= ========== ==================================================
+clk                1     in        --         core clock, 140 MHz
+rst_n              1     in        async      core reset, active low, asynchronous assert
+ring_clk           1     in        --         ring clock, 20 MHz, asynchronous to clk
+ring_rst_n         1     in        async      ring reset, active low, asynchronous assert
+up_valid           1     in        clk        upstream word valid (west)
+up_ready           1     out       clk        upstream word accepted
+up_data            48    in        clk        upstream word
+fib_valid          1     in        clk        fibre beat valid (north)
+fib_ready          1     out       clk        fibre beat accepted
+fib_data           48    in        clk        fibre beat
+match_valid        1     out       clk        match or trailer word valid (east)
+match_ready        1     in        clk        match or trailer word accepted
+match_data         48    out       clk        match or trailer word
+ring_in_data       8     in        ring_clk   ring byte in (south)
+ring_in_frame      1     in        ring_clk   ring frame strobe in
+ring_out_data      8     out       ring_clk   ring byte out
+ring_out_frame     1     out       ring_clk   ring frame strobe out
+scan_en            1     in        --         scan shift enable
+scan_mode          1     in        --         scan mode, bypasses the reset synchronizers
+scan_in            8     in        --         scan chain inputs, chains 0 to 7
+scan_out           8     out       --         scan chain outputs, chains 0 to 7
+================== ===== ========= ========== ==================================================
+
+A transfer on a valid/ready port takes place in a cycle in which valid and ready are both high
+at the rising edge of clk. The sender must hold valid and data until the transfer. Ready may
+fall and rise in any cycle. While the core is in reset, up_ready, fib_ready and match_valid are
+low. scan_en and scan_mode are held low in functional operation.
+
+2 Data words
+============
+
+2.1 Upstream words
+------------------
+
+Each event arrives on the west port as its upstream segments, sorted by slope key, followed by
+one end-of-event word. Bits 47:46 give the word type. The fields are listed in the following
+table.
+
+============ ======= ========================================================
+Word         Bits    Field
+============ ======= ========================================================
+segment      47:46   type, 2'b00
+segment      45:34   key, slope key, unsigned
+segment      33:22   x, position, two's complement
+segment      21:10   y, position, two's complement
+segment      9:0     ignored, stored as received
+end of event 47:46   type, 2'b10
+end of event 45:38   event number
+end of event 37:29   segment count of the event, 0 to 256
+end of event 28:0    ignored
+============ ======= ========================================================
+
+A word of type 2'b01 or 2'b11 is a format error. It is dropped and the bank is marked bad.
+
+2.2 Fibre beats
+---------------
+
+A fibre segment arrives on the north port as two beats, first and second, followed at the end
+of the event by a one-beat end-of-event word. The fields are listed in the following table.
+
+============ ======= ========================================================
+Beat         Bits    Field
+============ ======= ========================================================
+first        47:46   type, 2'b00
+first        45:34   key, slope key, unsigned
+first        33:22   x, position, two's complement
+first        21:10   y, position, two's complement
+first        9:8     stations, number of fibre stations hit, coded 0 to 3
+first        7:0     ignored, stored as received
+second       47:46   type, 2'b01
+second       45:34   tx, slope, two's complement
+second       33:22   ty, slope, two's complement
+second       21:0    ignored, stored as received
+end of event 47:46   type, 2'b10
+end of event 45:38   event number
+end of event 37:30   segment count of the event, 0 to 128
+end of event 29:0    ignored
+============ ======= ========================================================
+
+A second beat that does not follow a first beat, a first beat or end-of-event word that follows
+a first beat, and a beat of type 2'b11 are format errors. The incomplete segment is dropped, the
+bank is marked bad, and a first beat or end-of-event word that caused the error is then taken as
+usual.
+
+2.3 Match and trailer words
+---------------------------
+
+The east port sends, for each event, one match word for every fibre segment that holds an
+upstream segment, in increasing fibre index, followed by one trailer. The fields are listed in
+the following table.
+
+======== ======= ================================================================
+Word     Bits    Field
+======== ======= ================================================================
+match    47      0
+match    46:39   event number
+match    38:32   fibre index, position of the fibre segment in its event, 0 to 127
+match    31:24   upstream index, position of the upstream segment in its event
+match    23:12   chi-square of the pair
+match    11:10   stations of the fibre segment
+match    9:0     0
+trailer  47      1
+trailer  46:39   event number
+trailer  38:31   number of match words of the event, 0 to 128
+trailer  30      DISCARD, the event was discarded and has no matches
+trailer  29      MISMATCH, discarded because the other port's next event number differed
+trailer  28      UP_ORDER, an upstream key was lower than the one before it
+trailer  27      UP_COUNT, the upstream segment count differs from the end-of-event word
+trailer  26      UP_OVERFLOW, more than 256 upstream segments
+trailer  25      UP_FORMAT, an upstream format error
+trailer  24      FIB_ORDER, a fibre key was lower than the one before it
+trailer  23      FIB_COUNT, the fibre segment count differs from the end-of-event word
+trailer  22      FIB_OVERFLOW, more than 128 fibre segments
+trailer  21      FIB_FORMAT, a fibre format error
+trailer  20      WINDOW_OVERFLOW, a fibre segment of this event had more than 16 candidates
+trailer  19      OVERFLOW_STICKY, reserved, reads 0 in rev A
+trailer  18:0    0
+======== ======= ================================================================
+
+Bits 28 to 21 of a trailer report the banks that took part in it. A trailer of an event
+discarded for MISMATCH carries only its own port's flags.
+
+3 Ring
+======
+
+3.1 Frames
+----------
+
+The ring passes fixed frames of 21 bytes through every trigger ASIC of a sector. A frame is a
+run of 21 consecutive ring_clk cycles with ring_in_frame high, and frames are separated by at
+least one cycle with ring_in_frame low. The block forwards every byte and the frame strobe with
+a latency of exactly one ring_clk cycle, and changes only the bytes that the following table
+marks. The frame's bytes are listed in the following table.
+
+===== ========== ================================================================================
+Byte  Name       Content and handling
+===== ========== ================================================================================
+0     HOP        the frame is for this block when HOP is 0; forwarded as HOP - 1 (modulo 256)
+1     CMD        bit 7 write, bit 6 coefficient, bits 5:0 register address or slope bin
+2-7   WDATA      write data, bits 47:0, most significant byte first
+8-13  TURN       turnaround, forwarded unchanged
+14-19 RDATA      for this block: read data (read) or 0 (write or error); otherwise unchanged
+20    STATUS     for this block: 8'h01 done, 8'h03 error; otherwise unchanged
+===== ========== ================================================================================
+
+A frame for this block requests its access to the core at the ring_clk edge that takes byte 7.
+A frame whose strobe falls before byte 20 is forwarded as received. If its access was already
+requested, the access may complete in the core, and nothing reports it. Bytes after byte 20 of
+a longer frame are forwarded unchanged.
+
+3.2 Turnaround
+--------------
+
+The request crosses into clk through a two-flop synchronizer, and the acknowledge returns
+through a two-flop synchronizer on ring_clk, so the worst case from the request edge to the
+acknowledge at the ring logic is derived as follows.
+
+==================================================== ============
+Step                                                 Worst case
+==================================================== ============
+clk phase and two synchronizer flops (3 x 7.142 ns)  21.4 ns
+core access, coefficient read with bubble (6 cycles) 42.9 ns
+ring_clk phase and two synchronizer flops (3 x 50)   150.0 ns
+total                                                214.3 ns
+==================================================== ============
+
+Byte 14 leaves seven ring_clk cycles (350 ns) after byte 7 arrives, so the read data is loaded
+with 135 ns to spare. The return to idle takes at most another 214.3 ns, which ends before byte
+7 of the next frame. An access whose acknowledge has not arrived when byte 14 leaves reports
+error, withdraws its request, and may or may not take effect in the core.
+
+4 Registers
+===========
+
+A frame with CMD bit 6 low accesses the register at address CMD[5:0], using data bits 15:0.
+Registers are 16 bits wide and read 0 in unused bits. Unused addresses read 0, and writes to
+them and to read-only fields are ignored and report done. The registers are listed in the
+following table.
+
+======= ========== ======= ====== =====================================================================
+Address Name       Bits    Reset  Function
+======= ========== ======= ====== =====================================================================
+0x00    STATUS     0       0      READY, read only: the ownership table is initialized after the last core reset
+0x00    STATUS     1       0      OVERFLOW_STICKY, reserved, reads 0 in rev A
+0x00    STATUS     2       0      ORDER_ERROR, sticky, write 1 to clear
+0x00    STATUS     3       0      COUNT_ERROR, sticky, write 1 to clear
+0x00    STATUS     4       0      FORMAT_ERROR, sticky, write 1 to clear
+0x00    STATUS     5       0      LIST_OVERFLOW, sticky, write 1 to clear
+0x01    CUT        11:0    0xFFF  chi-square cut; a pair is kept when its chi-square is at most CUT
+0x02    WINDOW     11:0    0x010  window half-width in key units
+0x03    ROUNDS     1:0     3      resolver rounds minus one (1 to 4 rounds)
+0x04    EVENTS     15:0    0      trailers sent, wraps; any write clears
+0x05    DISCARDS   15:0    0      discarded events' trailers sent, wraps; any write clears
+0x06    OVERFLOWS  15:0    0      fibre segments with more than 16 candidates, wraps; any write clears
+======= ========== ======= ====== =====================================================================
+
+The sticky STATUS bits are set when a trailer with the matching flag leaves the east port:
+ORDER_ERROR from UP_ORDER or FIB_ORDER, COUNT_ERROR from UP_COUNT or FIB_COUNT, FORMAT_ERROR
+from UP_FORMAT or FIB_FORMAT, LIST_OVERFLOW from UP_OVERFLOW or FIB_OVERFLOW. A set in the same
+cycle as a clear leaves the bit set.
+
+A frame with CMD bit 6 high accesses the coefficients of slope bin CMD[5:0], with data bits
+47:36 as coefficient a, 35:24 as b, 23:12 as c and 11:0 as d. A write updates every lane's copy.
+A read returns lane 0's copy. The coefficient memories are not reset and must be written after
+power-up.
+
+5 Requests that meet
+====================
+
+The following table gives the outcome wherever two requests can meet on one address or
+resource.
+
+============================================================= ====================================================================================
+Case                                                          Outcome
+============================================================= ====================================================================================
+proposals to one upstream segment in consecutive cycles       each proposal is compared with the entry that includes every earlier proposal's result
+a proposal whose entry is being swept                         cannot happen: sweep writes lie between the last write of one event and the next read
+ring coefficient write during pair processing                 every pair issued before the access uses the old coefficients, every later pair the new
+ring coefficient read during pair processing                  returns lane 0's copy; pairs in flight are unaffected
+ring register write of CUT, WINDOW or ROUNDS during an event  takes effect in the next cycle; which pairs or rounds of the event see it is free
+ring read of a counter while it counts                        returns the value before or after the increment; the order is free
+counter clear in the cycle of an increment                    the counter reads 0 afterwards, the increment is lost
+sticky bit clear in the cycle of a set                        the bit stays set
+ring access while the core is in reset                        reports error and has no effect
+core reset during a ring access                               the access reports error and has no effect, however short the reset pulse
+ring access in the first ring_clk cycle after a core reset    reports error, because the synchronized core-reset flag is still set
+ring reset during a ring access                               the access may or may not take effect; no other register changes
+transfer offered in the first clk cycle after a core reset    accepted as soon as ready is high; ready is low during reset
+frame arriving during a ring reset                            dropped; after release, forwarding restarts with the first cycle of frame low
+============================================================= ====================================================================================
