@@ -15,9 +15,9 @@ registered at the boundary. The ports are listed in the following table.
 ================== ===== ========= ========== ==================================================
 Port               Width Direction Clock      Function
 ================== ===== ========= ========== ==================================================
-clk                1     in        --         core clock, 140 MHz
+clk                1     in        n/a        core clock, 140 MHz
 rst_n              1     in        async      core reset, active low, asynchronous assert
-ring_clk           1     in        --         ring clock, 20 MHz, asynchronous to clk
+ring_clk           1     in        n/a        ring clock, 20 MHz, asynchronous to clk
 ring_rst_n         1     in        async      ring reset, active low, asynchronous assert
 up_valid           1     in        clk        upstream word valid (west)
 up_ready           1     out       clk        upstream word accepted
@@ -32,16 +32,18 @@ ring_in_data       8     in        ring_clk   ring byte in (south)
 ring_in_frame      1     in        ring_clk   ring frame strobe in
 ring_out_data      8     out       ring_clk   ring byte out
 ring_out_frame     1     out       ring_clk   ring frame strobe out
-scan_en            1     in        --         scan shift enable
-scan_mode          1     in        --         scan mode, bypasses the reset synchronizers
-scan_in            8     in        --         scan chain inputs, chains 0 to 7
-scan_out           8     out       --         scan chain outputs, chains 0 to 7
+scan_en            1     in        static     scan shift enable
+scan_mode          1     in        static     scan mode, bypasses the reset synchronizers
+scan_in            8     in        see below  scan chain inputs, chains 0 to 7
+scan_out           8     out       see below  scan chain outputs, chains 0 to 7
 ================== ===== ========= ========== ==================================================
 
 A transfer on a valid/ready port takes place in a cycle in which valid and ready are both high
 at the rising edge of clk. The sender must hold valid and data until the transfer. Ready may
 fall and rise in any cycle. While the core is in reset, up_ready, fib_ready and match_valid are
-low. scan_en and scan_mode are held low in functional operation.
+low. scan_en and scan_mode are held low in functional operation. In scan shift, chains 0 to 6
+shift on clk and chain 7 on ring_clk, so scan_in and scan_out bits 0 to 6 are timed against clk
+and bit 7 against ring_clk.
 
 2 Data words
 ============

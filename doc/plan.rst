@@ -152,7 +152,7 @@ cut                       the pair is kept when chi <= CUT
 
 The coefficients a, c and d are unsigned 12-bit numbers, and b is a 12-bit two's complement
 number. The constant 180 / 128 is the distance from the fibre plane to the upstream plane in
-units of the position per slope unit. q needs 35 bits with its sign.
+units of the position per slope unit. q needs 33 bits with its sign.
 
 6 Candidate sort
 ================
@@ -175,8 +175,8 @@ Bits    Field
 11:0    candidate 2 chi-square
 ======= ======================================================
 
-Fields of absent candidates are 0. A candidate bank is two 64x64 macros: fibre segment f is at
-macro f[0] of the bank, address f[6:1].
+Fields of absent candidates are 0. A candidate bank is two 64x64 macros, and fibre segment f is
+at macro f[0] of the bank, address f[6:1].
 
 7 Resolver and output
 =====================
@@ -266,9 +266,10 @@ A ring access to coefficients asks the window for a bubble. The window leaves th
 stage empty for one cycle, and in that cycle the ring access uses every lane's coefficient
 memory: a write updates all copies through the bit mask with the read enable low, and a read
 uses lane 0's copy. The lanes' read-data registers and later stages advance as usual, so no
-pair in flight sees another bin's data. Lane 0's read-data register captures the read two edges
-after the bubble cycle, and the registers copy it on the next edge into their own read-data
-register.
+pair in flight sees another bin's data. The window grants the bubble within two cycles of the
+request. With the bubble in cycle g, the memory samples the address at the edge that ends cycle
+g, lane 0's read-data register captures the word at the next edge, and the registers copy it at
+the edge after that into their own read-data register.
 
 9 Resets and power-up
 =====================
@@ -286,8 +287,9 @@ section 3.
 The ring domain holds a core-reset flag, which the core reset sets asynchronously and which is
 used only through a two-flop ring_clk synchronizer. While the synchronized flag is set, a pending
 access is aborted and reports error, and a new access reports error without a request. The flag
-is cleared once the synchronized copy has aborted the access and the core reset has ended, so it
-stays set for at least two ring_clk cycles after the core leaves reset.
+is cleared once the synchronized copy has aborted the access and the synchronized core reset
+has been released, so it stays set for at least two ring_clk cycles after the core leaves reset.
+A ring reset clears the flag and its synchronizer.
 
 A ring reset clears the ring interface. While it lasts, ring_out_frame is low and frames are
 dropped, and after it forwarding restarts with the first cycle in which ring_in_frame is low. A
@@ -349,4 +351,536 @@ write data; the registers return an acknowledge (clk) and read data. The registe
 WINDOW and ROUNDS to the units, ask the window for a coefficient bubble and receive the grant,
 drive the coefficient write data and bin to the lanes, and count pulses from the resolver
 (trailer sent, with its flags) and the window (overflow). OVERFLOW_STICKY is a register of the
-resolver whose input is 0 in rev A.
+resolver whose input is 0 in rev A. Rev B clears it from the registers' STATUS write decode,
+which rev A already has for the other sticky bits.
+
+11 Memories
+===========
+
+11.1 Instances
+--------------
+
+At LANES = 2 the block contains 11 macros of the kit's SRAM library. Each macro sits inside a
+wrapper module as the instance u_macro, and every wrapper is instantiated in ``sma``. The short
+names are those of the floorplan (section 13). The instances are listed in the following table.
+
+==================== ===== ================== ==============================================
+Instance             Name  Wrapper            Contents
+==================== ===== ================== ==============================================
+u_up_list0           U0    sma_sram_1p_256x48 upstream list bank 0
+u_up_list1           U1    sma_sram_1p_256x48 upstream list bank 1
+u_fib_list0          F0    sma_sram_1p_256x48 fibre list bank 0
+u_fib_list1          F1    sma_sram_1p_256x48 fibre list bank 1
+g_lane[0].u_coef_ram K0    sma_sram_1p_64x64  coefficients of lane 0
+g_lane[1].u_coef_ram K1    sma_sram_1p_64x64  coefficients of lane 1
+u_cand_ram0          C0    sma_sram_1p_64x64  candidate bank 0, even fibre segments
+u_cand_ram1          C1    sma_sram_1p_64x64  candidate bank 0, odd fibre segments
+u_cand_ram2          C2    sma_sram_1p_64x64  candidate bank 1, even fibre segments
+u_cand_ram3          C3    sma_sram_1p_64x64  candidate bank 1, odd fibre segments
+u_owner_ram          O     sma_sram_2p_256x32 ownership table
+==================== ===== ================== ==============================================
+
+With LANES = 3 a third coefficient macro, g_lane[2].u_coef_ram, is added. The block then holds
+12 macros with 733,100 um2 in all, and the floorplan must be redrawn, because a third 64.36 um
+strip with its 10 um gap raises the east column by about 75 um.
+
+11.2 Macros
+-----------
+
+The sizes are read from the kit's LEF views, and the areas follow from them. They are given in
+the following table.
+
+=============================== =============== ===== =============== ==========
+Macro                           Size (um)       Count Area each (um2) Area (um2)
+=============================== =============== ===== =============== ==========
+RM_IHPSG13_1P_256x48_c2_bm_bist 596.48 x 118.78 4     70,850          283,400
+RM_IHPSG13_1P_64x64_c2_bm_bist  784.48 x 64.36  6     50,489          302,935
+RM_IHPSG13_2P_256x32_c2_bm_bist 702.83 x 136.97 1     96,267          96,267
+total                                           11                    682,600
+=============================== =============== ===== =============== ==========
+
+In each of these views every signal pin lies on Metal2 along one long edge (the south edge as
+drawn), the supply pins VDD!, VDDARRAY! and VSS! are vertical Metal4 stripes over the full
+height, and the obstructions cover Metal1 to Metal4. Sections 13 and 14 place and supply the
+macros from these facts.
+
+11.3 Wrappers
+-------------
+
+Every wrapper ties A_DLY, and B_DLY on the two-port macro, to 1, which the kit's documentation of
+the macros makes mandatory. It holds all BIST inputs at 0, so only the functional pins are used.
+The read enable is the inverse of the write enable. The list and ownership wrappers write all
+bits, and the 64x64 wrapper passes a bit mask, which the coefficient write of section 8.3 uses.
+Port A of the ownership table only reads and port B only writes, so B_REN is held at 0 and B_DOUT
+is left open. The two-port macro does not handle a read and a write of one address in the same
+cycle, which is why the resolver bypasses its own recent writes (section 7.3).
+
+11.4 Read and write timing
+--------------------------
+
+Every read data output is captured by a register placed along the macro's pin edge, with no logic
+in front of it. The slow Liberty views (1.08 V, 125 C) give the following times from the rising
+clock to a rising read data output.
+
+=============================== ================ ================== ===============
+Macro                           8 ps, 0.8 fF     0.19 ns, 34 fF     0.6 ns, 64 fF
+=============================== ================ ================== ===============
+RM_IHPSG13_1P_256x48_c2_bm_bist 5.26 ns          5.40 ns            5.57 ns
+RM_IHPSG13_2P_256x32_c2_bm_bist 5.25 ns          5.40 ns            5.57 ns
+RM_IHPSG13_1P_64x64_c2_bm_bist  5.15 ns          5.29 ns            5.46 ns
+=============================== ================ ================== ===============
+
+The column heads give the clock slew and the load. A falling output is about 0.11 ns faster. With
+5.40 ns, the 5% derate, 0.215 ns of uncertainty and 0.35 ns of setup at the capturing scan flop,
+the read path keeps 7.142 - 0.215 - 0.35 - 1.05 x 5.40 = 0.91 ns for its wire. That is enough
+for a short wire to a register beside the pins, but one level of logic with the fanout and wire
+of a read bus would use it up, so all logic on read data starts from that register.
+
+On the input side the setup times are small or negative, but the slow views ask for about 1.0 ns
+of hold on write data and about 0.9 ns on the address with clock and data slews near 0.1 ns (0.3
+to 0.4 ns at the fast corner). A register with a short wire gives less than that, so hold cells are planned
+in front of these inputs (section 16.6).
+
+11.5 Contents after power-up
+----------------------------
+
+Memories are never reset and power up with random contents. Within an event the list and
+candidate banks are always written before they are read, and the ownership table is initialized
+after every core reset (section 7.3). The coefficient memories must be written over the ring
+before the first event.
+
+12 Clocks, resets and test
+==========================
+
+12.1 Clocks and modes
+---------------------
+
+The core runs on clk and the ring interface on ring_clk, each from its own pin. The two clocks
+are asynchronous in both modes, and no path between them is timed against a clock edge. The modes
+are given in the following table.
+
+===== ========= ============= ===================== ==========================
+Mode  clk (ns)  ring_clk (ns) scan_mode and scan_en Use
+===== ========= ============= ===================== ==========================
+func  7.142     50            0 and 0               operation
+shift 40        40            1 and 1               scan shift at 25 MHz
+===== ========= ============= ===================== ==========================
+
+Both modes use 0.215 ns of setup and 0.05 ns of hold uncertainty on both clocks, and a derate of
+5% early and late on cells and nets. 140 MHz is a period of 7.142857 ns. The nearest picosecond,
+7.143 ns, would time the block at 139.997 MHz, below the target, so the period is rounded down to
+7.142 ns (140.016 MHz).
+
+12.2 Crossings
+--------------
+
+Every crossing between the domains serves the register access of section 8 or its abort on a
+core reset. The crossings are listed in the following table.
+
+=========================== ================= ==================================================================
+Signal                      Direction         Treatment
+=========================== ================= ==================================================================
+request                     ring_clk to clk   two-flop synchronizer, both flops reset to 1
+acknowledge                 clk to ring_clk   two-flop synchronizer
+address, write data, type   ring_clk to clk   held registers without reset, used after the synchronized request rises
+read data                   clk to ring_clk   held register without reset, used after the synchronized acknowledge rises
+core-reset flag             core reset to     set asynchronously, used only through a two-flop ring_clk synchronizer
+                            ring_clk
+=========================== ================= ==================================================================
+
+Held data are stable from before the request rises until after the acknowledge falls, so each is
+used at least two destination cycles after its last change. The constraints bound every crossing
+path, and every path from the reset pins, to 7.0 ns, below the shorter period of either mode, so
+held data have settled before a synchronized strobe uses them. Hold is not checked between the
+domains.
+
+12.3 Resets
+-----------
+
+rst_n resets the core through u_core_reset, and ring_rst_n resets the ring interface through
+u_ring_reset. Each is an instance of sma_reset_sync on its own clock, which asserts
+asynchronously and releases on the second rising clock edge after its pin rises. When scan_mode
+is 1 both synchronizers are bypassed, so the tester drives every register's reset directly from
+the pins. Section 9 gives what a reset of one domain alone does.
+
+12.4 Clock gates
+----------------
+
+Clock gates are instances of sma_clock_gate, which holds the kit's latch-based gate
+sg13g2_slgcp_1. Its SCE input is driven by scan_en, so every gated register receives the clock
+during shift, whatever its enable.
+
+12.5 Scan
+---------
+
+Every flop is replaced by a scan flop after the floorplan, and the flops are joined
+into eight chains. Chain n runs from scan_in[n] to scan_out[n]. scan_out is driven low in the RTL
+and connected by the scan stage. The chains are given in the following table.
+
+======= ========= ===========================================================
+Chain   Clock     Contents
+======= ========= ===========================================================
+0 to 6  clk       all clk registers and clk spare flops, balanced in length
+7       ring_clk  all ring_clk registers and ring_clk spare flops
+======= ========= ===========================================================
+
+No chain crosses a clock domain, so no lockup latch is needed. The chains are stitched in
+placement order after the first global placement, which keeps scan wires short. The spare flops
+are included, so they are tested and start from a known value. No chain ends on the first flop
+of a synchronizer, because that flop must drive only the second flop beside it to keep its
+resolution time, while the last flop of a chain also drives the wire to its scan_out pin.
+
+13 Floorplan
+============
+
+13.1 Rules
+----------
+
+The macros are long strips with all signal pins on Metal2 along one long edge, and they block
+Metal1 to Metal4 over their whole area. Metal5 is horizontal, so a wire can pass over a macro
+only from east to west, and every north-south net must pass beside it. The floorplan follows
+these rules:
+
+- Every macro keeps its long side east to west, either unrotated (R0, pins on the south edge) or
+  mirrored about the x axis (MX, pins on the north edge), so that Metal5 can cross it.
+- Every macro is flush with a core edge, so no strip of rows is cut off between a macro and the
+  edge.
+- Macros face their pins, in pairs, to one channel, which holds the registers and logic that
+  serve both.
+- Macros that stand back to back keep a gap of 10 um for spacing and the supply straps. The gap
+  holds no rows, because cells in it could be wired only from its ends.
+- A corridor 240 um wide and free of macros runs from the north edge to the south band, between a
+  west tower (lists and ownership table) and an east tower (coefficients and candidates). It
+  carries every north-south net.
+
+13.2 Regions
+------------
+
+The first floorplan has a core of about 1,620 x 1,080 um. Coordinates are in um from the core's
+south-west corner. The regions are listed from north to south in the following table.
+
+========= ============== ============== ====================================================================
+Region    x              y              Contents
+========= ============== ============== ====================================================================
+F0, R0    0 to 596       961 to 1,080   fibre list bank 0
+A1        0 to 596       841 to 961     fibre list ports, fibre side of the window
+F1, MX    0 to 596       722 to 841     fibre list bank 1
+U0, R0    0 to 596       593 to 712     upstream list bank 0
+A2        0 to 596       473 to 593     upstream writer, upstream list ports, upstream side of the window
+U1, MX    0 to 596       354 to 473     upstream list bank 1
+A3        0 to 596       137 to 354     resolver, ownership loop, fibre state
+O, MX     0 to 703       0 to 137       ownership table
+corridor  596 to 836     102 to 1,080   north port and fibre writer at the top, lane inputs beside B1,
+                                        window below
+K0, R0    836 to 1,620   1,016 to 1,080 coefficients of lane 0
+B1        836 to 1,620   576 to 1,016   lanes
+K1, MX    836 to 1,620   512 to 576     coefficients of lane 1
+C0, R0    836 to 1,620   438 to 502     candidate bank 0, even fibre segments
+B2        836 to 1,620   368 to 438     candidate sort, bank 0 write port
+C1, MX    836 to 1,620   304 to 368     candidate bank 0, odd fibre segments
+C2, R0    836 to 1,620   230 to 294     candidate bank 1, even fibre segments
+B3        836 to 1,620   166 to 230     bank 1 write port, candidate fetch
+C3, MX    836 to 1,620   102 to 166     candidate bank 1, odd fibre segments
+B4        703 to 1,620   0 to 102       output stage, registers, ring interface, synchronizers
+========= ============== ============== ====================================================================
+
+The corridor's foot is cut by O up to x = 703 below y = 137. The 10 um gaps between F1 and U0,
+K1 and C0, and C1 and C2 hold no rows. The floorplan is checked at the trial placement by the
+density of each region and the congestion map, and may change, with the reason recorded.
+
+13.3 Channel sizes
+------------------
+
+Each channel is sized from the cell area of the units that it holds, at about 60% local density.
+A unit's area is its planned cell count (section 16.6) times a mean of 19.4 um2 a cell, which
+corresponds to about 16% scan flops at 63.5 um2 and the other cells at about 11 um2. The trees,
+hold cells and repair buffers (3,700 cells) are spread over the units in proportion and add
+14.5%, and the spare groups (section 15.1) add 30,300 um2 evenly over about 1,047,000 um2 of
+rows, which is 2.9 points of density everywhere. These are estimates, and the heights are set
+again from the first synthesis. The result is given in the following table.
+
+================================ ========== ================================== ====== ========== =======
+Region                           Rows (um2) Units                              Cells  Area (um2) Density
+================================ ========== ================================== ====== ========== =======
+B1 and the corridor beside it    450,600    lanes                              11,000 244,400    57%
+A1, A2 and the rest of corridor  268,400    writers, window                    7,500  166,600    65%
+A3                               129,300    resolver loop, fibre state         2,400  53,300     44%
+B2                               54,900     sort, bank 0 write port            1,200  26,700     52%
+B3                               50,200     bank 1 write port, candidate fetch 900    20,000     43%
+B4                               93,500     output, registers, ring            2,500  55,500     62%
+total                            1,046,900                                     25,500 566,500    57%
+================================ ========== ================================== ====== ========== =======
+
+The lanes need about 428,000 um2 of rows at 60%, which over the 1,024 um of B1 and the corridor
+beside it is 418 um, so B1 is 440 um tall. B2 and B3 need 60 and 45 um and are 70 and 64 um tall,
+which leaves room for one line of spare groups each. B4 needs 106 um and is 102 um tall. A3 is
+what remains of the west column and comes out at 44%, while the west channels and the corridor
+come out at 65%, about 23,000 um2 short. If the first synthesis confirms these figures, A1 and A2
+grow by about 20 um each and A3 shrinks by 40 um, and B4 takes 4 um from B3, which moves only C3.
+Neither change alters the core outline.
+
+13.4 Pins
+---------
+
+The pins of each interface face the channel that holds its port registers. They are placed as
+given in the following table.
+
+============================= ===== ============================ ==== ==========================
+Interface                     Edge  Span (um)                    Pins Channel
+============================= ===== ============================ ==== ==========================
+west (up_*)                   west  y 473 to 593                 50   A2
+north (fib_*)                 north x 596 to 836                 50   corridor, fibre writer
+east (match_*)                east  y 0 to 102 and 166 to 230    50   B4 and B3
+ring, clocks, resets, scan    south x 703 to 1,620               40   B4
+============================= ===== ============================ ==== ==========================
+
+13.5 South gap
+--------------
+
+Every net between band B4 and the rest of the block passes through the foot of the corridor,
+between O (to x = 703) and C3 (from x = 836), a gap of about 133 um. The nets are counted in the
+following table.
+
+============================================================================= =====
+Nets                                                                          Count
+============================================================================= =====
+match or trailer word, valid and ready, from the resolver to the output       50
+CUT, WINDOW and ROUNDS to the lanes, the window and the resolver              26
+coefficient bubble request and grant, write strobe, bin, write and read data  105
+window overflow pulse and STATUS.READY                                        2
+clock and reset trunks, scan_en, chains 0 to 6 in and out                     17
+total                                                                         200
+============================================================================= =====
+
+Metal2 and Metal4 run north to south at a pitch of 0.48 um, so the gap has about 277 tracks on
+each, 554 in all, and the 200 nets take about 36% of them. The corridor below y = 137 holds only
+buffers on these nets, and its congestion is checked at the trial placement.
+
+14 Power grid
+=============
+
+The standard-cell rails are on Metal1 along the rows. TopMetal1 carries vertical VDD and VSS
+straps over the whole core, joined to the rails by via stacks in the channels. Over each macro,
+horizontal Metal5 straps cross the macro's vertical Metal4 supply pins (VDD!, VDDARRAY! and VSS!,
+with VDDARRAY! on VDD) and are joined to the TopMetal1 straps. Metal5 straps are drawn only over
+the macros, so Metal5 stays free for signals in the channels. TopMetal2 belongs to the chip top.
+
+The block's supply pins are its TopMetal1 straps. The static drop is computed with feed points
+where these straps cross the chip top's horizontal TopMetal2 straps of the same net, at the pitch
+that the integration notes (Ushuaia-SMA integration notes, section 4) state. The limit is 3% of
+the supply on each rail (36 mV at 1.20 V), from the block's pins to its cells. It applies at
+block level only, and the chip top's own drop comes on top of it. The strap width and pitch are
+set by the power grid stage and checked by the sign-off's static drop run.
+
+15 Spares and rev B
+===================
+
+15.1 Spare groups
+-----------------
+
+A spare group is eight cells with tied inputs, one of each type in the following table.
+
+================= ===================== ==========
+Cell              Function              Area (um2)
+================= ===================== ==========
+sg13g2_nand2_1    NAND2                 7.26
+sg13g2_nor2_1     NOR2                  7.26
+sg13g2_a21oi_1    AOI21                 9.07
+sg13g2_mux2_1     MUX2                  18.14
+sg13g2_xor2_1     XOR2                  14.52
+sg13g2_inv_1      inverter              5.44
+sg13g2_buf_2      buffer                9.07
+sg13g2_sdfrbpq_1  scan flop with reset  63.50
+group                                   134.26
+================= ===================== ==========
+
+The flop takes the reset of its domain and its clock from an existing leaf of that domain's
+tree, and it sits on that domain's scan chain. Groups in B4 beside the ring interface carry
+ring_clk flops, and all others carry clk flops.
+
+A group must lie within 50 um of every point of every row, and this rule, not the 2% minimum,
+sets the count. A circle of 50 um radius covers 7,854 um2, so the 1,047,000 um2 of rows need at
+least 134 groups even if no two circles overlapped. Circles that cover a plane must overlap, and
+each then serves at most its inscribed hexagon of 6,495 um2, so at least 162 groups are needed.
+A square grid with a pitch of 70 um puts every point within 49.5 um of a group and serves
+4,900 um2 a group. Fitted to the channels, with whole lines in each channel and lines no more
+than about 73 um apart, it gives the counts in the following table.
+
+================================ ============ ===== ========= ======
+Region                           Size (um)    Lines Per line  Groups
+================================ ============ ===== ========= ======
+A1                               596 x 120    2     8         16
+A2                               596 x 120    2     8         16
+A3                               596 x 217    3     9         27
+corridor, north to south         978 x 240    3     17        51
+B1                               784 x 440    6     12        72
+B2                               784 x 70     1     11        11
+B3                               784 x 64     1     11        11
+B4                               917 x 102    2     11        22
+total                                                         226
+================================ ============ ===== ========= ======
+
+That is about 1,800 cells and 30,300 um2, about 5% of the cell area. The grid is adjusted so that
+at least three groups lie within 50 um of the resolver's compare in A3, because the station
+compare of rev B takes about ten gates, two of them XOR2.
+
+15.2 Rev B
+----------
+
+Rev B makes two changes, given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Change
+     - Rev A
+     - Rev B
+   * - tie-break on equal chi-square
+     - the lower fibre index keeps the segment
+     - the holder or proposer with more fibre stations hit keeps the segment, and on equal
+       stations the lower fibre index
+   * - OVERFLOW_STICKY (STATUS bit 1, trailer bit 19)
+     - reads 0
+     - set from the event's WINDOW_OVERFLOW when that event's trailer is formed, and included in
+       that trailer. Writing 1 to STATUS bit 1 clears it, and a set in the same cycle as a clear
+       leaves it set.
+
+In rev B a proposal of f with chi-square c and stations s therefore wins entry u with holder h,
+chi-square c\ :sub:`h` and stations s\ :sub:`h` when the entry is empty, when c < c\ :sub:`h`,
+when c = c\ :sub:`h` and s > s\ :sub:`h`, or when c = c\ :sub:`h`, s = s\ :sub:`h` and f < h.
+The sticky bit in a trailer never reports a later event than the trailer's own.
+
+15.3 Preparation in rev A
+-------------------------
+
+Rev A is built so that rev B only rewires spares:
+
+- Every proposal carries its stations, and every ownership entry stores them. The holder's
+  stations pass through the read register and both bypass registers to the compare (section 7.3).
+- The compare builds chi-square equal, proposer index lower and the select as three separate
+  nets, and all three are kept through synthesis and layout.
+- The per-event WINDOW_OVERFLOW flag exists where the trailer is formed.
+- The OVERFLOW_STICKY register exists with its input tied to 0 and is kept. Its output drives
+  STATUS bit 1 and trailer bit 19.
+- The write decode of STATUS bit 1 exists and is kept.
+- The resolver loop keeps 1.0 ns of setup slack at the slow corner (section 16.5), and spare
+  groups stand beside its compare (section 15.1).
+
+15.4 Metal-only rules
+---------------------
+
+Rev B is one ECO script on rev A's routed database, which rewires spare cells only. No instance
+is added, moved or resized, the SRAMs are untouched, and a layer XOR of the two layouts is empty
+below Metal1. The RTL change is a patch applied to a copy of rev A's RTL. Rev B is proved
+equivalent to the patched RTL and is signed off against rev A's limits in a sign-off
+configuration of its own.
+
+16 Budgets
+==========
+
+16.1 Utilization
+----------------
+
+Utilization is the standard-cell area divided by the core area less the macro area. The cell area
+includes spares, tie cells, clock tree and repair buffers, and excludes fill. The project's own
+script measures it on the placed and routed design, and the target is 56%. The sign-off
+command's figure utilisation_pct counts the macros as well and reads about 73% for this core. It
+is reported but is not held to the target.
+
+16.2 Core and die
+-----------------
+
+At the mean of 19.4 um2 a cell, the 31,000 planned cells take about 600,000 um2. At 56% they need
+about 1,070,000 um2 of core outside the macros, and with the macros' 682,600 um2 the core is
+about 1.75 mm2. A core of 1,620 x 1,080 um (1,749,600 um2, 3:2) gives 56.2%, and the die, a 3:2
+rectangle around it, is about 1,650 x 1,100 um (1.82 mm2). These are estimates. The outline is
+fixed at RTL freeze from the routed cell area of the first full pass.
+
+16.3 Register to register
+-------------------------
+
+The time that a register-to-register stage has for logic and wire at the slow corner is derived
+in the following table. The flop figures are read from the slow Liberty view of the standard
+cells at 0.2 ns data slew, 0.17 ns clock slew and 23 fF.
+
+=============================================================== =====
+Step                                                            ns
+=============================================================== =====
+clock period                                                    7.142
+less setup uncertainty of 0.215                                 6.927
+less setup of sg13g2_sdfrbpq_1, 0.35                            6.577
+divided by 1.05 for the late derate                             6.264
+less clock-to-output of sg13g2_sdfrbpq_1, 0.47                  5.79
+=============================================================== =====
+
+With the plain flop sg13g2_dfrbpq_1 (setup 0.23 ns, clock-to-output 0.42 ns), which synthesis
+maps before the scan stage, the same steps give 5.95 ns. A stage is therefore designed for about
+5.8 ns of logic and wire. At 0.17 to 0.32 ns a level for the kit's NAND2, AOI21, XOR2 and MUX2 at
+0.15 ns slew and 10 fF, that is about 20 to 25 cell levels with their wires. The derate on the
+unshared part of the clock tree is not counted here.
+
+16.4 Ports
+----------
+
+Port delays count from the mean arrival of the clock at the block's registers. The time left
+inside the block is the period less the uncertainty and the outside delay, and after the port
+register's setup or clock-to-output and the derate, the rest is for the port buffer and wire.
+The figures are given in the following table.
+
+============================== ========= ============ =========== =========
+Ports                          Direction Outside (ns) Inside (ns) Wire (ns)
+============================== ========= ============ =========== =========
+up_valid, up_data              in        3.2          3.73        3.22
+up_ready                       out       3.2          3.73        3.08
+fib_valid, fib_data            in        3.9          3.03        2.55
+fib_ready                      out       3.9          3.03        2.41
+match_ready                    in        2.9          4.03        3.50
+match_valid, match_data        out       2.9          4.03        3.37
+ring_in_data, ring_in_frame    in        20.0         29.79       28.03
+ring_out_data, ring_out_frame  out       20.0         29.79       27.90
+============================== ========= ============ =========== =========
+
+Every port is registered at the boundary, ready included, through a skid buffer, and the port
+registers sit beside the pins, so every figure leaves a wide margin for the spread of the port
+registers' clock arrival around the mean.
+
+16.5 Resolver loop
+------------------
+
+The loop from the bypass registers through the bypass select and the compare to the write data
+of port B keeps at least 1.0 ns of setup slack at the slow corner in rev A. Rev B puts one more
+gate level (about 0.25 ns) into the select, and reaching spare gates up to 50 um away adds two
+detours of up to 100 um of wire at about 0.1 ns each, so the select path grows by about 0.5 ns
+with the derate. The station compare from spare gates runs beside the chi-square compare and may
+end after it, and the rest of the reserve covers that. Rev B's sign-off checks the loop at the
+slow corner.
+
+16.6 Cells
+----------
+
+The cells are planned as follows, to be corrected at the first synthesis. LANES is then set to
+the value that brings the placed count nearest 31,000.
+
+=============================================== ======
+Unit                                            Cells
+=============================================== ======
+writers                                         2,000
+window                                          5,500
+lanes (2)                                       11,000
+sort                                            1,500
+resolver and output                             4,000
+ring, registers, synchronizers                  1,500
+spares                                          1,800
+clock, scan-enable and reset trees, ties        1,300
+hold cells at SRAM inputs                       500
+setup repair buffers                            1,900
+total                                           31,000
+=============================================== ======
+
+16.7 Static drop
+----------------
+
+The static drop limit of 3% per rail is the block's own. It is measured from the block's
+TopMetal1 pins, fed at the chip top's TopMetal2 crossings, and the block is one level, so no
+share of it is split inside the block.

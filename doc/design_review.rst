@@ -1,0 +1,195 @@
+.. ----------------------------------------------------------------
+.. design_review.rst: findings of the plan review and their cover
+.. ----------------------------------------------------------------
+
+==========================================
+Ushuaia-SMA design review
+==========================================
+
+1 Review
+========
+
+Before design work started, the plan was reviewed by engineers who had no part in it and who had
+only the requirements and the plan. They worked concrete cases through it, recomputed its
+budgets, and reported only faults that they could show with a failing case. Findings R1 to R13
+come from the first review. The revised plan was reviewed again, which gave S1 to S5. The
+specification was changed for every finding except R13. Section numbers refer to the
+specification (Ushuaia-SMA specification).
+
+Severity is high for a wrong output in ordinary operation or a plan that cannot close, medium
+for a wrong output in a rare case or a plan that would block rev B, and low for a figure that
+needed correcting. A row stays open until the test or run that covers it passes.
+
+2 Findings
+==========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 24 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A fibre segment proposes in round 2 from state read before its round 1 result was written,
+       meets its own entry through the bypass, ties and loses, so it ends unmatched while the table
+       names it holder.
+     - high
+     - A round's proposers are fixed at its start, a fibre segment is pending from proposal to
+       write, and a round starts after the previous round's last write (section 7.3).
+     - +test=resolver (one fibre segment over four rounds, three equal fibre segments on two
+       upstream segments), against the model
+     - open
+   * - R2
+     - A sweep reads an entry in an idle cycle, sees an old tag, and erases a holder written one
+       cycle later, so two fibre segments match one upstream segment.
+     - high
+     - The sweep never reads. It writes two entries blindly between the last write of one event
+       and the first read of the next (section 7.3).
+     - assertion in every run that no upstream index appears in two matches of an event,
+       +test=wrap with over 300 small events
+     - open
+   * - R3
+     - The ownership SRAM powers up random, and an entry that happens to carry the first event's
+       tag beats a real proposal.
+     - high
+     - All 256 entries are written with tag 255 after every core reset, before the first
+       proposal, and the tag starts at 0 (section 7.3).
+     - sign-off gate-level runs from random and all-ones starts, +test=core_reset with a reset
+       in the first event
+     - open
+   * - R4
+     - A core reset leaves the west stream one bank ahead, and the window pairs every later event
+       with the wrong partner without a flag.
+     - high
+     - Banks pair by event number. A truncated or older bank is discarded with a flagged trailer
+       (section 3).
+     - +test=core_reset at several skews between the ports, +test=errors with a lost
+       end-of-event word
+     - open
+   * - R5
+     - With match_ready low for a long time, a free-running resolver starts the next event and
+       overwrites fibre state that the output still reads.
+     - medium
+     - Resolver and output are one stage, which frees the candidate bank and fibre state only
+       after the trailer (section 7.2).
+     - +test=random with long random back-pressure on the east port, against the model
+     - open
+   * - R6
+     - A ring coefficient read takes lane 0's memory while the lane stalls, and the lane captures
+       another bin's coefficients for its pair.
+     - medium
+     - The access puts a bubble in the lanes' address stage only, later stages advance, and the
+       ring read has its own register (section 8.3).
+     - +test=registers with coefficient reads and writes during traffic, against the model
+     - open
+   * - R7
+     - A ring write pending across a core reset is executed after the reset, while the ring side
+       reports an error.
+     - medium
+     - The core reset sets a flag that aborts the access with an error, and the request detector
+       leaves reset as "request seen" (sections 8.2 and 9).
+     - +test=core_reset with short and long pulses during ring reads and writes, and an access in
+       the first cycle after each reset
+     - open
+   * - R8
+     - If rev A writes only on a win and compares chi-square and index alone, synthesis removes the
+       stored stations, and rev B must rebuild them inside the one-cycle loop.
+     - medium
+     - Every proposal writes the full entry back, so the stations pass the read register and both
+       bypass registers (sections 7.3 and 15.3).
+     - structure check of the rev A netlist in the flow, rev B timing at the slow corner in its
+       sign-off
+     - open
+   * - R9
+     - The lanes fill channel B1 to 84% before spares and trees while other channels stay at 9% to
+       35%, and the macro column overruns the core.
+     - high
+     - Channels are sized at about 60% local density, the core is about 1,620 x 1,080 um, and the
+       lanes take B1 and the corridor beside it (section 13).
+     - density per region and congestion map of the trial placement, in the run records
+     - open
+   * - R10
+     - 125 spare groups cannot put a group within 50 um of every row point, which needs at least
+       162.
+     - medium
+     - About 220 groups on a grid of about 70 um fitted to the channels, about 1,800 cells
+       (section 15.1).
+     - spare-distance script on the placed and routed design
+     - open
+   * - R11
+     - The sign-off figure utilisation_pct counts the macros, so the planned core reads 73%, and
+       56% on that figure would need a core of about 2.3 mm2.
+     - medium
+     - Utilization excludes the macros and is measured by the project's own script. The command's
+       figure is only reported (section 16.1).
+     - utilization script, in CI and in the sign-off run
+     - open
+   * - R12
+     - The cell table leaves out trees (about 1,300 cells), hold cells at SRAM inputs (350 to 700)
+       and spares (1,800), so the real count exceeds the plan.
+     - low
+     - The table carries these lines, and LANES is set at the first synthesis to come nearest
+       31,000 placed cells (section 16.6).
+     - cell counts recorded at the first synthesis and at placement
+     - open
+   * - R13
+     - The chip top's own drop adds to the block's 3%.
+     - low
+     - None. The block is one level, 3% per rail is its own limit, and the integration notes state
+       the feed model and the chip top's share.
+     - sign-off static drop with feed points at the assumed TopMetal2 crossings
+     - open
+   * - S1
+     - A core reset truncates upstream event 42 while fibre event 42 is whole. Each bad bank left
+       its own trailer, and a bank discarded before the numbers were compared left its trailer
+       after that of event 43.
+     - high
+     - Event numbers are compared first, modulo 256. On a mismatch only the older bank is
+       discarded, and on equal numbers with either bank bad both are discarded with one trailer
+       (section 3).
+     - +test=core_reset, +test=errors, +test=wrap
+     - open
+   * - S2
+     - Synthesis merges chi-square equal, index lower and the select into one compare, so rev B
+       finds no net to rewire and must rebuild the compare from spares inside the loop.
+     - medium
+     - The three are built as separate kept nets, and spare groups with XOR2 cells stand beside
+       the resolver loop (sections 7.3 and 15).
+     - structure check of the rev A netlist in the flow, spare-distance script
+     - open
+   * - S3
+     - A short core reset aborts a ring write, but the core's request synchronizer leaves reset at
+       0, sees the request that is still high, and executes the write.
+     - medium
+     - Both flops of the core's request synchronizer reset to 1 (section 8.2).
+     - +test=core_reset with short pulses during ring writes
+     - open
+   * - S4
+     - The core-reset flag, set asynchronously, was used in the ring domain directly, so its
+       release could reach ring registers in different cycles or leave one metastable.
+     - medium
+     - A two-flop ring_clk synchronizer comes before any use. The flag clears after the
+       synchronized copy has aborted the access and the core reset has ended (section 9).
+     - sign-off crossing check, +test=core_reset
+     - open
+   * - S5
+     - With the east port stalled, the next event's window overflow set the sticky bit before the
+       previous trailer was formed, so that trailer reported a later event's overflow.
+     - medium
+     - The bit is set from the per-event flag when that event's trailer is formed and is included
+       in that trailer. Writing 1 clears it, and a set wins over a clear (section 15.2).
+     - +test=window on the rev B RTL
+     - open
+
+3 Note
+======
+
+The reviewers also noted that every net between band B4 and the rest of the block passes through
+the gap of about 130 um between O and C3. This is not a fault. Section 13.5 counts those nets,
+and the congestion map of the trial placement covers the gap.
