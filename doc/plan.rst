@@ -235,7 +235,8 @@ event tag starts at 0. STATUS.READY is set when this is done.
 
 A worst-case event has 128 fibre segments with 16 candidates each, 2,048 pairs. The window
 issues them in about 2,048 / LANES cycles, and the resolver and output take at most
-4 x (128 + 5) + 129 = 661 cycles. The figure of merit is the mean interval between trailers over
+4 x (128 + 5) + 128 = 660 cycles, plus four cycles for the output pipeline, the trailer and the
+bank's release after the trailer has been accepted. The figure of merit is the mean interval between trailers over
 back-to-back worst-case events in steady state, which must be at most 2,800 cycles (20 us at
 140 MHz).
 
