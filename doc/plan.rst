@@ -260,6 +260,14 @@ it, and raise the acknowledge, which falls after the synchronized request falls.
 detector and both flops of the request synchronizer reset to 1, so a request that is still high
 when the core leaves reset is ignored until it has fallen.
 
+A request that rises in the first 31 clk cycles after a core reset ends is ignored as well,
+until it falls. The ring can raise a request up to 172 ns (24 clk cycles) after a short core
+reset has started, before its synchronized core-reset flag shows the reset, and it then aborts
+that request and reports error. Its next request reaches the core at the earliest 265 ns (37
+clk cycles) after the reset ends. The window lies between the two, so an access that reports
+error never takes effect. The bound holds for a ring_clk period of 50 ns and a clk period of
+7.142 ns, and must be derived again if either changes.
+
 8.3 Coefficient access
 ----------------------
 
@@ -331,10 +339,13 @@ The read data go from the memory wrappers straight to the window, which register
 The window drives each lane with a pair valid, the slope bin, the fibre segment's x, y, tx and
 ty, and the upstream segment's x, y and index. Each lane returns, LANE_LATENCY cycles later
 (sma_pkg), a result valid that is high when the pair was valid and kept by the cut, with the
-chi-square and the upstream index. The window passes the fibre index, the stations, a
-last-of-fibre-segment flag and the end-of-event record (event number, fibre count, trailer flags)
-to the sort through a delay line of the same latency, so they arrive with the results they
-belong to.
+chi-square and the upstream index. The window passes a three-bit sideband to the sort through a
+delay line of the same latency, which marks the last cycle of each fibre segment with its
+stations, and the end of the event. The sort counts the fibre segments itself, and takes the
+event number and the trailer flags from registers of the window, which hold them until the next
+end marker, at least LANE_LATENCY + 4 cycles later. The window starts an event, or discards one,
+only with a credit for a free candidate bank, which the sort returns when the resolver releases
+the bank.
 
 10.3 Sort and resolver
 ----------------------
