@@ -227,7 +227,8 @@ power-up.
 ====================
 
 The following table gives the outcome wherever two requests can meet on one address or
-resource.
+resource. A coefficient write that the core has completed before a core reset stays in the
+memory even when the frame then reports error, because memories are never reset.
 
 ============================================================= ====================================================================================
 Case                                                          Outcome
@@ -241,8 +242,9 @@ ring read of a counter while it counts                        returns the value 
 counter clear in the cycle of an increment                    the counter reads 0 afterwards, the increment is lost
 sticky bit clear in the cycle of a set                        the bit stays set
 ring access while the core is in reset                        reports error and has no effect
-core reset during a ring access                               the access reports error and has no effect, however short the reset pulse
+core reset from byte 7 of a frame until its STATUS is sent    reports error; a register access has no effect, however short the pulse
 ring access in the first ring_clk cycle after a core reset    reports error, because the synchronized core-reset flag is still set
+ring access six or more ring_clk cycles after a core reset    done, the flag is clear
 ring reset during a ring access                               the access may or may not take effect; no other register changes
 transfer offered in the first clk cycle after a core reset    accepted as soon as ready is high; ready is low during reset
 frame arriving during a ring reset                            dropped; after release, forwarding restarts with the first cycle of frame low

@@ -1,0 +1,1097 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# gen_cases.py: testbench cases with expected words from the model
+# ----------------------------------------------------------------
+
+import os
+import random
+import sys
+from dataclasses import dataclass, field
+
+import sma_model as m
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# ----------------------------------------------------------------
+# Ring frames
+# ----------------------------------------------------------------
+
+CHECK_NORMAL = 0     # every byte, RDATA under its mask and STATUS
+CHECK_DROPPED = 1    # frame must not come out at all
+CHECK_CUT = 2        # checked until a ring reset ends it, then dropped
+
+PULSE_NONE = 0
+PULSE_CORE = 1
+PULSE_RING = 2
+
+CMD_WRITE = 0x80
+CMD_COEFFICIENT = 0x40
+
+
+@dataclass
+class RingOp:
+    hop: int = 0
+    cmd: int = 0
+    wdata: int = 0
+    turn: int = 0
+    rdata_in: int = 0
+    status_in: int = 0
+    length: int = 21
+    gap: int = 1
+    check: int = CHECK_NORMAL
+    status: int = m.STATUS_DONE
+    rdata: int = 0
+    mask: int = m.MASK48
+    pulse: int = PULSE_NONE
+    from_byte: int = 0
+    from_ps: int = 0
+    to_byte: int = 0
+    to_ps: int = 0
+    volatile: str = ""
+
+    def line(self, key):
+        return ("%s %02x %02x %012x %012x %012x %02x %d %d %d %02x %012x %012x %d %d %d %d %d"
+                % (key, self.hop, self.cmd, self.wdata, self.turn, self.rdata_in,
+                   self.status_in, self.length, self.gap, self.check, self.status,
+                   self.rdata & m.MASK48, self.mask & m.MASK48, self.pulse,
+                   self.from_byte, self.from_ps, self.to_byte, self.to_ps))
+
+
+# ----------------------------------------------------------------
+# Events
+# ----------------------------------------------------------------
+
+@dataclass
+class Event:
+    number: int
+    ups: list = field(default_factory=list)    # (key, x, y)
+    fibs: list = field(default_factory=list)   # (key, x, y, stations, tx, ty)
+    up_count: int = None
+    fib_count: int = None
+
+    def west(self):
+        words = [m.up_segment(key, x, y, spare) for spare, (key, x, y) in enumerate(self.ups)]
+        count = len(self.ups) if self.up_count is None else self.up_count
+        return words + [m.up_end(self.number, count, 0x155)]
+
+    def north(self):
+        words = []
+        for index, (key, x, y, stations, tx, ty) in enumerate(self.fibs):
+            words.append(m.fib_first(key, x, y, stations, index))
+            words.append(m.fib_second(tx, ty, 0x2AAAA + index))
+        count = len(self.fibs) if self.fib_count is None else self.fib_count
+        return words + [m.fib_end(self.number, count, 0x3C3C)]
+
+
+def aim(target_x, target_y, tx, ty):
+    """Fibre position whose extrapolation lands on (target_x, target_y)."""
+    x = target_x - ((tx * 180) >> 7)
+    y = target_y - ((ty * 180) >> 7)
+    if not -2048 <= x <= 2047:
+        tx, x = 0, target_x
+    if not -2048 <= y <= 2047:
+        ty, y = 0, target_y
+    return x, y, tx, ty
+
+
+def random_event(rng, number, up_count, fib_count, key_low, key_high,
+                 position=400, noise=48, aimed=0.8):
+    up_keys = sorted(rng.randint(key_low, key_high) for _ in range(up_count))
+    ups = [(key, rng.randint(-position, position), rng.randint(-position, position))
+           for key in up_keys]
+    fib_keys = sorted(rng.randint(key_low, key_high) for _ in range(fib_count))
+    fibs = []
+    for key in fib_keys:
+        tx = rng.randint(-900, 900)
+        ty = rng.randint(-900, 900)
+        near = [up for up in ups if abs(up[0] - key) <= 24]
+        if near and rng.random() < aimed:
+            target = rng.choice(near)
+            x, y, tx, ty = aim(target[1] + rng.randint(-noise, noise),
+                               target[2] + rng.randint(-noise, noise), tx, ty)
+        else:
+            x, y, tx, ty = aim(rng.randint(-position, position),
+                               rng.randint(-position, position), tx, ty)
+        fibs.append((key, x, y, rng.randint(0, 3), tx, ty))
+    return Event(number, ups, fibs)
+
+
+def random_gaps(rng, count, busy=0.7):
+    gaps = []
+    for _ in range(count):
+        draw = rng.random()
+        if draw < busy:
+            gaps.append(0)
+        elif draw < busy + (1 - busy) * 0.7:
+            gaps.append(rng.randint(1, 3))
+        else:
+            gaps.append(rng.randint(4, 24))
+    return gaps
+
+
+# Bins with fixed coefficients for directed cases: chi of bin 1 is
+# (rx^2 + ry^2) >> 1, so a residual can be chosen for a given chi.
+DIRECTED_BINS = {
+    1: (2048, 0, 2048, 0),
+    2: (1024, 0, 1024, 7),
+    61: (4095, 0x7FF, 4095, 0),
+    62: (0, 0x7FF, 0, 0),
+    63: (4095, 0x800, 4095, 4095),
+}
+DIRECTED_KEY = 64 + 32
+
+
+def coefficient_table(rng):
+    table = []
+    for _ in range(64):
+        table.append((rng.randint(16, 256), rng.randint(-64, 64) & 0xFFF,
+                      rng.randint(16, 256), rng.randint(0, 100)))
+    for slope, coefficient in DIRECTED_BINS.items():
+        table[slope] = coefficient
+    return table
+
+
+def residual_for(chi):
+    """(rx, ry) giving the lowest chi of bin 1 at or above the one asked."""
+    for wanted in range(chi, 4096):
+        for rx in range(0, 512):
+            for ry in range(0, rx + 1):
+                if (rx * rx + ry * ry) >> 1 == wanted:
+                    return rx, ry
+    raise ValueError(chi)
+
+
+# ----------------------------------------------------------------
+# Case file
+# ----------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, coefficients):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.block = m.Block()
+        self.table = coefficients
+        rule = "# " + "-" * 64
+        self.lines = [rule, "# %s.txt: generated by model/gen_cases.py, do not edit" % name, rule,
+                      "CASE %s" % name]
+        self.phase_lines = None
+        self.west_words = []
+        self.north_words = []
+        self.deferred = []
+        self.expected = 0
+        self.ring_cycles = 0
+        self.core_cycles = 0
+
+    # Phases
+    def phase(self, name, reset=None, reset_ps=400000, offer=False, offset_ps=1000, idle=0,
+              east=100, hold=None, until=None, until_words=None, measure=None):
+        """until = (trailers, cycles): the phase may be cut by a core reset
+        once its words are sent, that many trailers have arrived and the
+        cycles have passed. until_words = (words, cycles) counts east words
+        instead of trailers."""
+        self.close()
+        self.phase_lines = ["PHASE %s" % name]
+        if reset == "core":
+            self.phase_lines.append("RESET %d %d %d" % (reset_ps, int(offer), offset_ps))
+            self.block.core_reset()
+        if idle:
+            self.phase_lines.append("IDLE %d" % idle)
+        self.phase_lines.append("EAST %d" % east)
+        if hold:
+            self.phase_lines.append("HOLD %d %d" % hold)
+        self.until = until
+        self.until_words = until_words
+        if measure is not None:
+            self.phase_lines.append("MEASURE %d" % measure)
+        self.sticky_before = self.block.registers.sticky
+        self.core_cycles += reset_ps // 7000 + idle + 1000
+        if hold:
+            self.core_cycles += hold[1]
+
+    def close(self):
+        if self.phase_lines is None:
+            return
+        for word, gap in self.west_words:
+            self.block.west(word)
+            self.phase_lines.append("W %012x %d" % (word, gap))
+        for word, gap in self.north_words:
+            self.block.north(word)
+            self.phase_lines.append("N %012x %d" % (word, gap))
+        self.core_cycles += 4 * sum(gap + 1 for _, gap in self.west_words + self.north_words)
+        output = self.block.take_output()
+        if self.until:
+            trailers, cycles = self.until
+            words = 0
+            while trailers:
+                trailers -= output[words] >> 47
+                words += 1
+            self.phase_lines.append("END %d %d" % (words, cycles))
+        elif self.until_words:
+            self.phase_lines.append("END %d %d" % self.until_words)
+        for word in output:
+            self.phase_lines.append("E %012x" % word)
+        self.expected += len(output)
+        self.core_cycles += sum(result.pairs + 60 for result in self.block.events)
+        self.block.events = []
+
+        # Reads during traffic: sticky bits that this phase's trailers
+        # may set, and counters, are left out of the compare.
+        changed = self.sticky_before ^ self.block.registers.sticky
+        for op, line_index in self.deferred:
+            if op.volatile == "status":
+                op.mask = m.MASK48 & ~changed
+            elif op.volatile == "counter":
+                op.mask = m.MASK48 & ~0xFFFF
+            self.phase_lines[line_index] = op.line("RING")
+        self.deferred = []
+        self.west_words = []
+        self.north_words = []
+        self.lines += self.phase_lines
+        self.phase_lines = None
+
+    def events(self, events, west_gaps=None, north_gaps=None):
+        for event in events:
+            self.stream(event.west(), event.north(), west_gaps, north_gaps)
+
+    def stream(self, west, north, west_gaps=None, north_gaps=None):
+        for word in west:
+            gap = self.rng.choice(west_gaps) if west_gaps else 0
+            self.west_words.append((word, gap))
+        for word in north:
+            gap = self.rng.choice(north_gaps) if north_gaps else 0
+            self.north_words.append((word, gap))
+
+    # Ring frames
+    def frame(self, op, during=False):
+        op.turn = self.rng.getrandbits(48)
+        op.rdata_in = self.rng.getrandbits(48)
+        op.status_in = self.rng.getrandbits(8)
+        self.ring_cycles += op.length + op.gap + 1
+        if during:
+            self.phase_lines.append(op.line("RING"))
+            if op.volatile:
+                self.deferred.append((op, len(self.phase_lines) - 1))
+        else:
+            self.phase_lines.append(op.line("PRE"))
+        return op
+
+    def access(self, write, coefficient, address, data=0, during=False, error=False,
+               mask=m.MASK48, **timing):
+        cmd = (CMD_WRITE if write else 0) | (CMD_COEFFICIENT if coefficient else 0) | address
+        op = RingOp(cmd=cmd, wdata=data & m.MASK48, mask=mask, **timing)
+        if error:
+            op.status = m.STATUS_ERROR
+            op.rdata = 0
+            op.mask = m.MASK48
+        else:
+            op.rdata = self.block.access(write, coefficient, address, data)
+            if during and not write and not coefficient:
+                if address == m.REG_STATUS:
+                    op.volatile = "status"
+                elif address in (m.REG_EVENTS, m.REG_DISCARDS, m.REG_OVERFLOWS):
+                    op.volatile = "counter"
+        return self.frame(op, during)
+
+    def write(self, address, data, **options):
+        return self.access(True, False, address, data, **options)
+
+    def read(self, address, **options):
+        return self.access(False, False, address, **options)
+
+    def coef_write(self, slope, coefficient, **options):
+        return self.access(True, True, slope, m.pack_coefficient(*coefficient), **options)
+
+    def coef_read(self, slope, **options):
+        return self.access(False, True, slope, **options)
+
+    def forward(self, hop, length=21, during=False, gap=1, cmd=None):
+        """A frame for another block, or a short one: only HOP changes."""
+        if cmd is None:
+            cmd = self.rng.getrandbits(8)
+        op = RingOp(hop=hop, cmd=cmd, wdata=self.rng.getrandbits(48), length=length, gap=gap)
+        op = self.frame(op, during)
+        op.status = op.status_in
+        op.rdata = op.rdata_in
+        self.phase_lines[-1] = op.line("RING" if during else "PRE")
+        return op
+
+    def load_coefficients(self):
+        for slope in range(64):
+            self.coef_write(slope, self.table[slope])
+        for slope in (0, 1, 31, 62, 63):
+            self.coef_read(slope)
+
+    def registers_quiet(self):
+        """Exact reads of every register while nothing is in flight."""
+        for address in range(7):
+            self.read(address)
+
+    def save(self):
+        self.close()
+        # Watchdog: twice the estimate of clk cycles, ring frames included
+        limit = 2 * (self.core_cycles + self.ring_cycles * 8) + 20000
+        self.lines.insert(4, "LIMIT %d" % limit)
+        os.makedirs(CASE_DIR, exist_ok=True)
+        path = os.path.join(CASE_DIR, self.name + ".txt")
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines) + "\n")
+        return path, self.expected
+
+
+def new_case(name, seed):
+    rng = random.Random(seed * 7919 + 13)
+    case = Case(name, seed, coefficient_table(rng))
+    case.phase("load")
+    case.load_coefficients()
+    return case
+
+
+# ----------------------------------------------------------------
+# Directed event helpers (bin 1, chi chosen through the residual)
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------
+
+def case_workload():
+    case = new_case("workload", 1)
+    rng = case.rng
+    # Upstream keys every 8 and WINDOW 63: a fibre key of 4 mod 8 takes
+    # exactly 16 candidates, the worst case without overflow.
+    case.write(m.REG_WINDOW, 63)
+    case.read(m.REG_WINDOW)
+    events = []
+    for number in range(10):
+        ups = [(8 * i, rng.randint(-300, 300), rng.randint(-300, 300)) for i in range(256)]
+        fib_keys = sorted(60 + 8 * rng.randint(0, 240) for _ in range(128))
+        fibs = []
+        for key in fib_keys:
+            target = ups[(key - 60) // 8 + rng.randint(0, 15)]
+            tx = rng.randint(-600, 600)
+            ty = rng.randint(-600, 600)
+            x, y, tx, ty = aim(target[1] + rng.randint(-40, 40), target[2] + rng.randint(-40, 40),
+                               tx, ty)
+            fibs.append((key, x, y, rng.randint(0, 3), tx, ty))
+        events.append(Event(100 + number, ups, fibs))
+    case.phase("workload", measure=2)
+    case.events(events)
+
+    # Coefficient traffic during the workload: reads of every bin, and
+    # writes only to bins 32 to 63, which no pair of these events uses
+    # (keys below 2048), because the pair boundary of a write is not
+    # visible from the ports.
+    new_coefficients = {}
+    for index in range(24):
+        case.coef_read(rng.randint(0, 31), during=True, gap=rng.randint(1, 6))
+        slope = 32 + index
+        if slope not in DIRECTED_BINS:
+            coefficient = (rng.randint(16, 256), rng.randint(-64, 64) & 0xFFF,
+                           rng.randint(16, 256), rng.randint(0, 100))
+            new_coefficients[slope] = coefficient
+            case.coef_write(slope, coefficient, during=True, gap=rng.randint(1, 6))
+            case.coef_read(slope, during=True)
+    case.read(m.REG_WINDOW, during=True)
+    case.read(m.REG_STATUS, during=True)
+
+    # Events in the rewritten bins show that every lane took the write.
+    case.phase("new_bins")
+    events = []
+    for number in range(3):
+        key_low = 32 * 64 + number * 256
+        events.append(random_event(rng, 110 + number, 48, 24, key_low, key_low + 255))
+    case.events(events)
+    case.phase("counters")
+    case.registers_quiet()
+    return case.save()
+
+
+def random_events(rng, first, count, errors=0.0, key_limit=4095):
+    events = []
+    for index in range(count):
+        width = rng.choice([40, 120, 400, 1500])
+        low = rng.randint(0, key_limit - width)
+        event = random_event(rng, (first + index) & 0xFF, rng.randint(0, 40), rng.randint(0, 24),
+                             low, low + width)
+        if rng.random() < errors:
+            if rng.random() < 0.5:
+                event.up_count = len(event.ups) + rng.choice([-1, 1, 2])
+            else:
+                event.fib_count = len(event.fibs) + rng.choice([-1, 1])
+        events.append(event)
+    return events
+
+
+def case_random(seed):
+    case = new_case("random_%d" % seed, seed)
+    rng = case.rng
+    number = rng.randint(0, 255)
+    for phase in range(3):
+        case.phase("traffic%d" % phase, east=rng.choice([30, 60, 90]))
+        case.write(m.REG_CUT, rng.choice([0xFFF, 3000, 1500, 600]))
+        case.write(m.REG_WINDOW, rng.choice([8, 16, 24, 48]))
+        case.write(m.REG_ROUNDS, rng.randint(0, 3))
+        events = random_events(rng, number, 14, errors=0.1)
+        number += len(events)
+        case.events(events, west_gaps=random_gaps(rng, 40), north_gaps=random_gaps(rng, 40))
+        bins = {m.slope_bin(fib[0]) for event in events for fib in event.fibs}
+
+        # Ring traffic that leaves the events' results alone
+        free_bins = sorted(set(range(64)) - bins - set(DIRECTED_BINS))
+        for _ in range(10):
+            kind = rng.randint(0, 7)
+            gap = rng.randint(1, 8)
+            if kind == 0:
+                case.read(rng.randint(0, 7), during=True, gap=gap)
+            elif kind == 1:
+                case.write(m.REG_CUT, case.block.config.cut, during=True, gap=gap)
+            elif kind == 2:
+                case.write(rng.randint(7, 63), rng.getrandbits(16), during=True, gap=gap)
+            elif kind == 3:
+                case.coef_read(rng.randint(0, 63), during=True, gap=gap)
+            elif kind == 4 and free_bins:
+                slope = rng.choice(free_bins)
+                coefficient = (rng.randint(16, 256), rng.randint(-64, 64) & 0xFFF,
+                               rng.randint(16, 256), rng.randint(0, 100))
+                case.coef_write(slope, coefficient, during=True, gap=gap)
+            elif kind == 5:
+                case.forward(rng.randint(1, 255), during=True, gap=gap)
+            elif kind == 6:
+                case.read(m.REG_STATUS, during=True, gap=gap)
+            else:
+                case.read(rng.choice([m.REG_WINDOW, m.REG_ROUNDS]), during=True, gap=gap)
+        case.phase("check%d" % phase)
+        case.registers_quiet()
+        case.write(m.REG_STATUS, 0x3C)
+        case.read(m.REG_STATUS)
+    return case.save()
+
+
+def error_events(rng):
+    """(west words, north words) of the error cases, in stream order."""
+    west = []
+    north = []
+
+    def small(number, up_count=12, fib_count=6):
+        return random_event(rng, number, up_count, fib_count, 1000, 1100)
+
+    def add(event_west, event_north):
+        west.extend(event_west)
+        north.extend(event_north)
+
+    good = small(10)
+    add(good.west(), good.north())
+
+    # Order errors
+    event = small(11)
+    event.ups[5], event.ups[6] = event.ups[6], event.ups[5]
+    event.ups[5] = (event.ups[6][0] + 1,) + event.ups[5][1:]
+    add(event.west(), event.north())
+    event = small(12)
+    event.fibs[2] = (event.fibs[3][0] + 1,) + event.fibs[2][1:]
+    add(event.west(), event.north())
+
+    # Count errors, a lost segment on each port
+    event = small(13)
+    event.up_count = 14
+    add(event.west(), event.north())
+    event = small(14)
+    event.fib_count = 4
+    add(event.west(), event.north())
+    event = small(15)
+    words = event.west()
+    del words[4]
+    add(words, event.north())
+    event = small(16)
+    words = event.north()
+    del words[6:8]
+    add(event.west(), words)
+
+    # Overflow: 257 upstream segments (count 257, then count 256) and
+    # 129 fibre segments
+    event = small(17, up_count=257, fib_count=2)
+    add(event.west(), event.north())
+    event = small(18, up_count=257, fib_count=2)
+    event.up_count = 256
+    add(event.west(), event.north())
+    event = small(19, up_count=4, fib_count=129)
+    add(event.west(), event.north())
+
+    # Format errors on the west port: types 01 and 11 are dropped
+    event = small(20)
+    words = event.west()
+    words.insert(3, m.fib_second(0, 0))
+    words.insert(7, m.illegal_word(0x1234))
+    add(words, event.north())
+
+    # Format errors on the north port
+    event = small(21)
+    words = event.north()
+    words.insert(0, m.fib_second(5, 5))                  # second beat alone
+    add(event.west(), words)
+    event = small(22)
+    words = event.north()
+    del words[3]                                         # first beat follows a first beat
+    add(event.west(), words)
+    event = small(23)
+    words = event.north()
+    del words[-2]                                        # end of event follows a first beat
+    add(event.west(), words)
+    event = small(24)
+    words = event.north()
+    words.insert(4, m.illegal_word(0x77))                # type 11 between two segments
+    add(event.west(), words)
+    event = small(25)
+    words = event.north()
+    words.insert(5, m.illegal_word(0x99))                # type 11 inside a segment
+    add(event.west(), words)
+
+    # Both banks bad
+    event = small(26)
+    event.up_count = 3
+    event.fibs[1] = (event.fibs[2][0] + 5,) + event.fibs[1][1:]
+    add(event.west(), event.north())
+
+    # Mismatch: north loses event 28, then west loses event 31
+    for number in (27, 28, 29):
+        event = small(number)
+        add(event.west(), [] if number == 28 else event.north())
+    for number in (30, 31, 32):
+        event = small(number)
+        add([] if number == 31 else event.west(), event.north())
+
+    # Mismatch of a bad older bank carries its own flags only
+    event = small(33)
+    event.up_count = 1
+    add(event.west(), [])
+    event = small(34)
+    add(event.west(), event.north())
+
+    # Lost end-of-event word on each port
+    first = small(35)
+    second = small(36)
+    add(first.west()[:-1] + second.west(), first.north() + second.north())
+    first = small(37)
+    second = small(38)
+    add(first.west() + second.west(), first.north()[:-1] + second.north())
+
+    # Empty events
+    add(Event(39).west(), Event(39).north())
+    event = small(40, up_count=0, fib_count=5)
+    add(event.west(), event.north())
+    event = small(41, up_count=9, fib_count=0)
+    add(event.west(), event.north())
+
+    # Event numbers across the wrap, with a lost bank on each side
+    for number in (254, 255, 0, 1, 2):
+        event = small(number)
+        add([] if number == 255 else event.west(), [] if number == 1 else event.north())
+    return west, north
+
+
+def case_errors():
+    case = new_case("errors", 3)
+    rng = case.rng
+    case.phase("errors", east=80)
+    west, north = error_events(rng)
+    case.stream(west, north, [0, 0, 0, 1, 5], [0, 0, 2])
+    case.phase("status")
+    case.registers_quiet()
+    case.write(m.REG_STATUS, 0x14)
+    case.read(m.REG_STATUS)
+    case.write(m.REG_STATUS, 0xFFFF)
+    case.read(m.REG_STATUS)
+    for address in (m.REG_EVENTS, m.REG_DISCARDS, m.REG_OVERFLOWS):
+        case.write(address, 0x5A5A)
+        case.read(address)
+    case.phase("after")
+    events = random_events(rng, 50, 4)
+    case.events(events)
+    case.phase("final")
+    case.registers_quiet()
+    return case.save()
+
+
+def sized_events(rng, first, count, up_count, fib_count):
+    return [random_event(rng, (first + index) & 0xFF, up_count, fib_count, 200, 400)
+            for index in range(count)]
+
+
+def case_core_reset():
+    case = new_case("core_reset", 4)
+    rng = case.rng
+
+    # R3: the first event after a reset wins upstream 0 to 7 with chi 0,
+    # is cut by a core reset while its output stalls, and the first
+    # event after that reset proposes the same entries with chi 20.
+    ups = [(DIRECTED_KEY, 100 * i - 400, 50 * i) for i in range(8)]
+    fibs = [(DIRECTED_KEY, x, y, i % 4, 0, 0) for i, (_, x, y) in enumerate(ups)]
+    case.phase("r3_before", hold=(1, 4000), until_words=(1, 300))
+    case.events([Event(60, ups, fibs)])
+    fibs = [(DIRECTED_KEY, x + 6, y - 2, 3, 0, 0) for _, x, y in ups]
+    case.phase("r3_after", reset="core", reset_ps=300000, offer=True, offset_ps=900)
+    case.events([Event(61, ups, fibs)])
+
+    # Core reset alone in mid-traffic at several skews of the ports, each
+    # with the next words offered while rst_n is low. An odd north offset
+    # cuts between the two beats of a fibre segment.
+    number = 70
+    skews = [
+        ("same_event", 2, 5, 2, 8),
+        ("west_ahead", 3, 4, 2, 10),
+        ("north_ahead", 2, 3, 3, 4),
+        ("between_beats", 2, 6, 2, 11),
+        ("west_boundary", 3, 0, 2, 6),
+    ]
+    for name, west_event, west_offset, north_event, north_offset in skews:
+        events = sized_events(rng, number, 6, 20, 10)
+        number += len(events)
+        west = [event.west() for event in events]
+        north = [event.north() for event in events]
+        west_cut = sum(len(words) for words in west[:west_event]) + west_offset
+        north_cut = sum(len(words) for words in north[:north_event]) + north_offset
+        west_all = [word for words in west for word in words]
+        north_all = [word for words in north for word in words]
+        settled = min(west_event, north_event) - 1
+        case.phase(name, east=rng.choice([100, 70]), until=(settled, 30))
+        case.stream(west_all[:west_cut], north_all[:north_cut], [0, 0, 1], [0, 2])
+        case.phase(name + "_after", reset="core", reset_ps=rng.choice([50000, 230000, 1000000]),
+                   offer=True, offset_ps=rng.randint(200, 3000))
+        case.stream(west_all[west_cut:], north_all[north_cut:], [0, 1], [0, 0, 3])
+
+    # Ring accesses that a core reset meets
+    case.phase("ring", idle=100)
+    case.write(m.REG_CUT, 0x123)
+    case.write(m.REG_WINDOW, 0x21)
+    case.coef_write(5, (11, 22, 33, 44))
+
+    # A CUT write with its request high while rst_n is low for 20 ns
+    # between two ring_clk edges, after the edge that takes byte 7
+    case.write(m.REG_CUT, 0x456, error=True, gap=3, pulse=PULSE_CORE,
+               from_byte=7, from_ps=15000, to_byte=7, to_ps=35000)
+    case.block.core_reset()
+    case.read(m.REG_CUT, gap=4)
+    case.read(m.REG_WINDOW)
+
+    # The same pulse 2 ns after the request edge, before the core can
+    # capture it, on a coefficient write and on a read
+    case.coef_write(5, (55, 66, 77, 88), error=True, gap=3, pulse=PULSE_CORE,
+                    from_byte=7, from_ps=2000, to_byte=7, to_ps=22000)
+    case.block.core_reset()
+    case.coef_read(5, gap=4)
+    case.write(m.REG_CUT, 0x321)
+    case.read(m.REG_CUT, error=True, gap=3, pulse=PULSE_CORE,
+              from_byte=8, from_ps=20000, to_byte=8, to_ps=40000)
+    case.block.core_reset()
+    case.read(m.REG_CUT, gap=4)
+
+    # A long pulse from just after the request of a read: the next frame
+    # lies wholly in the reset, and the one after has its byte 7 taken by
+    # the first ring_clk edge after the release.
+    case.write(m.REG_ROUNDS, 1)
+    second_gap = 1
+    third_gap = 6
+    release_byte = 21 + second_gap + 21 + third_gap + 7 - 1
+    case.read(m.REG_ROUNDS, error=True, gap=2, pulse=PULSE_CORE,
+              from_byte=7, from_ps=10000, to_byte=release_byte, to_ps=10000)
+    case.write(m.REG_CUT, 0x777, error=True, gap=second_gap)
+    case.read(m.REG_STATUS, error=True, gap=third_gap)
+    case.block.core_reset()
+    case.read(m.REG_STATUS, gap=12)
+    case.registers_quiet()
+
+    # A long pulse that starts after the acknowledge of a write has come
+    # back but before the frame reports. The pulse ends ten ring_clk
+    # cycles before the edge that takes byte 7 of the next read, so the
+    # ownership table (about 130 clk cycles) is not yet ready.
+    case.write(m.REG_WINDOW, 0x30)
+    next_gap = 40
+    case.write(m.REG_WINDOW, 0x31, error=True, gap=2, pulse=PULSE_CORE,
+               from_byte=12, from_ps=17000, to_byte=21 + next_gap + 7 - 10, to_ps=10000)
+    case.block.core_reset()
+    case.block.registers.ready = False
+    case.read(m.REG_STATUS, gap=next_gap)
+    case.block.registers.ready = True
+    case.read(m.REG_STATUS, gap=30)
+    case.read(m.REG_WINDOW)
+    case.coef_read(5)
+
+    # Events after all resets are exact
+    case.phase("final", idle=200)
+    case.events(sized_events(rng, 200, 6, 30, 16), [0, 1], [0, 1])
+    case.phase("counters")
+    case.registers_quiet()
+    return case.save()
+
+
+def case_ring_reset():
+    case = new_case("ring_reset", 5)
+    rng = case.rng
+    case.phase("before")
+    case.write(m.REG_CUT, 2500)
+    case.write(m.REG_WINDOW, 24)
+    case.write(m.REG_ROUNDS, 2)
+    case.coef_write(50, (1, 2, 3, 4))
+
+    # Traffic keeps flowing through a ring reset. The reset starts at
+    # byte 10 of a coefficient write to bin 50, which no event uses (keys
+    # below 2048), drops the next frame whole, and ends just before the
+    # edge that takes byte 0 of the frame after, which is dropped too.
+    case.phase("traffic", east=70)
+    events = random_events(rng, 90, 24, key_limit=2047)
+    case.events(events, [0, 0, 2], [0, 1])
+    case.read(m.REG_CUT, during=True, gap=3)
+    case.forward(3, during=True)
+    second_gap = 1
+    third_gap = 4
+    case.coef_write(50, (9, 9, 9, 9), during=True, gap=2, check=CHECK_CUT,
+                    pulse=PULSE_RING, from_byte=10, from_ps=12000,
+                    to_byte=21 + second_gap + 21 + third_gap - 1, to_ps=8000)
+    case.frame(RingOp(cmd=m.REG_CUT, check=CHECK_DROPPED, gap=second_gap), during=True)
+    case.frame(RingOp(cmd=m.REG_WINDOW, check=CHECK_DROPPED, gap=third_gap), during=True)
+    case.read(m.REG_WINDOW, during=True, gap=6)
+    case.read(m.REG_ROUNDS, during=True)
+    case.forward(7, during=True)
+
+    # A read cut by a second ring reset, released after the frame
+    case.read(m.REG_ROUNDS, during=True, gap=3, check=CHECK_CUT, pulse=PULSE_RING,
+              from_byte=16, from_ps=3000, to_byte=24, to_ps=30000)
+    case.read(m.REG_CUT, during=True, gap=8)
+    case.read(m.REG_STATUS, during=True)
+
+    # The write to bin 50 may or may not have taken effect
+    case.phase("after")
+    case.coef_read(50, mask=0)
+    case.coef_write(50, (4, 3, 2, 1))
+    case.coef_read(50)
+    case.registers_quiet()
+    case.events(random_events(rng, 120, 4))
+    case.phase("final")
+    case.registers_quiet()
+    return case.save()
+
+
+def case_registers():
+    case = new_case("registers", 6)
+    rng = case.rng
+    case.phase("reset_values")
+    case.registers_quiet()
+    for address in (0x07, 0x10, 0x2A, 0x3F):
+        case.read(address)
+
+    # Writable fields, unused bits and read-only fields
+    case.phase("writes")
+    case.write(m.REG_CUT, 0xFA5A)
+    case.read(m.REG_CUT)
+    case.write(m.REG_WINDOW, 0x0123)
+    case.read(m.REG_WINDOW)
+    case.write(m.REG_ROUNDS, 0xFFFD)
+    case.read(m.REG_ROUNDS)
+    case.write(m.REG_STATUS, 0xFFFF)
+    case.read(m.REG_STATUS)
+    for address in (0x07, 0x20, 0x3F):
+        case.write(address, 0xFFFF)
+        case.read(address)
+    case.registers_quiet()
+    case.write(m.REG_CUT, 0x0FFF)
+    case.write(m.REG_WINDOW, 0x0010)
+    case.write(m.REG_ROUNDS, 0x0003)
+
+    # Coefficient data patterns
+    for slope, coefficient in ((40, (0xFFF, 0xFFF, 0xFFF, 0xFFF)), (41, (0, 0, 0, 0)),
+                               (42, (0xA5A, 0x5A5, 0x0F0, 0xF0F))):
+        case.coef_write(slope, coefficient)
+        case.coef_read(slope)
+
+    # Frames for other blocks, short frames and long frames. The short
+    # frame for this block ends after byte 7, so its read may run in the
+    # core, and nothing reports it.
+    case.forward(1)
+    case.forward(0x80)
+    case.forward(0xFF)
+    case.forward(2, length=5)
+    case.forward(0, length=5, cmd=CMD_WRITE | m.REG_CUT)
+    case.forward(0, length=12, gap=2, cmd=m.REG_CUT)
+    case.forward(4, length=30, gap=30)
+    case.read(m.REG_CUT, length=25)
+    case.read(m.REG_WINDOW, gap=1)
+
+    # Settings seen by traffic, with coefficient and register accesses
+    # during the events (writes only to bins 32 to 59, which no pair uses)
+    case.phase("traffic", east=85)
+    case.write(m.REG_CUT, 1800)
+    case.write(m.REG_WINDOW, 20)
+    case.write(m.REG_ROUNDS, 1)
+    case.events(random_events(rng, 30, 12, key_limit=2047), [0, 0, 1], [0, 0, 1])
+    written = {}
+    for _ in range(12):
+        slope = 32 + rng.randint(0, 27)
+        coefficient = (rng.randint(16, 256), rng.randint(-64, 64) & 0xFFF,
+                       rng.randint(16, 256), rng.randint(0, 100))
+        written[slope] = coefficient
+        case.coef_write(slope, coefficient, during=True, gap=rng.randint(1, 4))
+        case.coef_read(rng.randint(0, 63), during=True)
+        case.read(rng.randint(0, 6), during=True)
+
+    # Events in the bins just written
+    case.phase("new_bins")
+    events = []
+    for index, slope in enumerate(sorted(written)[:4]):
+        key_low = slope * 64
+        events.append(random_event(rng, 60 + index, 30, 16, key_low, key_low + 63))
+    case.events(events)
+
+    case.phase("counters")
+    case.registers_quiet()
+    case.write(m.REG_EVENTS, 1)
+    case.write(m.REG_DISCARDS, 0)
+    case.write(m.REG_OVERFLOWS, 0)
+    case.registers_quiet()
+    return case.save()
+
+
+def case_wrap():
+    case = new_case("wrap", 7)
+    rng = case.rng
+
+    # Events 0 to 39 win some entries with chi 0, on low indices and, in
+    # every tenth event, on indices 248 to 255. Events 256 to 295 carry
+    # the same event tags and propose the same entries with chi 12.
+    def tagged_event(number, index, offset):
+        if index % 256 % 10 == 3:
+            ups = [(64 if i < 248 else 127, (i * 37) % 1000 - 500, (i * 91) % 1000 - 500)
+                   for i in range(256)]
+            chosen = [250, 251, 252, 255]
+            key = 127
+        else:
+            ups = [(DIRECTED_KEY, (i * 137) % 1000 - 500, (i * 91) % 1000 - 500) for i in range(6)]
+            chosen = [0, 1, 2, 5]
+            key = DIRECTED_KEY
+        fibs = [(key, ups[i][1] + offset, ups[i][2] + offset, i % 4, 0, 0) for i in chosen]
+        return Event(number, ups, fibs)
+
+    events = []
+    for index in range(310):
+        number = (200 + index) & 0xFF
+        if index < 40:
+            events.append(tagged_event(number, index, 0))
+        elif 256 <= index < 296:
+            events.append(tagged_event(number, index, 4))
+        else:
+            events.append(random_event(rng, number, rng.randint(1, 6), rng.randint(1, 4),
+                                       300, 340))
+    case.phase("wrap", east=95)
+    case.events(events)
+    case.phase("counters")
+    case.registers_quiet()
+    return case.save()
+
+
+def chain_event(rng):
+    """A small bin 1 event that needs all four rounds, found by search."""
+    table = [DIRECTED_BINS.get(slope, (0, 0, 0, 0)) for slope in range(64)]
+    while True:
+        ups = [(DIRECTED_KEY, rng.randint(-150, 150), rng.randint(-150, 150)) for _ in range(6)]
+        fibs = [(DIRECTED_KEY, rng.randint(-150, 150), rng.randint(-150, 150), rng.randint(0, 3),
+                 0, 0) for _ in range(8)]
+        event = Event(0, ups, fibs)
+        up_bank = m.UpWriter()
+        fib_bank = m.FibWriter()
+        banks = [next(bank for bank in map(up_bank.take, event.west()) if bank),
+                 next(bank for bank in map(fib_bank.take, event.north()) if bank)]
+        results = {tuple(m.process_event(banks[0], banks[1], m.Config(rounds=rounds),
+                                         table).words) for rounds in range(4)}
+        if len(results) == 4:
+            return event
+
+
+def pair_event(number, swap):
+    """64 keys of bin 1, each with upstream segments at x = 0 and 40."""
+    ups = []
+    fibs = []
+    for group in range(64):
+        key = 64 + group
+        ups += [(key, 0, 0), (key, 40, 0)]
+        for member in range(2):
+            loser = member == int(swap)
+            fibs.append((key, 3 if loser else 1, 0, (group + member) % 4, 0, 0))
+    return Event(number, ups, fibs)
+
+
+def triple_event(number, shift):
+    """43 keys of bin 1, each with upstream segments S, V and T at
+    x = 0, 100 and 200 and fibre segments in roles: A sits on S, B on V,
+    and L (x = 40) prefers S, then V, then T."""
+    place = {"A": 0, "B": 100, "L": 40}
+    ups = []
+    fibs = []
+    for group in range(43):
+        key = 64 + group
+        ups += [(key, 0, 0), (key, 100, 0), (key, 200, 0)]
+        for member in range(min(3, 128 - 3 * group)):
+            role = "ABL"[(member + shift) % 3]
+            fibs.append((key, place[role], 0, (group + member) % 4, 0, 0))
+    return Event(number, ups, fibs)
+
+
+def case_resolver():
+    case = new_case("resolver", 8)
+    rng = case.rng
+    key = DIRECTED_KEY
+
+    # R1: one fibre segment over four rounds, best candidate upstream 17
+    ups = [(64 + 2 * i, 150 * i - 1500, 40) for i in range(20)]
+    fibre = (100, ups[17][1] + 3, 40, 2, 0, 0)
+    case.phase("single_fibre")
+    case.events([Event(1, ups, [fibre])])
+
+    # R1: three fibre segments with equal chi on two upstream segments
+    ups = [(key, 10, 10), (key, 10, 10)]
+    fibs = [(key, 14, 10, 1, 0, 0)] * 3
+    case.phase("three_equal")
+    case.events([Event(2, ups, fibs)])
+
+    # Back-to-back proposals to one upstream segment: falling chi (each
+    # proposal wins and displaces the last), rising chi (all lose), equal
+    # chi, and alternating between two entries
+    events = []
+    far = [(key, 1500 - 40 * i, -1500) for i in range(8)]
+    for number, chis in ((3, [40, 35, 30, 25, 18, 12, 8, 2]),
+                         (4, [2, 8, 12, 18, 25, 30, 35, 40]),
+                         (5, [18] * 8)):
+        fibs = []
+        for f, chi in enumerate(chis):
+            rx, ry = residual_for(chi)
+            fibs.append((key, rx, ry, f % 4, 0, 0))
+        events.append(Event(number, [(key, 0, 0)] + far, fibs))
+    fibs = []
+    for f in range(10):
+        rx, ry = residual_for(50 - 4 * f)
+        fibs.append((key, (200 if f % 2 else 0) + rx, ry, 3 - f % 4, 0, 0))
+    events.append(Event(6, [(key, 0, 0), (key, 200, 0)], fibs))
+    case.phase("back_to_back")
+    case.events(events)
+
+    # An event whose result differs under each ROUNDS value, run under
+    # each of them
+    chain = chain_event(rng)
+    for rounds in (0, 1, 2, 3):
+        case.phase("chain_rounds%d" % rounds)
+        case.write(m.REG_ROUNDS, rounds)
+        case.read(m.REG_ROUNDS)
+        chain.number = 10 + rounds
+        dense = random_event(rng, 20 + rounds, 20, 40, 90, 110, position=60, noise=30)
+        case.events([chain, dense])
+
+    # Full events with WINDOW 0, where only equal keys pair. In pairs,
+    # one fibre segment of each pair loses its first candidate and wins
+    # its second in round 2, so ROUNDS 1 leaves no spare round. In
+    # triples, one of each loses twice and wins its third in round 3
+    # under ROUNDS 2. The roles rotate so that every fibre index loses,
+    # both as a displaced holder and as a losing proposer, and every
+    # trailer counts 128 matches.
+    case.phase("full_pairs")
+    case.write(m.REG_WINDOW, 0)
+    case.write(m.REG_ROUNDS, 1)
+    case.events([pair_event(7, swap) for swap in (False, True)])
+    case.phase("full_triples")
+    case.write(m.REG_ROUNDS, 2)
+    case.events([triple_event(8 + shift, shift) for shift in range(3)])
+
+    # CUT removes candidates
+    case.phase("cut")
+    case.write(m.REG_WINDOW, 16)
+    case.write(m.REG_ROUNDS, 3)
+    case.write(m.REG_CUT, 30)
+    case.events([random_event(rng, 30 + i, 16, 16, 80, 120, position=30, noise=8)
+                 for i in range(3)])
+
+    # R5: match_ready low for 1000 cycles after two match words of an
+    # event, while the next events arrive
+    case.phase("stall", hold=(2, 1000))
+    case.write(m.REG_CUT, 0xFFF)
+    big = random_event(rng, 40, 60, 50, 64, 127, position=300, noise=4, aimed=1.0)
+    case.events([big] + [random_event(rng, 41 + i, 20, 12, 64, 127) for i in range(3)])
+
+    # Random dense conflicts with random back-pressure
+    case.phase("dense", east=40)
+    case.events([random_event(rng, 50 + i, rng.randint(4, 30), rng.randint(4, 40), 90, 110,
+                              position=80, noise=40) for i in range(8)], [0, 1], [0, 0, 1])
+    case.phase("counters")
+    case.registers_quiet()
+    return case.save()
+
+
+def case_window():
+    case = new_case("window", 9)
+    rng = case.rng
+
+    def event(number, up_keys, fib_keys):
+        ups = [(k, rng.randint(-200, 200), rng.randint(-200, 200)) for k in up_keys]
+        fibs = []
+        for k in fib_keys:
+            target = rng.choice(ups) if ups else (k, 0, 0)
+            fibs.append((k, target[1] + rng.randint(-20, 20), target[2] + rng.randint(-20, 20),
+                         rng.randint(0, 3), 0, 0))
+        return Event(number, ups, fibs)
+
+    # WINDOW 16: keys at exactly k - W and k + W, and one beyond each
+    k = 1000
+    case.phase("bounds")
+    events = [
+        event(1, [k - 17, k - 16, k, k + 16, k + 17], [k]),
+        event(2, [k - 40, k - 17, k + 17, k + 40], [k]),
+        event(3, [0, 3, 16, 17, 40], [0, 1]),
+        event(4, [4000, 4079, 4080, 4095, 4095], [4095, 4095]),
+        event(5, [5, 6, 7], [500, 600]),
+        event(6, [], [100, 200]),
+    ]
+    case.events(events)
+
+    # More than 16 candidates: 16 exact, 17 with the last at k + W, 17
+    # with the last beyond, 24 equal keys, and h past lower keys
+    case.phase("overflow")
+    events = [
+        event(10, [k - 8 + i for i in range(16)], [k]),
+        event(11, [k - 16 + i for i in range(16)] + [k + 16], [k]),
+        event(12, [k - 16 + i for i in range(16)] + [k + 17], [k]),
+        event(13, [k] * 24, [k, k, k + 1]),
+        event(14, [k - 100 + i for i in range(60)] + [k + i for i in range(20)], [k, k + 10]),
+    ]
+    case.events(events)
+
+    # WINDOW changes between events
+    for width, number in ((0, 20), (1, 21), (63, 22), (0xFFF, 23), (16, 24)):
+        case.phase("width%d" % width)
+        case.write(m.REG_WINDOW, width)
+        case.read(m.REG_WINDOW)
+        keys = sorted(rng.randint(900, 1100) for _ in range(30))
+        case.events([event(number, keys, sorted(rng.randint(900, 1100) for _ in range(10))),
+                     event(number + 40, [k, k, k + 1, k + 2, k + 70], [k, k + 1, k + 3, k + 64])])
+    case.phase("counters")
+    case.registers_quiet()
+    return case.save()
+
+
+CASES = [
+    case_workload,
+    lambda: case_random(1),
+    lambda: case_random(2),
+    case_errors,
+    case_core_reset,
+    case_ring_reset,
+    case_registers,
+    case_wrap,
+    case_resolver,
+    case_window,
+]
+
+
+def main():
+    for make in CASES:
+        path, expected = make()
+        print("%-40s %6d expected words" % (os.path.relpath(path), expected))
+
+
+if __name__ == "__main__":
+    sys.exit(main())

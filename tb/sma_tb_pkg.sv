@@ -1,0 +1,235 @@
+// ----------------------------------------------------------------
+// sma_tb_pkg.sv: case file reader of the testbench
+// ----------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package sma_tb_pkg;
+
+  // Ring frame checks
+  localparam int CHECK_NORMAL  = 0;
+  localparam int CHECK_DROPPED = 1;
+  localparam int CHECK_CUT     = 2;
+
+  // Reset pulses timed from a ring frame
+  localparam int PULSE_NONE = 0;
+  localparam int PULSE_CORE = 1;
+  localparam int PULSE_RING = 2;
+
+  typedef struct {
+    logic [7:0]  hop;
+    logic [7:0]  cmd;
+    logic [47:0] wdata;
+    logic [47:0] turn;
+    logic [47:0] rdata_in;
+    logic [7:0]  status_in;
+    int          length;
+    int          gap;
+    int          check;
+    logic [7:0]  status;
+    logic [47:0] rdata;
+    logic [47:0] mask;
+    int          pulse;
+    int          from_byte;
+    int          from_ps;
+    int          to_byte;
+    int          to_ps;
+  } ring_op_t;
+
+  typedef struct {
+    string name;
+    bit    reset;
+    int    reset_ps;
+    bit    offer;
+    int    offset_ps;
+    int    idle;
+    int    east_percent;
+    int    hold_at;
+    int    hold_cycles;
+    int    end_words;
+    int    end_wait;
+    int    measure_skip;
+    int    west_first;
+    int    west_last;
+    int    north_first;
+    int    north_last;
+    int    east_first;
+    int    east_last;
+    int    pre_first;
+    int    pre_last;
+    int    ring_first;
+    int    ring_last;
+  } phase_t;
+
+  class case_file;
+    string       name;
+    int          limit;
+    phase_t      phases[$];
+    logic [47:0] west_data[$];
+    int          west_gap[$];
+    logic [47:0] north_data[$];
+    int          north_gap[$];
+    logic [47:0] east_data[$];
+    ring_op_t    pre_ops[$];
+    ring_op_t    ring_ops[$];
+    string       problem;
+
+    // Phase bookkeeping
+    function automatic void open_phase(string phase_name);
+      phase_t phase;
+      phase.name         = phase_name;
+      phase.reset        = 0;
+      phase.reset_ps     = 0;
+      phase.offer        = 0;
+      phase.offset_ps    = 0;
+      phase.idle         = 0;
+      phase.east_percent = 100;
+      phase.hold_at      = -1;
+      phase.hold_cycles  = 0;
+      phase.end_words    = -1;
+      phase.end_wait     = 0;
+      phase.measure_skip = -1;
+      phase.west_first   = west_data.size();
+      phase.north_first  = north_data.size();
+      phase.east_first   = east_data.size();
+      phase.pre_first    = pre_ops.size();
+      phase.ring_first   = ring_ops.size();
+      phases.push_back(phase);
+      close_phase();
+    endfunction
+
+    function automatic void close_phase();
+      int last;
+      if (phases.size() == 0) return;
+      last = phases.size() - 1;
+      phases[last].west_last  = west_data.size();
+      phases[last].north_last = north_data.size();
+      phases[last].east_last  = east_data.size();
+      phases[last].pre_last   = pre_ops.size();
+      phases[last].ring_last  = ring_ops.size();
+    endfunction
+
+    function automatic bit parse_ring(string line, output ring_op_t op);
+      string key;
+      int    fields;
+      fields = $sscanf(line, "%s %h %h %h %h %h %h %d %d %d %h %h %h %d %d %d %d %d",
+                       key, op.hop, op.cmd, op.wdata, op.turn, op.rdata_in, op.status_in,
+                       op.length, op.gap, op.check, op.status, op.rdata, op.mask,
+                       op.pulse, op.from_byte, op.from_ps, op.to_byte, op.to_ps);
+      return fields == 18;
+    endfunction
+
+    // Returns 0 and sets problem when the file can't be read
+    function automatic bit read(string path);
+      int          handle;
+      int          line_number;
+      string       line;
+      string       key;
+      string       text;
+      logic [47:0] word;
+      int          first;
+      int          second;
+      int          third;
+      ring_op_t    op;
+
+      handle = $fopen(path, "r");
+      if (handle == 0) begin
+        problem = {"cannot open ", path};
+        return 0;
+      end
+      line_number = 0;
+      while ($fgets(line, handle) > 0) begin
+        line_number++;
+        if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+        void'($sscanf(line, "%s", key));
+        if (key != "CASE" && key != "LIMIT" && key != "PHASE" && phases.size() == 0) begin
+          problem = $sformatf("%s:%0d: %s before the first PHASE", path, line_number, key);
+          return 0;
+        end
+        case (key)
+          "CASE": void'($sscanf(line, "%s %s", key, name));
+          "LIMIT": void'($sscanf(line, "%s %d", key, limit));
+          "PHASE": begin
+            void'($sscanf(line, "%s %s", key, text));
+            open_phase(text);
+          end
+          "RESET": begin
+            if ($sscanf(line, "%s %d %d %d", key, first, second, third) != 4) begin
+              problem = $sformatf("%s:%0d: bad RESET", path, line_number);
+              return 0;
+            end
+            phases[phases.size() - 1].reset     = 1;
+            phases[phases.size() - 1].reset_ps  = first;
+            phases[phases.size() - 1].offer     = second != 0;
+            phases[phases.size() - 1].offset_ps = third;
+          end
+          "IDLE": begin
+            void'($sscanf(line, "%s %d", key, first));
+            phases[phases.size() - 1].idle = first;
+          end
+          "EAST": begin
+            void'($sscanf(line, "%s %d", key, first));
+            phases[phases.size() - 1].east_percent = first;
+          end
+          "HOLD": begin
+            void'($sscanf(line, "%s %d %d", key, first, second));
+            phases[phases.size() - 1].hold_at     = first;
+            phases[phases.size() - 1].hold_cycles = second;
+          end
+          "END": begin
+            void'($sscanf(line, "%s %d %d", key, first, second));
+            phases[phases.size() - 1].end_words = first;
+            phases[phases.size() - 1].end_wait  = second;
+          end
+          "MEASURE": begin
+            void'($sscanf(line, "%s %d", key, first));
+            phases[phases.size() - 1].measure_skip = first;
+          end
+          "W": begin
+            if ($sscanf(line, "%s %h %d", key, word, first) != 3) begin
+              problem = $sformatf("%s:%0d: bad W", path, line_number);
+              return 0;
+            end
+            west_data.push_back(word);
+            west_gap.push_back(first);
+          end
+          "N": begin
+            if ($sscanf(line, "%s %h %d", key, word, first) != 3) begin
+              problem = $sformatf("%s:%0d: bad N", path, line_number);
+              return 0;
+            end
+            north_data.push_back(word);
+            north_gap.push_back(first);
+          end
+          "E": begin
+            if ($sscanf(line, "%s %h", key, word) != 2) begin
+              problem = $sformatf("%s:%0d: bad E", path, line_number);
+              return 0;
+            end
+            east_data.push_back(word);
+          end
+          "PRE", "RING": begin
+            if (!parse_ring(line, op)) begin
+              problem = $sformatf("%s:%0d: bad ring frame", path, line_number);
+              return 0;
+            end
+            if (key == "PRE") pre_ops.push_back(op);
+            else ring_ops.push_back(op);
+          end
+          default: begin
+            problem = $sformatf("%s:%0d: unknown line %s", path, line_number, key);
+            return 0;
+          end
+        endcase
+        close_phase();
+      end
+      $fclose(handle);
+      if (phases.size() == 0) begin
+        problem = {path, ": no phase"};
+        return 0;
+      end
+      return 1;
+    endfunction
+  endclass
+
+endpackage
