@@ -347,7 +347,7 @@ def new_case(name, seed):
 
 
 # ----------------------------------------------------------------
-# Directed event helpers (bin 1, chi chosen through the residual)
+# Directed event builders (bin 1, chi chosen through the residual)
 # ----------------------------------------------------------------
 
 # ----------------------------------------------------------------

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------
+# place_global.tcl: global placement and the floorplan's gate
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage power_grid
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------
+# Gate
+# ----------------------------------------------------------------
+
+# Constraints, memories and supplies are checked before the run, since
+# a placement on a broken floorplan is wasted.
+check_constraints
+check_macros
+check_supplies
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+
+# Blockages steer global placement only; they are removed afterwards,
+# because legalization would treat them as hard.
+set blockages {}
+foreach {x0 y0 x1 y1} $soft_blockages {
+    set blockage [odb::dbBlockage_create [block] \
+        [dbu [expr {$core_x + $x0}]] [dbu [expr {$core_y + $y0}]] \
+        [dbu [expr {$core_x + $x1}]] [dbu [expr {$core_y + $y1}]]]
+    $blockage setSoft
+    lappend blockages $blockage
+}
+
+foreach {name limit} $region_density_limits {
+    set at [lsearch -exact $regions $name]
+    lassign [lrange $regions $at+1 $at+4] x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create [block] \
+        [dbu [expr {$core_x + $x0}]] [dbu [expr {$core_y + $y0}]] \
+        [dbu [expr {$core_x + $x1}]] [dbu [expr {$core_y + $y1}]]]
+    $blockage setMaxDensity $limit
+    lappend blockages $blockage
+}
+
+set options [list -density $place_density -random_seed $place_seed]
+if {$timing_driven} {
+    lappend options -timing_driven
+}
+global_placement {*}$options
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
+report_region_density
+save_stage place_global

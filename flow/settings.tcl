@@ -1,0 +1,224 @@
+# ----------------------------------------------------------------
+# settings.tcl: layout settings of sma by flow stage
+# ----------------------------------------------------------------
+
+set kit_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set thread_count 8
+
+# ----------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------
+
+# Technology and cell views are the ones that sign-off reads the layout
+# with (the OpenROAD platform's), because the kit's own technology LEF
+# names via rules that sign-off's does not have.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef   $platform_dir/lef/sg13g2_tech.lef
+set cell_lef   $platform_dir/lef/sg13g2_stdcell.lef
+set rc_file    $platform_dir/setRC.tcl
+set macro_masters {
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+#   corner   standard cells                  memories
+set corners {
+    slow     sg13g2_stdcell_slow_1p08V_125C  slow_1p08V_125C
+    fast     sg13g2_stdcell_fast_1p32V_m40C  fast_1p32V_m55C
+}
+set setup_corner slow
+
+# Ports that the flow times free of the mode's case analysis, so that
+# the shift paths get hold repair and scan_en gets a buffer tree.
+set free_ports {scan_en}
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+
+# Die and core in um, with the core's corner on the site and track
+# grids. The outline is fixed from the first routed cell area.
+set die_width    1650.0
+set die_height   1100.0
+set core_x       15.36
+set core_y       11.34
+set site_name    CoreSite
+set core_sites   3375
+set core_rows    286
+
+set site_width   0.48
+set row_height   3.78
+set core_width   [expr {$core_sites * $site_width}]
+set core_height  [expr {$core_rows * $row_height}]
+
+# Every memory faces its pin edge (south in R0) to a channel. MX turns
+# the pins up. x is "west" or "east", flush with that core edge; y is the
+# lower edge from the core's south side, or "top" for flush with it.
+#   instance               master                            x     y        orient
+set macro_placement {
+    u_fib_list0            RM_IHPSG13_1P_256x48_c2_bm_bist   west  top      R0
+    u_fib_list1            RM_IHPSG13_1P_256x48_c2_bm_bist   west  722.00   MX
+    u_up_list0             RM_IHPSG13_1P_256x48_c2_bm_bist   west  593.22   R0
+    u_up_list1             RM_IHPSG13_1P_256x48_c2_bm_bist   west  354.22   MX
+    u_owner_ram            RM_IHPSG13_2P_256x32_c2_bm_bist   west  0.00     MX
+    g_lane[0].u_coef_ram   RM_IHPSG13_1P_64x64_c2_bm_bist    east  top      R0
+    g_lane[1].u_coef_ram   RM_IHPSG13_1P_64x64_c2_bm_bist    east  512.00   MX
+    u_cand_ram0            RM_IHPSG13_1P_64x64_c2_bm_bist    east  437.64   R0
+    u_cand_ram1            RM_IHPSG13_1P_64x64_c2_bm_bist    east  304.00   MX
+    u_cand_ram2            RM_IHPSG13_1P_64x64_c2_bm_bist    east  229.64   R0
+    u_cand_ram3            RM_IHPSG13_1P_64x64_c2_bm_bist    east  102.00   MX
+}
+set macro_leaf u_macro
+
+# Rows stay this far from every memory. Half the 10 um gap between
+# back-to-back memories is enough to leave no row in it.
+set macro_halo   5.0
+
+# Regions in core coordinates (x0 y0 x1 y1), used for density reports,
+# spare grids and pin edges.
+#   region     x0       y0        x1        y1
+set regions {
+    A1         0.00     845.78    596.48    957.30
+    A2         0.00     478.00    596.48    588.22
+    A3         0.00     141.97    596.48    349.22
+    corridor   601.48   97.00     835.52    1081.08
+    B1         835.52   581.36    1620.00   1011.72
+    B2         835.52   373.36    1620.00   432.64
+    B3         835.52   171.36    1620.00   224.64
+    B4         707.83   0.00      1620.00   97.00
+}
+
+# Ports by edge; the span is in core coordinates along that edge.
+#   edge     from      to        ports
+set pin_sides {
+    left     478.00    588.22    {up_valid up_ready up_data[*]}
+    top      601.48    830.52    {fib_valid fib_ready fib_data[*]}
+    right    0.00      97.00     {match_valid match_ready match_data[*]}
+    bottom   707.83    1620.00   {clk rst_n ring_clk ring_rst_n ring_in_data[*] ring_in_frame
+                                  ring_out_data[*] ring_out_frame scan_en scan_mode scan_in[*] scan_out[*]}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal4
+
+# Tracks on the cells' grid in both directions
+set track_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# Signals stay at Metal5 and below; TopMetal2 is the chip top's.
+set signal_layers    Metal2-Metal5
+set clock_layers     Metal2-Metal5
+set top_signal_layer Metal5
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+
+#   plain flop          scan twin
+set scan_twins {
+    sg13g2_dfrbp_1      sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2      sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1     sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2     sg13g2_sdfrbpq_2
+}
+# Registers that synthesis already maps to a scan cell (set and clear
+# together) keep their cell and get their scan pins rewired.
+set scan_ready {sg13g2_sdfbbp_1}
+
+set scan_data_pin   SCD
+set scan_enable_pin SCE
+set scan_enable_port scan_en
+
+# Chains 0 to 6 shift on clk, chain 7 on ring_clk.
+set scan_chains {
+    clk      {0 1 2 3 4 5 6}
+    ring_clk {7}
+}
+
+# First stages of the synchronizers (sma_sync, sma_reset_sync); the
+# stitch keeps each next to its second stage.
+set sync_first_stage *stage1*
+
+# Chains follow the registers in bands of this height, west to east and
+# back, so that neighbours in a chain are neighbours on the die.
+set scan_band_height 40.0
+set scan_out_buffer  sg13g2_buf_2
+
+# ----------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------
+
+set rail_layer    Metal1
+set rail_width    0.44
+set strap_layer   TopMetal1
+set strap_width   2.20
+set strap_pitch   75.60
+set strap_offset  13.60
+
+# Memory straps over each macro, across its Metal4 supply pins
+set macro_strap_layer  Metal5
+set macro_strap_width  2.00
+set macro_strap_pitch  12.00
+set macro_strap_offset 4.00
+
+# ----------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------
+
+# The channels are sized for about 60% local density. Timing-driven
+# placement works here because scan is swapped and stitched by the
+# flow's own scripts.
+set place_density   0.60
+set timing_driven   1
+set place_seed      1
+
+# Soft blockages at channel mouths (x0 y0 x1 y1, core coordinates)
+set soft_blockages {}
+
+# Regions held under a lower density (percent) during global placement.
+# B2 and B3 carry the candidate memories' wiring along their length, and
+# their routes overflowed at 60%.
+set region_density_limits {B2 45 B3 45}
+
+# ----------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------
+
+set spare_pitch    70.0
+set spare_reach    50.0
+set spare_gates {
+    sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1
+    sg13g2_xor2_1  sg13g2_inv_1  sg13g2_buf_1
+}
+set spare_flop     sg13g2_sdfrbpq_1
+set spare_tie_low  {sg13g2_tielo L_LO}
+set spare_channels {A1 A2 A3 corridor B1 B2 B3 B4}
+set spare_least_share 0.02
+
+# ----------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------
+
+set setup_margin    0.0
+
+# The resolver loop ends at the ownership memory's write port; rev B
+# needs 1.0 ns of its slack.
+set loop_endpoints  {u_owner_ram*/B_*}
+set hold_margin     0.05
+set max_utilization 80
+set max_displacement 100
+
+# Congestion is judged with the router's own layer adjustments, which
+# keep Metal2 free for pin access.
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------
+
+# Cell area over the core less the memories. The outline is sized to
+# the target at RTL freeze; above target plus tolerance the channels
+# are too full to route.
+set utilization_target    56.0
+set utilization_tolerance 4.0
