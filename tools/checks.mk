@@ -1,0 +1,250 @@
+# ----------------------------------------------------------------
+# checks.mk: project checks outside the sign-off command
+# ----------------------------------------------------------------
+
+CHECK_DIR     := build/checks
+CHECK_THREADS ?= 4
+CHECK_CPUS    ?= 8-11
+CHECK_TIMEOUT ?= 1800
+CHECK_PIN     := taskset -c $(CHECK_CPUS)
+CHECK_SIM     := $(CHECK_PIN) timeout $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
+CHECK_PNR     := $(CHECK_PIN) timeout $(CHECK_TIMEOUT) laypnr -exit -no_init -threads $(CHECK_THREADS)
+CHECK_STA     := $(CHECK_PIN) timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Runs of a bad input call this file again on its own
+CHECK_MAKE := $(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST))
+
+# Layouts and netlists of the flow
+SYNTH_NETLIST ?= build/synth/sma.v
+PLACE_DEF     ?= build/flow/sma_place.def
+PLACE_NETLIST ?= build/flow/sma_place.v
+CTS_DEF       ?= build/flow/sma_cts.def
+FINAL_DEF     ?= build/flow/sma_final.def
+FINAL_NETLIST ?= build/flow/sma_final.v
+SCAN_CHAINS   ?= build/flow/sma_scan_chains.tsv
+
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Kit models: SRAMs in their functional view, cells as the kit gives them
+CHECK_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECK_SRAM_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                     $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                     $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
+CHECK_CELLS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_UDP   := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: checks checks-bad
+checks: check-xprop check-scan check-skew check-spares
+checks-bad: check-xprop-bad check-scan-bad check-skew-bad check-spares-bad
+
+# ----------------------------------------------------------------
+# Four-state check
+# ----------------------------------------------------------------
+
+# The RTL always, then every netlist that exists, or those named:
+#   make check-xprop XPROP_NETLISTS=build/flow/sma_final.v
+XPROP_DIR      := $(CHECK_DIR)/xprop
+XPROP_BENCH    := signoff/xprop/sma_xprop_tb.sv
+XPROP_NETLISTS ?= $(wildcard $(SYNTH_NETLIST) $(FINAL_NETLIST))
+
+# A run is named after the file's folder and name (synth_sma, flow_sma_final)
+run_tag = $(notdir $(patsubst %/,%,$(dir $(1))))_$(basename $(notdir $(1)))
+
+# run name, design files, options
+define xprop_run
+	@rm -rf $(XPROP_DIR)/$(1) && mkdir -p $(XPROP_DIR)/$(1)
+	@printf '%s\n' -DFUNCTIONAL $(CHECK_SRAM_MODELS) $(2) $(XPROP_BENCH) -v $(CHECK_CELLS) -v $(CHECK_UDP) \
+	    > $(XPROP_DIR)/$(1)/files.f
+	@echo "xprop $(1): $(if $(filter 1,$(words $(2))),$(2),$(words $(2)) RTL files)"
+	@$(CHECK_SIM) -f $(XPROP_DIR)/$(1)/files.f --top sma_xprop_tb $(3) --cache $(XPROP_DIR)/$(1)/cache \
+	    > $(XPROP_DIR)/$(1)/poppy.log 2>&1; status=$$?; \
+	    grep -h "^unknown\|^checked\|^ring\|^event\|^xprop\|stimulus" $(XPROP_DIR)/$(1)/poppy.log; \
+	    if [ $$status -eq 124 ]; then echo "xprop $(1): no end within $(CHECK_TIMEOUT) s"; fi; \
+	    if [ $$status -ne 0 ] || [ "`tail -1 $(XPROP_DIR)/$(1)/poppy.log`" != "xprop PASS" ]; then \
+	        echo "xprop $(1) FAIL (exit $$status, log $(XPROP_DIR)/$(1)/poppy.log)"; exit 1; fi
+endef
+
+.PHONY: check-xprop check-xprop-rtl check-xprop-netlists check-xprop-bad
+check-xprop: check-xprop-rtl check-xprop-netlists
+
+check-xprop-rtl:
+	$(call xprop_run,rtl,$(CHECK_RTL),)
+
+# Netlists run from X with the cells' timing left out
+check-xprop-netlists:
+	@$(if $(XPROP_NETLISTS),true,echo "xprop: no netlist yet (none of $(SYNTH_NETLIST) $(FINAL_NETLIST))")
+
+define xprop_netlist
+check-xprop-netlists: check-xprop-$(call run_tag,$(1))
+.PHONY: check-xprop-$(call run_tag,$(1))
+check-xprop-$(call run_tag,$(1)):
+	$$(call xprop_run,$(call run_tag,$(1)),$(1),-nospecify)
+endef
+$(foreach netlist,$(XPROP_NETLISTS),$(eval $(call xprop_netlist,$(netlist))))
+
+# Bad input: the upstream writer's reset tied off in a copy of the top,
+# so that up_ready never leaves X.
+XPROP_BAD := $(XPROP_DIR)/bad_input
+
+check-xprop-bad:
+	@rm -rf $(XPROP_BAD) && mkdir -p $(XPROP_BAD)
+	@sed '/sma_up_writer u_up_writer/,/);/s/(core_rst_n)/(1'"'"'b1)/' rtl/sma.sv > $(XPROP_BAD)/sma.sv
+	@! cmp -s rtl/sma.sv $(XPROP_BAD)/sma.sv
+	@if $(CHECK_MAKE) check-xprop-rtl XPROP_DIR=$(XPROP_BAD) \
+	    CHECK_RTL="$(filter-out rtl/sma.sv,$(CHECK_RTL)) $(XPROP_BAD)/sma.sv"; then \
+	    echo "check-xprop passed a design whose upstream writer is never reset"; exit 1; fi
+	@grep -q "^unknown up_ready" $(XPROP_BAD)/rtl/poppy.log
+	@echo "check-xprop-bad: the four-state check failed on the unreset upstream writer, as it must"
+
+# ----------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------
+
+# The latest stitched netlist, or the one named:
+#   make check-scan SCAN_NETLIST=build/flow/sma_place.v
+SCAN_DIR     := $(CHECK_DIR)/scan
+SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACE_NETLIST))
+SCAN_BENCH   := signoff/scan_shift/sma_scan_tb.sv
+SCAN_TRACE   := python3 signoff/scan_shift/scan_chains.py --models $(CHECK_CELLS) \
+                $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
+
+# The kit's flip-flop models give Q no delay, so behind a clock tree of
+# zero-delay buffers a register can take its neighbour's new value in
+# some simulators. A copy with 0.1 ns on Q and Q_N avoids that race.
+# The copy is written again on every run.
+SCAN_CELLS := $(SCAN_DIR)/sg13g2_stdcell_q_delay.v
+
+.PHONY: scan-cells
+scan-cells:
+	@mkdir -p $(dir $(SCAN_CELLS))
+	@sed -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
+	     -e 's/^\(\s*\)not (int_fwire_IQN, int_fwire_IQ);/\1not #0.1 (int_fwire_IQN, int_fwire_IQ);/' \
+	     $(CHECK_CELLS) > $(SCAN_CELLS)
+	@test `diff $(CHECK_CELLS) $(SCAN_CELLS) | grep -c '^>'` -gt 0 || \
+	    { echo "scan: no flip-flop output found in $(CHECK_CELLS)"; rm $(SCAN_CELLS); exit 1; }
+
+# run name, netlist, chain report
+define scan_run
+	@rm -rf $(SCAN_DIR)/$(1) && mkdir -p $(SCAN_DIR)/$(1)
+	@test -f $(2) || { echo "scan $(1): no netlist $(2)"; echo "scan $(1) FAIL"; exit 1; }
+	@if [ -f $(3) ]; then report="--report $(3)"; else report=""; \
+	    echo "scan $(1): no chain report $(3), lengths from the netlist"; fi; \
+	    $(SCAN_TRACE) --netlist $(2) $$report --plusargs $(SCAN_DIR)/$(1)/lengths.f \
+	    > $(SCAN_DIR)/$(1)/trace.log 2>&1; echo $$? > $(SCAN_DIR)/$(1)/trace.status; \
+	    cat $(SCAN_DIR)/$(1)/trace.log
+	@test -s $(SCAN_DIR)/$(1)/lengths.f || { echo "scan $(1) FAIL (no chain lengths)"; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL $(CHECK_SRAM_MODELS) $(2) $(SCAN_BENCH) -v $(SCAN_CELLS) -v $(CHECK_UDP) \
+	    > $(SCAN_DIR)/$(1)/files.f
+	@$(CHECK_SIM) -f $(SCAN_DIR)/$(1)/files.f -f $(SCAN_DIR)/$(1)/lengths.f --top sma_scan_tb -nospecify \
+	    --cache $(SCAN_DIR)/$(1)/cache > $(SCAN_DIR)/$(1)/poppy.log 2>&1; echo $$? > $(SCAN_DIR)/$(1)/sim.status; \
+	    grep -h "^chain\|^ *[0-9] \|^shift\|^scan shift" $(SCAN_DIR)/$(1)/poppy.log; \
+	    if [ `cat $(SCAN_DIR)/$(1)/sim.status` -eq 124 ]; then echo "scan $(1): no end within $(CHECK_TIMEOUT) s"; fi
+	@if [ `cat $(SCAN_DIR)/$(1)/trace.status` -ne 0 ] || [ `cat $(SCAN_DIR)/$(1)/sim.status` -ne 0 ] \
+	    || [ "`tail -1 $(SCAN_DIR)/$(1)/poppy.log`" != "scan shift PASS" ]; then \
+	    echo "scan $(1) FAIL (logs in $(SCAN_DIR)/$(1))"; exit 1; fi
+	@echo "scan $(1) PASS"
+endef
+
+.PHONY: check-scan check-scan-bad
+check-scan: scan-cells
+	$(call scan_run,$(call run_tag,$(SCAN_NETLIST)),$(SCAN_NETLIST),$(SCAN_CHAINS))
+
+# Bad inputs from the same netlist: chain 3 skips one register, and one
+# register of chain 7 is clocked from clk. Both the trace and the
+# simulation must fail on each.
+SCAN_BAD := $(SCAN_DIR)/bad_input
+
+check-scan-bad:
+	@rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	@for fault in short domain; do \
+	    python3 signoff/scan_shift/break_chain.py --netlist $(SCAN_NETLIST) --report $(SCAN_CHAINS) \
+	        --fault $$fault --out $(SCAN_BAD)/sma_$$fault.v || exit 1; \
+	    if $(CHECK_MAKE) check-scan SCAN_DIR=$(SCAN_BAD) SCAN_NETLIST=$(SCAN_BAD)/sma_$$fault.v \
+	        > $(SCAN_BAD)/$$fault.log 2>&1; then \
+	        echo "check-scan passed the fault $$fault"; exit 1; fi; \
+	    grep -h "^fault\|MISS\|FAIL" $(SCAN_BAD)/$$fault.log; \
+	    test `cat $(SCAN_BAD)/bad_input_sma_$$fault/trace.status` -ne 0 || { echo "the trace passed $$fault"; exit 1; }; \
+	    test `cat $(SCAN_BAD)/bad_input_sma_$$fault/sim.status` -ne 0 || { echo "the simulation passed $$fault"; exit 1; }; \
+	done
+	@echo "check-scan-bad: trace and simulation failed on both faults, as they must"
+
+# ----------------------------------------------------------------
+# Clock skew and insertion delay
+# ----------------------------------------------------------------
+
+# The routed layout, else the one after the clock tree, or the one named:
+#   make check-skew SKEW_DEF=build/flow/sma_cts.def
+SKEW_DIR  := $(CHECK_DIR)/skew
+SKEW_DEF  ?= $(firstword $(wildcard $(FINAL_DEF)) $(CTS_DEF))
+SKEW_SPEF ?= $(wildcard $(basename $(SKEW_DEF)).spef)
+SKEW_SDC  ?= constraints/sma_func.sdc
+
+# run name, layout
+define skew_run
+	@mkdir -p $(SKEW_DIR)/$(1)
+	@test -f $(2) || { echo "skew $(1): no layout $(2)"; echo "skew $(1) FAIL"; exit 1; }
+	@failed=0; for corner in slow fast; do \
+	    CHECK_DEF=$(2) CHECK_CORNER=$$corner CHECK_SDC=$(SKEW_SDC) CHECK_SPEF=$(SKEW_SPEF) \
+	        $(CHECK_STA) signoff/clock_skew.tcl > $(SKEW_DIR)/$(1)/$$corner.log 2>&1 || failed=1; \
+	    grep -h "^clock\|^tree\|^fault\|^clk \|^ring_clk \|^Error" $(SKEW_DIR)/$(1)/$$corner.log; \
+	    [ "`tail -1 $(SKEW_DIR)/$(1)/$$corner.log`" = "clock_skew PASS" ] || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "skew $(1) FAIL (logs in $(SKEW_DIR)/$(1))"; exit 1; fi
+	@echo "skew $(1) PASS"
+endef
+
+.PHONY: check-skew check-skew-bad
+check-skew:
+	$(call skew_run,$(call run_tag,$(SKEW_DEF)),$(SKEW_DEF))
+
+# Bad input: the placed layout, whose clocks have no tree yet
+SKEW_BAD := $(SKEW_DIR)/bad_input
+
+check-skew-bad:
+	@rm -rf $(SKEW_BAD) && mkdir -p $(SKEW_BAD)
+	@test -f $(PLACE_DEF) || { echo "check-skew-bad: no layout $(PLACE_DEF)"; exit 1; }
+	@cp $(PLACE_DEF) $(SKEW_BAD)/sma_no_tree.def
+	@if $(CHECK_MAKE) check-skew SKEW_DIR=$(SKEW_BAD) SKEW_DEF=$(SKEW_BAD)/sma_no_tree.def SKEW_SPEF= \
+	    > $(SKEW_BAD)/check.log 2>&1; then \
+	    echo "check-skew passed a layout without clock trees"; exit 1; fi
+	@grep -h "^fault" $(SKEW_BAD)/check.log | sort -u
+	@grep -q "has no clock tree\|outside the tree" $(SKEW_BAD)/check.log
+	@echo "check-skew-bad: the skew check failed on the layout without trees, as it must"
+
+# ----------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------
+
+# The routed layout, else the placed one, or the one named:
+#   make check-spares SPARES_DEF=build/flow/sma_place.def
+SPARES_DIR := $(CHECK_DIR)/spares
+SPARES_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACE_DEF))
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	@mkdir -p $(SPARES_DIR)
+	@test -f $(SPARES_DEF) || { echo "spares: no layout $(SPARES_DEF)"; echo "spares FAIL"; exit 1; }
+	@CHECK_DEF=$(SPARES_DEF) $(CHECK_PNR) signoff/spares.tcl > $(SPARES_DIR)/spares.log 2>&1; status=$$?; \
+	    grep -v "^\[INFO\|^\[WARNING\|^read \|^generated-by" $(SPARES_DIR)/spares.log; \
+	    [ $$status -eq 0 ] && [ "`tail -1 $(SPARES_DIR)/spares.log`" = "spares PASS" ]
+
+# Bad input: groups 100 to 199 renamed out of the spare convention, and
+# the clock pin of spare group 5's flop left open
+SPARES_BAD := $(SPARES_DIR)/bad_input
+
+check-spares-bad:
+	@rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	@test -f $(SPARES_DEF) || { echo "check-spares-bad: no layout $(SPARES_DEF)"; exit 1; }
+	@sed -e 's/spare_1\([0-9][0-9]\)_/other_1\1_/g' -e 's/ ( spare_005_flop CLK )//' \
+	    $(SPARES_DEF) > $(SPARES_BAD)/sma_bad_spares.def
+	@if $(CHECK_MAKE) check-spares SPARES_DIR=$(SPARES_BAD) SPARES_DEF=$(SPARES_BAD)/sma_bad_spares.def \
+	    > $(SPARES_BAD)/check.log 2>&1; then \
+	    echo "check-spares passed a layout with spares missing"; exit 1; fi
+	@grep -h "^fault\|^spare flop" $(SPARES_BAD)/check.log
+	@grep -q "farther than" $(SPARES_BAD)/check.log
+	@grep -q "spare_005_flop: clock from open" $(SPARES_BAD)/check.log
+	@echo "check-spares-bad: the spares check failed on the thinned layout, as it must"
