@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------
+# Makefile: build, check and sign off sma
+# ----------------------------------------------------------------
+
+export PDK_ROOT ?= /opt/pdk
+
+SIGNOFF_CONFIG := signoff/sma.toml
+
+# Layouts that the flow writes
+FLOW_DIR      ?= build/flow
+PLACE_DEF     ?= $(FLOW_DIR)/sma_place.def
+PLACE_NETLIST ?= $(FLOW_DIR)/sma_place.v
+FINAL_DEF     ?= build/flow/sma_final.def
+FINAL_GDS     ?= build/flow/sma_final.gds
+
+.DEFAULT_GOAL := all
+.PHONY: all
+all: synth
+
+# Tool steps
+include tools/synth.mk
+include tools/equiv.mk
+-include tools/sim.mk
+-include tools/pnr.mk
+-include tools/route.mk
+-include tools/checks.mk
+
+# ----------------------------------------------------------------
+# Test cases
+# ----------------------------------------------------------------
+
+.PHONY: cases
+cases:
+	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+
+# Constraints and taps on a placed DEF (or a netlist, as EARLY=...)
+EARLY ?= $(PLACE_DEF)
+
+.PHONY: signoff-early signoff
+signoff-early: $(EARLY)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY) --out build/signoff/early
+
+# The project's own checks that the sign-off command does not make
+SIGNOFF_CHECKS += check-floorplan utilization
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+
+CI_STEPS := ci-sources place-global place ci-equiv signoff-early check-floorplan check-floorplan-bad place-global-bad
+
+.PHONY: ci ci-sources ci-equiv
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        break; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-equiv: $(PLACE_NETLIST)
+	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)
