@@ -37,6 +37,13 @@ cases:
 # Sign-off
 # ----------------------------------------------------------------
 
+# Supply feed points at the chip top's TopMetal2 crossings, pitch in um
+FEED_PITCH ?= 100
+
+.PHONY: feed-points
+feed-points: $(FINAL_DEF)
+	python3 signoff/feed_points.py $(FINAL_DEF) $(FEED_PITCH) signoff/sma_feed.toml
+
 # Constraints and taps on a placed DEF (or a netlist, as EARLY=...)
 EARLY ?= $(PLACE_DEF)
 

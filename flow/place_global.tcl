@@ -19,6 +19,15 @@ check_macros
 check_supplies
 
 # ----------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------
+
+# Every switching port gets its own buffer, so that the port's load and
+# drive are one known cell and the register behind it can be placed
+# freely in its channel. Clock inputs are left to the tree builder.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
 

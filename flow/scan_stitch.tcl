@@ -147,7 +147,18 @@ foreach index [lsort -integer [dict keys $chains]] {
         [[block] findBTerm scan_in\[$index\]] connect $input
     }
 
-    set previous $input
+    # The port drives one buffer, the same cell as at the outputs, so that
+    # every switching port sees a buffer, and the buffer drives the chain.
+    set buffer [odb::dbInst_create [block] [$database findMaster $scan_out_buffer] scan_in_buffer_$index]
+    set buffered [odb::dbNet_create [block] scan_in_buffered_$index]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $buffered
+    lassign [centre [lindex $members 0]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+
+    set previous $buffered
     set position 0
     foreach inst $members {
         set data [$inst findITerm $scan_data_pin]

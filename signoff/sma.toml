@@ -2,17 +2,20 @@
 # sma.toml: sign-off configuration of sma
 # ----------------------------------------------------------------
 
-include = "signoff/sma.limits.toml"
+include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/sma.v"
-def   = "build/flow/sma_final.def"
-gds   = "build/flow/sma_final.gds"
+def   = "$flow/sma_final.def"
+gds   = "$flow/sma_final.gds"
 
 # ----------------------------------------------------------------
 # Modes
