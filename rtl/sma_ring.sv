@@ -236,7 +236,18 @@ module sma_ring (
 
   assign report_done = (at_rdata_first ? acknowledged : answered) & access_open & ~core_reset_seen;
   assign rdata_index = 3'(position - BYTE_RDATA);
-  assign return_byte = read_data[8*(5-rdata_index) +: 8];
+
+  // Read data, most significant byte first
+  always_comb begin
+    case (rdata_index)
+      3'd0:    return_byte = read_data[47:40];
+      3'd1:    return_byte = read_data[39:32];
+      3'd2:    return_byte = read_data[31:24];
+      3'd3:    return_byte = read_data[23:16];
+      3'd4:    return_byte = read_data[15:8];
+      default: return_byte = read_data[7:0];
+    endcase
+  end
 
   always_comb begin
     next_byte = ring_in_data;
