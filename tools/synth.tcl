@@ -74,6 +74,11 @@ set_keep_registers
 # instance, then written flat.
 set_keep_hierarchy -all -across
 
+# The ownership compare keeps its borders, because optimization across
+# them drops the kept nets select_proposal and entry_stations, which the
+# metal-only tie-break change starts from.
+set_keep_hierarchy sma_resolver_compare
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # ----------------------------------------------------------------
