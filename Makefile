@@ -37,6 +37,19 @@ cases:
 # Sign-off
 # ----------------------------------------------------------------
 
+# Nets and registers that the metal-only rev B change builds on
+REVB_NETLIST ?= $(FINAL_DEF:.def=.v)
+
+.PHONY: check-revb check-revb-bad
+check-revb: $(REVB_NETLIST)
+	python3 signoff/check_revb_nets.py $(REVB_NETLIST)
+
+# The same netlist with the final select renamed must fail.
+check-revb-bad: $(REVB_NETLIST)
+	@mkdir -p build/checks
+	sed 's/select_proposal/select_renamed/g' $(REVB_NETLIST) > build/checks/revb_bad.v
+	! python3 signoff/check_revb_nets.py build/checks/revb_bad.v
+
 # Supply feed points at the chip top's TopMetal2 crossings, pitch in um
 FEED_PITCH ?= 100
 
