@@ -93,7 +93,7 @@ detailed_placement -max_displacement $max_displacement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 connect_supplies

@@ -129,7 +129,7 @@ if {$eco_script ne ""} {
     set fill_removed 1
     repair_design
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $max_utilization
 }
 
 # Only new, resized and moved cells are legalized. Every other cell is locked

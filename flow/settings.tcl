@@ -200,7 +200,11 @@ set spare_least_share 0.02
 # Placement and repair
 # ----------------------------------------------------------------
 
-set setup_margin    0.0
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# flow's nominal extraction, which cost up to 0.5 ns on long nets driven
+# by small repair buffers. Repair keeps this much setup slack in hand,
+# for hold repair too, so that sign-off still meets.
+set setup_margin    0.30
 
 # The resolver loop ends at the ownership memory's write port; rev B
 # needs 1.0 ns of its slack.
