@@ -14,16 +14,15 @@ ports and registers are given in the specification (Ushuaia-SMA specification) a
 specification (Ushuaia-SMA interface). Rev A and rev B share the outline, the pins and every layer
 below Metal1.
 
-The outline is fixed at RTL freeze. Until then the figures below are those of the first
-floorplan and are estimates. They are given in the following table.
+The outline was fixed at RTL freeze. It is given in the following table.
 
 ========================= ======================= ===========================
 Item                      Value                   Status
 ========================= ======================= ===========================
-die                       about 1,650 x 1,100 um  first floorplan, estimate
-die area                  about 1.82 mm2          first floorplan, estimate
-core                      about 1,620 x 1,080 um  first floorplan, estimate
-core origin in the die    about (15, 10) um       first floorplan, estimate
+die                       1,570.62 x 1,047.08 um  fixed at RTL freeze
+die area                  1.645 mm2               fixed at RTL freeze
+core                      1,540.32 x 1,028.16 um  fixed at RTL freeze
+core origin in the die    (15.36, 11.34) um       fixed at RTL freeze
 macros                    11 SRAMs, 682,600 um2   at LANES = 2
 ========================= ======================= ===========================
 
@@ -37,10 +36,10 @@ interfaces are given in the following table.
 ========== ===================================== ========================= ====
 Edge       Interface                             Span in the core (um)     Pins
 ========== ===================================== ========================= ====
-west       upstream segments (up_*)              y 473 to 593              50
-north      fibre segments (fib_*)                x 596 to 836              50
-east       matches and trailers (match_*)        y 0 to 102, 166 to 230    50
-south      ring, clocks, resets, scan            x 703 to 1,620            40
+west       upstream segments (up_*)              y 437 to 546              50
+north      fibre segments (fib_*)                x 601 to 751              50
+east       matches and trailers (match_*)        y 0 to 57                 50
+south      ring, clocks, resets, scan            x 708 to 1,540            40
 ========== ===================================== ========================= ====
 
 The block assumes the outside delays in the following table. They count from the mean arrival of

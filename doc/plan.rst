@@ -561,39 +561,40 @@ these rules:
   serve both.
 - Macros that stand back to back keep a gap of 10 um for spacing and the supply straps. The gap
   holds no rows, because cells in it could be wired only from its ends.
-- A corridor 240 um wide and free of macros runs from the north edge to the south band, between a
-  west tower (lists and ownership table) and an east tower (coefficients and candidates). It
-  carries every north-south net.
+- A corridor about 160 um wide and free of macros runs from the north edge to the south band,
+  between a west tower (lists and ownership table) and an east tower (coefficients and candidates).
+  It carries every north-south net.
 
 13.2 Regions
 ------------
 
-The first floorplan has a core of about 1,620 x 1,080 um. Coordinates are in um from the core's
-south-west corner. The regions are listed from north to south in the following table.
+The floorplan at RTL freeze has a core of 1,540.32 x 1,028.16 um (section 16.2). Coordinates are
+in um from the core's south-west corner. The regions are listed from north to south in the
+following table.
 
 ========= ============== ============== ====================================================================
 Region    x              y              Contents
 ========= ============== ============== ====================================================================
-F0, R0    0 to 596       961 to 1,080   fibre list bank 0
-A1        0 to 596       841 to 961     fibre list ports, fibre side of the window
-F1, MX    0 to 596       722 to 841     fibre list bank 1
-U0, R0    0 to 596       593 to 712     upstream list bank 0
-A2        0 to 596       473 to 593     upstream writer, upstream list ports, upstream side of the window
-U1, MX    0 to 596       354 to 473     upstream list bank 1
-A3        0 to 596       137 to 354     resolver, ownership loop, fibre state
+F0, R0    0 to 596       909 to 1,028   fibre list bank 0
+A1        0 to 596       799 to 909     fibre list ports, fibre side of the window
+F1, MX    0 to 596       680 to 799     fibre list bank 1
+U0, R0    0 to 596       551 to 670     upstream list bank 0
+A2        0 to 596       432 to 551     upstream writer, upstream list ports, upstream side of the window
+U1, MX    0 to 596       313 to 432     upstream list bank 1
+A3        0 to 596       137 to 313     resolver, ownership loop, fibre state
 O, MX     0 to 703       0 to 137       ownership table
-corridor  596 to 836     102 to 1,080   north port and fibre writer at the top, lane inputs beside B1,
+corridor  596 to 756     62 to 1,028    north port and fibre writer at the top, lane inputs beside B1,
                                         window below
-K0, R0    836 to 1,620   1,016 to 1,080 coefficients of lane 0
-B1        836 to 1,620   576 to 1,016   lanes
-K1, MX    836 to 1,620   512 to 576     coefficients of lane 1
-C0, R0    836 to 1,620   438 to 502     candidate bank 0, even fibre segments
-B2        836 to 1,620   368 to 438     candidate sort, bank 0 write port
-C1, MX    836 to 1,620   304 to 368     candidate bank 0, odd fibre segments
-C2, R0    836 to 1,620   230 to 294     candidate bank 1, even fibre segments
-B3        836 to 1,620   166 to 230     bank 1 write port, candidate fetch
-C3, MX    836 to 1,620   102 to 166     candidate bank 1, odd fibre segments
-B4        703 to 1,620   0 to 102       output stage, registers, ring interface, synchronizers
+K0, R0    756 to 1,540   964 to 1,028   coefficients of lane 0
+B1        756 to 1,540   531 to 964     lanes
+K1, MX    756 to 1,540   466 to 531     coefficients of lane 1
+C0, R0    756 to 1,540   392 to 456     candidate bank 0, even fibre segments
+B2        756 to 1,540   334 to 392     candidate sort, bank 0 write port
+C1, MX    756 to 1,540   270 to 334     candidate bank 0, odd fibre segments
+C2, R0    756 to 1,540   195 to 260     candidate bank 1, even fibre segments
+B3        756 to 1,540   127 to 195     bank 1 write port, candidate fetch
+C3, MX    756 to 1,540   62 to 127      candidate bank 1, odd fibre segments
+B4        703 to 1,540   0 to 62        output stage, registers, ring interface, synchronizers
 ========= ============== ============== ====================================================================
 
 The corridor's foot is cut by O up to x = 703 below y = 137. The 10 um gaps between F1 and U0,
@@ -631,6 +632,32 @@ come out at 65%, about 23,000 um2 short. If the first synthesis confirms these f
 grow by about 20 um each and A3 shrinks by 40 um, and B4 takes 4 um from B3, which moves only C3.
 Neither change alters the core outline.
 
+At RTL freeze the core was cut to the outline of section 16.2, which takes 80 um from the
+corridor's width and 53 um from the height of each tower. The height came out of the channels
+that had the most room in the first full pass, and B3 gained two rows for the candidate wiring
+that leaves it westward. The rows and densities of the first pass's placed layout, and those of
+the placed and routed layout at RTL freeze, are given in the following table.
+
+========= =========== ============= ==== ========== ====== ======
+Region    First, rows First, placed Rows Rows (um2) Placed Routed
+========= =========== ============= ==== ========== ====== ======
+A1        29          53.2%         26   58,622     65.9%  73.1%
+A2        28          59.9%         28   63,131     65.7%  70.8%
+A3        54          49.4%         43   96,952     64.7%  67.5%
+corridor  260         51.8%         256  138,137    62.2%  65.2%
+B1        113         52.4%         111  329,152    62.9%  65.2%
+B2        15          35.5%         12   35,584     39.4%  44.9%
+B3        13          39.0%         15   44,480     34.6%  37.6%
+B4        25          35.8%         15   47,218     22.8%  23.9%
+========= =========== ============= ==== ========== ====== ======
+
+The west channels run above 60% because the height of the west tower is fixed by its five macros,
+and the clock tree and hold cells raise A1 and A2 by a further 5 to 7 points after placement. The
+layout routed without violations at these densities. B2 and B3 are held under 45% during global
+placement, because the candidate memories' wiring runs along them. Without that limit the trial
+placement reached 72% and 67% there, and its global route overflowed by 5,662 tracks against
+1,013.
+
 13.4 Pins
 ---------
 
@@ -640,18 +667,18 @@ given in the following table.
 ============================= ===== ============================ ==== ==========================
 Interface                     Edge  Span (um)                    Pins Channel
 ============================= ===== ============================ ==== ==========================
-west (up_*)                   west  y 473 to 593                 50   A2
-north (fib_*)                 north x 596 to 836                 50   corridor, fibre writer
-east (match_*)                east  y 0 to 102 and 166 to 230    50   B4 and B3
-ring, clocks, resets, scan    south x 703 to 1,620               40   B4
+west (up_*)                   west  y 437 to 546                 50   A2
+north (fib_*)                 north x 601 to 751                 50   corridor, fibre writer
+east (match_*)                east  y 0 to 57                    50   B4
+ring, clocks, resets, scan    south x 708 to 1,540               40   B4
 ============================= ===== ============================ ==== ==========================
 
 13.5 South gap
 --------------
 
 Every net between band B4 and the rest of the block passes through the foot of the corridor,
-between O (to x = 703) and C3 (from x = 836), a gap of about 133 um. The nets are counted in the
-following table.
+between O (to x = 703) and C3 (from x = 756), a gap of about 53 um, or along the die's east edge
+outside the core. The planned nets are counted in the following table.
 
 ============================================================================= =====
 Nets                                                                          Count
@@ -664,9 +691,17 @@ clock and reset trunks, scan_en, chains 0 to 6 in and out                     17
 total                                                                         200
 ============================================================================= =====
 
-Metal2 and Metal4 run north to south at a pitch of 0.48 um, so the gap has about 277 tracks on
-each, 554 in all, and the 200 nets take about 36% of them. The corridor below y = 137 holds only
-buffers on these nets, and its congestion is checked at the trial placement.
+Metal2 and Metal4 run north to south at a pitch of 0.48 um, so the gap has about 110 tracks on
+each, 220 in all, and the 200 planned nets would take about 91% of them. Two settings of global
+placement keep the count down. The gap below y = 142 is a soft blockage, so it holds no logic,
+only one spare group and a few buffers. Band B4 is held under 35% density, so it takes the output
+stage, the port buffers and its spare groups but none of the resolver's compare and candidate
+logic. On a trial with a gap of 64 um and neither setting, that logic spread into B4 and the gap,
+297 nets crossed, and the global route overflowed in the gap by about 800 tracks. The registers
+and the ring interface are placed in B1 beside the coefficient memories, so the coefficient
+access does not cross the gap. In the routed layout about 130 nets join B4 to the rest. About
+108 of them cross the gap on 40 Metal2 and 69 Metal4 tracks, half of its tracks, and the others
+run along the east edge.
 
 14 Power grid
 =============
@@ -796,18 +831,39 @@ configuration of its own.
 
 Utilization is the standard-cell area divided by the core area less the macro area. The cell area
 includes spares, tie cells, clock tree and repair buffers, and excludes fill. The project's own
-script measures it on the placed and routed design, and the target is 56%. The sign-off
-command's figure utilisation_pct counts the macros as well and reads about 73% for this core. It
-is reported but is not held to the target.
+script measures it on the placed and routed design, and the target is 56%. On the outline of
+section 16.2 the routed layout of the RTL freeze run, from a synthesis netlist of 20,801 cells,
+measures 55.8%, with 29,321 cells and 503,113 um2 in 901,094 um2 of core outside the macros. The
+sign-off command's figure utilisation_pct counts the macros as well, which gives about 75% for
+this core. It is reported but is not held to the target.
 
 16.2 Core and die
 -----------------
 
-At the mean of 19.4 um2 a cell, the 31,000 planned cells take about 600,000 um2. At 56% they need
-about 1,070,000 um2 of core outside the macros, and with the macros' 682,600 um2 the core is
-about 1.75 mm2. A core of 1,620 x 1,080 um (1,749,600 um2, 3:2) gives 56.2%, and the die, a 3:2
-rectangle around it, is about 1,650 x 1,100 um (1.82 mm2). These are estimates. The outline is
-fixed at RTL freeze from the routed cell area of the first full pass.
+The outline was fixed at RTL freeze from the routed cell area. The first full pass, on the first
+floorplan's core of 1,620 x 1,081 um, routed 515,596 um2 of cells. At 56% that needs 920,700 um2
+of core outside the macros, and with the macros' 682,600 um2 a core of about 1,603,300 um2. On a
+core of that size (1,551.84 x 1,035.72 um) the routed cell area fell to 506,804 um2, which is
+54.8%. The smaller channels took 227 spare groups instead of 273 (6,400 um2 less), placement
+repair took 1,700 um2 less, and the run's synthesis netlist had 119 cells fewer. The core was
+therefore sized again from 506,804 um2, to about 1,587,600 um2, and rounded down to whole rows
+(3.78 um) and sites (0.48 um). The die is a 3:2 rectangle around the core with the first
+floorplan's margins, the east one 0.3 um wider to keep the core a whole number of sites, and the
+core's south-west corner lies on the site and track grids. The outline is given in the following
+table.
+
+=============================== ========================== ============
+Item                            Size (um)                  Area (um2)
+=============================== ========================== ============
+die                             1,570.62 x 1,047.08        1,644,565
+core                            1,540.32 x 1,028.16        1,583,695
+core, in sites and rows         3,209 sites x 272 rows
+core origin in the die          (15.36, 11.34)
+margins west, east              15.36, 14.94
+margins south, north            11.34, 7.58
+macros                                                     682,601
+core less macros                                           901,094
+=============================== ========================== ============
 
 16.3 Register to register
 -------------------------

@@ -38,14 +38,16 @@ set free_ports {scan_en}
 # ----------------------------------------------------------------
 
 # Die and core in um, with the core's corner on the site and track
-# grids. The outline is fixed from the first routed cell area.
-set die_width    1650.0
-set die_height   1100.0
+# grids. The outline is fixed at RTL freeze: the core less the memories
+# is sized for the routed cell area at 56%, and the die is a 3:2
+# rectangle around the core.
+set die_width    1570.62
+set die_height   1047.08
 set core_x       15.36
 set core_y       11.34
 set site_name    CoreSite
-set core_sites   3375
-set core_rows    286
+set core_sites   3209
+set core_rows    272
 
 set site_width   0.48
 set row_height   3.78
@@ -55,19 +57,22 @@ set core_height  [expr {$core_rows * $row_height}]
 # Every memory faces its pin edge (south in R0) to a channel. MX turns
 # the pins up. x is "west" or "east", flush with that core edge; y is the
 # lower edge from the core's south side, or "top" for flush with it.
+# Each channel is a whole number of rows (A1 26, A2 28, A3 43, B1 111,
+# B2 12, B3 15, B4 15), and the memories sit so that their halos end
+# just short of those rows.
 #   instance               master                            x     y        orient
 set macro_placement {
     u_fib_list0            RM_IHPSG13_1P_256x48_c2_bm_bist   west  top      R0
-    u_fib_list1            RM_IHPSG13_1P_256x48_c2_bm_bist   west  722.00   MX
-    u_up_list0             RM_IHPSG13_1P_256x48_c2_bm_bist   west  593.22   R0
-    u_up_list1             RM_IHPSG13_1P_256x48_c2_bm_bist   west  354.22   MX
+    u_fib_list1            RM_IHPSG13_1P_256x48_c2_bm_bist   west  679.78   MX
+    u_up_list0             RM_IHPSG13_1P_256x48_c2_bm_bist   west  551.00   R0
+    u_up_list1             RM_IHPSG13_1P_256x48_c2_bm_bist   west  313.00   MX
     u_owner_ram            RM_IHPSG13_2P_256x32_c2_bm_bist   west  0.00     MX
     g_lane[0].u_coef_ram   RM_IHPSG13_1P_64x64_c2_bm_bist    east  top      R0
-    g_lane[1].u_coef_ram   RM_IHPSG13_1P_64x64_c2_bm_bist    east  512.00   MX
-    u_cand_ram0            RM_IHPSG13_1P_64x64_c2_bm_bist    east  437.64   R0
-    u_cand_ram1            RM_IHPSG13_1P_64x64_c2_bm_bist    east  304.00   MX
-    u_cand_ram2            RM_IHPSG13_1P_64x64_c2_bm_bist    east  229.64   R0
-    u_cand_ram3            RM_IHPSG13_1P_64x64_c2_bm_bist    east  102.00   MX
+    g_lane[1].u_coef_ram   RM_IHPSG13_1P_64x64_c2_bm_bist    east  466.16   MX
+    u_cand_ram0            RM_IHPSG13_1P_64x64_c2_bm_bist    east  391.80   R0
+    u_cand_ram1            RM_IHPSG13_1P_64x64_c2_bm_bist    east  269.60   MX
+    u_cand_ram2            RM_IHPSG13_1P_64x64_c2_bm_bist    east  195.24   R0
+    u_cand_ram3            RM_IHPSG13_1P_64x64_c2_bm_bist    east  62.30    MX
 }
 set macro_leaf u_macro
 
@@ -79,23 +84,23 @@ set macro_halo   5.0
 # spare grids and pin edges.
 #   region     x0       y0        x1        y1
 set regions {
-    A1         0.00     845.78    596.48    957.30
-    A2         0.00     478.00    596.48    588.22
-    A3         0.00     141.97    596.48    349.22
-    corridor   601.48   97.00     835.52    1081.08
-    B1         835.52   581.36    1620.00   1011.72
-    B2         835.52   373.36    1620.00   432.64
-    B3         835.52   171.36    1620.00   224.64
-    B4         707.83   0.00      1620.00   97.00
+    A1         0.00     803.56    596.48    904.38
+    A2         0.00     436.78    596.48    546.00
+    A3         0.00     141.97    596.48    308.00
+    corridor   601.48   57.30     755.84    1028.16
+    B1         755.84   535.52    1540.32   958.80
+    B2         755.84   338.96    1540.32   386.80
+    B3         755.84   131.66    1540.32   190.24
+    B4         707.83   0.00      1540.32   57.30
 }
 
 # Ports by edge; the span is in core coordinates along that edge.
 #   edge     from      to        ports
 set pin_sides {
-    left     478.00    588.22    {up_valid up_ready up_data[*]}
-    top      601.48    830.52    {fib_valid fib_ready fib_data[*]}
-    right    0.00      97.00     {match_valid match_ready match_data[*]}
-    bottom   707.83    1620.00   {clk rst_n ring_clk ring_rst_n ring_in_data[*] ring_in_frame
+    left     436.78    546.00    {up_valid up_ready up_data[*]}
+    top      601.48    750.84    {fib_valid fib_ready fib_data[*]}
+    right    0.00      57.30     {match_valid match_ready match_data[*]}
+    bottom   707.83    1540.32   {clk rst_n ring_clk ring_rst_n ring_in_data[*] ring_in_frame
                                   ring_out_data[*] ring_out_frame scan_en scan_mode scan_in[*] scan_out[*]}
 }
 set pin_layer_horizontal Metal3
@@ -173,13 +178,19 @@ set place_density   0.60
 set timing_driven   1
 set place_seed      1
 
-# Soft blockages at channel mouths (x0 y0 x1 y1, core coordinates)
-set soft_blockages {}
+# Soft blockages at channel mouths (x0 y0 x1 y1, core coordinates).
+# The corridor's foot, 53 um wide between the ownership table and C3,
+# carries most nets between B4 and the rest, so it is kept free of cells.
+set soft_blockages {
+    702.83   57.30    755.84    141.97
+}
 
 # Regions held under a lower density (percent) during global placement.
 # B2 and B3 carry the candidate memories' wiring along their length, and
-# their routes overflowed at 60%.
-set region_density_limits {B2 45 B3 45}
+# their routes overflowed at 60%. Held under 35%, B4 takes its own logic
+# but no spill of the resolver, which more than doubled the nets through
+# the corridor's foot and overflowed it.
+set region_density_limits {B2 45 B3 45 B4 35}
 
 # ----------------------------------------------------------------
 # Spares
