@@ -151,3 +151,14 @@ place-global-bad: $(FLOW_DIR)/sma_power_grid.odb
 	$(call gate_case,unconstrained,$(GATE_BAD)/unconstrained.sdc,check_setup found gaps)
 	$(call gate_case,turned,$(FLOW_SDC),macros: )
 	$(call gate_case,supply,$(FLOW_SDC),supplies: )
+
+# Picture of the routed layout, and its small copy for the run records
+$(FLOW_DIR)/sma_final.png: $(FLOW_DIR)/sma_final.def flow/picture.tcl
+	@PICTURE_DEF=$(FLOW_DIR)/sma_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE) -no_init -no_splash -exit -threads $(PNR_THREADS) flow/picture.tcl \
+	    > $(FLOW_DIR)/picture_final.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_final.log; rm -f $@; exit 1; }
+	@test -s $@
+
+.PHONY: picture
+picture: $(FLOW_DIR)/sma_final.png
+	convert $< -resize 480x -colors 32 PNG8:runs/sma_layout.png
