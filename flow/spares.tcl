@@ -74,6 +74,9 @@ foreach {name x0 y0 x1 y1} $regions {
 # and the reset net of the nearest register that has one.
 set anchors {}
 foreach inst [scan_registers] {
+    # The reset synchronizers' own registers take the raw reset, which
+    # must reach no other register, so they lend no reset net.
+    if {[string match {u_*_reset.stage*} [$inst getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL"} continue
     set root [clock_root $clock]
