@@ -65,7 +65,7 @@ signoff-early: $(EARLY)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY) --out build/signoff/early
 
 # The project's own checks that the sign-off command does not make
-SIGNOFF_CHECKS += check-floorplan utilization checks check-revb
+SIGNOFF_CHECKS += check-floorplan utilization-final checks check-revb
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) --no-print-directory feed-points

@@ -63,6 +63,6 @@ if {$utilization > $utilization_target + $utilization_tolerance} {
         $utilization $utilization_tolerance]
 }
 if {$utilization < $utilization_target - $utilization_tolerance} {
-    puts [format "note: utilization %.1f%% lies under the target, so the outline can shrink at RTL freeze" \
-        $utilization]
+    error [format "utilization: %.1f%% is under the target by more than %.1f%%" \
+        $utilization $utilization_tolerance]
 }
