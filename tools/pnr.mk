@@ -99,6 +99,20 @@ utilization: $(PLACE_DEF)
 	@CHECK_DEF=$(PLACE_DEF) $(CHECK_RUN) signoff/utilization.tcl > $(FLOW_DIR)/utilization.log 2>&1; \
 	    status=$$?; grep "utilization\|note:" $(FLOW_DIR)/utilization.log; exit $$status
 
+# The routed layout, as sign-off judges it
+.PHONY: utilization-final utilization-bad
+utilization-final: $(FLOW_DIR)/sma_final.def
+	@CHECK_DEF=$(FLOW_DIR)/sma_final.def $(CHECK_RUN) signoff/utilization.tcl > $(FLOW_DIR)/utilization_final.log 2>&1; \
+	    status=$$?; grep "utilization\|note:" $(FLOW_DIR)/utilization_final.log; exit $$status
+
+# The floorplan alone, before placement adds its cells, must fail low.
+utilization-bad: $(FLOW_DIR)/sma_floorplan.def
+	@mkdir -p $(FLOW_DIR)/bad
+	@if CHECK_DEF=$(FLOW_DIR)/sma_floorplan.def $(CHECK_RUN) signoff/utilization.tcl \
+	    > $(FLOW_DIR)/bad/utilization.log 2>&1; then \
+	    echo "utilization-bad: the check passed a layout it must fail"; exit 1; fi
+	@grep "^utilization" $(FLOW_DIR)/bad/utilization.log | tail -2
+
 # The check must fail on a layout whose first memory is turned by 180
 # degrees (DEF orientation S), made here from the placed DEF.
 FLOOR_BAD_DEF := $(FLOW_DIR)/bad/sma_place_turned.def
