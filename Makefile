@@ -50,6 +50,30 @@ check-revb-bad: $(REVB_NETLIST)
 	sed 's/select_proposal/select_renamed/g' $(REVB_NETLIST) > build/checks/revb_bad.v
 	! python3 signoff/check_revb_nets.py build/checks/revb_bad.v
 
+# Setup slack of the resolver's ownership loop, kept for rev B. Sign-off's
+# slow-corner parasitics are used where a sign-off run left them.
+LOOP_DEF  ?= $(FINAL_DEF)
+LOOP_SPEF ?= $(firstword $(wildcard build/signoff/sma/parasitics/slow_1p08V_125C.spef) $(FINAL_DEF:.def=.spef))
+LOOP_RUN  := openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: check-loop check-loop-bad
+check-loop: $(LOOP_DEF)
+	@mkdir -p build/checks/loop
+	@CHECK_DEF=$(LOOP_DEF) CHECK_SDC=constraints/sma_func.sdc CHECK_SPEF=$(LOOP_SPEF) \
+	    $(LOOP_RUN) signoff/loop_slack.tcl > build/checks/loop/check.log 2>&1; status=$$?; \
+	    grep "^loop_slack" build/checks/loop/check.log; \
+	    test $$status -eq 0 && test "`tail -1 build/checks/loop/check.log`" = "loop_slack PASS"
+
+# The same layout timed 1.5 ns faster must miss the reserve.
+check-loop-bad: $(LOOP_DEF)
+	@mkdir -p build/checks/loop
+	sed 's/^set clk_period      7.142/set clk_period      5.642/' constraints/sma_func.sdc > build/checks/loop/fast_func.sdc
+	cp constraints/sma.sdc build/checks/loop/sma.sdc
+	@if CHECK_DEF=$(LOOP_DEF) CHECK_SDC=build/checks/loop/fast_func.sdc CHECK_SPEF=$(LOOP_SPEF) \
+	    $(LOOP_RUN) signoff/loop_slack.tcl > build/checks/loop/bad.log 2>&1; then \
+	    echo "check-loop-bad: the check passed a layout it must fail"; exit 1; fi
+	@grep "^loop_slack" build/checks/loop/bad.log
+
 # Supply feed points at the chip top's TopMetal2 crossings, pitch in um
 FEED_PITCH ?= 100
 
@@ -65,7 +89,7 @@ signoff-early: $(EARLY)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY) --out build/signoff/early
 
 # The project's own checks that the sign-off command does not make
-SIGNOFF_CHECKS += check-floorplan utilization-final checks check-revb
+SIGNOFF_CHECKS += check-floorplan utilization-final checks check-revb check-loop
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) --no-print-directory feed-points
