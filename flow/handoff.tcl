@@ -1,0 +1,485 @@
+# ----------------------------------------------------------------
+# handoff.tcl: abstract and timing views for the chip top
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set step    $::env(HANDOFF_STEP)
+set out_dir $::env(HANDOFF_DIR)
+file mkdir $out_dir
+
+# The extraction rules are nominal only. Sign-off takes the wire
+# capacitance of the slow corner as 1.12 times the nominal and that of
+# the fast corner as 0.88 times, and the views follow it.
+#   corner  standard cells                  memories         volts  deg C  wire capacitance
+set view_corners {
+    slow    sg13g2_stdcell_slow_1p08V_125C  slow_1p08V_125C  1.08   125    1.12
+    typ     sg13g2_stdcell_typ_1p20V_25C    typ_1p20V_25C    1.20   25     1.00
+    fast    sg13g2_stdcell_fast_1p32V_m40C  fast_1p32V_m55C  1.32   -40    0.88
+}
+
+# ----------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------
+
+if {$step eq "abstract"} {
+    read_db $::env(HANDOFF_ODB)
+    set tech [[ord::get_db] getTech]
+
+    # Signal wiring by layer
+    set top_number [[$tech findLayer $top_signal_layer] getNumber]
+    set decoder [odb::dbWireDecoder]
+    set used {}
+    set above {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        $decoder begin [$net getWire]
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer eq "NULL"} continue
+            dict incr used [$layer getName]
+            if {[$layer getNumber] > $top_number} {
+                dict set above [$net getName] [$layer getName]
+            }
+        }
+    }
+    puts "abstract: signal wiring on [lsort [dict keys $used]]"
+    if {[dict size $above]} {
+        dict for {net layer} $above {
+            puts "abstract: net $net has wiring on $layer"
+        }
+        error "abstract: [dict size $above] signal nets above $top_signal_layer"
+    }
+
+    # Every layer in use is blocked over the whole die, TopMetal1 with
+    # its supply straps too, since the chip top may route only on
+    # TopMetal2 over the block. The straps stay pins.
+    write_abstract_lef -bloat_occupied_layers $out_dir/sma.lef
+}
+
+# ----------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------
+
+# One corner a session: with several loaded, a view can take another
+# corner's figures.
+if {$step eq "timing"} {
+    set corner   $::env(HANDOFF_CORNER)
+    set view_dir $out_dir/timing/$corner
+    file mkdir $view_dir/sdc
+    set found 0
+    foreach {name cells memories volts degrees scale} $view_corners {
+        if {$name eq $corner} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        error "timing view: no corner $corner"
+    }
+
+    # The mode's constraints without set_driving_cell, because
+    # write_timing_model would count the driver into every arc. The
+    # mode file sources its neighbours, so the whole folder is copied.
+    set mode_sdc $::env(HANDOFF_SDC)
+    set dropped 0
+    foreach file [glob [file dirname $mode_sdc]/*.sdc] {
+        set channel [open $file]
+        set lines [split [read -nonewline $channel] \n]
+        close $channel
+        set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+        incr dropped [expr {[llength $lines] - [llength $kept]}]
+        set channel [open $view_dir/sdc/[file tail $file] w]
+        puts $channel [join $kept \n]
+        close $channel
+    }
+    puts "view $corner: $dropped set_driving_cell lines left out of [file tail $mode_sdc] and its neighbours"
+
+    # Parasitics of the corner: the nominal SPEF, capacitance unit scaled
+    set source [open $::env(HANDOFF_SPEF)]
+    set target [open $view_dir/sma_$corner.spef w]
+    fconfigure $source -translation binary
+    fconfigure $target -translation binary
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit_scale unit]} {
+            puts $target "*C_UNIT [expr {$unit_scale * $scale}] $unit"
+            break
+        }
+        puts $target $line
+    }
+    if {[eof $source]} {
+        error "timing view: no *C_UNIT line in $::env(HANDOFF_SPEF)"
+    }
+    fcopy $source $target
+    close $source
+    close $target
+
+    read_db $::env(HANDOFF_ODB)
+    define_corners $corner
+    read_liberty $kit_dir/sg13g2_stdcell/lib/$cells.lib
+    foreach master $macro_masters {
+        read_liberty $kit_dir/sg13g2_sram/lib/${master}_$memories.lib
+    }
+    set ::clock_tree_built 1
+    read_sdc $view_dir/sdc/[file tail $mode_sdc]
+    read_spef $view_dir/sma_$corner.spef
+
+    puts [format "view %s: clock latency clk %.3f ns, ring_clk %.3f ns" $corner \
+        [mean_clock_arrival clk] [mean_clock_arrival ring_clk]]
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+
+    write_timing_model -corner $corner -library_name sma_$corner -cell_name sma $out_dir/sma_$corner.lib
+}
+
+# ----------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------
+
+# Ports by the clock that times them in mode func. Inputs need setup
+# and hold arcs, outputs a clock-to-output arc.
+#   clock      ports
+set port_clocks {
+    clk        {up_valid up_ready up_data[*] fib_valid fib_ready fib_data[*]
+                match_valid match_ready match_data[*]
+                scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+    ring_clk   {ring_in_data[*] ring_in_frame ring_out_data[*] ring_out_frame scan_in[7] scan_out[7]}
+}
+
+# Resets are bounded by set_max_delay and have no hold check. The test
+# pins are held by case analysis in func, so they have no arcs.
+set reset_ports {rst_n ring_rst_n}
+set held_ports  {scan_en scan_mode}
+
+# A name matches itself, and a bit matches its bus written as NAME[*].
+proc port_matches {patterns name} {
+    return [expr {$name in $patterns || [regsub {\[\d+\]$} $name {[*]}] in $patterns}]
+}
+
+proc fault {text} {
+    lappend ::faults $text
+    puts "fault: $text"
+}
+
+if {$step eq "check"} {
+    set faults {}
+
+    # Ports of the netlist, bit by bit
+    set channel [open $::env(HANDOFF_NETLIST)]
+    set netlist [read $channel]
+    close $channel
+    set ports {}
+    set buses {}
+    foreach {line direction msb lsb name} [regexp -all -inline -line \
+            {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_]\w*)\s*;} $netlist] {
+        dict set buses $name [list $direction $msb $lsb]
+        if {$msb eq ""} {
+            dict set ports $name $direction
+            continue
+        }
+        for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+            dict set ports "$name\[$bit\]" $direction
+        }
+    }
+    unset netlist
+    puts "netlist: [dict size $ports] ports in [dict size $buses] declarations"
+    if {![dict size $ports]} {
+        fault "no ports found in $::env(HANDOFF_NETLIST)"
+    }
+
+    # ----------------------------------------------------------------
+    # Abstract
+    # ----------------------------------------------------------------
+
+    read_lef $tech_lef
+    read_lef $out_dir/sma.lef
+    set tech   [[ord::get_db] getTech]
+    set master [[ord::get_db] findMaster sma]
+    if {$master eq "NULL"} {
+        fault "the abstract has no macro sma"
+    } else {
+        set scale  [$tech getDbUnitsPerMicron]
+        set width  [$master getWidth]
+        set height [$master getHeight]
+        if {$width != round($die_width * $scale) || $height != round($die_height * $scale)} {
+            fault [format "abstract: size %.2f x %.2f um, die %.2f x %.2f um" \
+                [expr {double($width) / $scale}] [expr {double($height) / $scale}] $die_width $die_height]
+        }
+        set top_number [[$tech findLayer $top_signal_layer] getNumber]
+        set lef_ports {}
+        set edges {}
+        set supplies {}
+        set pin_layers {}
+        foreach mterm [$master getMTerms] {
+            set name [$mterm getName]
+            set kind [$mterm getSigType]
+            set boxes [concat {*}[lmap pin [$mterm getMPins] { $pin getGeometry }]]
+            if {![llength $boxes]} {
+                fault "abstract: pin $name has no shape"
+                continue
+            }
+            if {$kind in {POWER GROUND}} {
+                foreach box $boxes {
+                    if {[[$box getTechLayer] getName] ne $strap_layer} {
+                        fault "abstract: supply pin $name has a shape on [[$box getTechLayer] getName]"
+                    }
+                }
+                dict set supplies $name [list $kind [llength $boxes]]
+                continue
+            }
+            dict set lef_ports $name [string tolower [$mterm getIoType]]
+
+            # Every shape on a signal layer, and one at least on an edge
+            set sides {}
+            foreach box $boxes {
+                set layer [$box getTechLayer]
+                dict incr pin_layers [$layer getName]
+                if {[$layer getNumber] > $top_number} {
+                    fault "abstract: signal pin $name on [$layer getName], above $top_signal_layer"
+                }
+                if {[$box xMin] == 0}       { lappend sides left }
+                if {[$box xMax] == $width}  { lappend sides right }
+                if {[$box yMin] == 0}       { lappend sides bottom }
+                if {[$box yMax] == $height} { lappend sides top }
+            }
+            set sides [lsort -unique $sides]
+            if {[llength $sides] != 1} {
+                fault "abstract: pin $name lies on [expr {[llength $sides] ? $sides : {no edge}}]"
+                continue
+            }
+            dict incr edges $sides
+            set planned {}
+            foreach {side from to names} $pin_sides {
+                if {[port_matches $names $name]} {
+                    lappend planned $side
+                }
+            }
+            if {$planned ne $sides} {
+                fault "abstract: pin $name on the $sides edge, planned on [expr {[llength $planned] ? $planned : {none}}]"
+            }
+        }
+        dict for {name direction} $ports {
+            if {![dict exists $lef_ports $name]} {
+                fault "abstract: no pin for port $name"
+            } elseif {[dict get $lef_ports $name] ne $direction} {
+                fault "abstract: pin $name is [dict get $lef_ports $name], the port $direction"
+            }
+        }
+        dict for {name direction} $lef_ports {
+            if {![dict exists $ports $name]} {
+                fault "abstract: pin $name is no port of the netlist"
+            }
+        }
+        foreach {name kind} {VDD POWER VSS GROUND} {
+            if {![dict exists $supplies $name] || [lindex [dict get $supplies $name] 0] ne $kind} {
+                fault "abstract: no $kind pin $name"
+            }
+        }
+
+        # Obstructions on every layer from Metal1 up to the straps
+        set blocked [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
+        set rail_number  [[$tech findLayer $rail_layer] getNumber]
+        set strap_number [[$tech findLayer $strap_layer] getNumber]
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING" || [$layer getNumber] < $rail_number
+                || [$layer getNumber] > $strap_number} continue
+            if {[$layer getName] ni $blocked} {
+                fault "abstract: no obstruction on [$layer getName]"
+            }
+        }
+        puts "abstract: [dict size $lef_ports] signal pins ([join [lmap {side count} $edges { list $side $count }] {, }]),\
+            on [join [dict keys $pin_layers] { and }]"
+        puts "abstract: supplies [join [lmap {name value} $supplies { format "%s %d shapes" $name [lindex $value 1] }] {, }]\
+            on $strap_layer"
+        puts "abstract: obstructions on [join $blocked {, }]"
+    }
+
+    # ----------------------------------------------------------------
+    # Liberty views
+    # ----------------------------------------------------------------
+
+    set corner_names [lmap {name cells memories volts degrees scale} $view_corners { set name }]
+    define_corners {*}$corner_names
+    foreach {corner cells memories volts degrees scale} $view_corners {
+        set file $out_dir/sma_$corner.lib
+        read_liberty -corner $corner $file
+
+        # Conditions of the corner
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regexp -line {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $text -> library]} {
+            fault "$corner view: no library group in $file"
+            continue
+        }
+        foreach {key value} [list nom_voltage $volts nom_temperature $degrees] {
+            if {![regexp -line "^\\s*$key\\s*:\\s*(\\S+)\\s*;" $text -> found] || abs($found - $value) > 1e-6} {
+                fault "$corner view: $key [expr {[info exists found] ? $found : {missing}}], the corner $value"
+            }
+            unset -nocomplain found
+        }
+        unset text
+        set cell [[sta::find_liberty $library] find_liberty_cell sma]
+        if {$cell eq "NULL"} {
+            fault "$corner view: no cell sma in $library"
+            continue
+        }
+
+        # Pins and directions
+        set view_ports {}
+        set clocks {}
+        set iterator [$cell liberty_port_iterator]
+        while {[$iterator has_next]} {
+            set port [$iterator next]
+            if {[$port is_pwr_gnd]} continue
+            set bits [list $port]
+            if {[$port is_bus]} {
+                set bits {}
+                set members [$port member_iterator]
+                while {[$members has_next]} {
+                    lappend bits [$members next]
+                }
+                $members finish
+            }
+            foreach bit $bits {
+                dict set view_ports [$bit name] [get_property $bit direction]
+                if {[get_property $bit is_clock]} {
+                    lappend clocks [$bit name]
+                }
+            }
+        }
+        $iterator finish
+        dict for {name direction} $ports {
+            if {![dict exists $view_ports $name]} {
+                fault "$corner view: no pin for port $name"
+            } elseif {[dict get $view_ports $name] ne $direction} {
+                fault "$corner view: pin $name is [dict get $view_ports $name], the port $direction"
+            }
+        }
+        dict for {name direction} $view_ports {
+            if {![dict exists $ports $name]} {
+                fault "$corner view: pin $name is no port of the netlist"
+            }
+        }
+        set clock_names [dict keys $port_clocks]
+        if {[lsort $clocks] ne [lsort $clock_names]} {
+            fault "$corner view: clocks [lsort $clocks], expected [lsort $clock_names]"
+        }
+
+        # Arcs by the pin they end at
+        set arcs {}
+        foreach arc_set [$cell timing_arc_sets] {
+            set from [$arc_set from]
+            set from [expr {$from eq "NULL" ? "" : [$from name]}]
+            set to [[$arc_set to] name]
+            set role [$arc_set role]
+            dict lappend arcs $to [list $role $from]
+            if {$role eq "combinational"} {
+                fault "$corner view: combinational arc from $from to $to"
+            }
+        }
+        set counts {}
+        dict for {name direction} $view_ports {
+            if {$name in $clock_names} continue
+            set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+            if {[port_matches $held_ports $name]} {
+                if {[llength $found]} {
+                    fault "$corner view: $name is held in func, but has arcs $found"
+                }
+                dict incr counts held
+                continue
+            }
+            if {[port_matches $reset_ports $name]} {
+                if {![llength [lsearch -all -inline -regexp $found {^(setup|recovery) }]]} {
+                    fault "$corner view: reset $name has no recovery or setup arc"
+                }
+                dict incr counts reset
+                continue
+            }
+            set clock ""
+            dict for {candidate names} $port_clocks {
+                if {[port_matches $names $name]} {
+                    set clock $candidate
+                }
+            }
+            if {$clock eq ""} {
+                fault "$corner view: $name is in no group of this check"
+                continue
+            }
+            set needed [expr {$direction eq "output" ? {{Reg Clk to Q}} : {setup hold}}]
+            foreach role $needed {
+                if {[list $role $clock] ni $found} {
+                    fault "$corner view: $direction $name has no $role arc from $clock"
+                }
+            }
+            dict incr counts "$direction $clock"
+        }
+        puts "$corner view: $library, [dict size $view_ports] pins, clocks [lsort $clocks],\
+            [join [lmap {group count} $counts { format "%s %d" $group $count }] {, }]"
+    }
+
+    # ----------------------------------------------------------------
+    # Clock to output by corner
+    # ----------------------------------------------------------------
+
+    # The block alone in a wrapper, each corner with its own view. The
+    # clocks are propagated, so that every figure holds the view's own
+    # clock tree delay, and the outputs carry the constraints' 20 fF.
+    set wrapper $out_dir/check/handoff_top.v
+    file mkdir [file dirname $wrapper]
+    set channel [open $wrapper w]
+    puts $channel "// generated by flow/handoff.tcl: sma alone, for the checks of its views"
+    puts $channel "module handoff_top ([join [dict keys $buses] {, }]);"
+    dict for {name spec} $buses {
+        lassign $spec direction msb lsb
+        puts $channel [expr {$msb eq "" ? "  $direction $name;" : "  $direction \[$msb:$lsb\] $name;"}]
+    }
+    puts $channel "  sma u_block ([join [lmap name [dict keys $buses] { format ".%s(%s)" $name $name }] {, }]);"
+    puts $channel "endmodule"
+    close $channel
+
+    read_verilog $wrapper
+    link_design handoff_top
+
+    # The period is of no matter to a clock-to-output time.
+    foreach clock [dict keys $port_clocks] {
+        create_clock -name $clock -period 10.0 [get_ports $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set_load 0.020 [all_outputs]
+
+    set worst {}
+    dict for {name direction} $ports {
+        if {$direction ne "output"} continue
+        set times {}
+        foreach corner $corner_names {
+            set paths [find_timing_paths -unconstrained -to [get_ports $name] -path_delay max -corner $corner]
+            if {![llength $paths]} {
+                fault "$corner view: no path to $name"
+                continue
+            }
+            set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+            dict set times $corner $arrival
+            set clock [get_name [get_property [lindex $paths 0] startpoint_clock]]
+            if {![dict exists $worst $clock $corner] || $arrival > [dict get $worst $clock $corner]} {
+                dict set worst $clock $corner $arrival
+            }
+        }
+        if {[dict size $times] != 3} continue
+        lassign [lmap corner $corner_names { dict get $times $corner }] slow typ fast
+        if {!($fast < $typ && $typ < $slow)} {
+            fault [format "%s: clock to output %.3f ns slow, %.3f typical, %.3f fast" $name $slow $typ $fast]
+        }
+    }
+    dict for {clock times} $worst {
+        puts [format "clock to output from %s, worst: %s" $clock \
+            [join [lmap corner $corner_names { format "%s %.3f ns" $corner [dict get $times $corner] }] {, }]]
+    }
+
+    if {[llength $faults]} {
+        puts "handoff check FAIL ([llength $faults] faults)"
+        exit 1
+    }
+    puts "handoff check PASS"
+}
