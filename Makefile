@@ -24,6 +24,7 @@ include tools/equiv.mk
 -include tools/pnr.mk
 -include tools/route.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 # ----------------------------------------------------------------
 # Test cases
