@@ -1,0 +1,40 @@
+.. ----------------------------------------------------------------
+.. runs.rst: table of the layout and sign-off runs
+.. ----------------------------------------------------------------
+
+==========================================
+Ushuaia-SMA runs
+==========================================
+
+1 Table
+=======
+
+Every run that decided something is listed in the following table. Setup WNS is at the slow
+corner and hold WNS at the fast corner, both from the flow's own timing, and the sign-off
+command's figures are given in the run records where it ran. Overflow is the global route's, in
+tracks, and DRC is the router's violation count after detailed routing. Area is the
+standard-cell area without fill. A dash means that the stage was not reached.
+
+=== ============================== ========== ============ ======== ======== ========= ===== =========
+Run Record                         Stage      Setup WNS    TNS      Hold WNS Overflow  DRC   Area
+                                              (ns)         (ns)     (ns)     (tracks)        (um2)
+=== ============================== ========== ============ ======== ======== ========= ===== =========
+R01 first synthesis, LANES 1 to 3  synthesis  -0.852 (est) -33.0    n/a      n/a       n/a   354,166
+R02 trial placement                placement  +0.731       0        n/a      659       n/a   484,171
+R03 first routed layout            sign-off   +0.600       0        +0.026   1,305     0     510,697
+R04 setup margin                   sign-off   +0.680       0        +0.070   391       0     512,374
+R05 outline at 56% utilization     route      +0.784       0        +0.068   1,344     0     503,113
+R06 RTL freeze sign-off            sign-off   +0.720       0        +0.073   1,306     0     505,323
+=== ============================== ========== ============ ======== ======== ========= ===== =========
+
+R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
+overflow comes from a trial global route after placement.
+
+2 Records
+=========
+
+Each run has a record in this folder, under its number: R01 First synthesis and the lane
+count, R02 Trial placement, R03 First routed layout and sign-off, R04 Sign-off setup miss and
+repair margin, R05 Outline at 56% utilization, and R06 Sign-off at RTL freeze. The picture of
+the routed layout of R06 is drawn by ``make picture``, and the sign-off command's recorded
+figures of R06 are written by its ``--record`` option.
