@@ -18,7 +18,9 @@ specification (Ushuaia-SMA specification).
 
 Severity is high for a wrong output in ordinary operation or a plan that cannot close, medium
 for a wrong output in a rare case or a plan that would block rev B, and low for a figure that
-needed correcting. A row stays open until the test or run that covers it passes.
+needed correcting. A row stays open until the test or run that covers it passes. The status is that of the
+sign-off run at RTL freeze (run R06), in which the testbench's ten runs passed on the RTL and,
+from random and all-ones starts, on the synthesized and the final netlists.
 
 2 Findings
 ==========
@@ -44,7 +46,7 @@ The findings are listed in the following table.
        write, and a round starts after the previous round's last write (section 7.3).
      - +test=resolver (one fibre segment over four rounds, three equal fibre segments on two
        upstream segments), against the model
-     - open
+     - passed
    * - R2
      - A sweep reads an entry in an idle cycle, sees an old tag, and erases a holder written one
        cycle later, so two fibre segments match one upstream segment.
@@ -53,7 +55,7 @@ The findings are listed in the following table.
        and the first read of the next (section 7.3).
      - assertion in every run that no upstream index appears in two matches of an event,
        +test=wrap with over 300 small events
-     - open
+     - passed
    * - R3
      - The ownership SRAM powers up random, and an entry that happens to carry the first event's
        tag beats a real proposal.
@@ -62,7 +64,7 @@ The findings are listed in the following table.
        proposal, and the tag starts at 0 (section 7.3).
      - sign-off gate-level runs from random and all-ones starts, +test=core_reset with a reset
        in the first event
-     - open
+     - passed
    * - R4
      - A core reset leaves the west stream one bank ahead, and the window pairs every later event
        with the wrong partner without a flag.
@@ -71,7 +73,7 @@ The findings are listed in the following table.
        (section 3).
      - +test=core_reset at several skews between the ports, +test=errors with a lost
        end-of-event word
-     - open
+     - passed
    * - R5
      - With match_ready low for a long time, a free-running resolver starts the next event and
        overwrites fibre state that the output still reads.
@@ -79,7 +81,7 @@ The findings are listed in the following table.
      - Resolver and output are one stage, which frees the candidate bank and fibre state only
        after the trailer (section 7.2).
      - +test=random with long random back-pressure on the east port, against the model
-     - open
+     - passed
    * - R6
      - A ring coefficient read takes lane 0's memory while the lane stalls, and the lane captures
        another bin's coefficients for its pair.
@@ -87,7 +89,7 @@ The findings are listed in the following table.
      - The access puts a bubble in the lanes' address stage only, later stages advance, and the
        ring read has its own register (section 8.3).
      - +test=registers with coefficient reads and writes during traffic, against the model
-     - open
+     - passed, see note
    * - R7
      - A ring write pending across a core reset is executed after the reset, while the ring side
        reports an error.
@@ -96,7 +98,7 @@ The findings are listed in the following table.
        leaves reset as "request seen" (sections 8.2 and 9).
      - +test=core_reset with short and long pulses during ring reads and writes, and an access in
        the first cycle after each reset
-     - open
+     - passed
    * - R8
      - If rev A writes only on a win and compares chi-square and index alone, synthesis removes the
        stored stations, and rev B must rebuild them inside the one-cycle loop.
@@ -105,7 +107,7 @@ The findings are listed in the following table.
        bypass registers (sections 7.3 and 15.3).
      - structure check of the rev A netlist in the flow, rev B timing at the slow corner in its
        sign-off
-     - open
+     - rev A passed, rev B open
    * - R9
      - The lanes fill channel B1 to 84% before spares and trees while other channels stay at 9% to
        35%, and the macro column overruns the core.
@@ -113,7 +115,7 @@ The findings are listed in the following table.
      - Channels are sized at about 60% local density, the core is about 1,620 x 1,080 um, and the
        lanes take B1 and the corridor beside it (section 13).
      - density per region and congestion map of the trial placement, in the run records
-     - open
+     - passed
    * - R10
      - 125 spare groups cannot put a group within 50 um of every row point, which needs at least
        162.
@@ -121,7 +123,7 @@ The findings are listed in the following table.
      - About 220 groups on a grid of about 70 um fitted to the channels, about 1,800 cells
        (section 15.1).
      - spare-distance script on the placed and routed design
-     - open
+     - passed
    * - R11
      - The sign-off figure utilisation_pct counts the macros, so the planned core reads 73%, and
        56% on that figure would need a core of about 2.3 mm2.
@@ -129,7 +131,7 @@ The findings are listed in the following table.
      - Utilization excludes the macros and is measured by the project's own script. The command's
        figure is only reported (section 16.1).
      - utilization script, in CI and in the sign-off run
-     - open
+     - passed
    * - R12
      - The cell table leaves out trees (about 1,300 cells), hold cells at SRAM inputs (350 to 700)
        and spares (1,800), so the real count exceeds the plan.
@@ -137,14 +139,14 @@ The findings are listed in the following table.
      - The table carries these lines, and LANES is set at the first synthesis to come nearest
        31,000 placed cells (section 16.6).
      - cell counts recorded at the first synthesis and at placement
-     - open
+     - passed
    * - R13
      - The chip top's own drop adds to the block's 3%.
      - low
      - None. The block is one level, 3% per rail is its own limit, and the integration notes state
        the feed model and the chip top's share.
      - sign-off static drop with feed points at the assumed TopMetal2 crossings
-     - open
+     - passed
    * - S1
      - A core reset truncates upstream event 42 while fibre event 42 is whole. Each bad bank left
        its own trailer, and a bank discarded before the numbers were compared left its trailer
@@ -154,7 +156,7 @@ The findings are listed in the following table.
        discarded, and on equal numbers with either bank bad both are discarded with one trailer
        (section 3).
      - +test=core_reset, +test=errors, +test=wrap
-     - open
+     - passed
    * - S2
      - Synthesis merges chi-square equal, index lower and the select into one compare, so rev B
        finds no net to rewire and must rebuild the compare from spares inside the loop.
@@ -162,14 +164,14 @@ The findings are listed in the following table.
      - The three are built as separate kept nets, and spare groups with XOR2 cells stand beside
        the resolver loop (sections 7.3 and 15).
      - structure check of the rev A netlist in the flow, spare-distance script
-     - open
+     - rev A passed, rev B open
    * - S3
      - A short core reset aborts a ring write, but the core's request synchronizer leaves reset at
        0, sees the request that is still high, and executes the write.
      - medium
      - Both flops of the core's request synchronizer reset to 1 (section 8.2).
      - +test=core_reset with short pulses during ring writes
-     - open
+     - passed
    * - S4
      - The core-reset flag, set asynchronously, was used in the ring domain directly, so its
        release could reach ring registers in different cycles or leave one metastable.
@@ -177,7 +179,7 @@ The findings are listed in the following table.
      - A two-flop ring_clk synchronizer comes before any use. The flag clears after the
        synchronized copy has aborted the access and the core reset has ended (section 9).
      - sign-off crossing check, +test=core_reset
-     - open
+     - passed, see note
    * - S5
      - With the east port stalled, the next event's window overflow set the sticky bit before the
        previous trailer was formed, so that trailer reported a later event's overflow.
@@ -185,10 +187,25 @@ The findings are listed in the following table.
      - The bit is set from the per-event flag when that event's trailer is formed and is included
        in that trailer. Writing 1 clears it, and a set wins over a clear (section 15.2).
      - +test=window on the rev B RTL
-     - open
+     - open, rev B
 
-3 Note
-======
+3 Notes
+=======
+
+R6 is covered with one weakness. The pair boundary at which a coefficient write takes effect
+cannot be seen at the ports, so the testbench writes, during traffic, only the coefficients of
+bins that no pair in flight uses, and checks that every lane took the write through the events
+that use those bins afterwards.
+
+S4 is covered by the testbench's short and long core-reset pulses. The sign-off crossing check
+takes the core-reset flag's crossing on its written reason, because the flag holds its own
+value and so is not a plain synchronizer stage, and it does not check that structure.
+
+R8 and S2 are covered for rev A by the script that checks the final netlist for the compare's
+separate nets and the stations in the read and both bypass registers. Rev B's timing of the
+loop at the slow corner is checked when rev B is built. S5 is settled in the specification
+(section 15) and enters the testbench with the rev B RTL.
+
 
 The reviewers also noted that every net between band B4 and the rest of the block passes through
 the gap of about 130 um between O and C3. This is not a fault. Section 13.5 counts those nets,

@@ -72,14 +72,16 @@ at any time, and the block synchronizes their release.
 clk and ring_clk are asynchronous in both modes, and the chip top must not assume a phase between
 them. If the chip top derives ring_clk by dividing a faster clock, it delivers the divided clock
 itself at the ring_clk pin, and the ring ports count from that pin. The latency and skew are
-taken from the routed block and entered here at each hand-off. None has been measured yet. The
-clocks are given in the following table.
+taken from the routed block and entered here at each hand-off. The figures below are rev A's at
+RTL freeze (run R06). The latency is the sign-off command's mean arrival at the registers, and
+the skew is the spread of register arrivals at the slow corner that the project's clock-skew
+script measures. The clocks are given in the following table.
 
 ========== =========== ============ ============== ============== ==========
-Clock      func (ns)   shift (ns)   Latency slow   Latency fast   Skew
+Clock      func (ns)   shift (ns)   Latency slow   Latency fast   Skew slow
 ========== =========== ============ ============== ============== ==========
-clk        7.142       40           not measured   not measured   not measured
-ring_clk   50          40           not measured   not measured   not measured
+clk        7.142       40           1.323 ns       0.579 ns       0.143 ns
+ring_clk   50          40           0.973 ns       0.422 ns       0.063 ns
 ========== =========== ============ ============== ============== ==========
 
 4 Power
@@ -147,7 +149,8 @@ LEF             abstract with the outline, pins and obstructions
 Liberty         timing model, one for each corner (slow 1.08 V and 125 C, typical 1.20 V and
                 25 C, fast 1.32 V and -40 C, with the SRAMs' fast view at -55 C)
 netlist         gate-level Verilog of the routed block, scan included
-SPEF            extracted parasitics of the routed block, one for each corner, for flat timing
+SPEF            extracted parasitics of the routed block at the nominal rules (typical corner);
+                the slow and fast corners scale its wire capacitance by 1.12 and 0.88
 SDC             constraints of the block for the modes func and shift
 pin order       pins along each edge, in order
 reports         sign-off reports of the revision

@@ -833,7 +833,7 @@ Utilization is the standard-cell area divided by the core area less the macro ar
 includes spares, tie cells, clock tree and repair buffers, and excludes fill. The project's own
 script measures it on the placed and routed design, and the target is 56%. On the outline of
 section 16.2 the routed layout of the RTL freeze run, from a synthesis netlist of 20,801 cells,
-measures 55.8%, with 29,321 cells and 503,113 um2 in 901,094 um2 of core outside the macros. The
+measures 56.1%, with 29,607 cells and 505,323 um2 in 901,094 um2 of core outside the macros. The
 sign-off command's figure utilisation_pct counts the macros as well, which gives about 75% for
 this core. It is reported but is not held to the target.
 
@@ -946,9 +946,33 @@ setup repair buffers                            1,900
 total                                           31,000
 =============================================== ======
 
+The counts measured on the layout of the RTL freeze run are given in the following table,
+against the plan. Synthesis gave 20,801 cells, of which the lanes took 7,700, the window 4,200,
+the resolver 4,100 and the rest 4,800. LANES = 3 would add about 4,750 synthesized cells and a
+twelfth memory, so LANES = 2 is the value nearest the planned 31,000 placed cells.
+
+=============================================== ========== ==========
+Item                                            Plan       Measured
+=============================================== ========== ==========
+synthesized logic                               25,500     20,801
+spares                                          1,800      2,034
+trees, ties, port, hold and repair buffers      3,700      6,772
+placed and routed cells                         31,000     29,607
+=============================================== ========== ==========
+
 16.7 Static drop
 ----------------
 
 The static drop limit of 3% per rail is the block's own. It is measured from the block's
 TopMetal1 pins, fed at the chip top's TopMetal2 crossings, and the block is one level, so no
 share of it is split inside the block.
+
+17 RTL freeze
+=============
+
+The RTL was frozen at commit 8341624, after the first full pass to GDS and the whole sign-off
+had run on it. The outline of section 16.2 was fixed at the same time. A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and goes through the
+same review as the plan. Rev B changes the frozen RTL only through a patch that is applied to a
+copy.
+
