@@ -119,7 +119,7 @@ ci:
 	test $$failed -eq 0
 
 ci-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-equiv: $(PLACE_NETLIST)
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)
