@@ -53,6 +53,15 @@ B3        34.6%    37.6%
 B4        22.8%    23.9%
 ========= ======== ========
 
+The congestion map below is drawn from a global route of the layout after the clock tree on
+the fitted outline (``make congestion-picture``). The memories show as full because they block
+Metal1 to Metal4. The warmest channel areas are the corridor's foot beside the ownership table
+and the mouths of B2 and B3 at the corridor, where the candidate wiring turns west.
+
+.. image:: sma_congestion.png
+   :alt: global-route congestion map
+   :width: 480
+
 A1 and A2 route at 71% to 73%, above the 60% that the channels were sized for, because the west
 tower's rows are fixed by the memory heights and the clock tree and hold cells add 5 to 7 points
 after placement. They routed without violations, but they leave little room for ECO cells.

@@ -36,5 +36,6 @@ overflow comes from a trial global route after placement.
 Each run has a record in this folder, under its number: R01 First synthesis and the lane
 count, R02 Trial placement, R03 First routed layout and sign-off, R04 Sign-off setup miss and
 repair margin, R05 Outline at 56% utilization, and R06 Sign-off at RTL freeze. The picture of
-the routed layout of R06 is drawn by ``make picture``, and the sign-off command's recorded
+the routed layout of R06 is drawn by ``make picture`` and the congestion map of R05 by
+``make congestion-picture``, and the sign-off command's recorded
 figures of R06 are written by its ``--record`` option.
