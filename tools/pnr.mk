@@ -176,3 +176,14 @@ $(FLOW_DIR)/sma_final.png: $(FLOW_DIR)/sma_final.def flow/picture.tcl
 .PHONY: picture
 picture: $(FLOW_DIR)/sma_final.png
 	convert $< -resize 480x -colors 32 PNG8:runs/sma_layout.png
+
+# Congestion map of the layout after the clock tree, from a global route
+$(FLOW_DIR)/sma_congestion.png: $(FLOW_DIR)/sma_cts.def flow/congestion_picture.tcl
+	@PICTURE_DEF=$(FLOW_DIR)/sma_cts.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE) -no_init -no_splash -exit -threads $(PNR_THREADS) flow/congestion_picture.tcl \
+	    > $(FLOW_DIR)/congestion_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/congestion_picture.log; rm -f $@; exit 1; }
+	@test -s $@
+
+.PHONY: congestion-picture
+congestion-picture: $(FLOW_DIR)/sma_congestion.png
+	convert $< -resize 480x -colors 32 PNG8:runs/sma_congestion.png
