@@ -347,7 +347,7 @@ proc clock_root {net} {
 }
 
 proc scan_registers {} {
-    set masters [concat [dict values $::scan_twins] $::scan_ready $::spare_flop]
+    set masters [concat [dict values $::scan_equivalents] $::scan_ready $::spare_flop]
     set found {}
     foreach inst [[block] getInsts] {
         if {[[$inst getMaster] getName] in $masters} {

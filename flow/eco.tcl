@@ -140,14 +140,14 @@ if {[dict size [dict filter $changed script {name change} {expr {$change ne "rem
         remove_fillers
         set fill_removed 1
     }
-    set unlocked {}
+    set locked {}
     foreach inst [[block] getInsts] {
         if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
-        lappend unlocked $inst
+        lappend locked $inst
     }
     detailed_placement -max_displacement $max_displacement
-    foreach inst $unlocked {
+    foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     set changed [changed_cells $cells_before]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# picture.tcl: small PNG of a placed DEF
+# picture.tcl: small PNG of a placed or routed DEF
 # ----------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]

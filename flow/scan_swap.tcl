@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------
-# scan_swap.tcl: every flip-flop becomes its scan twin
+# scan_swap.tcl: every flip-flop becomes its scan equivalent
 # ----------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage floorplan
 
-# The scan twin has two more pins, so the cell is made anew under the
+# The scan equivalent has two more pins, so the cell is made anew under the
 # same name and takes over the nets. Clock gates stay as they are.
 set enable  [[[block] findBTerm $scan_enable_port] getNet]
 set swapped [dict create]
@@ -19,8 +19,8 @@ foreach inst [[block] getInsts] {
         dict incr swapped $master
         continue
     }
-    if {![dict exists $scan_twins $master]} continue
-    set twin [[ord::get_db] findMaster [dict get $scan_twins $master]]
+    if {![dict exists $scan_equivalents $master]} continue
+    set scan_master [[ord::get_db] findMaster [dict get $scan_equivalents $master]]
 
     set name  [$inst getName]
     set nets  {}
@@ -31,7 +31,7 @@ foreach inst [[block] getInsts] {
     }
     odb::dbInst_destroy $inst
 
-    set scan_inst [odb::dbInst_create [block] $twin $name]
+    set scan_inst [odb::dbInst_create [block] $scan_master $name]
     foreach {pin net} $nets {
         [$scan_inst findITerm $pin] connect $net
     }
@@ -63,16 +63,16 @@ set plain 0
 foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
-        puts "no scan twin: [$inst getName] ($master)"
+        puts "no scan equivalent: [$inst getName] ($master)"
         incr plain
     }
 }
 dict for {master count} $swapped {
-    set twin [expr {[dict exists $scan_twins $master] ? [dict get $scan_twins $master] : $master}]
-    puts [format "scan swap: %6d %s -> %s" $count $master $twin]
+    set scan_master [expr {[dict exists $scan_equivalents $master] ? [dict get $scan_equivalents $master] : $master}]
+    puts [format "scan swap: %6d %s -> %s" $count $master $scan_master]
 }
 if {$plain} {
-    error "scan swap: $plain registers without a scan twin"
+    error "scan swap: $plain registers without a scan equivalent"
 }
 
 save_stage scan_swap

@@ -120,8 +120,8 @@ set top_signal_layer Metal5
 # Scan
 # ----------------------------------------------------------------
 
-#   plain flop          scan twin
-set scan_twins {
+#   plain flop          scan equivalent
+set scan_equivalents {
     sg13g2_dfrbp_1      sg13g2_sdfrbp_1
     sg13g2_dfrbp_2      sg13g2_sdfrbp_2
     sg13g2_dfrbpq_1     sg13g2_sdfrbpq_1
@@ -178,7 +178,7 @@ set place_density   0.60
 set timing_driven   1
 set place_seed      1
 
-# Soft blockages at channel mouths (x0 y0 x1 y1, core coordinates).
+# Soft blockages at channel ends (x0 y0 x1 y1, core coordinates).
 # The corridor's foot, 53 um wide between the ownership table and C3,
 # carries most nets between B4 and the rest, so it is kept free of cells.
 set soft_blockages {

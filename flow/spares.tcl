@@ -75,7 +75,7 @@ foreach {name x0 y0 x1 y1} $regions {
 set anchors {}
 foreach inst [scan_registers] {
     # The reset synchronizers' own registers take the raw reset, which
-    # must reach no other register, so they lend no reset net.
+    # must reach no other register, so they provide no reset net.
     if {[string match {u_*_reset.stage*} [$inst getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL"} continue

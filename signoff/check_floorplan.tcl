@@ -235,7 +235,7 @@ close $chain_file
 
 set registers {}
 foreach inst [$layout getInsts] {
-    if {[[$inst getMaster] getName] in [concat [dict values $scan_twins] $scan_ready $spare_flop]} {
+    if {[[$inst getMaster] getName] in [concat [dict values $scan_equivalents] $scan_ready $spare_flop]} {
         lappend registers [$inst getName]
     }
 }
