@@ -29,7 +29,6 @@ SIM_LIBRARIES := -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp
 
 # The runs of the sign-off bench: name and plusargs
 SIM_RUNS := workload random-1 random-2 errors core_reset ring_reset registers wrap resolver window
-sim_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1))
 
 # ----------------------------------------------------------------
 # Content stamp
