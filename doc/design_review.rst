@@ -9,10 +9,10 @@ Ushuaia-SMA design review
 1 Review
 ========
 
-Before design work started, the plan was reviewed by engineers who had no part in it and who had
-only the requirements and the plan. They worked concrete cases through it, recomputed its
-budgets, and reported only faults that they could show with a failing case. Findings R1 to R13
-come from the first review. The revised plan was reviewed again, which gave S1 to S5. The
+Before design work started, the plan was reviewed against the requirements alone. Concrete
+cases were worked through it, its budgets were recomputed, and only faults shown by a failing
+case were reported. Findings R1 to R13 come from the first review, and S1 to S5 from a second
+review of the revised plan. The
 specification was changed for every finding except R13. Section numbers refer to the
 specification (Ushuaia-SMA specification).
 
@@ -207,6 +207,7 @@ loop at the slow corner is checked when rev B is built. S5 is settled in the spe
 (section 15) and enters the testbench with the rev B RTL.
 
 
-The reviewers also noted that every net between band B4 and the rest of the block passes through
-the gap of about 130 um between O and C3. This is not a fault. Section 13.5 counts those nets,
-and the congestion map of the trial placement covers the gap.
+A further point, not a fault, is that every net between band B4 and the rest of the block passes
+through the gap between O and C3, about 130 um wide on the first floorplan and 53 um on the
+fitted outline. Section 13.5 counts those nets, and the congestion map of the fitted outline
+(run R05) covers the gap.

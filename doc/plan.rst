@@ -656,7 +656,7 @@ and the clock tree and hold cells raise A1 and A2 by a further 5 to 7 points aft
 layout routed without violations at these densities. B2 and B3 are held under 45% during global
 placement, because the candidate memories' wiring runs along them. Without that limit the trial
 placement reached 72% and 67% there, and its global route overflowed by 5,662 tracks against
-1,013.
+1,013 (run R05).
 
 13.4 Pins
 ---------
@@ -697,9 +697,9 @@ placement keep the count down. The gap below y = 142 is a soft blockage, so it h
 only one spare group and a few buffers. Band B4 is held under 35% density, so it takes the output
 stage, the port buffers and its spare groups but none of the resolver's compare and candidate
 logic. On a trial with a gap of 64 um and neither setting, that logic spread into B4 and the gap,
-297 nets crossed, and the global route overflowed in the gap by about 800 tracks. The registers
+297 nets crossed, and the global route overflowed in the gap by about 800 tracks (run R05). The registers
 and the ring interface are placed in B1 beside the coefficient memories, so the coefficient
-access does not cross the gap. In the routed layout about 130 nets join B4 to the rest. About
+access does not cross the gap. In the routed layout of run R05 about 130 nets join B4 to the rest. About
 108 of them cross the gap on 40 Metal2 and 69 Metal4 tracks, half of its tracks, and the others
 run along the east edge.
 
@@ -725,7 +725,8 @@ set by the power grid stage and checked by the sign-off's static drop run.
 15.1 Spare groups
 -----------------
 
-A spare group is eight cells with tied inputs, one of each type in the following table.
+A spare group is eight cells whose inputs are tied low by a ninth, a tie cell, one of each type
+in the following table.
 
 ================= ===================== ==========
 Cell              Function              Area (um2)
@@ -736,9 +737,10 @@ sg13g2_a21oi_1    AOI21                 9.07
 sg13g2_mux2_1     MUX2                  18.14
 sg13g2_xor2_1     XOR2                  14.52
 sg13g2_inv_1      inverter              5.44
-sg13g2_buf_2      buffer                9.07
+sg13g2_buf_1      buffer                7.26
 sg13g2_sdfrbpq_1  scan flop with reset  63.50
-group                                   134.26
+sg13g2_tielo      tie low               7.26
+group                                   139.71
 ================= ===================== ==========
 
 The flop takes the reset of its domain and its clock from an existing leaf of that domain's
@@ -767,9 +769,11 @@ B4                               917 x 102    2     11        22
 total                                                         226
 ================================ ============ ===== ========= ======
 
-That is about 1,800 cells and 30,300 um2, about 5% of the cell area. The grid is adjusted so that
-at least three groups lie within 50 um of the resolver's compare in A3, because the station
-compare of rev B takes about ten gates, two of them XOR2.
+That is about 2,000 cells and 31,600 um2, about 6% of the cell area. On the fitted outline the
+flow placed 226 groups, 2,034 cells and 31,574 um2, 6.25% of the cell area (run R06). The grid
+is not adjusted around the resolver's compare in A3. The station compare of rev B takes about
+ten gates, two of them XOR2, so it draws on the groups of A3 nearest the compare, which the
+grid's two lines in that channel provide.
 
 15.2 Rev B
 ----------
@@ -841,7 +845,8 @@ this core. It is reported but is not held to the target.
 -----------------
 
 The outline was fixed at RTL freeze from the routed cell area. The first full pass, on the first
-floorplan's core of 1,620 x 1,081 um, routed 515,596 um2 of cells. At 56% that needs 920,700 um2
+floorplan's core of 1,620 x 1,081 um, routed 515,596 um2 of cells once its ports were buffered
+(run R03). At 56% that needs 920,700 um2
 of core outside the macros, and with the macros' 682,600 um2 a core of about 1,603,300 um2. On a
 core of that size (1,551.84 x 1,035.72 um) the routed cell area fell to 506,804 um2, which is
 54.8%. The smaller channels took 227 spare groups instead of 273 (6,400 um2 less), placement

@@ -621,7 +621,7 @@ def case_core_reset():
     case = new_case("core_reset", 4)
     rng = case.rng
 
-    # R3: the first event after a reset wins upstream 0 to 7 with chi 0,
+    # Design review R3: the first event after a reset wins upstream 0 to 7 with chi 0,
     # is cut by a core reset while its output stalls, and the first
     # event after that reset proposes the same entries with chi 20.
     ups = [(DIRECTED_KEY, 100 * i - 400, 50 * i) for i in range(8)]
@@ -939,13 +939,13 @@ def case_resolver():
     rng = case.rng
     key = DIRECTED_KEY
 
-    # R1: one fibre segment over four rounds, best candidate upstream 17
+    # Design review R1: one fibre segment over four rounds, best candidate upstream 17
     ups = [(64 + 2 * i, 150 * i - 1500, 40) for i in range(20)]
     fibre = (100, ups[17][1] + 3, 40, 2, 0, 0)
     case.phase("single_fibre")
     case.events([Event(1, ups, [fibre])])
 
-    # R1: three fibre segments with equal chi on two upstream segments
+    # Design review R1: three fibre segments with equal chi on two upstream segments
     ups = [(key, 10, 10), (key, 10, 10)]
     fibs = [(key, 14, 10, 1, 0, 0)] * 3
     case.phase("three_equal")
@@ -1006,7 +1006,7 @@ def case_resolver():
     case.events([random_event(rng, 30 + i, 16, 16, 80, 120, position=30, noise=8)
                  for i in range(3)])
 
-    # R5: match_ready low for 1000 cycles after two match words of an
+    # Design review R5: match_ready low for 1000 cycles after two match words of an
     # event, while the next events arrive
     case.phase("stall", hold=(2, 1000))
     case.write(m.REG_CUT, 0xFFF)

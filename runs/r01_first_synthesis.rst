@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst: first synthesis and the lane count
 .. ----------------------------------------------------------------
 
-=====================================
+======================================
 R01 First synthesis and the lane count
-=====================================
+======================================
 
 The whole RTL was synthesized at LANES = 1, 2 and 3 with the slow-corner libraries, the
 technology LEF and the functional constraints (working tree before commit 02364ed, the window,

@@ -12,7 +12,7 @@ spare groups, scan stitching and placement with repair (working tree of commit 6
 stages took about 22 s in all on 8 threads.
 
 The density by region after placement is given in the following table. Rows are the row area
-of each region of the specification's floorplan.
+of each region of the specification's floorplan (section 13.2).
 
 ========= ============= ============ =========
 Region    Cells (um2)   Rows (um2)   Density
@@ -38,5 +38,5 @@ lanes (coefficient register to the first products, +0.73 ns) and the candidate r
 resolver (+0.78 ns). The resolver loop into the ownership memory's write port had +2.47 ns.
 There were 27,932 placed cells with 273 spare groups (2,457 cells, 7.9% of cell area, every row
 point within 47.6 um of a group), eight chains (seven of 590 clk registers, one of 146 ring_clk
-registers), and a utilization of 45.3% by the specification's definition. The outline is
-therefore larger than the 56% target needs, which run R06 corrects.
+registers), and a utilization of 45.3% by the specification's definition (section 16.1). The
+outline is therefore larger than the 56% target needs, which run R05 corrects.

@@ -2,9 +2,9 @@
 .. r04_setup_margin.rst: sign-off setup miss and repair margin
 .. ----------------------------------------------------------------
 
-=====================================
+=========================================
 R04 Sign-off setup miss and repair margin
-=====================================
+=========================================
 
 The layout with port buffers (commit d29a7e2, synthesis of commit ef16d03) was routed clean,
 with setup +0.317 ns at the slow corner and hold +0.083 ns at the fast corner by the flow's own

@@ -6,9 +6,10 @@
 R05 Outline at 56% utilization
 =====================================
 
-The routed layouts of runs R03 and R04 used about 45% of the core less the memories. The core
+The routed layouts of runs R03 and R04 used 45% to 48% of the core less the memories. The core
 was therefore sized again from the routed standard-cell area at 56%, as a 3:2 die with the same
-core margins (commit d018233). A first outline, sized from R04's 515,596 um2, routed at
+core margins (commit d018233). A first outline, sized from the 515,596 um2 of the port-buffered
+layout before the repair margin, routed at
 506,804 um2 and 54.8%, because the smaller channels take fewer spare groups and less repair.
 It was sized once more from that area.
 
@@ -35,8 +36,9 @@ between the ownership table and C3, which every net between band B4 and the rest
 must cross. The resolver's compare and candidate logic had spread into B4, so 297 nets crossed
 the gap. A soft blockage over the gap and a 35% density limit on B4 during global placement
 kept that logic in A3 and brought the crossings to about 130. The wiring out of B3 westward
-then overflowed at the channel's mouth, and B3 took two rows from B4. A trial without the 45%
-limits on B2 and B3 put them at 72% and 67% and overflowed by 5,662 tracks, so those limits stay.
+then overflowed at the channel's west end, and B3 took two rows from B4. A trial without the 45%
+limits on B2 and B3 put them at 72% and 67% and overflowed by 5,662 tracks at placement, against
+1,013 with them, so those limits stay.
 
 The routed density by region is given in the following table.
 
@@ -53,10 +55,11 @@ B3        34.6%    37.6%
 B4        22.8%    23.9%
 ========= ======== ========
 
-The congestion map below is drawn from a global route of the layout after the clock tree on
-the fitted outline (``make congestion-picture``). The memories show as full because they block
-Metal1 to Metal4. The warmest channel areas are the corridor's foot beside the ownership table
-and the mouths of B2 and B3 at the corridor, where the candidate wiring turns west.
+The congestion map below is drawn from a global route of the layout after the clock tree of
+run R06, which has this outline and differs from R05 only in the spare flops' reset nets
+(``make congestion-picture``). The memories show as full because they block Metal1 to Metal4.
+The most congested channel areas are the corridor's foot beside the ownership table and the
+west ends of B2 and B3, where the candidate wiring turns west.
 
 .. image:: sma_congestion.png
    :alt: global-route congestion map
