@@ -60,6 +60,17 @@ lengths. No control output was unknown after reset in four-state simulation of t
 synthesized netlist and the final netlist. The resolver loop kept 1.367 ns against its 1.0 ns
 reserve. Every name that rev B builds on was found in the final netlist.
 
+The whole sign-off was then repeated from a fresh clone of commit c7a28ad with an empty build
+folder and an empty HOME, by ``make signoff``, which synthesizes, lays out, regenerates the feed
+points, runs the sign-off command and then the project's scripts. It took 32 min 7 s on 8
+threads, gave the same layout (29,607 cells, 505,323 um2), and ended as follows::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sma: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check has nothing to judge there because the clone has no locked limits beside it. The
+generated feed points came out equal to the committed ones, and every project script passed.
+
 Two mutants survived. One inverts a bit of the holder's stored stations, which no output of
 rev A reads, so no test at the ports can catch it. The other lets the ring's write-data
 register go on shifting after byte 7, which the core has already captured about 21 ns after the
