@@ -123,26 +123,39 @@ set_output_delay {*}$ring_clock -min 0.0              $ring_scan_out
 set crossing_delay 7.0
 set reset_ports    [get_ports {rst_n ring_rst_n}]
 
-# rst_n and ring_rst_n are asynchronous to both clocks. They reach the
-# reset synchronizers, and the registers' clears through the scan_mode
-# bypass, so their delay is bounded rather than timed to a clock.
-set_max_delay $crossing_delay -ignore_clock_latency -from $reset_ports
+# In func rst_n and ring_rst_n clear only the two flops of their own
+# synchronizer, whose outputs stay timed for recovery and removal at
+# every other clear. In shift scan_mode bypasses both synchronizers, so
+# rst_n clears every core register and the ring's core-reset flag and
+# release synchronizer directly, and ring_rst_n every other ring register.
+if {$test_value} {
+    set reset_ends [all_registers -async_pins]
+} else {
+    # Synthesis keeps the hierarchy (u_core_reset/stage1) and the layout
+    # is flat (u_core_reset.stage1), so one pattern finds both forms.
+    set reset_ends [get_cells -regexp {u_(core|ring)_reset[./]stage[12].*}]
+}
 
-# Hold and removal from an asynchronous input have no common edge to
-# count from.
-set_false_path -hold -from $reset_ports
+# The reset pins are asynchronous to both clocks, so their paths to
+# those clears are bounded to 7.0 ns rather than timed to a clock.
+set_max_delay $crossing_delay -ignore_clock_latency -from $reset_ports -to $reset_ends
+
+# Removal from an asynchronous pin has no common edge to count from.
+set_false_path -hold -from $reset_ports -to $reset_ends
 
 # ----------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------
 
-# clk and ring_clk are asynchronous. Every path from clk to ring_clk
-# ends at a synchronizer (acknowledge, core-reset flag) or at a register
-# that the handshake holds stable, so it is bounded instead of cut.
+# clk and ring_clk are asynchronous, so paths between them are bounded
+# instead of cut. From clk they end at the held read data, the first
+# flop of the acknowledge synchronizer, and in func at the core-reset
+# flag's set and the clears of its release synchronizer.
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# The same holds from ring_clk to clk (request synchronizer, held
-# address and data).
+# From ring_clk they end at the first flop of the request synchronizer
+# and at the registers that take the held access fields on the
+# synchronized request (access registers, state, coefficient request).
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Hold from clk to ring_clk has no common edge to count from.

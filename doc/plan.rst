@@ -501,10 +501,55 @@ core-reset flag             core reset to     set asynchronously, used only thro
 =========================== ================= ==================================================================
 
 Held data are stable from before the request rises until after the acknowledge falls, so each is
-used at least two destination cycles after its last change. The constraints bound every crossing
-path, and every path from the reset pins, to 7.0 ns, below the shorter period of either mode, so
-held data have settled before a synchronized strobe uses them. Hold is not checked between the
-domains.
+used at least two destination cycles after its last change. The constraints bound every path
+between the domains to 7.0 ns, below the shorter period of either mode, so held data have settled
+before a synchronized strobe uses them. Hold is not checked between the domains.
+
+The reset pins rst_n and ring_rst_n are asynchronous to both clocks and are bounded to 7.0 ns in
+the same way. In func they clear only the two flops of their own synchronizer, and the
+synchronizer outputs are timed for recovery and removal against their own clock at every other
+clear. The exceptions are the three ring_clk flops that the core reset clears (the core-reset
+flag and the two flops of its release synchronizer), which are crossings and are bounded like the
+others. In shift, scan_mode bypasses both synchronizers, so every clear is reached from the pins
+and is bounded instead of timed.
+
+The timing exceptions are given in the following table, with the endpoints that each covers on
+the routed layout of run R06. Every bound leaves out clock latency.
+
+==================== ===================== ===== ============================== ==============================================
+Constraint           From and to           Mode  Endpoints covered              Reason
+==================== ===================== ===== ============================== ==============================================
+set_max_delay 7.0    rst_n and ring_rst_n  func  4 clear pins                   The pins are asynchronous to both clocks. The
+                     to the synchronizer                                        synchronizer outputs stay timed for recovery
+                     flops                                                      and removal at the other 1,150 clears.
+set_false_path -hold rst_n and ring_rst_n  func  4 clear pins                   Removal from an asynchronous pin has no common
+                     to the synchronizer                                        clock edge.
+                     flops
+set_max_delay 7.0    rst_n and ring_rst_n  shift 1,157 clear pins (1,060        scan_mode bypasses both synchronizers, so the
+                     to every register           registers, 93 spare flops,     pins clear every register directly.
+                     clear                       4 synchronizer flops)
+set_false_path -hold rst_n and ring_rst_n  shift 1,157 clear pins               Removal from an asynchronous pin has no common
+                     to every register                                          clock edge.
+                     clear
+set_max_delay 7.0    clk to ring_clk       both  49 D pins in both modes, and   Read data (48 bits) and the first acknowledge
+                                                 3 clear or set pins in func    flop. In func also the core-reset flag's set
+                                                                                and the clears of its release synchronizer.
+set_max_delay 7.0    ring_clk to clk       both  60 D pins                      The first request flop and the 59 bits that
+                                                                                take the held access fields on the
+                                                                                synchronized request (access data, address
+                                                                                and type, state, coefficient request and
+                                                                                write).
+set_false_path -hold clk to ring_clk       both  as the bound from clk          The domains have no common clock edge.
+set_false_path -hold ring_clk to clk       both  60 D pins                      The domains have no common clock edge.
+==================== ===================== ===== ============================== ==============================================
+
+No exception covers a memory pin or an output port. No multicycle path is used, and no path
+within one clock is cut. The case analysis on scan_mode and scan_en that selects the mode (section
+12.1) holds the scan-enable pins of the 4,229 scan flops and the select of both reset bypasses.
+
+The sign-off adds up the endpoints of each exception in each mode. On the routed layout of run R06 this
+gives 232 excepted endpoints in func and 2,532 in shift, 2,764 in all, against 10,176 timed
+endpoints in each mode.
 
 12.3 Resets
 -----------
@@ -826,6 +871,46 @@ is added, moved or resized, the SRAMs are untouched, and a layer XOR of the two 
 below Metal1. The RTL change is a patch applied to a copy of rev A's RTL. Rev B is proved
 equivalent to the patched RTL and is signed off against rev A's limits in a sign-off
 configuration of its own.
+
+15.5 ECO plan
+-------------
+
+Rev B's logic is mapped by hand onto spare cells. The rev A nets that it taps are found by name
+or by their driver and load, never by a number that synthesis gave. The tie-break takes four
+cells. In the table, p is the proposer's stations (the compare stage's register), e is the
+entry's stations (the kept net entry_stations) and l is the kept net index_lower.
+
+============ ======= ============================== ================================================
+Cell         Spare   Inputs                         Function
+============ ======= ============================== ================================================
+x0           XOR2    p[0], e[0]                     low stations bits differ
+m0           MUX2    S = x0, A0 = l, A1 = p[0]      proposer wins on the low bit, else lower index
+x1           XOR2    p[1], e[1]                     high stations bits differ
+tie          MUX2    S = x1, A0 = m0, A1 = p[1]     proposer wins the tie
+============ ======= ============================== ================================================
+
+The AOI21 that forms chi_equal AND index_lower inside the select takes tie in place of l, so
+select_proposal becomes entry_empty OR chi_lower OR (chi_equal AND tie). No other load of l
+exists. The loop then passes two MUX2 more between the entry and the select, which the reserve
+of section 16.5 covers.
+
+The sticky bit takes three NAND2 cells. The register's D input, tied low in rev A, and trailer
+bit 19, which in rev A takes the register's output, both take the next value, so a trailer
+carries its own event's set.
+
+============ ======= ================================================ ===============================
+Cell         Spare   Inputs                                           Function
+============ ======= ================================================ ===============================
+clear_n      NAND2   STATUS write strobe, write data bit 1            not a clear
+keep_n       NAND2   OVERFLOW_STICKY, clear_n                         not (held and not cleared)
+next         NAND2   set_n, keep_n                                    set OR (held AND NOT clear)
+============ ======= ================================================ ===============================
+
+set_n is the existing NAND of the trailer state and the event's WINDOW_OVERFLOW flag at the output
+stage. Each spare is the free one of its type nearest to the pins that it joins. The script
+unsets the spares' dont_touch, moves only the pins named above, routes the changed nets
+incrementally and keeps every cell, fill included, where it stands. No register is added, so scan
+and reset are unchanged. The unused inputs of every spare in use stay on their group's tie cell.
 
 16 Budgets
 ==========
