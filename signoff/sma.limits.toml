@@ -83,3 +83,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_event_cycles"
 max    = 2800
+
+# Outline fixed at RTL freeze: 1,570.62 x 1,047.08 um (3:2) at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 1644600
