@@ -381,7 +381,7 @@ module sma_resolver (
   logic       last_round;
 
   assign pass_drained = ~fetch_active & ~lookup_valid & ~word_valid & ~compare_busy;
-  assign last_round   = ~round_proposed | (round_number == rounds);
+  assign last_round   = ~round_proposed | (round_number >= rounds);
 
   // A round starts only when every result of the round before has
   // reached the fibre state, so that its proposers are fixed from final
