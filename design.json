@@ -68,7 +68,9 @@
       "+test=registers",
       "+test=wrap",
       "+test=resolver",
-      "+test=window"
+      "+test=window",
+      "+test=races",
+      "+test=counter_wrap"
     ]
   },
   "spec": "doc/plan.rst",

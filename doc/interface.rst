@@ -188,6 +188,11 @@ with 135 ns to spare. The return to idle takes at most another 214.3 ns, which e
 7 of the next frame. An access whose acknowledge has not arrived when byte 14 leaves reports
 error, withdraws its request, and may or may not take effect in the core.
 
+The ring interface loads the write, coefficient and address fields from byte 1 and the write
+data from bytes 2 to 7, the last byte with the ring_clk edge that raises the request. It holds
+all of them until the acknowledge has fallen. The registers load the read data with the clk edge
+that raises the acknowledge and hold it until the request has fallen.
+
 4 Registers
 ===========
 
@@ -226,8 +231,25 @@ power-up.
 5 Requests that meet
 ====================
 
+5.1 Time of an access
+---------------------
+
+The registers execute a ring access at one clk edge, at most six clk cycles after the ring_clk
+edge that takes byte 7 of its frame. A read returns the values from before that edge, and a
+write changes them at that edge. A trailer is counted, and sets its STATUS bits, at the clk edge
+after its transfer on the east port. A window overflow is counted when the window starts the
+fibre segment, before the event's trailer leaves.
+
+Seen from the ports, a trailer transferred before the request edge of a frame is therefore
+earlier than the frame's access, and one transferred more than six clk cycles after that edge is
+later. A trailer transferred in between may fall on either side.
+
+5.2 Outcomes
+------------
+
 The following table gives the outcome wherever two requests can meet on one address or
-resource. A coefficient write that the core has completed before a core reset stays in the
+resource. Where the ports cannot show the order of two requests, the outcome of either order is
+allowed. A coefficient write that the core has completed before a core reset stays in the
 memory even when the frame then reports error, because memories are never reset.
 
 ============================================================= ====================================================================================
@@ -235,10 +257,14 @@ Case                                                          Outcome
 ============================================================= ====================================================================================
 proposals to one upstream segment in consecutive cycles       each proposal is compared with the entry that includes every earlier proposal's result
 a proposal whose entry is being swept                         cannot happen: sweep writes lie between the last write of one event and the next read
-ring coefficient write during pair processing                 every pair issued before the access uses the old coefficients, every later pair the new
+ring coefficient write during pair processing                 takes effect at one pair boundary in issue order (section 5.3)
 ring coefficient read during pair processing                  returns lane 0's copy; pairs in flight are unaffected
-ring register write of CUT, WINDOW or ROUNDS during an event  takes effect in the next cycle; which pairs or rounds of the event see it is free
-ring read of a counter while it counts                        returns the value before or after the increment; the order is free
+ring write of CUT during an event                             takes effect at one pair boundary in issue order (section 5.3)
+ring write of WINDOW during an event                          takes effect from the next event that the window takes
+ring write of ROUNDS during an event                          takes effect at the end of the round in progress (section 5.3)
+ring read of a counter while it counts                        returns the count at the edge of the access (section 5.1)
+ring read of STATUS in the cycle that a trailer sets a bit    returns the bit clear
+counter at 65535 when it counts                               goes to 0; the counters wrap and never saturate
 counter clear in the cycle of an increment                    the counter reads 0 afterwards, the increment is lost
 sticky bit clear in the cycle of a set                        the bit stays set
 ring access while the core is in reset                        reports error and has no effect
@@ -249,3 +275,37 @@ ring reset during a ring access                               the access may or 
 transfer offered in the first clk cycle after a core reset    accepted as soon as ready is high; ready is low during reset
 frame arriving during a ring reset                            dropped; after release, forwarding restarts with the first cycle of frame low
 ============================================================= ====================================================================================
+
+A counter clear thus takes effect between two trailers that leave around its access. Every
+trailer before it is lost, and every one after it is counted. A sticky bit clear leaves the bit
+set exactly when a trailer with its flag leaves after the clear.
+
+5.3 Settings changed during an event
+------------------------------------
+
+Each setting is used at a fixed point of an event, which gives the boundary at which a write
+during the event takes effect. The points are listed in the following table.
+
+============ =========================================== ================================================
+Setting      Used                                        Boundary of a write during an event
+============ =========================================== ================================================
+coefficients by each pair, in the lanes' address stage   one pair boundary, at the bubble of the access
+CUT          by each pair, in the lanes' last stage      one pair boundary, at the edge of the access
+WINDOW       once, when the window takes the banks       the next event that the window takes
+ROUNDS       at the end of every round                   the end of the round in progress
+============ =========================================== ================================================
+
+Pairs are issued in increasing fibre index, and within a fibre segment in increasing upstream
+index. A coefficient or CUT write therefore splits the pairs in flight at one point in issue
+order. Every earlier pair uses the old value and every later pair the new, even within one fibre
+segment. The point is not visible at the ports and may fall in any event in flight during the
+access.
+
+An event ends after round r, counted from 0, when no fibre segment proposed in that round or when
+r is at least the ROUNDS value read at its end. An event in flight while ROUNDS changes from p to
+q therefore runs p + 1 or q + 1 rounds, or, when q is below p, any number of rounds between them.
+
+Rev A does not meet this rule when ROUNDS is lowered below the round in progress. Its resolver
+compares the round number with ROUNDS for equality, so the event runs on until the two-bit round
+number comes round to the new value, as many as seven rounds in all. ROUNDS must therefore be
+lowered in rev A only while no event is in flight.

@@ -33,7 +33,7 @@ class RingOp:
     hop: int = 0
     cmd: int = 0
     wdata: int = 0
-    turn: int = 0
+    turn: int = None
     rdata_in: int = 0
     status_in: int = 0
     length: int = 21
@@ -181,16 +181,34 @@ class Case:
         self.expected = 0
         self.ring_cycles = 0
         self.core_cycles = 0
+        self.loops = 1
+        self.east_lines = None
+        self.later = []
+        self.sent = 0
+        self.phase_pre = []
+        self.phase_ring = []
+        self.trailers = []
+        self.start_registers = None
 
     # Phases
     def phase(self, name, reset=None, reset_ps=400000, offer=False, offset_ps=1000, idle=0,
-              east=100, hold=None, until=None, until_words=None, measure=None):
+              east=100, hold=None, until=None, until_words=None, measure=None, clock_ps=None,
+              loops=1, split=None):
         """until = (trailers, cycles): the phase may be cut by a core reset
         once its words are sent, that many trailers have arrived and the
         cycles have passed. until_words = (words, cycles) counts east words
-        instead of trailers."""
+        instead of trailers. loops repeats the phase's words, and split
+        names a group in which some event must use both settings."""
         self.close()
         self.phase_lines = ["PHASE %s" % name]
+        self.loops = loops
+        self.start_registers = self.block.registers.copy()
+        if clock_ps:
+            self.phase_lines.append("CLOCK %d" % clock_ps)
+        if loops > 1:
+            self.phase_lines.append("LOOP %d" % loops)
+        if split is not None:
+            self.phase_lines.append("SPLIT %d" % split)
         if reset == "core":
             self.phase_lines.append("RESET %d %d %d" % (reset_ps, int(offer), offset_ps))
             self.block.core_reset()
@@ -212,13 +230,23 @@ class Case:
         if self.phase_lines is None:
             return
         for word, gap in self.west_words:
-            self.block.west(word)
             self.phase_lines.append("W %012x %d" % (word, gap))
         for word, gap in self.north_words:
-            self.block.north(word)
             self.phase_lines.append("N %012x %d" % (word, gap))
-        self.core_cycles += 4 * sum(gap + 1 for _, gap in self.west_words + self.north_words)
-        output = self.block.take_output()
+        output = None
+        for _ in range(self.loops):
+            for word, _ in self.west_words:
+                self.block.west(word)
+            for word, _ in self.north_words:
+                self.block.north(word)
+            words = self.block.take_output()
+            if output is not None and words != output:
+                raise ValueError("%s: a looped phase must give the same words each time"
+                                 % self.name)
+            output = words
+        self.trailers = [word for word in output if word >> 47]
+        self.core_cycles += 4 * self.loops * sum(gap + 1 for _, gap in
+                                                 self.west_words + self.north_words)
         if self.until:
             trailers, cycles = self.until
             words = 0
@@ -228,11 +256,26 @@ class Case:
             self.phase_lines.append("END %d %d" % (words, cycles))
         elif self.until_words:
             self.phase_lines.append("END %d %d" % self.until_words)
-        for word in output:
-            self.phase_lines.append("E %012x" % word)
-        self.expected += len(output)
+        if self.east_lines is not None:
+            self.phase_lines += self.east_lines
+            self.east_lines = None
+        else:
+            for word in output:
+                self.phase_lines.append("E %012x" % word)
+        self.expected += len(output) * self.loops
         self.core_cycles += sum(result.pairs + 60 for result in self.block.events)
         self.block.events = []
+        for action in self.later:
+            action()
+        self.later = []
+
+        # The bench sends a phase's PRE frames before its RING frames
+        for op in self.phase_pre + self.phase_ring:
+            op.sent = self.sent
+            op.history = (self.start_registers, self.trailers)
+            self.sent += 1
+        self.phase_pre = []
+        self.phase_ring = []
 
         # Reads during traffic: sticky bits that this phase's trailers
         # may set, and counters, are left out of the compare.
@@ -242,6 +285,9 @@ class Case:
                 op.mask = m.MASK48 & ~changed
             elif op.volatile == "counter":
                 op.mask = m.MASK48 & ~0xFFFF
+            elif callable(op.volatile):
+                self.phase_lines[line_index] = "\n".join([op.line("RING")] + op.volatile())
+                continue
             self.phase_lines[line_index] = op.line("RING")
         self.deferred = []
         self.west_words = []
@@ -263,10 +309,13 @@ class Case:
 
     # Ring frames
     def frame(self, op, during=False):
-        op.turn = self.rng.getrandbits(48)
+        turn = self.rng.getrandbits(48)
+        if op.turn is None:
+            op.turn = turn
         op.rdata_in = self.rng.getrandbits(48)
         op.status_in = self.rng.getrandbits(8)
         self.ring_cycles += op.length + op.gap + 1
+        (self.phase_ring if during else self.phase_pre).append(op)
         if during:
             self.phase_lines.append(op.line("RING"))
             if op.volatile:
@@ -276,13 +325,22 @@ class Case:
         return op
 
     def access(self, write, coefficient, address, data=0, during=False, error=False,
-               mask=m.MASK48, **timing):
+               mask=m.MASK48, later=False, values=None, **timing):
+        """later applies a write to the model after the phase's events.
+        values is a function, called when the phase closes, that gives the
+        read data allowed at each position as RV and RACE lines."""
         cmd = (CMD_WRITE if write else 0) | (CMD_COEFFICIENT if coefficient else 0) | address
         op = RingOp(cmd=cmd, wdata=data & m.MASK48, mask=mask, **timing)
         if error:
             op.status = m.STATUS_ERROR
             op.rdata = 0
             op.mask = m.MASK48
+        elif later:
+            op.rdata = 0
+            self.later.append(lambda: self.block.access(write, coefficient, address, data))
+        elif values is not None:
+            op.rdata = 0
+            op.volatile = values
         else:
             op.rdata = self.block.access(write, coefficient, address, data)
             if during and not write and not coefficient:
@@ -1073,6 +1131,374 @@ def case_window():
     return case.save()
 
 
+# ----------------------------------------------------------------
+# Requests that meet
+# ----------------------------------------------------------------
+
+# Positions of an outcome run to ENDLESS when any later change allows it
+ENDLESS = 1 << 30
+
+
+def banks_of(event):
+    up_writer = m.UpWriter()
+    fib_writer = m.FibWriter()
+    up = next(bank for bank in map(up_writer.take, event.west()) if bank)
+    fib = next(bank for bank in map(fib_writer.take, event.north()) if bank)
+    return up, fib
+
+
+def outcome_lines(group, outcomes):
+    """outcomes: (first position, last position, words, mixed)"""
+    joined = []
+    for first, last, words, mixed in outcomes:
+        same = [index for index, entry in enumerate(joined) if entry[2] == words]
+        if same:
+            entry = joined[same[0]]
+            joined[same[0]] = (min(entry[0], first), max(entry[1], last), words,
+                               entry[3] and mixed)
+        else:
+            joined.append((first, last, words, mixed))
+    lines = ["EVENT %d %d" % (group, len(joined))]
+    for first, last, words, mixed in joined:
+        lines.append("OUTCOME %d %d %d" % (first, last, int(mixed)))
+        lines += ["E %012x" % word for word in words]
+    return lines
+
+
+def pair_change_lines(group, events, config, coefficients, config_after, coefficients_after):
+    """A CUT or coefficient write that takes effect at one pair boundary
+    of the stream. The position counts pairs from the phase's first."""
+    lines = []
+    position = 0
+    for event in events:
+        up, fib = banks_of(event)
+        outcomes = m.pair_change_outcomes(up, fib, config, coefficients, config_after,
+                                          coefficients_after)
+        pairs = outcomes[-1][1]
+        entries = []
+        for first, last, words in outcomes:
+            entries.append((0 if first == 0 else position + first,
+                            ENDLESS if last == pairs else position + last,
+                            words, 0 < first and last < pairs))
+        lines += outcome_lines(group, entries)
+        position += pairs
+    return lines
+
+
+def event_change_lines(group, events, results):
+    """A setting that each event takes whole, or, for ROUNDS, at the end
+    of each round. results(up, fib) gives (words, old, new) for each way
+    that an event in flight can end. Position 2e + 1 is event e's own time,
+    so earlier positions mean that the write came before it."""
+    lines = []
+    for index, event in enumerate(events):
+        up, fib = banks_of(event)
+        entries = []
+        for words, old, new in results(up, fib):
+            entries.append((0 if new else 2 * index + 1,
+                            ENDLESS if old else 2 * index + 1,
+                            words, not (old or new)))
+        lines += outcome_lines(group, entries)
+    return lines
+
+
+def position_lines(anchor, values, race):
+    """RV lines from [(position, value)], with equal neighbours joined."""
+    lines = []
+    for first, last, value in m.merge_outcomes(values):
+        lines.append("RV %d %d %d %012x" % (anchor, first, last, value))
+    if race:
+        lines.append("RACE")
+    return lines
+
+
+def read_during(case, address, race=False, **timing):
+    """A read during traffic: any trailer of the phase may come before it."""
+    def values():
+        start, trailers = op.history
+        registers = start.copy()
+        result = [(0, registers.read(address))]
+        for position, trailer in enumerate(trailers):
+            registers.trailer_sent(trailer)
+            result.append((position + 1, registers.read(address)))
+        return position_lines(0, result, race)
+    op = case.read(address, during=True, values=values, **timing)
+    return op
+
+
+def read_after_write(case, write_op, address, data, race=False, **timing):
+    """A quiet read of a register that write_op wrote during traffic of an
+    earlier phase: the write took effect after some of that phase's
+    trailers and before the rest."""
+    def values():
+        start, trailers = write_op.history
+        result = []
+        for position in range(len(trailers) + 1):
+            registers = start.copy()
+            for trailer in trailers[:position]:
+                registers.trailer_sent(trailer)
+            registers.write(address, data)
+            for trailer in trailers[position:]:
+                registers.trailer_sent(trailer)
+            result.append((position, registers.read(address)))
+        return position_lines(op.sent - write_op.sent, result, race)
+    op = case.read(address, during=True, values=values, **timing)
+    return op
+
+
+def slope_event(number, slope, rng, fibres=16):
+    """Upstream and fibre keys 4 apart in one slope bin, so that under
+    WINDOW 1 each fibre segment has one candidate of its own."""
+    keys = [slope * 64 + 4 * index for index in range(fibres)]
+    ups = [(key, rng.randint(-300, 300), rng.randint(-300, 300)) for key in keys]
+    fibs = [(key, x, y, index % 4, 0, 0) for index, (key, x, y) in enumerate(ups)]
+    return Event(number, ups, fibs)
+
+
+def width_event(number, rng):
+    """Key k has a far upstream segment, and k + 10 one on the fibre's
+    track: WINDOW 4 matches the far one, WINDOW 16 the near one."""
+    ups = []
+    fibs = []
+    for index in range(16):
+        key = 200 + 32 * index
+        x = rng.randint(-300, 300)
+        y = rng.randint(-300, 300)
+        ups += [(key, x + 300, y), (key + 10, x + rng.randint(-3, 3), y + rng.randint(-3, 3))]
+        fibs.append((key, x, y, index % 4, 0, 0))
+    return Event(number, ups, fibs)
+
+
+def long_chain_event(number):
+    """Six fibre segments in bin 1 that need six rounds under CUT 400: F0
+    takes U1 from F1, which takes U2 from F2 in the next round, and so on
+    up to U6. Fibre segment i lies 14 from U(i) and 16 from U(i + 1), and
+    further off the line each time, so that each chi-square of the chain
+    is higher than the one before."""
+    ups = [(DIRECTED_KEY, 30 * index, 0) for index in range(1, 7)]
+    fibs = [(DIRECTED_KEY, 21, 0, 0, 0, 0)]
+    for index, offset in ((1, 0), (2, 8), (3, 12), (4, 15), (5, 17)):
+        fibs.append((DIRECTED_KEY, 30 * index + 14, offset, index % 4, 0, 0))
+    return Event(number, ups, fibs)
+
+
+# Timing of the races case. The frame gaps (ring_clk cycles) and the
+# delays before the end word of some status_race events make each clear,
+# and each read marked True, execute in the very clk cycle in which a
+# trailer is counted. The bench cannot see that cycle. It checks only that
+# the access lies close enough to the trailer for both values to be
+# allowed, so a timing change of a few cycles can move them apart unseen.
+CLEAR_DISCARDS = 118
+CLEAR_GAPS = (7, 3, 158)
+STATUS_OVERFLOW = 33
+STATUS_DELAYS = {10: 44, 25: 48, 33: 4}
+STATUS_READS = ((4, False), (14, True), (43, True), (43, True), (4, False), (4, False))
+
+
+def case_races():
+    case = new_case("races", 10)
+    rng = case.rng
+
+    # The registers take the write data at the third clk edge after the
+    # request rises. With clk at 30 ns that is after the ring_clk edge that
+    # takes byte 8, so write data that moved on with the frame is seen.
+    case.phase("held_fields", clock_ps=30000)
+    for address, data in ((m.REG_CUT, 0x5A3), (m.REG_WINDOW, 0x0C6), (m.REG_ROUNDS, 0x002),
+                          (m.REG_CUT, 0xA5C), (m.REG_WINDOW, 0xF39), (m.REG_ROUNDS, 0x001)):
+        turn = (~data & 0xFF) << 40 | rng.getrandbits(40)
+        case.access(True, False, address, data | rng.getrandbits(32) << 16, turn=turn)
+        case.read(address)
+    case.registers_quiet()
+
+    # Coefficient write to the bin that every pair uses
+    slope = 45
+    case.phase("coef_setup")
+    case.write(m.REG_CUT, 0xFFF)
+    case.write(m.REG_WINDOW, 1)
+    case.write(m.REG_ROUNDS, 3)
+    case.coef_write(slope, (0, 0, 0, 100))
+    case.phase("coef_inflight", split=1)
+    events = [slope_event(120 + index, slope, rng) for index in range(8)]
+    case.events(events)
+    before = list(case.block.coefficients)
+    after = list(before)
+    after[slope] = (0, 0, 0, 200)
+    case.east_lines = pair_change_lines(1, events, case.block.config, before,
+                                        case.block.config, after)
+    case.coef_write(slope, after[slope], during=True, later=True, gap=3)
+
+    # CUT write while pairs of chi 200 are kept
+    case.phase("cut_inflight", split=2)
+    events = [slope_event(130 + index, slope, rng) for index in range(8)]
+    case.events(events)
+    config = case.block.config
+    cut = m.Config(150, config.window, config.rounds)
+    case.east_lines = pair_change_lines(2, events, config, after, cut, after)
+    case.write(m.REG_CUT, 150, during=True, later=True, gap=3)
+
+    # WINDOW write: each event takes the value at its start
+    case.phase("window_setup")
+    case.write(m.REG_CUT, 0xFFF)
+    case.write(m.REG_WINDOW, 4)
+    case.phase("window_inflight")
+    events = [width_event(140 + index, rng) for index in range(6)]
+    case.events(events)
+    table = list(case.block.coefficients)
+    config = case.block.config
+    wide = m.Config(config.cut, 16, config.rounds)
+
+    def by_width(up, fib):
+        return [(m.process_event(up, fib, config, table).words, True, False),
+                (m.process_event(up, fib, wide, table).words, False, True)]
+
+    case.east_lines = event_change_lines(3, events, by_width)
+    case.write(m.REG_WINDOW, 16, during=True, later=True, gap=3)
+
+    # ROUNDS raised from 0 to 3 during events that need all four rounds
+    case.phase("rounds_setup")
+    case.write(m.REG_ROUNDS, 0)
+    case.phase("rounds_inflight")
+    events = []
+    for index in range(8):
+        event = chain_event(rng)
+        event.number = 150 + index
+        events.append(event)
+    case.events(events)
+    config = case.block.config
+
+    def by_rounds(up, fib):
+        counts = m.rounds_after_change(0, 3)
+        return [(m.process_event(up, fib, config, table, rounds=count - 1).words,
+                 count == 1, count == 4) for count in counts]
+
+    case.east_lines = event_change_lines(4, events, by_rounds)
+    case.write(m.REG_ROUNDS, 3, during=True, later=True, gap=3)
+
+    # Counter clears and a sticky clear while trailers leave. Discarded
+    # events with a count error leave a trailer every 13 cycles, and good
+    # events after them none with a flag, so that the STATUS clear meets
+    # the last COUNT_ERROR.
+    case.phase("clear_setup")
+    case.write(m.REG_WINDOW, 16)
+    case.write(m.REG_STATUS, 0x3C)
+    case.phase("clear_race")
+    events = []
+    for index in range(CLEAR_DISCARDS):
+        event = Event((160 + index) & 0xFF, up_count=1)
+        events.append(event)
+    events += [random_event(rng, (160 + CLEAR_DISCARDS + index) & 0xFF, 4, 2, 1000, 1100)
+               for index in range(30)]
+    case.events(events)
+    clears = []
+    for address, data, gap in ((m.REG_EVENTS, 0, CLEAR_GAPS[0]),
+                               (m.REG_DISCARDS, 0, CLEAR_GAPS[1]),
+                               (m.REG_STATUS, 0x08, CLEAR_GAPS[2])):
+        clears.append((case.write(address, data, during=True, later=True, gap=gap),
+                       address, data))
+    case.phase("clear_check")
+    for op, address, data in clears:
+        read_after_write(case, op, address, data, race=True)
+    case.phase("clear_end")
+    case.write(m.REG_EVENTS, 0)
+    case.write(m.REG_DISCARDS, 0)
+    case.write(m.REG_STATUS, 0x3C)
+    case.registers_quiet()
+
+    # STATUS reads while errors and list overflows set it
+    case.phase("status_race")
+    for index in range(40):
+        event = random_event(rng, (170 + index) & 0xFF, 6, 3, 1000, 1100)
+        if index == 10:
+            event.up_count = len(event.ups) + 1
+        if index == 25:
+            event.ups[1] = (event.ups[2][0] + 1,) + event.ups[1][1:]
+        if index == STATUS_OVERFLOW:
+            event = random_event(rng, (170 + index) & 0xFF, 257, 2, 1000, 1100)
+        west = event.west()
+        case.west_words += [(word, 0) for word in west[:-1]]
+        case.west_words.append((west[-1], STATUS_DELAYS.get(index, 0)))
+        case.north_words += [(word, 0) for word in event.north()]
+    for gap, race in STATUS_READS:
+        read_during(case, m.REG_STATUS, race=race, gap=gap)
+    case.phase("status_check")
+    case.write(m.REG_STATUS, 0x3C)
+    case.registers_quiet()
+    return case.save()
+
+
+def case_counter_wrap():
+    case = Case("counter_wrap", 11, [])
+    rng = case.rng
+    key = 20 * 64 + 5
+    case.phase("load")
+    case.coef_write(20, (100, 3, 90, 12))
+    case.write(m.REG_WINDOW, 0)
+    case.write(m.REG_ROUNDS, 0)
+
+    # 128 window overflows an event: 17 upstream segments share the key
+    def overflow_event(number, overflows):
+        ups = [(key, 40 * index - 340, 25 * index) for index in range(17)]
+        fibs = [(key if index < overflows else key + 1, 8 * index - 500, 300 - 5 * index,
+                 index % 4, 0, 0) for index in range(128)]
+        return Event(number, ups, fibs)
+
+    case.phase("overflows", loops=511)
+    case.events([overflow_event(1, 128)])
+    case.phase("overflows_top")
+    case.events([overflow_event(2, 127)])
+    case.phase("overflows_at_top")
+    case.registers_quiet()
+    case.phase("overflows_wrap")
+    case.events([overflow_event(3, 1)])
+    case.phase("overflows_after_wrap")
+    case.registers_quiet()
+
+    # Discarded events, each with a count error, step EVENTS and DISCARDS
+    case.phase("clear")
+    case.write(m.REG_EVENTS, 0)
+    case.write(m.REG_DISCARDS, 0)
+    discarded = Event(9, up_count=1)
+    case.phase("discards", loops=65535)
+    case.events([discarded])
+    case.phase("discards_at_top")
+    case.registers_quiet()
+    case.phase("discards_wrap")
+    case.events([discarded])
+    case.phase("discards_after_wrap")
+    case.registers_quiet()
+    case.phase("discards_again")
+    case.events([discarded])
+    case.phase("final")
+    case.registers_quiet()
+    return case.save()
+
+
+def case_rounds_lowered():
+    """ROUNDS lowered from 3 to 0 during events that need six rounds. The
+    sign-off's list holds twelve runs at most, so this run is the
+    project's own simulator targets' only."""
+    case = Case("rounds_lowered", 12, [])
+    case.phase("load")
+    case.coef_write(1, DIRECTED_BINS[1])
+    case.write(m.REG_CUT, 400)
+    case.phase("rounds_lowered", split=5)
+    events = [long_chain_event(180 + index) for index in range(12)]
+    case.events(events)
+    table = list(case.block.coefficients)
+    config = case.block.config
+
+    def by_rounds(up, fib):
+        counts = m.rounds_after_change(3, 0)
+        return [(m.process_event(up, fib, config, table, rounds=count - 1).words,
+                 count == 4, count == 1) for count in counts]
+
+    case.east_lines = event_change_lines(5, events, by_rounds)
+    case.write(m.REG_ROUNDS, 0, during=True, later=True, gap=3)
+    case.phase("counters")
+    case.registers_quiet()
+    return case.save()
+
+
 CASES = [
     case_workload,
     lambda: case_random(1),
@@ -1084,6 +1510,9 @@ CASES = [
     case_wrap,
     case_resolver,
     case_window,
+    case_races,
+    case_counter_wrap,
+    case_rounds_lowered,
 ]
 
 

@@ -305,7 +305,10 @@ class EventResult:
     pairs: int = 0
 
 
-def process_event(up_bank, fib_bank, config, coefficients):
+def process_event(up_bank, fib_bank, config, coefficients, change=None, rounds=None):
+    """change = (pair, config, coefficients): the pairs from that issue
+    position on use that CUT and those coefficients. rounds overrides
+    ROUNDS for the resolver."""
     up_keys = [segment.key for segment in up_bank.segments]
     candidates = []
     overflows = 0
@@ -313,22 +316,64 @@ def process_event(up_bank, fib_bank, config, coefficients):
     for fibre in fib_bank.segments:
         indices, overflow = window_candidates(up_keys, fibre.key, config.window)
         overflows += overflow
-        pairs += len(indices)
-        coefficient = coefficients[slope_bin(fibre.key)]
         kept = []
         for index in indices:
-            chi = chi_square(fibre, up_bank.segments[index], coefficient)
-            if chi <= config.cut:
+            settings, table = config, coefficients
+            if change is not None and pairs >= change[0]:
+                settings, table = change[1], change[2]
+            chi = chi_square(fibre, up_bank.segments[index], table[slope_bin(fibre.key)])
+            if chi <= settings.cut:
                 kept.append((chi, index))
+            pairs += 1
         kept.sort()
         candidates.append(kept[:3])
-    holders = resolve(candidates, config.rounds)
+    holders = resolve(candidates, config.rounds if rounds is None else rounds)
     event = fib_bank.event
     words = [match_word(event, f, holders[f][1], holders[f][0], fib_bank.segments[f].stations)
              for f in sorted(holders)]
     flags = WINDOW_OVERFLOW if overflows else 0
     trailer = trailer_word(event, len(words), flags)
     return EventResult(words + [trailer], overflows, trailer, pairs)
+
+
+# ----------------------------------------------------------------
+# Settings changed during an event
+# ----------------------------------------------------------------
+
+def merge_outcomes(outcomes):
+    """[(position, words)] in rising position, as [(first, last, words)]
+    with equal neighbours joined."""
+    merged = []
+    for position, words in outcomes:
+        if merged and merged[-1][2] == words and merged[-1][1] == position - 1:
+            merged[-1] = (merged[-1][0], position, words)
+        else:
+            merged.append((position, position, words))
+    return merged
+
+
+def pair_change_outcomes(up_bank, fib_bank, config, coefficients, config_after,
+                         coefficients_after):
+    """Results of one event for a CUT or coefficient write that takes
+    effect at any pair boundary: position p means that pairs p and later
+    use the new settings, so p = 0 is all new and p = pairs all old."""
+    pairs = process_event(up_bank, fib_bank, config, coefficients).pairs
+    outcomes = []
+    for position in range(pairs + 1):
+        change = (position, config_after, coefficients_after)
+        outcomes.append((position, process_event(up_bank, fib_bank, config, coefficients,
+                                                 change).words))
+    return merge_outcomes(outcomes)
+
+
+def rounds_after_change(old, new):
+    """Rounds that an event in flight may run when ROUNDS goes from old to
+    new: the value is compared at the end of each round, and the event
+    ends after round r once r + 1 >= ROUNDS + 1."""
+    counts = {old + 1}
+    for last_checked in range(old + 1):
+        counts.add(max(last_checked + 1, new + 1))
+    return sorted(counts)
 
 
 def candidate_word(candidates, stations):
@@ -424,11 +469,32 @@ class Registers:
         elif address == REG_OVERFLOWS:
             self.overflows = 0
 
-    def trailer_sent(self, trailer):
+    def count_trailer(self, trailer):
         self.events = (self.events + 1) & 0xFFFF
         if trailer & DISCARD:
             self.discards = (self.discards + 1) & 0xFFFF
+
+    def trailer_sent(self, trailer):
+        self.count_trailer(trailer)
         self.sticky |= sticky_bits(trailer)
+
+    # A write and a trailer in one clk cycle: a counter's clear wins over
+    # its increment, and a sticky bit's set wins over its clear. A read in
+    # that cycle returns the value from before both.
+    def write_with_trailer(self, address, data, trailer):
+        self.count_trailer(trailer)
+        self.write(address, data)
+        self.sticky |= sticky_bits(trailer)
+
+    def copy(self):
+        other = Registers()
+        other.config = Config(self.config.cut, self.config.window, self.config.rounds)
+        other.sticky = self.sticky
+        other.events = self.events
+        other.discards = self.discards
+        other.overflows = self.overflows
+        other.ready = self.ready
+        return other
 
     def overflow_pulses(self, count):
         self.overflows = (self.overflows + count) & 0xFFFF

@@ -199,6 +199,60 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(registers.read(m.REG_ROUNDS), 2)
         self.assertEqual(registers.read(0x3F), 0)
 
+    def test_counters_wrap(self):
+        registers = m.Registers()
+        for _ in range(65535):
+            registers.trailer_sent(m.trailer_word(0, 0, m.DISCARD))
+        registers.overflow_pulses(65535)
+        self.assertEqual(registers.read(m.REG_EVENTS), 65535)
+        registers.trailer_sent(m.trailer_word(0, 0, m.DISCARD))
+        registers.overflow_pulses(1)
+        self.assertEqual(registers.read(m.REG_EVENTS), 0)
+        self.assertEqual(registers.read(m.REG_DISCARDS), 0)
+        self.assertEqual(registers.read(m.REG_OVERFLOWS), 0)
+
+    def test_write_meeting_trailer(self):
+        registers = m.Registers()
+        registers.trailer_sent(m.trailer_word(0, 0, 0))
+        registers.write_with_trailer(m.REG_EVENTS, 0, m.trailer_word(1, 0, 0))
+        self.assertEqual(registers.read(m.REG_EVENTS), 0)
+        registers.trailer_sent(m.trailer_word(2, 0, m.DISCARD | m.UP_COUNT))
+        registers.write_with_trailer(m.REG_STATUS, 0x08, m.trailer_word(3, 0, m.FIB_COUNT))
+        self.assertEqual(registers.read(m.REG_STATUS), 0x09)
+        self.assertEqual(registers.read(m.REG_EVENTS), 2)
+
+
+class ChangeTest(unittest.TestCase):
+    def banks(self, fibres):
+        up = m.Bank("up", 1, 0, [m.UpSegment(64 + 4 * i, 0, 0) for i in range(fibres)])
+        fib = m.Bank("fib", 1, 0, [m.FibSegment(64 + 4 * i, 0, 0, 0) for i in range(fibres)])
+        return up, fib
+
+    def test_coefficient_write_at_each_pair_boundary(self):
+        up, fib = self.banks(3)
+        old = [(0, 0, 0, 10)] * 64
+        new = [(0, 0, 0, 20)] * 64
+        config = m.Config(window=1)
+        outcomes = m.pair_change_outcomes(up, fib, config, old, config, new)
+        self.assertEqual([(first, last) for first, last, _ in outcomes],
+                         [(0, 0), (1, 1), (2, 2), (3, 3)])
+        chis = [[m.bits(word, 23, 12) for word in words[:-1]] for _, _, words in outcomes]
+        self.assertEqual(chis, [[20, 20, 20], [10, 20, 20], [10, 10, 20], [10, 10, 10]])
+
+    def test_cut_write_drops_later_pairs(self):
+        up, fib = self.banks(2)
+        table = [(0, 0, 0, 30)] * 64
+        config = m.Config(window=1)
+        outcomes = m.pair_change_outcomes(up, fib, config, table, m.Config(cut=20, window=1),
+                                          table)
+        self.assertEqual([len(words) for _, _, words in outcomes], [1, 2, 3])
+
+    def test_rounds_after_change(self):
+        self.assertEqual(m.rounds_after_change(0, 3), [1, 4])
+        self.assertEqual(m.rounds_after_change(3, 0), [1, 2, 3, 4])
+        self.assertEqual(m.rounds_after_change(2, 1), [2, 3])
+        self.assertEqual(m.rounds_after_change(1, 1), [2])
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -21,6 +21,7 @@ module sma_tb;
   // ----------------------------------------------------------------
 
   real         period_ns = 7.142;
+  real         run_period_ns = 7.142;
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -70,6 +71,7 @@ module sma_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    run_period_ns = period_ns;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -149,11 +151,15 @@ module sma_tb;
   // Inputs change at the falling edge of clk; a transfer at the next
   // rising edge is known then, because ready comes from a register.
   int          west_index = 0;
+  int          west_first = 0;
   int          west_last = 0;
+  int          west_loops = 0;
   int          west_gap_left = 0;
   bit          west_moving = 0;
   int          north_index = 0;
+  int          north_first = 0;
   int          north_last = 0;
+  int          north_loops = 0;
   int          north_gap_left = 0;
   bit          north_moving = 0;
   logic [47:0] noise = 48'h5A5A_0F0F_3C3C;
@@ -163,6 +169,10 @@ module sma_tb;
 
     if (west_moving) begin
       west_index++;
+      if (west_index == west_last && west_loops > 0) begin
+        west_index = west_first;
+        west_loops--;
+      end
       west_gap_left = west_index < west_last ? cases.west_gap[west_index] : 0;
       last_progress = cycle;
     end
@@ -180,6 +190,10 @@ module sma_tb;
 
     if (north_moving) begin
       north_index++;
+      if (north_index == north_last && north_loops > 0) begin
+        north_index = north_first;
+        north_loops--;
+      end
       north_gap_left = north_index < north_last ? cases.north_gap[north_index] : 0;
       last_progress = cycle;
     end
@@ -196,11 +210,15 @@ module sma_tb;
 
   task automatic start_traffic(phase_t phase);
     west_index     = phase.west_first;
+    west_first     = phase.west_first;
     west_last      = phase.west_last;
+    west_loops     = phase.west_last > phase.west_first ? phase.loops - 1 : 0;
     west_gap_left  = west_index < west_last ? cases.west_gap[west_index] : 0;
     west_moving    = 0;
     north_index    = phase.north_first;
+    north_first    = phase.north_first;
     north_last     = phase.north_last;
+    north_loops    = phase.north_last > phase.north_first ? phase.loops - 1 : 0;
     north_gap_left = north_index < north_last ? cases.north_gap[north_index] : 0;
     north_moving   = 0;
   endtask
@@ -214,6 +232,7 @@ module sma_tb;
   int          east_phase_first = 0;
   int          east_phase_words = 0;
   int          east_total = 0;
+  int          east_loops = 0;
   int          east_percent = 100;
   int          hold_at = -1;
   int          hold_cycles = 0;
@@ -226,11 +245,77 @@ module sma_tb;
   bit          measuring = 0;
   int unsigned trailer_cycles[$];
   realtime     trailer_times[$];
+  realtime     all_trailer_ns[$];
+
+  // Events with several outcomes: the words up to the trailer are
+  // gathered, then matched. The outcomes of one group share one unknown
+  // position, which each match narrows.
+  logic [47:0] event_words[$];
+  int          group_low[int];
+  int          group_high[int];
+  bit          group_split[int];
+  bit          group_failed[int];
+
+  function automatic bit outcome_matches(int outcome);
+    if (cases.outcome_words[outcome] != event_words.size()) return 0;
+    foreach (event_words[index])
+      if (event_words[index] !== cases.east_data[cases.outcome_first[outcome] + index]) return 0;
+    return 1;
+  endfunction
+
+  task automatic resolve_event(int slot);
+    int group;
+    int chosen;
+    int outcome;
+    bit elsewhere;
+    group = cases.event_group[slot];
+    if (!group_low.exists(group)) begin
+      group_low[group]   = 0;
+      group_high[group]  = 32'h7FFF_FFFF;
+      group_split[group]  = 0;
+      group_failed[group] = 0;
+    end
+    chosen    = -1;
+    elsewhere = 0;
+    for (int index = 0; index < cases.event_count[slot] && chosen < 0; index++) begin
+      outcome = cases.event_first[slot] + index;
+      if (outcome_matches(outcome)) begin
+        if (cases.outcome_high[outcome] >= group_low[group]
+            && cases.outcome_low[outcome] <= group_high[group]) chosen = outcome;
+        else elsewhere = 1;
+      end
+    end
+    if (chosen < 0) begin
+      group_failed[group] = 1;
+      if (elsewhere)
+        fail($sformatf("event of group %0d (trailer %012h) matches an outcome for positions outside %0d to %0d, which earlier events left",
+                       group, event_words[event_words.size() - 1], group_low[group], group_high[group]));
+      else
+        fail($sformatf("event of group %0d: %0d received words match none of its %0d outcomes; trailer %012h (%s)",
+                       group, event_words.size(), cases.event_count[slot],
+                       event_words[event_words.size() - 1], describe(event_words[event_words.size() - 1])));
+      foreach (event_words[index])
+        if (index < 24) $display("  received %0d: %012h (%s)", index, event_words[index], describe(event_words[index]));
+    end else begin
+      if (cases.outcome_low[chosen] > group_low[group]) group_low[group] = cases.outcome_low[chosen];
+      if (cases.outcome_high[chosen] < group_high[group]) group_high[group] = cases.outcome_high[chosen];
+      if (cases.outcome_mixed[chosen]) begin
+        group_split[group] = 1;
+        $display("group %0d: event %0d took the new setting part way, at position %0d",
+                 group, event_words[event_words.size() - 1][46:39], cases.outcome_low[chosen]);
+      end
+    end
+    event_words.delete();
+    east_index = cases.event_end[slot];
+  endtask
 
   task automatic take_east(logic [47:0] word);
     int upstream;
     if (east_index >= east_limit) begin
       fail($sformatf("unexpected east word %012h (%s)", word, describe(word)));
+    end else if (cases.east_event[east_index] >= 0) begin
+      event_words.push_back(word);
+      if (word[47]) resolve_event(cases.east_event[east_index]);
     end else begin
       if (word !== cases.east_data[east_index])
         fail($sformatf("east word %0d of the phase: expected %012h (%s), received %012h (%s)",
@@ -238,9 +323,14 @@ module sma_tb;
                        describe(cases.east_data[east_index]), word, describe(word)));
       east_index++;
     end
+    if (east_index == east_limit && east_loops > 0) begin
+      east_index = east_phase_first;
+      east_loops--;
+    end
     east_phase_words++;
     east_total++;
     last_progress = cycle;
+    if (word[47]) all_trailer_ns.push_back($realtime + period_ns / 2.0);
 
     // No upstream segment in two matches of one event
     if (!word[47]) begin
@@ -310,6 +400,16 @@ module sma_tb;
   bit          ring_reset_seen = 0;
   logic [7:0]  idle_byte = 8'h00;
 
+  // Read data checked against positions: the request edge of each frame,
+  // and the trailers of the run, give each frame a range of positions.
+  bit          expect_values = 0;
+  ring_op_t    expect_op;
+  logic [47:0] read_value = '0;
+  int          phase_trailer_base = 0;
+  realtime     frame_request_ns[int];
+  real         frame_period_ns[int];
+  int          frame_trailer_base[int];
+
   // Reset pulses timed from a frame's byte edges
   event        pulse_start;
   int          pulse_kind = 0;
@@ -330,6 +430,64 @@ module sma_tb;
   end
 
   always @(negedge ring_rst_n) ring_reset_seen = 1;
+
+  // Trailers of the frame's phase surely counted at the core's capture,
+  // and those that may be: the capture comes between the request edge
+  // and six clk cycles after it.
+  task automatic frame_positions(int number, output int low, output int high);
+    realtime request_ns;
+    low  = 0;
+    high = 0;
+    request_ns = frame_request_ns[number];
+    for (int index = frame_trailer_base[number]; index < all_trailer_ns.size(); index++) begin
+      if (all_trailer_ns[index] < request_ns) low++;
+      if (all_trailer_ns[index] <= request_ns + 6 * frame_period_ns[number]) high++;
+    end
+  endtask
+
+  task automatic check_values(ring_op_t op, int number, logic [47:0] data);
+    int          anchor;
+    int          low;
+    int          high;
+    int          entry;
+    bit          found;
+    bit          seen;
+    bit          differ;
+    logic [47:0] seen_data;
+    found  = 0;
+    seen   = 0;
+    differ = 0;
+    low    = 0;
+    high   = 0;
+    for (int index = 0; index < op.value_count; index++) begin
+      entry  = op.value_first + index;
+      anchor = number - cases.value_anchor[entry];
+      if (!frame_request_ns.exists(anchor)) begin
+        fail($sformatf("ring frame %0d: its anchor frame %0d made no request", number, anchor));
+        return;
+      end
+      frame_positions(anchor, low, high);
+      if (cases.value_high[entry] >= low && cases.value_low[entry] <= high) begin
+        if (((data ^ cases.value_data[entry]) & op.mask) === 48'h0) found = 1;
+        if (seen && cases.value_data[entry] !== seen_data) differ = 1;
+        seen      = 1;
+        seen_data = cases.value_data[entry];
+      end
+    end
+    if (!found) begin
+      fail($sformatf("ring frame %0d: read data %012h is none of the values for positions %0d to %0d of frame %0d",
+                     number, data, low, high, anchor));
+      for (int index = 0; index < op.value_count; index++)
+        $display("  allowed %012h at positions %0d to %0d", cases.value_data[op.value_first + index],
+                 cases.value_low[op.value_first + index], cases.value_high[op.value_first + index]);
+    end else if (op.race && !differ) begin
+      fail($sformatf("ring frame %0d: positions %0d to %0d of frame %0d allow one value only, so the access met no change",
+                     number, low, high, anchor));
+    end else if (op.race) begin
+      $display("ring frame %0d: read %012h, positions %0d to %0d of frame %0d allow more than one value",
+               number, data, low, high, anchor);
+    end
+  endtask
 
   function automatic logic [7:0] sent_byte(ring_op_t op, int index);
     if (index == 0) return op.hop;
@@ -362,6 +520,10 @@ module sma_tb;
                        expect_number, expect_byte, expect_frame, expect_data, expect_mask,
                        ring_out_frame, ring_out_data));
     end
+    if (expect_values && !ring_drop) begin
+      read_value = {read_value[39:0], ring_out_data};
+      if (expect_byte == 19) check_values(expect_op, expect_number, read_value);
+    end
     if (expect_last) begin
       ring_checked++;
       last_progress = cycle;
@@ -388,6 +550,7 @@ module sma_tb;
     end
     expect_valid  = 1;
     expect_last   = 0;
+    expect_values = 0;
     expect_number = ring_number;
     if (ring_busy && ring_byte >= 0) begin
       in_frame     = 1'b1;
@@ -396,8 +559,18 @@ module sma_tb;
       expect_frame = ring_op.check != CHECK_DROPPED;
       expect_data  = in_data;
       expect_mask  = ring_op.check == CHECK_DROPPED ? 8'h00 : 8'hFF;
+      if (ring_byte == 7) begin
+        frame_request_ns[ring_number]   = $realtime + RING_PERIOD_NS / 2.0;
+        frame_period_ns[ring_number]    = period_ns;
+        frame_trailer_base[ring_number] = phase_trailer_base;
+      end
       if (ring_byte == 0) begin
         expect_data = ring_op.hop - 8'd1;
+      end else if (ring_byte >= 14 && ring_byte <= 19 && ring_op.value_count > 0
+                   && ring_op.check == CHECK_NORMAL) begin
+        expect_mask   = 8'h00;
+        expect_values = 1;
+        expect_op     = ring_op;
       end else if (ring_byte >= 14 && ring_byte <= 19) begin
         expect_data = ring_op.rdata[(19 - ring_byte) * 8 +: 8];
         expect_mask = expect_mask & ring_op.mask[(19 - ring_byte) * 8 +: 8];
@@ -465,6 +638,11 @@ module sma_tb;
     // A core reset starts between a rising and a falling edge of clk,
     // after every transfer that the drivers and the checker counted.
     @(posedge clk);
+    if (phase.clock_ps > 0 || period_ns != run_period_ns) begin
+      period_ns = phase.clock_ps > 0 ? phase.clock_ps / 1000.0 : run_period_ns;
+      $display("clk period %0.3f ns from cycle %0d", period_ns, cycle);
+    end
+    phase_trailer_base = all_trailer_ns.size();
     if (phase.reset) begin
       #(phase.offset_ps / 1000.0);
       rst_n = 1'b0;
@@ -476,6 +654,7 @@ module sma_tb;
     east_limit       = phase.east_last;
     east_phase_first = phase.east_first;
     east_phase_words = 0;
+    east_loops       = phase.east_last > phase.east_first ? phase.loops - 1 : 0;
     east_percent     = phase.east_percent;
     hold_at          = phase.hold_at;
     hold_cycles      = phase.hold_cycles;
@@ -502,6 +681,12 @@ module sma_tb;
     while (!phase_done(phase) && !stop_now) @(posedge clk);
     if (phase.end_words >= 0) repeat (phase.end_wait) @(posedge clk);
     if (measuring) report_measure(phase.measure_skip);
+    if (phase.split_group >= 0 && !group_split.exists(phase.split_group))
+      fail($sformatf("group %0d saw no event at all", phase.split_group));
+    else if (phase.split_group >= 0 && !group_split[phase.split_group]
+             && !group_failed[phase.split_group])
+      fail($sformatf("group %0d: the change fell between events, so no event used both settings",
+                     phase.split_group));
     $display("phase %s done at cycle %0d: %0d west, %0d north, %0d east words, %0d frames",
              phase.name, cycle, phase.west_last - phase.west_first,
              phase.north_last - phase.north_first, east_phase_words, ring_issued);

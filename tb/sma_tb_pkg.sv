@@ -34,6 +34,9 @@ package sma_tb_pkg;
     int          from_ps;
     int          to_byte;
     int          to_ps;
+    int          value_first;
+    int          value_count;
+    bit          race;
   } ring_op_t;
 
   typedef struct {
@@ -59,6 +62,9 @@ package sma_tb_pkg;
     int    pre_last;
     int    ring_first;
     int    ring_last;
+    int    clock_ps;
+    int    loops;
+    int    split_group;
   } phase_t;
 
   class case_file;
@@ -73,6 +79,27 @@ package sma_tb_pkg;
     ring_op_t    pre_ops[$];
     ring_op_t    ring_ops[$];
     string       problem;
+
+    // Events with more than one allowed outcome. east_event gives, for
+    // each expected word, its event or -1.
+    int          east_event[$];
+    int          event_group[$];
+    int          event_first[$];
+    int          event_count[$];
+    int          event_end[$];
+    int          outcome_first[$];
+    int          outcome_words[$];
+    int          outcome_low[$];
+    int          outcome_high[$];
+    bit          outcome_mixed[$];
+    int          open_event = -1;
+
+    // Read data allowed by position: the anchor frame lies that many
+    // frames back, and the position counts trailers of its phase.
+    int          value_anchor[$];
+    int          value_low[$];
+    int          value_high[$];
+    logic [47:0] value_data[$];
 
     // Phase bookkeeping
     function automatic void open_phase(string phase_name);
@@ -89,6 +116,9 @@ package sma_tb_pkg;
       phase.end_words    = -1;
       phase.end_wait     = 0;
       phase.measure_skip = -1;
+      phase.clock_ps     = 0;
+      phase.loops        = 1;
+      phase.split_group  = -1;
       phase.west_first   = west_data.size();
       phase.north_first  = north_data.size();
       phase.east_first   = east_data.size();
@@ -116,7 +146,48 @@ package sma_tb_pkg;
                        key, op.hop, op.cmd, op.wdata, op.turn, op.rdata_in, op.status_in,
                        op.length, op.gap, op.check, op.status, op.rdata, op.mask,
                        op.pulse, op.from_byte, op.from_ps, op.to_byte, op.to_ps);
+      op.value_first = value_data.size();
+      op.value_count = 0;
+      op.race        = 0;
       return fields == 18;
+    endfunction
+
+    // RV and RACE lines belong to the ring frame above them
+    function automatic bit add_value(string line, bit race);
+      ring_op_t    op;
+      string       key;
+      int          anchor;
+      int          low;
+      int          high;
+      logic [47:0] data;
+      if (ring_ops.size() == 0) return 0;
+      op = ring_ops[ring_ops.size() - 1];
+      if (race) begin
+        op.race = 1;
+      end else begin
+        if ($sscanf(line, "%s %d %d %d %h", key, anchor, low, high, data) != 5) return 0;
+        if (op.value_first + op.value_count != value_data.size()) return 0;
+        value_anchor.push_back(anchor);
+        value_low.push_back(low);
+        value_high.push_back(high);
+        value_data.push_back(data);
+        op.value_count++;
+      end
+      ring_ops[ring_ops.size() - 1] = op;
+      return 1;
+    endfunction
+
+    function automatic void add_east(logic [47:0] word);
+      int last;
+      east_data.push_back(word);
+      east_event.push_back(open_event);
+      if (open_event < 0) return;
+      last = outcome_words.size() - 1;
+      outcome_words[last]++;
+      if (word[47] && last - event_first[open_event] + 1 == event_count[open_event]) begin
+        event_end[open_event] = east_data.size();
+        open_event = -1;
+      end
     endfunction
 
     // Returns 0 and sets problem when the file can't be read
@@ -185,6 +256,48 @@ package sma_tb_pkg;
             void'($sscanf(line, "%s %d", key, first));
             phases[phases.size() - 1].measure_skip = first;
           end
+          "CLOCK": begin
+            void'($sscanf(line, "%s %d", key, first));
+            phases[phases.size() - 1].clock_ps = first;
+          end
+          "LOOP": begin
+            void'($sscanf(line, "%s %d", key, first));
+            phases[phases.size() - 1].loops = first;
+          end
+          "SPLIT": begin
+            void'($sscanf(line, "%s %d", key, first));
+            phases[phases.size() - 1].split_group = first;
+          end
+          "EVENT": begin
+            if ($sscanf(line, "%s %d %d", key, first, second) != 3 || open_event >= 0
+                || second < 1) begin
+              problem = $sformatf("%s:%0d: bad EVENT", path, line_number);
+              return 0;
+            end
+            open_event = event_group.size();
+            event_group.push_back(first);
+            event_first.push_back(outcome_first.size());
+            event_count.push_back(second);
+            event_end.push_back(-1);
+          end
+          "OUTCOME": begin
+            if ($sscanf(line, "%s %d %d %d", key, first, second, third) != 4 || open_event < 0
+                || outcome_first.size() - event_first[open_event] >= event_count[open_event]) begin
+              problem = $sformatf("%s:%0d: bad OUTCOME", path, line_number);
+              return 0;
+            end
+            outcome_first.push_back(east_data.size());
+            outcome_words.push_back(0);
+            outcome_low.push_back(first);
+            outcome_high.push_back(second);
+            outcome_mixed.push_back(third != 0);
+          end
+          "RV", "RACE": begin
+            if (!add_value(line, key == "RACE")) begin
+              problem = $sformatf("%s:%0d: bad %s", path, line_number, key);
+              return 0;
+            end
+          end
           "W": begin
             if ($sscanf(line, "%s %h %d", key, word, first) != 3) begin
               problem = $sformatf("%s:%0d: bad W", path, line_number);
@@ -206,7 +319,11 @@ package sma_tb_pkg;
               problem = $sformatf("%s:%0d: bad E", path, line_number);
               return 0;
             end
-            east_data.push_back(word);
+            if (open_event >= 0 && outcome_first.size() == event_first[open_event]) begin
+              problem = $sformatf("%s:%0d: E before the first OUTCOME", path, line_number);
+              return 0;
+            end
+            add_east(word);
           end
           "PRE", "RING": begin
             if (!parse_ring(line, op)) begin
@@ -226,6 +343,10 @@ package sma_tb_pkg;
       $fclose(handle);
       if (phases.size() == 0) begin
         problem = {path, ": no phase"};
+        return 0;
+      end
+      if (open_event >= 0) begin
+        problem = {path, ": EVENT without its last trailer"};
         return 0;
       end
       return 1;
