@@ -14,7 +14,7 @@ ifeq ($(strip $(SIM_RTL)),)
 SIM_RTL := rtl/sma_pkg.sv $(filter-out rtl/sma_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-SIM_TB := tb/sma_tb_pkg.sv tb/sma_tb.sv
+SIM_TB := tb/sma_tb_pkg.sv tb/sma_tb.sv tb/sma_held_check.sv
 
 # Kit models: SRAM macros in their functional view, and the cell
 # library for the clock gate
@@ -27,8 +27,9 @@ SIM_MODELS  := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 SIM_LIBRARIES := -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v
 
-# The runs of the sign-off bench: name and plusargs
-SIM_RUNS := workload random-1 random-2 errors core_reset ring_reset registers wrap resolver window
+# The runs of the sign-off bench and, last, the project's own
+SIM_RUNS := workload random-1 random-2 errors core_reset ring_reset registers wrap resolver window races \
+            counter_wrap rounds_lowered
 
 # ----------------------------------------------------------------
 # Content stamp
@@ -111,3 +112,13 @@ sim-verilator-all: $(VERILATOR_BIN)
 	    [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "verilator: $$failed of $(words $(SIM_RUNS)) runs failed, $$total s in all"; test $$failed -eq 0
+
+# The held-field check must fire when the bench changes an access field
+# while a request is open.
+.PHONY: sim-held-bad
+sim-held-bad: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_DIR)/logs
+	@if $(VERILATOR_BIN) +test=registers +period_ns=$(PERIOD_NS) +break=held_fields \
+	    > $(SIM_DIR)/logs/verilator_held_bad.log 2>&1; then \
+	    echo "sim-held-bad: the held-field check passed a changed address"; exit 1; fi
+	@grep -m1 "access_fields_held" $(SIM_DIR)/logs/verilator_held_bad.log
