@@ -6,7 +6,7 @@
 # environment it uses. The views are written with laypnr and checked
 # with OpenROAD, as the chip top reads them.
 
-HANDOFF_DIR     := build/handoff
+HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CPUS    ?= 0-3
 HANDOFF_PNR     := taskset -c $(HANDOFF_CPUS) $(PNR) -exit -no_init -threads $(HANDOFF_THREADS)
@@ -14,150 +14,274 @@ HANDOFF_STA     := taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -exit
 HANDOFF_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SDC     := constraints/sma_func.sdc
+HANDOFF_MODES   := sma_func sma_shift sma
+HANDOFF_MACROS  := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# The routed block. Its SPEF is written beside the final database by
-# the finish stage, under no rule of its own, so rules name the
-# database instead.
-HANDOFF_FROM := $(FLOW_DIR)/sma_final
-HANDOFF_ENV  := HANDOFF_ODB=$(HANDOFF_FROM).odb HANDOFF_SPEF=$(HANDOFF_FROM).spef HANDOFF_SDC=$(HANDOFF_SDC)
+# Revisions as layout in the flow folder, views folder and sign-off name
+HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,sma.gds sma.lef $(HANDOFF_CORNERS:%=sma_%.lib) sma.v sma.spef \
-                 sdc/sma_func.sdc sdc/sma_shift.sdc sdc/sma.sdc sma_pins.txt)
+# Rev B is handed off once the ECO stage has written its layout.
+# HANDOFF_REV=final or HANDOFF_REV=revb asks for one revision alone.
+HANDOFF_REV ?= final $(if $(wildcard $(FLOW_DIR)/sma_revb.odb),revb)
+HANDOFF_FOLDERS := $(foreach rev,$(HANDOFF_REV),$(word 2,$(subst :, ,$(filter $(rev):%,$(HANDOFF_REVISIONS)))))
+
+# The hand-off packages the layout that the flow last wrote and never
+# starts the flow itself, so its rules name the layout's files as
+# stamped inputs, not as prerequisites. A file that is missing stops
+# the stamp.
+HANDOFF_STAMP = @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------
-# Abstract and timing views
+# Wire scales by corner
 # ----------------------------------------------------------------
 
-# As in pnr.mk, a stamp of the inputs' content starts a step again,
-# not a new date, and a failed step leaves no view behind.
-$(HANDOFF_DIR)/abstract.sha256: $(HANDOFF_FROM).odb FORCE
+HANDOFF_RC       := $(HANDOFF_DIR)/corner_rc.tcl
+HANDOFF_RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+HANDOFF_RC_FILES := flow/corner_rc.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                    $(wildcard $(HANDOFF_RC_RULES)/ihp-sg13g2.*.magic.rules)
+
+$(HANDOFF_DIR)/corner_rc.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/handoff.tcl flow/settings.tcl $(HANDOFF_FROM).odb; $(PNR) -version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(HANDOFF_RC_FILES) > $@.new
+	$(HANDOFF_STAMP)
 
-$(HANDOFF_DIR)/sma.lef: $(HANDOFF_DIR)/abstract.sha256
-	@echo "handoff abstract"
-	@rm -f $@
-	@HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_ENV) $(HANDOFF_PNR) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; rm -f $@; exit 1; }
-	@grep -h "^abstract:" $(HANDOFF_DIR)/abstract.log
+$(HANDOFF_RC): $(HANDOFF_DIR)/corner_rc.sha256
+	@python3 flow/corner_rc.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(HANDOFF_RC_RULES) \
+	    $@ $(@:.tcl=.json) > $(HANDOFF_DIR)/corner_rc.log 2>&1 || { cat $(HANDOFF_DIR)/corner_rc.log; rm -f $@; exit 1; }
+	@cat $(HANDOFF_DIR)/corner_rc.log
 
-# One session a corner, with that corner's libraries and parasitics
-#   $(1) corner
-define handoff_view
-$(HANDOFF_DIR)/timing_$(1).sha256: $(HANDOFF_FROM).odb FORCE
+# ----------------------------------------------------------------
+# Views of one revision
+# ----------------------------------------------------------------
+
+# Each view is redone when the content of its inputs changes, and a
+# failed step leaves no view behind.
+#   $(1) layout   $(2) views folder   $(3) sign-off name   $(4) folder whose pins must match
+define handoff_revision
+HANDOFF_VIEWS_$(2) := $(addprefix $(HANDOFF_DIR)/$(2)/,sma.gds sma.lef sma.v sma_pins.txt \
+                      $(HANDOFF_CORNERS:%=sma_%.lib) $(HANDOFF_CORNERS:%=sma_%.spef) $(HANDOFF_MODES:%=sdc/%.sdc))
+HANDOFF_ENV_$(2)   := HANDOFF_DIR=$(HANDOFF_DIR)/$(2) HANDOFF_WORK=$(HANDOFF_DIR)/$(2)/work \
+                      HANDOFF_ODB=$(FLOW_DIR)/sma_$(1).odb HANDOFF_SDC=$(HANDOFF_SDC)
+
+$(HANDOFF_DIR)/$(2)/work/abstract.sha256: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum flow/handoff.tcl flow/settings.tcl $(FLOW_DIR)/sma_$(1).odb; $(PNR) -version; } > $$@.new
+	$$(HANDOFF_STAMP)
+
+$(HANDOFF_DIR)/$(2)/sma.lef: $(HANDOFF_DIR)/$(2)/work/abstract.sha256
+	@echo "handoff $(2): abstract"
+	@rm -f $$@
+	@HANDOFF_STEP=abstract $$(HANDOFF_ENV_$(2)) $(HANDOFF_PNR) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/$(2)/work/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(2)/work/abstract.log; rm -f $$@; exit 1; }
+	@grep -h "^abstract:" $(HANDOFF_DIR)/$(2)/work/abstract.log
+
+# Copies, rewritten only where the content differs
+$(HANDOFF_DIR)/$(2)/sma.gds: FORCE
+	@mkdir -p $$(@D)
+	@cmp -s $(FLOW_DIR)/sma_$(1).gds $$@ || cp $(FLOW_DIR)/sma_$(1).gds $$@
+
+$(HANDOFF_DIR)/$(2)/sma.v: FORCE
+	@mkdir -p $$(@D)
+	@cmp -s $(FLOW_DIR)/sma_$(1).v $$@ || cp $(FLOW_DIR)/sma_$(1).v $$@
+
+$(HANDOFF_DIR)/$(2)/sdc/%.sdc: constraints/%.sdc FORCE
+	@mkdir -p $$(@D)
+	@cmp -s $$< $$@ || cp $$< $$@
+
+$(HANDOFF_DIR)/$(2)/sma_pins.txt: FORCE
+	@mkdir -p $$(@D)
+	@python3 flow/pin_order.py $(FLOW_DIR)/sma_$(1).def $$@.new || { rm -f $$@.new; exit 1; }
+	$$(HANDOFF_STAMP)
+
+# Every part of the check runs, and any fault fails it at the end.
+.PHONY: handoff-check-$(2)
+handoff-check-$(2): $$(HANDOFF_VIEWS_$(2)) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(2)/work/block_%.tsv) \
+                    $(if $(4),$(HANDOFF_DIR)/$(4)/sma.lef)
+	@rm -f $(HANDOFF_DIR)/$(2)/work/check.failed
+	@HANDOFF_STEP=check HANDOFF_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v $$(HANDOFF_ENV_$(2)) $(HANDOFF_STA) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/$(2)/work/check.log 2>&1 && \
+	    test "`tail -1 $(HANDOFF_DIR)/$(2)/work/check.log`" = "handoff check PASS" || touch $(HANDOFF_DIR)/$(2)/work/check.failed
+	@grep -h "^netlist:\|^abstract:\|view:\|^clock to output\|^fault:\|^handoff check\|^Error" $(HANDOFF_DIR)/$(2)/work/check.log
+	@for corner in $(HANDOFF_CORNERS); do \
+	    CHECK_STEP=model CHECK_CORNER=$$$$corner CHECK_SDC=$(HANDOFF_SDC) \
+	    CHECK_FIGURES=$(HANDOFF_DIR)/$(2)/work/block_$$$$corner.tsv CHECK_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v \
+	    CHECK_LIB=$(HANDOFF_DIR)/$(2)/sma_$$$$corner.lib CHECK_LEF=$(HANDOFF_DIR)/$(2)/sma.lef \
+	    CHECK_RESULT=$(HANDOFF_DIR)/$(2)/work/model_$$$$corner.tsv \
+	        $(HANDOFF_STA) signoff/check_handoff_timing.tcl > $(HANDOFF_DIR)/$(2)/work/model_$$$$corner.log 2>&1 && \
+	        test "`tail -1 $(HANDOFF_DIR)/$(2)/work/model_$$$$corner.log`" = "check_handoff_timing $$$$corner PASS" \
+	        || touch $(HANDOFF_DIR)/$(2)/work/check.failed; \
+	    grep -h "^model \|^fault:\|^check_handoff_timing\|^Error" $(HANDOFF_DIR)/$(2)/work/model_$$$$corner.log | head -12; \
+	done
+	@python3 signoff/check_handoff.py verdict build/signoff/$(3)/report.json $(3) $(FLOW_DIR)/sma_$(1).def \
+	    $(FLOW_DIR)/sma_$(1).gds $(HANDOFF_DIR)/$(2)/signoff.json || touch $(HANDOFF_DIR)/$(2)/work/check.failed
+	$(if $(4),@python3 signoff/check_handoff.py pins $(HANDOFF_DIR)/$(4)/sma.lef $(HANDOFF_DIR)/$(2)/sma.lef || touch $(HANDOFF_DIR)/$(2)/work/check.failed)
+	@if test -e $(HANDOFF_DIR)/$(2)/work/check.failed; then echo "handoff $(2): FAIL"; exit 1; fi
+	@echo "handoff $(2): PASS"
+
+.PHONY: handoff-$(2)
+handoff-$(2): handoff-check-$(2)
+	@cd $(HANDOFF_DIR)/$(2) && sha256sum $$(HANDOFF_VIEWS_$(2):$(HANDOFF_DIR)/$(2)/%=%) signoff.json > sha256.txt
+	@cd $(HANDOFF_DIR)/$(2) && ls -l $$(HANDOFF_VIEWS_$(2):$(HANDOFF_DIR)/$(2)/%=%) signoff.json \
+	    | awk '{ printf "%-18s %10d bytes\n", $$$$NF, $$$$5 }'
+endef
+
+# One corner of one revision: its SPEF, its timing view in a session of
+# its own, and the block's own figures that the view must reproduce.
+#   $(1) layout   $(2) views folder   $(3) corner
+define handoff_corner
+$(HANDOFF_DIR)/$(2)/work/spef_$(3).sha256: $(HANDOFF_RC) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum flow/handoff.tcl flow/settings.tcl $(HANDOFF_RC) $(FLOW_DIR)/sma_$(1).spef > $$@.new
+	$$(HANDOFF_STAMP)
+
+$(HANDOFF_DIR)/$(2)/sma_$(3).spef: $(HANDOFF_DIR)/$(2)/work/spef_$(3).sha256
+	@HANDOFF_STEP=spef HANDOFF_CORNER=$(3) HANDOFF_RC=$(HANDOFF_RC) HANDOFF_SPEF=$(FLOW_DIR)/sma_$(1).spef \
+	    $$(HANDOFF_ENV_$(2)) tclsh flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(2)/work/timing_$(3).sha256: $(HANDOFF_DIR)/$(2)/sma_$(3).spef FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum flow/handoff.tcl flow/settings.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
-	       $(HANDOFF_FROM).odb $(HANDOFF_FROM).spef \
-	       $(wildcard $(HANDOFF_KIT)/sg13g2_stdcell/lib/*_$(1)_*.lib $(HANDOFF_KIT)/sg13g2_sram/lib/*_$(1)_*.lib); \
+	       $(FLOW_DIR)/sma_$(1).odb $(HANDOFF_DIR)/$(2)/sma_$(3).spef \
+	       $(wildcard $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(3)_*.lib \
+	           $(HANDOFF_MACROS:%=$(HANDOFF_KIT)/sg13g2_sram/lib/%_$(3)_*.lib)); \
 	   $(PNR) -version; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	$$(HANDOFF_STAMP)
 
-$(HANDOFF_DIR)/sma_$(1).lib: $(HANDOFF_DIR)/timing_$(1).sha256
-	@echo "handoff timing view $(1)"
+$(HANDOFF_DIR)/$(2)/sma_$(3).lib: $(HANDOFF_DIR)/$(2)/work/timing_$(3).sha256
+	@echo "handoff $(2): timing view $(3)"
 	@rm -f $$@
-	@HANDOFF_STEP=timing HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_ENV) $(HANDOFF_PNR) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/timing_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$(1).log; rm -f $$@; exit 1; }
-	@grep -h "^view \|^worst slack\|^\[WARNING" $(HANDOFF_DIR)/timing_$(1).log
+	@HANDOFF_STEP=timing HANDOFF_CORNER=$(3) $$(HANDOFF_ENV_$(2)) $(HANDOFF_PNR) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/$(2)/work/timing_$(3).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(2)/work/timing_$(3).log; rm -f $$@; exit 1; }
+	@grep -h "^view \|^worst slack\|^\[WARNING" $(HANDOFF_DIR)/$(2)/work/timing_$(3).log
+
+$(HANDOFF_DIR)/$(2)/work/block_$(3).sha256: $(HANDOFF_DIR)/$(2)/sma_$(3).spef $(HANDOFF_DIR)/$(2)/sma.v FORCE
+	@{ sha256sum signoff/check_handoff_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc) \
+	       $(HANDOFF_DIR)/$(2)/sma.v $(HANDOFF_DIR)/$(2)/sma_$(3).spef \
+	       $(wildcard $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(3)_*.lib \
+	           $(HANDOFF_MACROS:%=$(HANDOFF_KIT)/sg13g2_sram/lib/%_$(3)_*.lib)); \
+	   openroad -version; } > $$@.new
+	$$(HANDOFF_STAMP)
+
+$(HANDOFF_DIR)/$(2)/work/block_$(3).tsv: $(HANDOFF_DIR)/$(2)/work/block_$(3).sha256
+	@echo "handoff $(2): block timing $(3)"
+	@rm -f $$@
+	@CHECK_STEP=block CHECK_CORNER=$(3) CHECK_SDC=$(HANDOFF_SDC) CHECK_FIGURES=$$@ \
+	    CHECK_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v CHECK_SPEF=$(HANDOFF_DIR)/$(2)/sma_$(3).spef \
+	    $(HANDOFF_STA) signoff/check_handoff_timing.tcl > $(HANDOFF_DIR)/$(2)/work/block_$(3).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(2)/work/block_$(3).log; rm -f $$@; exit 1; }
+	@grep -h "^block " $(HANDOFF_DIR)/$(2)/work/block_$(3).log
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
-
-# ----------------------------------------------------------------
-# Copies and pin order
-# ----------------------------------------------------------------
-
-# Rewritten only where the content differs
-define handoff_copy
-	@mkdir -p $(@D)
-	@cmp -s $(1) $@ || cp $(1) $@
-endef
-
-$(HANDOFF_DIR)/sma.gds: $(HANDOFF_FROM).gds FORCE
-	$(call handoff_copy,$<)
-
-$(HANDOFF_DIR)/sma.v: $(HANDOFF_FROM).odb FORCE
-	$(call handoff_copy,$(HANDOFF_FROM).v)
-
-$(HANDOFF_DIR)/sma.spef: $(HANDOFF_FROM).odb FORCE
-	$(call handoff_copy,$(HANDOFF_FROM).spef)
-
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc FORCE
-	$(call handoff_copy,$<)
-
-$(HANDOFF_DIR)/sma_pins.txt: $(HANDOFF_FROM).def FORCE
-	@mkdir -p $(@D)
-	@python3 flow/pin_order.py $< $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call handoff_revision,final,reva,sma,))
+$(eval $(call handoff_revision,revb,revb,sma_revb,reva))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,final,reva,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,revb,revb,$(corner))))
 
 # ----------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------
 
-.PHONY: handoff handoff-check handoff-bad
-handoff: handoff-check
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_FOLDERS:%=handoff-%)
 	@printf '%s\n' \
+	    "reva/, revb/    views of each revision, each folder holding:" \
 	    "sma.gds         layout of the routed block" \
 	    "sma.lef         abstract: outline, pins, obstructions on Metal1 to TopMetal1" \
-	    "sma_slow.lib    timing model, slow corner (1.08 V, 125 C), wire capacitance 1.12 times nominal" \
-	    "sma_typ.lib     timing model, typical corner (1.20 V, 25 C), nominal wires" \
-	    "sma_fast.lib    timing model, fast corner (1.32 V, -40 C, SRAMs at -55 C), wire capacitance 0.88 times nominal" \
+	    "sma_slow.lib    timing model, slow corner (1.08 V, 125 C), from sma_slow.spef" \
+	    "sma_typ.lib     timing model, typical corner (1.20 V, 25 C), from sma_typ.spef" \
+	    "sma_fast.lib    timing model, fast corner (1.32 V, -40 C, SRAMs at -55 C), from sma_fast.spef" \
+	    "sma_slow.spef   parasitics at the kit's maximum RC, nominal extraction scaled" \
+	    "sma_typ.spef    parasitics at the kit's nominal RC" \
+	    "sma_fast.spef   parasitics at the kit's minimum RC, nominal extraction scaled" \
 	    "sma.v           netlist of the routed block, scan included, fill cells left out" \
-	    "sma.spef        parasitics of the routed block at nominal RC, the typical corner" \
 	    "sdc/            constraints of the modes func and shift, with sma.sdc that both source" \
-	    "sma_pins.txt    pin order along each edge" > $(HANDOFF_DIR)/views.txt
-	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS:$(HANDOFF_DIR)/%=%) > sha256.txt
-	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS:$(HANDOFF_DIR)/%=%) | awk '{ printf "%-18s %10d bytes\n", $$NF, $$5 }'
+	    "sma_pins.txt    pin order along each edge" \
+	    "signoff.json    sign-off verdict and main figures of the revision's layout" \
+	    "sha256.txt      checksums of the views" > $(HANDOFF_DIR)/views.txt
+	$(if $(filter revb,$(HANDOFF_FOLDERS)),,@echo "handoff: no rev B layout ($(FLOW_DIR)/sma_revb.odb) yet, so rev B has no views and its pins were not compared")
 
-handoff-check: $(HANDOFF_VIEWS)
-	@HANDOFF_STEP=check HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NETLIST=$(HANDOFF_DIR)/sma.v $(HANDOFF_STA) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/check.log 2>&1; status=$$?; \
-	    grep -h "^netlist:\|^abstract:\|view:\|^clock to output\|^fault:\|^handoff check\|^Error" $(HANDOFF_DIR)/check.log; \
-	    test $$status -eq 0 && test "`tail -1 $(HANDOFF_DIR)/check.log`" = "handoff check PASS"
+handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
 
 # ----------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------
 
-# The checks must stop on each of five broken inputs, made here from
-# the views and the layout: a pin moved off its edge and another put
-# on TopMetal1 in the abstract, an output turned into an input in every
-# timing view, the slow view renamed as the fast one, a signal wire on
-# TopMetal1, and a pin off the die edge in the DEF.
+# The checks must stop on each broken input, made here from rev A's
+# views and layout: a pin moved off its edge and another put on
+# TopMetal1 in the abstract, an output turned into an input in every
+# timing view, the slow view renamed as the fast one, the fast view
+# checked against the slow block, a fast view written from the slow
+# parasitics, a pin shape moved in the other revision's abstract, a
+# failed sign-off verdict, a signal wire on TopMetal1, and a pin off
+# the die edge in the DEF.
+HANDOFF_A   := $(HANDOFF_DIR)/reva
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 
 #   $(1) case   $(2) text that the check's log must hold
 define handoff_bad_check
-	@if HANDOFF_STEP=check HANDOFF_DIR=$(HANDOFF_BAD)/$(1) HANDOFF_NETLIST=$(HANDOFF_DIR)/sma.v $(HANDOFF_STA) \
+	@if HANDOFF_STEP=check HANDOFF_DIR=$(HANDOFF_BAD)/$(1) HANDOFF_NETLIST=$(HANDOFF_A)/sma.v $(HANDOFF_STA) \
 	    flow/handoff.tcl > $(HANDOFF_BAD)/$(1)/check.log 2>&1; then \
 	    echo "handoff-bad: the check passed the case $(1)"; exit 1; fi
 	@grep -q "$(2)" $(HANDOFF_BAD)/$(1)/check.log
 	@echo "$(1): `grep -c '^fault:' $(HANDOFF_BAD)/$(1)/check.log` faults, first `grep -m1 '^fault:' $(HANDOFF_BAD)/$(1)/check.log | cut -c8-`"
 endef
 
-handoff-bad: $(HANDOFF_VIEWS)
+#   $(1) case   $(2) corner of the block's figures   $(3) view
+define handoff_bad_model
+	@if CHECK_STEP=model CHECK_CORNER=$(2) CHECK_SDC=$(HANDOFF_SDC) CHECK_FIGURES=$(HANDOFF_A)/work/block_$(2).tsv \
+	    CHECK_NETLIST=$(HANDOFF_A)/sma.v CHECK_LIB=$(3) CHECK_LEF=$(HANDOFF_A)/sma.lef \
+	    CHECK_RESULT=$(HANDOFF_BAD)/$(1)/model.tsv $(HANDOFF_STA) signoff/check_handoff_timing.tcl \
+	    > $(HANDOFF_BAD)/$(1)/model.log 2>&1; then \
+	    echo "handoff-bad: the model check passed the case $(1)"; exit 1; fi
+	@grep -q "^check_handoff_timing $(2) FAIL" $(HANDOFF_BAD)/$(1)/model.log
+	@echo "$(1): `grep -c '^fault:' $(HANDOFF_BAD)/$(1)/model.log` faults, first `grep -m1 '^fault:' $(HANDOFF_BAD)/$(1)/model.log | cut -c8-`"
+	@grep "^model $(2): " $(HANDOFF_BAD)/$(1)/model.log
+endef
+
+.PHONY: handoff-bad
+handoff-bad: $(HANDOFF_VIEWS_reva) $(HANDOFF_CORNERS:%=$(HANDOFF_A)/work/block_%.tsv)
 	@rm -rf $(HANDOFF_BAD)
-	@for case in abstract direction corner; do \
-	    mkdir -p $(HANDOFF_BAD)/$$case && cp $(HANDOFF_DIR)/sma.lef $(HANDOFF_DIR)/sma_*.lib $(HANDOFF_BAD)/$$case/; done
+	@for case in abstract direction corner model spef revision verdict; do mkdir -p $(HANDOFF_BAD)/$$case; done
+	@for case in abstract direction corner; do cp $(HANDOFF_A)/sma.lef $(HANDOFF_A)/sma_*.lib $(HANDOFF_BAD)/$$case/; done
 	@awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT/ && !moved { $$3 += 5; $$5 += 5; moved = 1 } \
 	      /^  PIN up_valid$$/ { valid = 1 } valid && /^ *LAYER Metal3 ;$$/ && !raised { sub(/Metal3/, "TopMetal1"); raised = 1 } \
-	      { print }' $(HANDOFF_DIR)/sma.lef > $(HANDOFF_BAD)/abstract/sma.lef
+	      { print }' $(HANDOFF_A)/sma.lef > $(HANDOFF_BAD)/abstract/sma.lef
 	@for corner in $(HANDOFF_CORNERS); do \
 	    sed -E '/pin\("match_valid"\)/,/direction/ s/direction : output;/direction : input;/' \
-	        $(HANDOFF_DIR)/sma_$$corner.lib > $(HANDOFF_BAD)/direction/sma_$$corner.lib; done
+	        $(HANDOFF_A)/sma_$$corner.lib > $(HANDOFF_BAD)/direction/sma_$$corner.lib; done
 	@sed -e 's/sma_slow/sma_fast/' -e 's/nom_voltage : 1.08;/nom_voltage : 1.32;/' \
 	     -e 's/nom_temperature : 125.0;/nom_temperature : -40.0;/' \
-	     $(HANDOFF_DIR)/sma_slow.lib > $(HANDOFF_BAD)/corner/sma_fast.lib
-	@! cmp -s $(HANDOFF_DIR)/sma.lef $(HANDOFF_BAD)/abstract/sma.lef
-	@! cmp -s $(HANDOFF_DIR)/sma_slow.lib $(HANDOFF_BAD)/direction/sma_slow.lib
+	     $(HANDOFF_A)/sma_slow.lib > $(HANDOFF_BAD)/corner/sma_fast.lib
+	@! cmp -s $(HANDOFF_A)/sma.lef $(HANDOFF_BAD)/abstract/sma.lef
+	@! cmp -s $(HANDOFF_A)/sma_slow.lib $(HANDOFF_BAD)/direction/sma_slow.lib
 	$(call handoff_bad_check,abstract,pin up_valid on TopMetal1)
 	@grep -q "pin clk lies on no edge" $(HANDOFF_BAD)/abstract/check.log
 	$(call handoff_bad_check,direction,pin match_valid is input)
 	$(call handoff_bad_check,corner,clock to output)
+	$(call handoff_bad_model,model,slow,$(HANDOFF_A)/sma_fast.lib)
+	@HANDOFF_STEP=timing HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_BAD)/spef HANDOFF_SPEF=$(HANDOFF_A)/sma_slow.spef \
+	    HANDOFF_ODB=$(FLOW_DIR)/sma_final.odb HANDOFF_SDC=$(HANDOFF_SDC) $(HANDOFF_PNR) flow/handoff.tcl \
+	    > $(HANDOFF_BAD)/spef/timing.log 2>&1 || { tail -20 $(HANDOFF_BAD)/spef/timing.log; exit 1; }
+	@grep -q "^view fast: parasitics sma_slow.spef" $(HANDOFF_BAD)/spef/timing.log
+	$(call handoff_bad_model,spef,fast,$(HANDOFF_BAD)/spef/sma_fast.lib)
+	@awk '/^  PIN match_valid$$/ { pin = 1 } pin && /^ *RECT/ && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' \
+	    $(HANDOFF_A)/sma.lef > $(HANDOFF_BAD)/revision/sma.lef
+	@! cmp -s $(HANDOFF_A)/sma.lef $(HANDOFF_BAD)/revision/sma.lef
+	@if python3 signoff/check_handoff.py pins $(HANDOFF_A)/sma.lef $(HANDOFF_BAD)/revision/sma.lef \
+	    > $(HANDOFF_BAD)/revision/pins.log 2>&1; then \
+	    echo "handoff-bad: the pin comparison passed a moved pin"; exit 1; fi
+	@echo "revision: `grep -m1 '^fault:' $(HANDOFF_BAD)/revision/pins.log | cut -c8-`"
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["verdict"] = "FAIL"; \
+	    json.dump(report, open(sys.argv[2], "w"))' build/signoff/sma/report.json $(HANDOFF_BAD)/verdict/report.json
+	@if python3 signoff/check_handoff.py verdict $(HANDOFF_BAD)/verdict/report.json sma $(FLOW_DIR)/sma_final.def \
+	    $(FLOW_DIR)/sma_final.gds $(HANDOFF_BAD)/verdict/signoff.json > $(HANDOFF_BAD)/verdict/verdict.log 2>&1; then \
+	    echo "handoff-bad: the verdict passed a failed sign-off"; exit 1; fi
+	@grep -q "^fault: signoff: verdict FAIL" $(HANDOFF_BAD)/verdict/verdict.log
+	@echo "verdict: `grep -m1 '^fault:' $(HANDOFF_BAD)/verdict/verdict.log | cut -c8-`"
 	@mkdir -p $(HANDOFF_BAD)/wiring $(HANDOFF_BAD)/pins
 	@awk '/^NETS / { nets = 1 } nets && !raised && sub(/NEW Metal5 \(/, "NEW TopMetal1 (") { raised = 1 } { print }' \
-	    $(HANDOFF_FROM).def > $(HANDOFF_BAD)/wiring/sma_final.def
-	@! cmp -s $(HANDOFF_FROM).def $(HANDOFF_BAD)/wiring/sma_final.def
+	    $(FLOW_DIR)/sma_final.def > $(HANDOFF_BAD)/wiring/sma_final.def
+	@! cmp -s $(FLOW_DIR)/sma_final.def $(HANDOFF_BAD)/wiring/sma_final.def
 	@DEF_IN=$(HANDOFF_BAD)/wiring/sma_final.def DB_OUT=$(HANDOFF_BAD)/wiring/sma_final.odb \
 	    $(HANDOFF_PNR) flow/def_to_db.tcl > $(HANDOFF_BAD)/wiring/def_to_db.log 2>&1
 	@if HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_BAD)/wiring HANDOFF_ODB=$(HANDOFF_BAD)/wiring/sma_final.odb \
@@ -165,8 +289,8 @@ handoff-bad: $(HANDOFF_VIEWS)
 	    echo "handoff-bad: the abstract was written from a layout with a signal on TopMetal1"; exit 1; fi
 	@test ! -e $(HANDOFF_BAD)/wiring/sma.lef
 	@echo "wiring: `grep -m1 'has wiring on' $(HANDOFF_BAD)/wiring/abstract.log`"
-	@sed '0,/+ PLACED ( \([0-9]*\) 360 ) N ;/s//+ PLACED ( \1 5360 ) N ;/' $(HANDOFF_FROM).def > $(HANDOFF_BAD)/pins/sma_final.def
-	@! cmp -s $(HANDOFF_FROM).def $(HANDOFF_BAD)/pins/sma_final.def
+	@sed '0,/+ PLACED ( \([0-9]*\) 360 ) N ;/s//+ PLACED ( \1 5360 ) N ;/' $(FLOW_DIR)/sma_final.def > $(HANDOFF_BAD)/pins/sma_final.def
+	@! cmp -s $(FLOW_DIR)/sma_final.def $(HANDOFF_BAD)/pins/sma_final.def
 	@if python3 flow/pin_order.py $(HANDOFF_BAD)/pins/sma_final.def $(HANDOFF_BAD)/pins/sma_pins.txt \
 	    > $(HANDOFF_BAD)/pins/pin_order.log 2>&1; then \
 	    echo "handoff-bad: the pin order passed a pin off the edge"; exit 1; fi

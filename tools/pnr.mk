@@ -16,10 +16,13 @@ PLACE_DEF     ?= $(FLOW_DIR)/sma_place.def
 PLACE_NETLIST ?= $(FLOW_DIR)/sma_place.v
 SCAN_CHAINS   := $(FLOW_DIR)/sma_scan_chains.tsv
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) \
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_CORNER_RC) $(wildcard constraints/*.sdc) \
                /opt/signoff/sdc.tcl $(PLATFORM_DIR)/setRC.tcl \
                $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-FLOW_ENV    := FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC)
+FLOW_TRIAL  ?=
+FLOW_COMMON += $(FLOW_TRIAL)
+FLOW_ENV    := FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+               FLOW_CORNER_RC=$(FLOW_CORNER_RC) FLOW_TRIAL=$(FLOW_TRIAL)
 PNR_RUN     := $(PNR) -exit -no_init -threads $(PNR_THREADS)
 
 # ----------------------------------------------------------------
@@ -33,7 +36,7 @@ PNR_RUN     := $(PNR) -exit -no_init -threads $(PNR_THREADS)
 # that changes, so that a new date alone does not run it again. A
 # failed stage leaves no outputs behind.
 define pnr_stage
-$(FLOW_DIR)/$(1).sha256: $(2) FORCE
+$(FLOW_DIR)/$(1).sha256: $(2) $(FLOW_CORNER_RC) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(FLOW_COMMON) flow/$(1).tcl $(2); \
 	   echo "sdc $(FLOW_SDC)"; \

@@ -26,7 +26,7 @@ ROUTE_REPORT := "^stage \|^timing \|^overflow \|^antenna\|^detailed route\|^cloc
 # As in pnr.mk, a stamp of the inputs' content starts a stage again,
 # not a new date, and a failed stage leaves no outputs behind.
 define route_stage
-$(FLOW_DIR)/$(2).sha256: $(3) FORCE
+$(FLOW_DIR)/$(2).sha256: $(3) $(FLOW_CORNER_RC) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(ROUTE_COMMON) flow/$(1).tcl $(3); \
 	   echo "sdc $(FLOW_SDC)"; \
@@ -82,7 +82,7 @@ ifneq ($(filter place cts route final,$(ECO_NAME)),)
 $(error ECO_NAME=$(ECO_NAME) would overwrite a stage of the flow)
 endif
 
-$(FLOW_DIR)/$(ECO_NAME).sha256: $(FLOW_DIR)/sma_final.odb $(ECO_SCRIPT) FORCE
+$(FLOW_DIR)/$(ECO_NAME).sha256: $(FLOW_DIR)/sma_final.odb $(ECO_SCRIPT) $(FLOW_CORNER_RC) FORCE
 	@{ sha256sum $(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/sma_final.odb $(ECO_SCRIPT); \
 	   echo "sdc $(FLOW_SDC)"; \
 	   echo "eco $(ECO_NAME) $(ECO_SCRIPT)"; \
@@ -112,3 +112,19 @@ finish: $(FLOW_DIR)/sma_final.odb
 gds:    $(FLOW_DIR)/sma_final.gds
 layout: gds
 eco:    $(FLOW_DIR)/sma_$(ECO_NAME).odb $(FLOW_DIR)/sma_$(ECO_NAME).gds
+
+# ----------------------------------------------------------------
+# Correlation with sign-off
+# ----------------------------------------------------------------
+
+# The flow's endpoint slacks on the final layout beside those of the
+# last sign-off run on the same layout
+CORRELATE_DIR     ?= build/correlate
+CORRELATE_SIGNOFF ?= build/signoff/sma/timing
+
+.PHONY: correlate
+correlate: $(FLOW_DIR)/sma_final.odb
+	@mkdir -p $(CORRELATE_DIR)
+	@$(ROUTE_ENV) CORRELATE_DIR=$(CORRELATE_DIR) $(PNR_RUN) flow/correlate.tcl \
+	    > $(CORRELATE_DIR)/correlate.log 2>&1 || { tail -20 $(CORRELATE_DIR)/correlate.log; exit 1; }
+	python3 flow/correlate.py $(CORRELATE_DIR) $(CORRELATE_SIGNOFF) func slow_1p08V_125C fast_1p32V_m40C
