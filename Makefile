@@ -12,6 +12,7 @@ PLACE_DEF     ?= $(FLOW_DIR)/sma_place.def
 PLACE_NETLIST ?= $(FLOW_DIR)/sma_place.v
 FINAL_DEF     ?= build/flow/sma_final.def
 FINAL_GDS     ?= build/flow/sma_final.gds
+FLOW_CORNER_RC := $(FLOW_DIR)/corner_rc.tcl
 
 .DEFAULT_GOAL := all
 .PHONY: all
@@ -25,6 +26,25 @@ include tools/equiv.mk
 -include tools/route.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+include eco/revb.mk
+
+# ----------------------------------------------------------------
+# Wire values by corner
+# ----------------------------------------------------------------
+
+RC_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+
+$(FLOW_CORNER_RC): flow/corner_rc.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                   $(wildcard $(RC_RULES_DIR)/ihp-sg13g2.*.magic.rules)
+	@mkdir -p $(@D)
+	python3 flow/corner_rc.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(RC_RULES_DIR) $@ $(@:.tcl=.json)
+
+# Global-route overflow by region, from the route stage's reports
+.PHONY: congestion-table
+congestion-table: $(FLOW_DIR)/sma_route.odb
+	python3 flow/congestion_table.py flow/settings.tcl $(FLOW_DIR)/reports/route_congestion_global.rpt \
+	    $(FLOW_DIR)/reports/route_global.txt
 
 # ----------------------------------------------------------------
 # Test cases
@@ -54,7 +74,7 @@ check-revb-bad: $(REVB_NETLIST)
 # Setup slack of the resolver's ownership loop, kept for rev B. Sign-off's
 # slow-corner parasitics are used where a sign-off run left them.
 LOOP_DEF  ?= $(FINAL_DEF)
-LOOP_SPEF ?= $(firstword $(wildcard build/signoff/sma/parasitics/slow_1p08V_125C.spef) $(FINAL_DEF:.def=.spef))
+LOOP_SPEF ?= $(firstword $(wildcard build/signoff/sma/parasitics/slow_1p08V_125C.spef) $(FINAL_DEF:.def=_slow.spef))
 LOOP_RUN  := openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: check-loop check-loop-bad
@@ -92,10 +112,69 @@ signoff-early: $(EARLY)
 # The project's own checks that the sign-off command does not make
 SIGNOFF_CHECKS += check-floorplan utilization-final checks check-revb check-loop
 
+# ----------------------------------------------------------------
+# Rev B
+# ----------------------------------------------------------------
+
+REVB_DEF := $(FLOW_DIR)/sma_revb.def
+REVB_GDS := $(FLOW_DIR)/sma_revb.gds
+
+# The ECO stage on rev A's final database
+.PHONY: revb-layout
+revb-layout: $(FINAL_DEF)
+	@$(MAKE) --no-print-directory eco ECO_NAME=revb ECO_SCRIPT=eco/revb.tcl
+
+# Layer XOR of rev A and rev B below Metal1, and its check on a rev B
+# layout with one cell moved by one site
+XOR_PYTHON := $(or $(PYTHON_EXE),python3)
+XOR_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+XOR_DIR    := build/checks-revb/xor
+
+.PHONY: check-xor check-xor-bad
+check-xor: $(FINAL_GDS)
+	@test -f $(REVB_GDS) || { echo "check-xor: $(REVB_GDS) is not built"; exit 1; }
+	@mkdir -p $(XOR_DIR)
+	@$(XOR_PYTHON) signoff/check_xor.py $(XOR_LAYERS) sma $(FINAL_GDS) $(REVB_GDS) > $(XOR_DIR)/xor.log 2>&1; \
+	    status=$$?; grep -v " equal$$" $(XOR_DIR)/xor.log; exit $$status
+
+check-xor-bad: $(FINAL_GDS)
+	@test -f $(REVB_GDS) || { echo "check-xor-bad: $(REVB_GDS) is not built"; exit 1; }
+	@mkdir -p $(XOR_DIR)
+	@$(XOR_PYTHON) signoff/check_xor.py --move-one $(XOR_LAYERS) sma $(REVB_GDS) $(XOR_DIR)/moved.gds
+	@if $(XOR_PYTHON) signoff/check_xor.py $(XOR_LAYERS) sma $(FINAL_GDS) $(XOR_DIR)/moved.gds \
+	    > $(XOR_DIR)/bad.log 2>&1; then echo "check-xor-bad: the XOR passed a moved cell"; exit 1; fi
+	@grep "differs\|FAIL" $(XOR_DIR)/bad.log
+
+# Rev B's own checks: scan shift, the four-state reset run, spares,
+# the loop reserve on sign-off's parasitics, the XOR and equivalence
+REVB_CHECK_VARS = FINAL_NETLIST=$(FLOW_DIR)/sma_revb.v FINAL_DEF=$(REVB_DEF) CHECK_DIR=build/checks-revb \
+                  SYNTH_NETLIST=$(REVB_SYNTH) CHECK_RTL="$(REVB_RTL)"
+
+.PHONY: checks-revb
+checks-revb: revb-synth
+	$(MAKE) --no-print-directory checks $(REVB_CHECK_VARS)
+	$(MAKE) --no-print-directory check-loop LOOP_DEF=$(REVB_DEF) \
+	    LOOP_SPEF=$(firstword $(wildcard build/signoff/sma_revb/parasitics/slow_1p08V_125C.spef) $(REVB_DEF:.def=_slow.spef))
+	$(MAKE) --no-print-directory check-xor
+	$(MAKE) --no-print-directory revb-equiv
+
+# ----------------------------------------------------------------
+# Sign-off of both revisions
+# ----------------------------------------------------------------
+
+# Rev A is built and signed off, then rev B is cut into its database
+# and signed off against the same limits. Every step runs, and the
+# target fails at the end if any of them failed.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	$(MAKE) --no-print-directory feed-points
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
+	@failed=""; \
+	$(MAKE) --no-print-directory feed-points || failed="$$failed feed-points"; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed sma"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || failed="$$failed own-checks-a"; \
+	$(MAKE) --no-print-directory revb-src revb-synth revb-layout || failed="$$failed revb-build"; \
+	signoff run signoff/sma_revb.toml || failed="$$failed sma_revb"; \
+	$(MAKE) --no-print-directory checks-revb || failed="$$failed own-checks-b"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: rev A and rev B signed off, own checks passed"
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -45,7 +45,65 @@ proc read_constraints {} {
     foreach port $::free_ports {
         unset_case_analysis [get_ports $port]
     }
-    source $::rc_file
+    set_corner_rc
+}
+
+# ----------------------------------------------------------------
+# Wire values by corner
+# ----------------------------------------------------------------
+
+# The slow corner takes the kit's maximum RC and the fast corner its
+# minimum, as sign-off times them. The values come from the kit's rule
+# sets through flow/corner_rc.py.
+proc set_corner_rc {} {
+    source $::env(FLOW_CORNER_RC)
+    set flow_corners [lmap {corner cells memories} $::corners { set corner }]
+    foreach {corner kind resistance capacitance} $corner_average_rc {
+        if {$corner ni $flow_corners} continue
+        set_wire_rc -$kind -corner $corner -resistance $resistance -capacitance $capacitance
+    }
+    foreach {corner layer resistance capacitance} $corner_wire_rc {
+        if {$corner ni $flow_corners} continue
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {corner cut resistance} $corner_via_rc {
+        if {$corner ni $flow_corners} continue
+        set_layer_rc -corner $corner -via $cut -resistance $resistance
+    }
+    set ::corner_scale {}
+    foreach {corner cap_scale res_scale} $corner_scale {
+        dict set ::corner_scale $corner [list $cap_scale $res_scale]
+    }
+    set ::corner_via_rc $corner_via_rc
+}
+
+# Extraction with the kit's nominal rules and the technology's via
+# resistance, then one SPEF per corner with its wire values scaled by
+# the corner's rule set. Each corner reads its own SPEF.
+proc extract_corners {name} {
+    foreach {corner cut resistance} $::corner_via_rc {
+        if {$corner ne "typ"} continue
+        [[[ord::get_db] getTech] findLayer $cut] setResistance [expr {$resistance * 1000.0}]
+    }
+    extract_parasitics -ext_model_file $::env(FLOW_RCX)
+    set nominal $::build_dir/sma_$name.spef
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    foreach {corner cells memories} $::corners {
+        lassign [dict get $::corner_scale $corner] cap_scale res_scale
+        set scaled $text
+        if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $cap_scale PF" scaled]
+            || ![regsub {\*R_UNIT 1 OHM} $scaled "*R_UNIT $res_scale OHM" scaled]} {
+            error "extraction: no unit lines in $nominal"
+        }
+        set path $::build_dir/sma_${name}_$corner.spef
+        set channel [open $path w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $path
+    }
 }
 
 # Untimed endpoints, unclocked registers, loops and broken generated
@@ -182,7 +240,8 @@ proc check_supplies {} {
 # Macros
 # ----------------------------------------------------------------
 
-# Unrotated (R0 or MX), fixed, inside the core, flush with a core edge,
+# Unrotated (R0 or MX), fixed, inside the core, flush with a core edge
+# or the east routing strip,
 # on the manufacturing grid and clear of each other.
 proc check_macros {} {
     set faults 0
@@ -207,7 +266,8 @@ proc check_macros {} {
             puts "macro $name: outside the core"
             incr faults
         }
-        if {[$box xMin] != [$core xMin] && [$box xMax] != [$core xMax]
+        set strip_edge [expr {[$core xMax] - [dbu $::east_strip]}]
+        if {[$box xMin] != [$core xMin] && [$box xMax] != [$core xMax] && [$box xMax] != $strip_edge
             && [$box yMin] != [$core yMin] && [$box yMax] != [$core yMax]} {
             puts "macro $name: not flush with a core edge"
             incr faults
@@ -274,6 +334,7 @@ proc report_region_density {} {
     set cells {}
     foreach inst [[block] getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
             [expr {double([$box getDX]) * [$box getDY]}]]

@@ -43,14 +43,6 @@ proc report_corners {label} {
     }
 }
 
-# Parasitics of the routes as they stand, through a file of this
-# change's own
-proc extract_routes {file} {
-    extract_parasitics -ext_model_file $::env(FLOW_RCX)
-    write_spef $file
-    read_spef $file
-}
-
 # ----------------------------------------------------------------
 # Snapshots
 # ----------------------------------------------------------------
@@ -108,8 +100,21 @@ proc changed_cells {before} {
 # Edits
 # ----------------------------------------------------------------
 
-extract_routes $build_dir/sma_${eco_name}_input.spef
+extract_corners ${eco_name}_input
 report_corners "before $eco_name"
+
+# Setup slack of the resolver loop at the slow corner
+proc report_loop {label} {
+    set paths [find_timing_paths -to [get_pins -hierarchical $::loop_endpoints] -path_delay max \
+        -group_path_count 1]
+    if {![llength $paths]} {
+        error "eco: no path to $::loop_endpoints"
+    }
+    puts [format "eco loop %s: setup slack %.3f ns at %s" $label \
+        [get_property [lindex $paths 0] slack] $::setup_corner]
+}
+report_loop "before $eco_name"
+set new_nets {}
 
 set cells_before [cell_snapshot]
 set nets_before  [net_snapshot]
@@ -218,9 +223,17 @@ puts [format "stage %s: %.1f s" $eco_name [expr {([clock milliseconds] - $stage_
 # Reports
 # ----------------------------------------------------------------
 
-extract_routes $build_dir/sma_$eco_name.spef
+extract_corners $eco_name
 set_clock_uncertainty -hold $sdc_hold_uncertainty $macro_clock_pins
 report_corners "after $eco_name"
+report_loop "after $eco_name"
+
+# Length of every net that the change made
+foreach net $new_nets {
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]
+    puts [format "eco wire %-16s %8.1f um, %d pins" [$net getName] $length [llength [$net getITerms]]]
+}
 
 set eco_report {}
 foreach {corner cells memories} $corners {

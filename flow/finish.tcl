@@ -43,9 +43,7 @@ puts [format "cells: %d standard cells, %.0f um2, fill and memories left out" $c
 # ----------------------------------------------------------------
 
 # Extraction comes after the writes, since it drops the router's patches.
-extract_parasitics -ext_model_file $::env(FLOW_RCX)
-write_spef $build_dir/sma_final.spef
-read_spef $build_dir/sma_final.spef
+extract_corners final
 
 foreach {corner cells memories} $corners {
     set scene [sta::find_scene $corner]

@@ -29,8 +29,10 @@ foreach {instance master side y orient} $macro_placement {
     set height [microns [[$inst getMaster] getHeight]]
     if {$side eq "west"} {
         set x $core_x
-    } else {
+    } elseif {$side eq "east"} {
         set x [expr {$core_x + $core_width - $width}]
+    } else {
+        set x [expr {$core_x + $core_width - $east_strip - $width}]
     }
     if {$y eq "top"} {
         set y [expr {$core_y + $core_height - $height}]
@@ -48,6 +50,16 @@ check_macros
 # ----------------------------------------------------------------
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The east strip beside the memories placed there carries wires only.
+if {$east_strip > 0} {
+    set strip_x [dbu [expr {$core_x + $core_width - $east_strip}]]
+    foreach row [[block] getRows] {
+        if {[[$row getBBox] xMin] >= $strip_x} {
+            odb::dbRow_destroy $row
+        }
+    }
+}
 
 # ----------------------------------------------------------------
 # Tracks
@@ -76,5 +88,33 @@ foreach {edge from to patterns} $pin_sides {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------
+# Die margins
+# ----------------------------------------------------------------
+
+# Signal wires stay inside the core. Each margin is closed to the
+# layers that run along it, which leaves the pins' own layer open across
+# it. Without this the router ran 129 nets along the die margins (run R06).
+# The strips keep 1 um from the core, where the edge rails' vias stand.
+set die_x1  [dbu $die_width]
+set die_y1  [dbu $die_height]
+set core_x0 [dbu [expr {$core_x - 1.0}]]
+set core_y0 [dbu [expr {$core_y - 1.0}]]
+set core_x1 [dbu [expr {$core_x + $core_width + 1.0}]]
+set core_y1 [dbu [expr {$core_y + $core_height + 1.0}]]
+set margins [list \
+    vertical   0         0         $core_x0  $die_y1 \
+    vertical   $core_x1  0         $die_x1   $die_y1 \
+    horizontal 0         0         $die_x1   $core_y0 \
+    horizontal 0         $core_y1  $die_x1   $die_y1]
+if {!$close_margins} {
+    set margins {}
+}
+foreach {direction x0 y0 x1 y1} $margins {
+    foreach layer [dict get $margin_layers $direction] {
+        odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+    }
+}
 
 save_stage floorplan

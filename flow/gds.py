@@ -116,7 +116,10 @@ def main():
     if faults:
         sys.exit(f"gds: {faults} faults, {args.gds_file} not written")
 
-    merged.write(args.gds_file)
+    # No time stamps, so that the same layout streams to the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.gds_file, options)
     instances = sum(1 for _ in merged.cell(args.top).each_inst())
     print(f"gds: {args.gds_file}, {merged.cells()} cells, {instances} instances in {args.top}")
 

@@ -4,18 +4,72 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set step    $::env(HANDOFF_STEP)
-set out_dir $::env(HANDOFF_DIR)
-file mkdir $out_dir
+set step     $::env(HANDOFF_STEP)
+set out_dir  $::env(HANDOFF_DIR)
+set work_dir [expr {[info exists ::env(HANDOFF_WORK)] ? $::env(HANDOFF_WORK) : "$out_dir/work"}]
+file mkdir $out_dir $work_dir
 
-# The extraction rules are nominal only. Sign-off takes the wire
-# capacitance of the slow corner as 1.12 times the nominal and that of
-# the fast corner as 0.88 times, and the views follow it.
-#   corner  standard cells                  memories         volts  deg C  wire capacitance
+#   corner  standard cells                  memories         volts  deg C
 set view_corners {
-    slow    sg13g2_stdcell_slow_1p08V_125C  slow_1p08V_125C  1.08   125    1.12
-    typ     sg13g2_stdcell_typ_1p20V_25C    typ_1p20V_25C    1.20   25     1.00
-    fast    sg13g2_stdcell_fast_1p32V_m40C  fast_1p32V_m55C  1.32   -40    0.88
+    slow    sg13g2_stdcell_slow_1p08V_125C  slow_1p08V_125C  1.08   125
+    typ     sg13g2_stdcell_typ_1p20V_25C    typ_1p20V_25C    1.20   25
+    fast    sg13g2_stdcell_fast_1p32V_m40C  fast_1p32V_m55C  1.32   -40
+}
+
+proc view_corner {corner} {
+    foreach {name cells memories volts degrees} $::view_corners {
+        if {$name eq $corner} {
+            return [list $cells $memories $volts $degrees]
+        }
+    }
+    error "no view corner $corner"
+}
+
+# ----------------------------------------------------------------
+# Parasitics of one corner
+# ----------------------------------------------------------------
+
+# The layout is extracted once with the nominal rules. Each corner's
+# SPEF is that file with its capacitance and resistance units scaled by
+# the corner's rule set, as the flow does. This step needs no timer.
+if {$step eq "spef"} {
+    set corner $::env(HANDOFF_CORNER)
+    view_corner $corner
+    source $::env(HANDOFF_RC)
+    set scales {}
+    foreach {name cap_scale res_scale} $corner_scale {
+        dict set scales $name [list $cap_scale $res_scale]
+    }
+    if {![dict exists $scales $corner]} {
+        error "spef: no scale for corner $corner in $::env(HANDOFF_RC)"
+    }
+    lassign [dict get $scales $corner] cap_scale res_scale
+
+    set source [open $::env(HANDOFF_SPEF)]
+    set target [open $out_dir/sma_$corner.spef.new w]
+    fconfigure $source -translation binary
+    fconfigure $target -translation binary
+    set scaled {}
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*([CR])_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> kind unit_scale unit]} {
+            set factor [expr {$kind eq "C" ? $cap_scale : $res_scale}]
+            set line [format "*%s_UNIT %.6g %s" $kind [expr {$unit_scale * $factor}] $unit]
+            lappend scaled $kind
+        }
+        puts $target $line
+        if {[llength $scaled] == 2 || [string match {\*NAME_MAP*} $line] || [string match {\*D_NET*} $line]} break
+    }
+    if {[lsort $scaled] ne {C R}} {
+        close $source
+        close $target
+        file delete $out_dir/sma_$corner.spef.new
+        error "spef: the header of $::env(HANDOFF_SPEF) has unit lines for [expr {[llength $scaled] ? $scaled : {neither}}], not C and R"
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    file rename -force $out_dir/sma_$corner.spef.new $out_dir/sma_$corner.spef
+    puts [format "spef %s: capacitance x%.4f, resistance x%.4f" $corner $cap_scale $res_scale]
 }
 
 # ----------------------------------------------------------------
@@ -61,27 +115,25 @@ if {$step eq "abstract"} {
 # Timing view of one corner
 # ----------------------------------------------------------------
 
-# One corner a session: with several loaded, a view can take another
-# corner's figures.
+# One corner a session, with only its own libraries and parasitics: with
+# several loaded, a view can take another corner's figures.
 if {$step eq "timing"} {
-    set corner   $::env(HANDOFF_CORNER)
-    set view_dir $out_dir/timing/$corner
-    file mkdir $view_dir/sdc
-    set found 0
-    foreach {name cells memories volts degrees scale} $view_corners {
-        if {$name eq $corner} {
-            set found 1
-            break
-        }
-    }
-    if {!$found} {
-        error "timing view: no corner $corner"
-    }
+    set started [clock milliseconds]
+    set corner  $::env(HANDOFF_CORNER)
+    lassign [view_corner $corner] cells memories
+    set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$out_dir/sma_$corner.spef"}]
 
-    # The mode's constraints without set_driving_cell, because
-    # write_timing_model would count the driver into every arc. The
-    # mode file sources its neighbours, so the whole folder is copied.
+    # The mode's constraints without set_driving_cell, because the model
+    # would count the driver into every arc. The mode file sources its
+    # neighbours, so the whole folder is copied. A line left that names
+    # another corner's library stops the view.
     set mode_sdc $::env(HANDOFF_SDC)
+    set sdc_dir  $work_dir/timing_$corner/sdc
+    file mkdir $sdc_dir
+    set others [lmap {name other_cells other_memories volts degrees} $view_corners {
+        if {$name eq $corner} continue
+        list $other_cells $other_memories
+    }]
     set dropped 0
     foreach file [glob [file dirname $mode_sdc]/*.sdc] {
         set channel [open $file]
@@ -89,30 +141,16 @@ if {$step eq "timing"} {
         close $channel
         set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
         incr dropped [expr {[llength $lines] - [llength $kept]}]
-        set channel [open $view_dir/sdc/[file tail $file] w]
+        foreach name [concat {*}$others] {
+            if {[llength [lsearch -all -glob $kept "*$name*"]]} {
+                error "view $corner: [file tail $file] names the library $name"
+            }
+        }
+        set channel [open $sdc_dir/[file tail $file] w]
         puts $channel [join $kept \n]
         close $channel
     }
     puts "view $corner: $dropped set_driving_cell lines left out of [file tail $mode_sdc] and its neighbours"
-
-    # Parasitics of the corner: the nominal SPEF, capacitance unit scaled
-    set source [open $::env(HANDOFF_SPEF)]
-    set target [open $view_dir/sma_$corner.spef w]
-    fconfigure $source -translation binary
-    fconfigure $target -translation binary
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit_scale unit]} {
-            puts $target "*C_UNIT [expr {$unit_scale * $scale}] $unit"
-            break
-        }
-        puts $target $line
-    }
-    if {[eof $source]} {
-        error "timing view: no *C_UNIT line in $::env(HANDOFF_SPEF)"
-    }
-    fcopy $source $target
-    close $source
-    close $target
 
     read_db $::env(HANDOFF_ODB)
     define_corners $corner
@@ -121,8 +159,9 @@ if {$step eq "timing"} {
         read_liberty $kit_dir/sg13g2_sram/lib/${master}_$memories.lib
     }
     set ::clock_tree_built 1
-    read_sdc $view_dir/sdc/[file tail $mode_sdc]
-    read_spef $view_dir/sma_$corner.spef
+    read_sdc $sdc_dir/[file tail $mode_sdc]
+    read_spef $spef
+    puts "view $corner: parasitics [file tail $spef]"
 
     puts [format "view %s: clock latency clk %.3f ns, ring_clk %.3f ns" $corner \
         [mean_clock_arrival clk] [mean_clock_arrival ring_clk]]
@@ -130,6 +169,7 @@ if {$step eq "timing"} {
     report_worst_slack -min -digits 3
 
     write_timing_model -corner $corner -library_name sma_$corner -cell_name sma $out_dir/sma_$corner.lib
+    puts [format "view %s: written in %.0f s" $corner [expr {([clock milliseconds] - $started) / 1000.0}]]
 }
 
 # ----------------------------------------------------------------
@@ -299,9 +339,9 @@ if {$step eq "check"} {
     # Liberty views
     # ----------------------------------------------------------------
 
-    set corner_names [lmap {name cells memories volts degrees scale} $view_corners { set name }]
+    set corner_names [lmap {name cells memories volts degrees} $view_corners { set name }]
     define_corners {*}$corner_names
-    foreach {corner cells memories volts degrees scale} $view_corners {
+    foreach {corner cells memories volts degrees} $view_corners {
         set file $out_dir/sma_$corner.lib
         read_liberty -corner $corner $file
 
@@ -426,7 +466,7 @@ if {$step eq "check"} {
     # The block alone in a wrapper, each corner with its own view. The
     # clocks are propagated, so that every figure holds the view's own
     # clock tree delay, and the outputs carry the constraints' 20 fF.
-    set wrapper $out_dir/check/handoff_top.v
+    set wrapper $work_dir/check/handoff_top.v
     file mkdir [file dirname $wrapper]
     set channel [open $wrapper w]
     puts $channel "// generated by flow/handoff.tcl: sma alone, for the checks of its views"

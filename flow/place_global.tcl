@@ -27,6 +27,22 @@ check_supplies
 # freely in its channel. Clock inputs are left to the tree builder.
 buffer_ports -inputs -outputs
 
+# Repair may otherwise take an input's buffer out of a path that it
+# speeds up, which left ring_rst_n driving its synchronizer directly.
+# The scan ports' buffers stay free, because the stitch rewires them.
+set port_buffers {}
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] kept"
+
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------

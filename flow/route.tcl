@@ -38,7 +38,16 @@ proc report_corners {label} {
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -file $reports/route_global.txt {global_route -verbose}
+# The congestion report's name holds for the later incremental routes,
+# so the first route's report is kept under a name of its own.
+file delete $reports/route_congestion.rpt $reports/route_congestion_global.rpt
+set congestion_report $reports/route_congestion.rpt
+tee -file $reports/route_global.txt [list global_route -verbose -congestion_report_file $congestion_report]
+if {[file exists $congestion_report]} {
+    file copy -force $congestion_report $reports/route_congestion_global.rpt
+} else {
+    close [open $reports/route_congestion_global.rpt w]
+}
 set channel [open $reports/route_global.txt]
 set congestion [read $channel]
 close $channel
@@ -107,6 +116,7 @@ if {$antennas} {
 }
 
 check_placement
+report_region_density
 save_stage route
 
 # ----------------------------------------------------------------
@@ -116,9 +126,7 @@ save_stage route
 # Parasitics are extracted only after the checkpoint is written, since
 # extraction drops the router's patches. The reports hold the SRAMs to
 # the constraints' own hold uncertainty.
-extract_parasitics -ext_model_file $::env(FLOW_RCX)
-write_spef $build_dir/sma_route.spef
-read_spef $build_dir/sma_route.spef
+extract_corners route
 set_clock_uncertainty -hold $sdc_hold_uncertainty $macro_clock_pins
 report_corners "detailed route"
 set timing_report {}

@@ -55,11 +55,12 @@ set core_width   [expr {$core_sites * $site_width}]
 set core_height  [expr {$core_rows * $row_height}]
 
 # Every memory faces its pin edge (south in R0) to a channel. MX turns
-# the pins up. x is "west" or "east", flush with that core edge; y is the
+# the pins up. x is "west" or "east", flush with that core edge, or
+# "strip", flush with the routing strip along the east edge; y is the
 # lower edge from the core's south side, or "top" for flush with it.
-# Each channel is a whole number of rows (A1 26, A2 28, A3 43, B1 111,
-# B2 12, B3 15, B4 15), and the memories sit so that their halos end
-# just short of those rows.
+# Each channel is a whole number of rows (A1 26, A2 28, A3 43, B1 107,
+# B2 16, B3 31), and the memories sit so that their halos end just
+# short of those rows.
 #   instance               master                            x     y        orient
 set macro_placement {
     u_fib_list0            RM_IHPSG13_1P_256x48_c2_bm_bist   west  top      R0
@@ -68,13 +69,18 @@ set macro_placement {
     u_up_list1             RM_IHPSG13_1P_256x48_c2_bm_bist   west  313.00   MX
     u_owner_ram            RM_IHPSG13_2P_256x32_c2_bm_bist   west  0.00     MX
     g_lane[0].u_coef_ram   RM_IHPSG13_1P_64x64_c2_bm_bist    east  top      R0
-    g_lane[1].u_coef_ram   RM_IHPSG13_1P_64x64_c2_bm_bist    east  466.16   MX
-    u_cand_ram0            RM_IHPSG13_1P_64x64_c2_bm_bist    east  391.80   R0
-    u_cand_ram1            RM_IHPSG13_1P_64x64_c2_bm_bist    east  269.60   MX
-    u_cand_ram2            RM_IHPSG13_1P_64x64_c2_bm_bist    east  195.24   R0
-    u_cand_ram3            RM_IHPSG13_1P_64x64_c2_bm_bist    east  62.30    MX
+    g_lane[1].u_coef_ram   RM_IHPSG13_1P_64x64_c2_bm_bist    strip 480.04   MX
+    u_cand_ram0            RM_IHPSG13_1P_64x64_c2_bm_bist    strip 405.68   R0
+    u_cand_ram1            RM_IHPSG13_1P_64x64_c2_bm_bist    strip 268.36   MX
+    u_cand_ram2            RM_IHPSG13_1P_64x64_c2_bm_bist    strip 194.00   R0
+    u_cand_ram3            RM_IHPSG13_1P_64x64_c2_bm_bist    east  0.00     MX
 }
 set macro_leaf u_macro
+
+# A strip without rows between the east core edge and K1, C0, C1 and
+# C2 carries the candidate memories' buses between B1, B2 and B3, which
+# otherwise have only the corridor and the die margin.
+set east_strip 31.68
 
 # Rows stay this far from every memory. Half the 10 um gap between
 # back-to-back memories is enough to leave no row in it.
@@ -87,11 +93,11 @@ set regions {
     A1         0.00     803.56    596.48    904.38
     A2         0.00     436.78    596.48    546.00
     A3         0.00     141.97    596.48    308.00
-    corridor   601.48   57.30     755.84    1028.16
-    B1         755.84   535.52    1540.32   958.80
-    B2         755.84   338.96    1540.32   386.80
-    B3         755.84   131.66    1540.32   190.24
-    B4         707.83   0.00      1540.32   57.30
+    corridor   601.48   0.00      755.84    1028.16
+    B1         755.84   549.40    1540.32   958.80
+    B2         755.84   337.72    1540.32   400.68
+    B3         755.84   69.36     1540.32   189.00
+    junction   640.00   141.97    755.84    205.00
 }
 
 # Ports by edge; the span is in core coordinates along that edge.
@@ -99,8 +105,8 @@ set regions {
 set pin_sides {
     left     436.78    546.00    {up_valid up_ready up_data[*]}
     top      601.48    750.84    {fib_valid fib_ready fib_data[*]}
-    right    0.00      57.30     {match_valid match_ready match_data[*]}
-    bottom   707.83    1540.32   {clk rst_n ring_clk ring_rst_n ring_in_data[*] ring_in_frame
+    right    90.00     180.00    {match_valid match_ready match_data[*]}
+    bottom   707.83    750.84    {clk rst_n ring_clk ring_rst_n ring_in_data[*] ring_in_frame
                                   ring_out_data[*] ring_out_frame scan_en scan_mode scan_in[*] scan_out[*]}
 }
 set pin_layer_horizontal Metal3
@@ -110,6 +116,13 @@ set pin_layer_vertical   Metal4
 set track_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_x_pitch 0.48
 set track_y_pitch 0.42
+
+# Layers closed in the die margins, by the direction that they run
+set close_margins 1
+set margin_layers {
+    vertical   {Metal2 Metal4}
+    horizontal {Metal3 Metal5}
+}
 
 # Signals stay at Metal5 and below; TopMetal2 is the chip top's.
 set signal_layers    Metal2-Metal5
@@ -176,21 +189,21 @@ set macro_strap_offset 4.00
 # flow's own scripts.
 set place_density   0.60
 set timing_driven   1
-set place_seed      1
+set place_seed      2
 
-# Soft blockages at channel ends (x0 y0 x1 y1, core coordinates).
-# The corridor's foot, 53 um wide between the ownership table and C3,
-# carries most nets between B4 and the rest, so it is kept free of cells.
+# Soft blockages (x0 y0 x1 y1, core coordinates). The corridor's foot,
+# 53 um wide between the ownership table and C3, carries the south pins'
+# nets and is kept free of cells.
 set soft_blockages {
-    702.83   57.30    755.84    141.97
+    702.83   0.00     755.84    141.97
 }
 
 # Regions held under a lower density (percent) during global placement.
-# B2 and B3 carry the candidate memories' wiring along their length, and
-# their routes overflowed at 60%. Held under 35%, B4 takes its own logic
-# but no spill of the resolver, which more than doubled the nets through
-# the corridor's foot and overflowed it.
-set region_density_limits {B2 45 B3 45 B4 35}
+# B2 and B3 carry the candidate memories' wiring along their length. The
+# junction, where A3, the corridor and B3 meet above the ownership
+# table, carries the resolver's nets to the candidate fetch and the
+# output stage, and overflowed when filled like the rest.
+set region_density_limits {B2 45 B3 45 junction 40}
 
 # ----------------------------------------------------------------
 # Spares
@@ -204,7 +217,7 @@ set spare_gates {
 }
 set spare_flop     sg13g2_sdfrbpq_1
 set spare_tie_low  {sg13g2_tielo L_LO}
-set spare_channels {A1 A2 A3 corridor B1 B2 B3 B4}
+set spare_channels {A1 A2 A3 corridor B1 B2 B3}
 set spare_least_share 0.02
 
 # ----------------------------------------------------------------
@@ -215,7 +228,7 @@ set spare_least_share 0.02
 # flow's nominal extraction, which cost up to 0.5 ns on long nets driven
 # by small repair buffers. Repair keeps this much setup slack in hand,
 # for hold repair too, so that sign-off still meets.
-set setup_margin    0.30
+set setup_margin    0.05
 
 # The resolver loop ends at the ownership memory's write port; rev B
 # needs 1.0 ns of its slack.
@@ -237,3 +250,13 @@ set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 # are too full to route.
 set utilization_target    56.0
 set utilization_tolerance 4.0
+
+# ----------------------------------------------------------------
+# Trial settings
+# ----------------------------------------------------------------
+
+# A trial of the floorplan or of a setting names a file that sets
+# values anew; a trial runs in a folder of its own.
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+    source $::env(FLOW_TRIAL)
+}

@@ -70,6 +70,9 @@ foreach {instance master side y orient} $macro_placement {
     if {($side eq "west" && [$box xMin] != [$core xMin]) || ($side eq "east" && [$box xMax] != [$core xMax])} {
         miss macros "$instance is not flush with the $side core edge"
     }
+    if {$side eq "strip" && [$box xMax] != [$core xMax] - [to_dbu $east_strip]} {
+        miss macros "$instance is not flush with the east routing strip"
+    }
     puts [format "macro %-24s %-2s at %9.3f %9.3f" $instance $orientation \
         [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}]]
 }

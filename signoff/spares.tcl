@@ -73,6 +73,21 @@ set share [expr {$spare_area / $cell_area}]
 puts [format "share: %d groups, %d cells, %.0f um2 of %.0f um2 of cells, %.2f%% (at least %.1f%%)" \
     [dict size $groups] $spare_cells $spare_area $cell_area [expr {100.0 * $share}] [expr {100.0 * $least_share}]]
 puts "cells: [lsort -stride 2 -index 0 $spare_masters]"
+
+# A spare gate is in use once its output drives a net. The count is
+# reported, not judged.
+set in_use {}
+dict for {group members} $groups {
+    foreach inst $members {
+        if {[is_flop $inst] || [string match *tielo* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend in_use [$inst getName]
+            }
+        }
+    }
+}
+puts "in use: [llength $in_use] spare gates ([join [lsort $in_use] {, }])"
 if {$share < $least_share} {
     fault [format "spare cells take %.2f%% of the cell area" [expr {100.0 * $share}]]
 }
