@@ -139,19 +139,117 @@ interface specification, sections 3 and 4.
 8 Hand-off views
 ================
 
-The views are made for each revision by the build and are listed in the following table.
+8.1 Views
+---------
 
-=============== ==================================================================================
-View            Contents
-=============== ==================================================================================
-GDS             layout of the block
-LEF             abstract with the outline, pins and obstructions
-Liberty         timing model, one for each corner (slow 1.08 V and 125 C, typical 1.20 V and
-                25 C, fast 1.32 V and -40 C, with the SRAMs' fast view at -55 C)
-netlist         gate-level Verilog of the routed block, scan included
-SPEF            extracted parasitics of the routed block at the nominal rules (typical corner);
-                the slow and fast corners scale its wire capacitance by 1.12 and 0.88
-SDC             constraints of the block for the modes func and shift
-pin order       pins along each edge, in order
-reports         sign-off reports of the revision
-=============== ==================================================================================
+Views are made for each revision from its routed layout, rev A's from the final layout and rev B's
+from the layout of the metal-only change, once that exists. Each revision has a folder of its own
+(reva and revb) with the views in the following table.
+
+==================== ===========================================================================
+View                 Contents
+==================== ===========================================================================
+GDS                  layout of the block
+LEF                  abstract with the outline, pins and obstructions
+Liberty              timing view for each corner (slow, typical and fast), mode func
+SPEF                 extracted parasitics for each corner
+netlist              gate-level Verilog of the routed block, scan included, fill cells left out
+SDC                  constraints of the modes func and shift, with the file that both source
+pin order            pins along each edge, in order
+sign-off record      verdict and main figures of the revision's sign-off, with the checksums of
+                     the DEF and GDS that the sign-off read and of those handed off
+checksums            SHA-256 of every view
+==================== ===========================================================================
+
+The corners of the views are given in the following table.
+
+======== ======================= ============== ==================== ===================
+Corner   Standard cells          SRAMs          Extraction rules     SPEF scale (C, R)
+======== ======================= ============== ==================== ===================
+slow     1.08 V, 125 C           1.08 V, 125 C  maximum RC           1.1350, 1.1705
+typical  1.20 V, 25 C            1.20 V, 25 C   nominal RC           1.0, 1.0
+fast     1.32 V, -40 C           1.32 V, -55 C  minimum RC           0.8685, 0.8295
+======== ======================= ============== ==================== ===================
+
+8.2 Parasitics
+--------------
+
+The routed layout is extracted once with the PDK's nominal rules, after the resistance of every
+cut layer is set to the technology LEF's value (20 ohm for Via1 to Via4, 22 ohm for Cont, 4 ohm
+for TopVia1 and 2.2 ohm for TopVia2). Each corner's SPEF is that file with the capacitance and
+resistance units of its header scaled. The scales are the mean ratios of the PDK's maximum (slow)
+or minimum (fast) rule set to the nominal one over Metal2 to Metal5, and are given in section 8.1.
+The layout flow scales its corners' SPEF files in the same way.
+
+8.3 Timing views
+----------------
+
+Each corner's Liberty view is written in a session of its own, with only that corner's cell and
+SRAM libraries and that corner's SPEF loaded, so that no figure of another corner can enter it. The
+session reads the constraints of mode func without their driving cell, because the driver's delay
+would otherwise be counted into every arc of the view.
+
+The setup and hold values at the inputs already contain the block's derates (0.95 early and 1.05
+late on cell and net delays). The clock-to-output arcs are written without derates, and the chip
+top must apply the same cell derates to them. The views carry no clock uncertainty.
+
+8.4 Checks
+----------
+
+Every revision's views are checked before they are handed off. The checks are given in the
+following table.
+
+=================== ===========================================================================
+Check               Fails when
+=================== ===========================================================================
+abstract            the outline differs from the die, a pin lies off its planned edge or on
+                    a layer above Metal5, a layer from Metal1 to TopMetal1 is not blocked, or
+                    pins and netlist ports differ
+Liberty             a view has other pins than the netlist, a port lacks its arcs or has a
+                    combinational arc, a view states another corner's voltage or temperature,
+                    or clock-to-output times are not ordered slow, typical, fast
+view against block  a figure of a view differs from the block's own at that corner by more
+                    than 20 ps, or exists on one side only
+pins                rev B's abstract has other pin names, directions, layers or shapes than
+                    rev A's, or another outline
+sign-off            the sign-off verdict is not PASS, or the sign-off read another DEF or GDS
+                    than the one handed off
+=================== ===========================================================================
+
+The view against block check times every data port at each corner twice, once through the view
+and once through the routed netlist with that corner's SPEF. It compares the setup and hold
+requirements at each input, and the late and early clock-to-output times at each output, for each
+clock that times the port. Both sides are timed with the derates of section 8.3, propagated
+clocks, ports at the clock edge, no driving cell, 20 fF on each output and no clock uncertainty.
+The resets are not compared, because they are bounded by a maximum delay rather than timed to a
+clock, and neither are scan_en and scan_mode, which mode func holds low.
+
+The tolerance of 20 ps is 0.3% of the clk period and below the 50 ps hold uncertainty of the
+constraints. It covers the interpolation in the view's tables and the different delay
+calculations of the two timing sessions, which stayed within 9 ps on rev A. A view built from the
+wrong corner fails clearly: the fast view timed against the slow block differed by up to 3.0 ns,
+and a fast view written from the slow SPEF by up to 0.22 ns, at 320 of 368 figures.
+
+8.5 Results
+-----------
+
+The largest differences between views and block for rev A are given in the following table. They
+come from the layout of run R06 and its SPEF as the flow extracted it then, before the cut
+resistances of section 8.2 were set, and must be taken again from the next extraction. Each corner
+compares 368 figures of 116 inputs and 68 outputs.
+
+======== ============= ============= ================== ==================
+Corner   Setup (ps)    Hold (ps)     Late output (ps)   Early output (ps)
+======== ============= ============= ================== ==================
+slow     +2.7          +8.4          +1.6               -2.2
+typical  +2.6          +4.7          -1.6               -1.1
+fast     +2.7          +2.2          -1.2               -0.8
+======== ============= ============= ================== ==================
+
+The abstract, Liberty and view against block checks pass for rev A. The sign-off check fails for
+rev A, because the GDS was streamed again after run R06 and its header holds the date of that
+stream, while the DEF is the one that the sign-off read. Rev B has no layout yet, so its views and
+the comparison of its pins with rev A's have not been made.
+
+The views are of mode func only. In shift, the chip top times the block's ports with the budgets
+of the shift constraints.
