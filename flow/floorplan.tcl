@@ -96,23 +96,25 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 # Signal wires stay inside the core. Each margin is closed to the
 # layers that run along it, which leaves the pins' own layer open across
 # it. Without this the router ran 129 nets along the die margins (run R06).
-# The strips keep 1 um from the core, where the edge rails' vias stand.
-set die_x1  [dbu $die_width]
-set die_y1  [dbu $die_height]
-set core_x0 [dbu [expr {$core_x - 1.0}]]
-set core_y0 [dbu [expr {$core_y - 1.0}]]
-set core_x1 [dbu [expr {$core_x + $core_width + 1.0}]]
-set core_y1 [dbu [expr {$core_y + $core_height + 1.0}]]
-set margins [list \
-    vertical   0         0         $core_x0  $die_y1 \
-    vertical   $core_x1  0         $die_x1   $die_y1 \
-    horizontal 0         0         $die_x1   $core_y0 \
-    horizontal 0         $core_y1  $die_x1   $die_y1]
+# The strips keep 0.2 um from the core's sides. At the south and north
+# edges, where the edge rails' vias stand, they keep 0.5 um on Metal3
+# and 0.75 um on Metal5, the vias' pads and their spacing.
+set die_x1 [dbu $die_width]
+set die_y1 [dbu $die_height]
+set left   [dbu [expr {$core_x - 0.2}]]
+set right  [dbu [expr {$core_x + $core_width + 0.2}]]
+set margins [list vertical * 0 0 $left $die_y1 vertical * $right 0 $die_x1 $die_y1]
+foreach {layer gap} {Metal3 0.5 Metal5 0.75} {
+    set south [dbu [expr {$core_y - $gap}]]
+    set north [dbu [expr {$core_y + $core_height + $gap}]]
+    lappend margins horizontal $layer 0 0 $die_x1 $south horizontal $layer 0 $north $die_x1 $die_y1
+}
 if {!$close_margins} {
     set margins {}
 }
-foreach {direction x0 y0 x1 y1} $margins {
+foreach {direction only x0 y0 x1 y1} $margins {
     foreach layer [dict get $margin_layers $direction] {
+        if {$only ne "*" && $layer ne $only} continue
         odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
     }
 }
