@@ -165,13 +165,15 @@ checks-revb: revb-synth
 # Rev A is built and signed off, then rev B is cut into its database
 # and signed off against the same limits. Every step runs, and the
 # target fails at the end if any of them failed.
+SIGNOFF_FLAGS ?=
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@failed=""; \
 	$(MAKE) --no-print-directory feed-points || failed="$$failed feed-points"; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed sma"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || failed="$$failed own-checks-a"; \
 	$(MAKE) --no-print-directory revb-src revb-synth revb-layout || failed="$$failed revb-build"; \
-	signoff run signoff/sma_revb.toml || failed="$$failed sma_revb"; \
+	signoff run signoff/sma_revb.toml $(SIGNOFF_FLAGS) || failed="$$failed sma_revb"; \
 	$(MAKE) --no-print-directory checks-revb || failed="$$failed own-checks-b"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: rev A and rev B signed off, own checks passed"
@@ -180,7 +182,8 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ----------------------------------------------------------------
 
-CI_STEPS := ci-sources place-global place ci-equiv signoff-early check-floorplan check-floorplan-bad place-global-bad
+CI_STEPS := ci-sources ci-revb place-global place ci-equiv signoff-early check-floorplan check-floorplan-bad \
+            place-global-bad
 
 .PHONY: ci ci-sources ci-equiv
 ci:
@@ -199,6 +202,11 @@ ci:
 
 ci-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# Rev B's bench on the patched RTL
+.PHONY: ci-revb
+ci-revb: $(REVB_DIR)/design.json
+	signoff run signoff/sma_revb.toml --only lock,design,bench --out build/signoff/ci-revb
 
 ci-equiv: $(PLACE_NETLIST)
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)

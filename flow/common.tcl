@@ -106,6 +106,17 @@ proc extract_corners {name} {
     }
 }
 
+# The port delays count from the clock tree's mean arrival when the
+# constraints are read, so they are read again once the tree has wires
+# or parasitics. The SRAMs' own hold uncertainty, where a stage sets
+# one, is set again after them.
+proc refresh_port_delays {} {
+    read_constraints
+    if {[info exists ::macro_hold_uncertainty]} {
+        set_clock_uncertainty -hold $::macro_hold_uncertainty $::macro_clock_pins
+    }
+}
+
 # Untimed endpoints, unclocked registers, loops and broken generated
 # clocks stop the flow.
 proc check_constraints {} {

@@ -80,7 +80,8 @@ foreach master $macro_masters {
         lappend macro_clock_pins {*}[get_pins -quiet -of_objects $cell -filter "direction == input && name =~ *CLK"]
     }
 }
-set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $macro_hold_margin - $hold_margin}] $macro_clock_pins
+set macro_hold_uncertainty [expr {$sdc_hold_uncertainty + $macro_hold_margin - $hold_margin}]
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 
 # ----------------------------------------------------------------
 # Repair
@@ -88,6 +89,7 @@ set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $macro_hold_margin - 
 
 # Slew, capacitance and fanout, including the scan enable's buffer tree
 estimate_parasitics -placement
+refresh_port_delays
 repair_design
 detailed_placement -max_displacement $max_displacement
 
@@ -104,8 +106,10 @@ check_supplies
 # ----------------------------------------------------------------
 
 # The reports hold the SRAMs to the constraints' own hold uncertainty.
-set_clock_uncertainty -hold $sdc_hold_uncertainty $macro_clock_pins
+set macro_hold_uncertainty $sdc_hold_uncertainty
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 estimate_parasitics -placement
+refresh_port_delays
 set timing_report {}
 foreach {corner cells memories} $corners {
     lappend timing_report \

@@ -30,7 +30,8 @@ foreach master $macro_masters {
         lappend macro_clock_pins {*}[get_pins -quiet -of_objects $cell -filter "direction == input && name =~ *CLK"]
     }
 }
-set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $macro_hold_margin - $hold_margin}] $macro_clock_pins
+set macro_hold_uncertainty [expr {$sdc_hold_uncertainty + $macro_hold_margin - $hold_margin}]
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -101,6 +102,7 @@ proc changed_cells {before} {
 # ----------------------------------------------------------------
 
 extract_corners ${eco_name}_input
+refresh_port_delays
 report_corners "before $eco_name"
 
 # Setup slack of the resolver loop at the slow corner
@@ -224,7 +226,8 @@ puts [format "stage %s: %.1f s" $eco_name [expr {([clock milliseconds] - $stage_
 # ----------------------------------------------------------------
 
 extract_corners $eco_name
-set_clock_uncertainty -hold $sdc_hold_uncertainty $macro_clock_pins
+set macro_hold_uncertainty $sdc_hold_uncertainty
+refresh_port_delays
 report_corners "after $eco_name"
 report_loop "after $eco_name"
 

@@ -44,6 +44,7 @@ puts [format "cells: %d standard cells, %.0f um2, fill and memories left out" $c
 
 # Extraction comes after the writes, since it drops the router's patches.
 extract_corners final
+refresh_port_delays
 
 foreach {corner cells memories} $corners {
     set scene [sta::find_scene $corner]

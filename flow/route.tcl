@@ -20,7 +20,8 @@ foreach master $macro_masters {
         lappend macro_clock_pins {*}[get_pins -quiet -of_objects $cell -filter "direction == input && name =~ *CLK"]
     }
 }
-set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $macro_hold_margin - $hold_margin}] $macro_clock_pins
+set macro_hold_uncertainty [expr {$sdc_hold_uncertainty + $macro_hold_margin - $hold_margin}]
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 
 proc report_corners {label} {
     foreach {corner cells memories} $::corners {
@@ -57,6 +58,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $conge
 puts "overflow global route: $overflow tracks"
 
 estimate_parasitics -global_routing
+refresh_port_delays
 report_corners "global route"
 
 # ----------------------------------------------------------------
@@ -127,7 +129,8 @@ save_stage route
 # extraction drops the router's patches. The reports hold the SRAMs to
 # the constraints' own hold uncertainty.
 extract_corners route
-set_clock_uncertainty -hold $sdc_hold_uncertainty $macro_clock_pins
+set macro_hold_uncertainty $sdc_hold_uncertainty
+refresh_port_delays
 report_corners "detailed route"
 set timing_report {}
 foreach {corner cells memories} $corners {
