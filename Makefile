@@ -152,11 +152,14 @@ REVB_CHECK_VARS = FINAL_NETLIST=$(FLOW_DIR)/sma_revb.v FINAL_DEF=$(REVB_DEF) CHE
 
 .PHONY: checks-revb
 checks-revb: revb-synth
-	$(MAKE) --no-print-directory checks $(REVB_CHECK_VARS)
+	@failed=""; \
+	$(MAKE) --no-print-directory -k checks $(REVB_CHECK_VARS) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-loop LOOP_DEF=$(REVB_DEF) \
-	    LOOP_SPEF=$(firstword $(wildcard build/signoff/sma_revb/parasitics/slow_1p08V_125C.spef) $(REVB_DEF:.def=_slow.spef))
-	$(MAKE) --no-print-directory check-xor
-	$(MAKE) --no-print-directory revb-equiv
+	    LOOP_SPEF=$(firstword $(wildcard build/signoff/sma_revb/parasitics/slow_1p08V_125C.spef) $(REVB_DEF:.def=_slow.spef)) \
+	    || failed="$$failed check-loop"; \
+	$(MAKE) --no-print-directory check-xor || failed="$$failed check-xor"; \
+	$(MAKE) --no-print-directory revb-equiv || failed="$$failed revb-equiv"; \
+	if [ -n "$$failed" ]; then echo "checks-revb: failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------
 # Sign-off of both revisions
@@ -171,7 +174,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@failed=""; \
 	$(MAKE) --no-print-directory feed-points || failed="$$failed feed-points"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma"; \
-	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || failed="$$failed own-checks-a"; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || failed="$$failed own-checks-a"; \
 	$(MAKE) --no-print-directory revb-src revb-synth revb-layout || failed="$$failed revb-build"; \
 	signoff run signoff/sma_revb.toml $(SIGNOFF_FLAGS) || failed="$$failed sma_revb"; \
 	$(MAKE) --no-print-directory checks-revb || failed="$$failed own-checks-b"; \
