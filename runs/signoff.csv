@@ -2,16 +2,32 @@ name,figure,value
 sma,bench_event_cycles,1084
 sma,bench_steady_from_ns,109326
 sma,bench_steady_to_ns,163491
-sma,cell_area_um2,505323
+sma,cell_area_um2,510610
 sma,core_area_um2,1.5837e+06
 sma,die_area_um2,1.64456e+06
-sma,excepted_endpoints,2768
+sma,excepted_endpoints,2764
 sma,exceptions,7
-sma,hold_slack_ns,0.076869
+sma,hold_slack_ns,0.102492
 sma,max_delays_ns,7
 sma,period_ns,7.142
-sma,power_mw,38.1554
-sma,setup_slack_ns,0.549978
-sma,synth_cells,20801
-sma,timed_endpoints,20354
-sma,wire_length_um,1.67268e+06
+sma,power_mw,38.3409
+sma,setup_slack_ns,0.755316
+sma,synth_cells,20768
+sma,timed_endpoints,20360
+sma,wire_length_um,1.70305e+06
+sma_revb,bench_event_cycles,1084
+sma_revb,bench_steady_from_ns,109326
+sma_revb,bench_steady_to_ns,163491
+sma_revb,cell_area_um2,510610
+sma_revb,core_area_um2,1.5837e+06
+sma_revb,die_area_um2,1.64456e+06
+sma_revb,excepted_endpoints,2764
+sma_revb,exceptions,7
+sma_revb,hold_slack_ns,0.102491
+sma_revb,max_delays_ns,7
+sma_revb,period_ns,7.142
+sma_revb,power_mw,38.3443
+sma_revb,setup_slack_ns,0.755262
+sma_revb,synth_cells,20806
+sma_revb,timed_endpoints,20362
+sma_revb,wire_length_um,1.70524e+06
