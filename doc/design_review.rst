@@ -163,8 +163,9 @@ The findings are listed in the following table.
      - medium
      - The three are built as separate kept nets, and spare groups with XOR2 cells stand beside
        the resolver loop (sections 7.3 and 15).
-     - structure check of the rev A netlist in the flow, spare-distance script
-     - rev A passed, rev B open
+     - structure check of the rev A netlist in the flow, spare-distance script, rev B's ECO
+       stage and sign-off
+     - passed (rev B in run R08)
    * - S3
      - A short core reset aborts a ring write, but the core's request synchronizer leaves reset at
        0, sees the request that is still high, and executes the write.
@@ -186,28 +187,94 @@ The findings are listed in the following table.
      - medium
      - The bit is set from the per-event flag when that event's trailer is formed and is included
        in that trailer. Writing 1 clears it, and a set wins over a clear (section 15.2).
-     - +test=window on the rev B RTL
-     - open, rev B
+     - +test=window on the rev B RTL and netlist (phase s5)
+     - passed (run R08)
 
 3 Notes
 =======
 
-R6 is covered with one weakness. The pair boundary at which a coefficient write takes effect
-cannot be seen at the ports, so the testbench writes, during traffic, only the coefficients of
-bins that no pair in flight uses, and checks that every lane took the write through the events
-that use those bins afterwards.
+R6 is covered by +test=races. A coefficient write to a bin that the pairs in flight use takes
+effect at one pair boundary, which the interface leaves free, so the model gives the outcome of
+every boundary and the testbench checks that each event matches one of them.
 
 S4 is covered by the testbench's short and long core-reset pulses. The sign-off crossing check
 takes the core-reset flag's crossing on its written reason, because the flag holds its own
 value and so is not a plain synchronizer stage, and it does not check that structure.
 
 R8 and S2 are covered for rev A by the script that checks the final netlist for the compare's
-separate nets and the stations in the read and both bypass registers. Rev B's timing of the
-loop at the slow corner is checked when rev B is built. S5 is settled in the specification
-(section 15) and enters the testbench with the rev B RTL.
+separate nets and the stations in the read and both bypass registers, and for rev B by the ECO
+stage, which built the station compare from four spare cells beside the compare, and by rev B's
+sign-off at the slow corner. S5 is covered by rev B's testbench on the RTL and on the final
+netlist.
 
+A further point, not a fault, is that every net between the south edge and the rest of the block
+passes the corridor's foot between O and C3, 53 um wide on the fitted outline. Rev A's final
+floorplan (section 13.5) moves C3 to the south edge and band B4 away, so only the south pins'
+nets use the foot.
 
-A further point, not a fault, is that every net between band B4 and the rest of the block passes
-through the gap between O and C3, about 130 um wide on the first floorplan and 53 um on the
-fitted outline. Section 13.5 counts those nets, and the congestion map of the fitted outline
-(run R05) covers the gap.
+4 Review of rev B
+=================
+
+Before rev B was built, its plan (specification, sections 15.2 to 15.5, and the patch) was
+reviewed by one reviewer who had no part in it, against the requirements alone. Concrete cases
+were worked through it on rev A's routed netlist of run R06: the spares of each type within
+reach of the loop and of the registers, the loop's slack with the new cells and wires, the
+sticky bit's set, clear and read in one cycle, a stalled east port and case S5, the tie cells,
+scan and reset of the register used, and the mapping against the patch's logic. The reviewer
+ran small scripts over the netlist and layout only, and no timing, extraction or equivalence
+tool. No finding was serious. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Test or run that covers it
+     - Status
+   * - B1
+     - The plan called set_n an existing NAND. It is an AOI22 of the trailer state by bank with
+       each bank's WINDOW_OVERFLOW flag, numbered by synthesis, so it can be found only by its
+       structure or function.
+     - low
+     - The ECO script finds it by structure and stops unless it is found once; rev B's
+       equivalence proof against the patched RTL (section 15.5 corrected).
+     - passed (run R08)
+   * - B2
+     - Section 15.3 said the write decode of STATUS bit 1 exists and is kept. Only the STATUS
+       write strobe exists, unkept, and bit 1 of the write data is a register.
+     - low
+     - As B1; the script finds the strobe as the input that clears ORDER_ERROR with bit 2
+       (section 15.3 corrected).
+     - passed (run R08)
+   * - B3
+     - With the nearest spares, the sticky bit's nets reached 600 to 700 um from one NAND2 and
+       trailer bit 19 came near its setup limit.
+     - low
+     - The ECO script forms next at both ends and carries the crossing signal by spare buffers
+       along the east strip; rev B's sign-off setup and slew at out_data[19], skid_data[19] and
+       the register's D.
+     - passed (run R08)
+   * - B4
+     - Section 16.5 counted one gate level more in the loop; the index_lower path gains two MUX2.
+     - low
+     - Section 16.5 corrected; rev B's loop slack at the slow corner (check-loop on rev B).
+     - passed (run R08)
+   * - B5
+     - Section 15.1 gave about ten gates for the station compare and two grid lines in A3; the
+       plan uses four cells and A3 has three lines.
+     - low
+     - Section 15.1 corrected.
+     - closed
+   * - B6
+     - Nets that lose a pin (the register's old tie net, index_lower, the register's output and
+       the groups' tie nets) must be routed again, or an old branch stays on a moved pin.
+     - low
+     - The ECO stage routes again every net whose pins changed, the old ones included; rev B's
+       LVS and routing check.
+     - passed (run R08)
+
+The reviewer did not work the antenna exposure of the new long nets, the slew limit, hold at the
+fast corner, the SRAM setup times or scan capture of the sticky register. Rev B's sign-off covers
+each of them except scan capture, which no sign-off check judges.

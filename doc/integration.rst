@@ -31,15 +31,16 @@ macros                    11 SRAMs, 682,600 um2   at LANES = 2
 
 Each interface has its pins on one edge, facing the logic that registers it. The exact pin
 positions and layers are those of the LEF abstract, and the pin order is handed off with it. The
-interfaces are given in the following table.
+east and south spans moved in rev A's closure, after RTL freeze, and rev B keeps rev A's pins
+exactly. The interfaces are given in the following table.
 
 ========== ===================================== ========================= ====
 Edge       Interface                             Span in the core (um)     Pins
 ========== ===================================== ========================= ====
 west       upstream segments (up_*)              y 437 to 546              50
 north      fibre segments (fib_*)                x 601 to 751              50
-east       matches and trailers (match_*)        y 0 to 57                 50
-south      ring, clocks, resets, scan            x 708 to 1,540            40
+east       matches and trailers (match_*)        y 90 to 180               50
+south      ring, clocks, resets, scan            x 708 to 751              40
 ========== ===================================== ========================= ====
 
 The block assumes the outside delays in the following table. They count from the mean arrival of
@@ -72,16 +73,16 @@ at any time, and the block synchronizes their release.
 clk and ring_clk are asynchronous in both modes, and the chip top must not assume a phase between
 them. If the chip top derives ring_clk by dividing a faster clock, it delivers the divided clock
 itself at the ring_clk pin, and the ring ports count from that pin. The latency and skew are
-taken from the routed block and entered here at each hand-off. The figures below are rev A's at
-RTL freeze (run R06). The latency is the sign-off command's mean arrival at the registers, and
+taken from the routed block and entered here at each hand-off. The figures below are those of
+release 1.0 (run R08), the same for rev A and rev B. The latency is the sign-off command's mean arrival at the registers, and
 the skew is the spread of register arrivals at the slow corner that the project's clock-skew
 script measures. The clocks are given in the following table.
 
 ========== =========== ============ ============== ============== ==========
 Clock      func (ns)   shift (ns)   Latency slow   Latency fast   Skew slow
 ========== =========== ============ ============== ============== ==========
-clk        7.142       40           1.323 ns       0.579 ns       0.143 ns
-ring_clk   50          40           0.973 ns       0.422 ns       0.063 ns
+clk        7.142       40           1.373 ns       0.581 ns       0.325 ns
+ring_clk   50          40           0.676 ns       0.302 ns       0.019 ns
 ========== =========== ============ ============== ============== ==========
 
 4 Power
@@ -102,6 +103,12 @@ pins comes on top of it and must be budgeted by the chip top.
 ========
 
 The use of each layer over the block is given in the following table.
+
+No signal wire of the block runs along a die margin. The margins between the core and the die
+edge are closed to the layers that run along them, Metal2 and Metal4 at the west and east edges
+and Metal3 and Metal5 at the south and north edges, so only the pins' own layer crosses a margin,
+straight from the pin into the core. The LEF abstract obstructs the whole outline on Metal1 to
+Metal5 in any case.
 
 ================ ========================================================= ==========================
 Layer            Use in the block                                          Chip top over the block
@@ -233,23 +240,49 @@ and a fast view written from the slow SPEF by up to 0.22 ns, at 320 of 368 figur
 8.5 Results
 -----------
 
-The largest differences between views and block for rev A are given in the following table. They
-come from the layout of run R06 and its SPEF as the flow extracted it then, before the cut
-resistances of section 8.2 were set, and must be taken again from the next extraction. Each corner
-compares 368 figures of 116 inputs and 68 outputs.
+The largest differences between views and block are given in the following table, for the
+views of release 1.0 (run R08), rev A first and rev B second. Each corner compares 368 figures
+of 116 inputs and 68 outputs.
 
 ======== ============= ============= ================== ==================
 Corner   Setup (ps)    Hold (ps)     Late output (ps)   Early output (ps)
 ======== ============= ============= ================== ==================
-slow     +2.7          +8.4          +1.6               -2.2
-typical  +2.6          +4.7          -1.6               -1.1
-fast     +2.7          +2.2          -1.2               -0.8
+slow     +1.4, +1.4    +39.2, +39.3  +1.8, +1.9         -1.5, -1.6
+typical  +1.2, +1.2    +5.2, +5.1    -2.5, -2.5         -1.2, -1.1
+fast     +0.6, +0.5    +1.9, +1.9    -1.6, -1.5         -1.1, -1.0
 ======== ============= ============= ================== ==================
 
-The abstract, Liberty and view against block checks pass for rev A. The sign-off check fails for
-rev A, because the GDS was streamed again after run R06 and its header holds the date of that
-stream, while the DEF is the one that the sign-off read. Rev B has no layout yet, so its views and
-the comparison of its pins with rev A's have not been made.
+Every figure lies within the 20 ps tolerance but one: at the slow corner the view asks 39 ps
+more hold at up_valid than the block needs (640 ps against 601 ps), in both revisions, so the
+timing check of the slow views fails and is listed as open. The view is pessimistic there, which
+costs the chip top hold buffers but hides no miss. The cause was not traced. The abstracts, the
+Liberty checks, the sign-off verdicts (PASS for sma and sma_revb, on the DEF and GDS that were
+signed off) and the comparison of the two abstracts' pins (192 pins, 232 shapes, no difference)
+pass.
 
 The views are of mode func only. In shift, the chip top times the block's ports with the budgets
 of the shift constraints.
+
+9 Rev B
+=======
+
+Rev B is a metal-only change of rev A: spare cells of rev A's routed layout are rewired, and no
+cell is added, moved or resized. The outline, the pins, the pin order and every layer below
+Metal1 are rev A's, and the hand-off check confirms that both abstracts have identical pins. The
+changes that the chip top can see are given in the following table.
+
+======================== ============================================ ===============================================
+Item                     Rev A                                        Rev B
+======================== ============================================ ===============================================
+equal chi-square         the lower fibre index keeps the segment      more fibre stations hit keep it, then the lower
+                                                                      fibre index
+STATUS bit 1             reads 0                                      OVERFLOW_STICKY, set from the event's
+                                                                      WINDOW_OVERFLOW when its trailer is formed,
+                                                                      write 1 to clear, a set wins over a clear
+trailer bit 19           0                                            OVERFLOW_STICKY after that event's set
+ports, pins, clocks      --                                           unchanged
+======================== ============================================ ===============================================
+
+Rev B's timing views are built from its own layout and parasitics and differ from rev A's only
+where the new wires pass. A chip top built with rev A's views is timed again with rev B's.
+

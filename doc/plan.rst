@@ -600,108 +600,91 @@ these rules:
 
 - Every macro keeps its long side east to west, either unrotated (R0, pins on the south edge) or
   mirrored about the x axis (MX, pins on the north edge), so that Metal5 can cross it.
-- Every macro is flush with a core edge, so no strip of rows is cut off between a macro and the
-  edge.
-- Macros face their pins, in pairs, to one channel, which holds the registers and logic that
-  serve both.
+- Every macro is flush with a core edge, or with the east routing strip, so no strip of rows is
+  cut off between a macro and the edge.
+- Macros face their pins to a channel, which holds the registers and logic that serve them.
 - Macros that stand back to back keep a gap of 10 um for spacing and the supply straps. The gap
   holds no rows, because cells in it could be wired only from its ends.
-- A corridor about 160 um wide and free of macros runs from the north edge to the south band,
+- A corridor about 155 um wide and free of macros runs from the north edge to the south edge,
   between a west tower (lists and ownership table) and an east tower (coefficients and candidates).
-  It carries every north-south net.
+  It carries the north-south nets of the block's west half.
+- A routing strip 31.68 um wide and without rows runs along the east core edge beside K1, C0, C1
+  and C2. It carries the north-south nets between B1, B2 and B3 at the east end, the candidate
+  memories' write data and the sticky bit's wires of rev B among them.
+- No signal wire runs along a die margin. The margins are closed to the layers that run along
+  them (Metal2 and Metal4 at the west and east edges, Metal3 and Metal5 at the south and north
+  edges), which leaves the pins' own layer open across them.
 
 13.2 Regions
 ------------
 
-The floorplan at RTL freeze has a core of 1,540.32 x 1,028.16 um (section 16.2). Coordinates are
-in um from the core's south-west corner. The regions are listed from north to south in the
-following table.
+The floorplan of rev A's final layout has a core of 1,540.32 x 1,028.16 um (section 16.2).
+Coordinates are in um from the core's south-west corner. The regions are listed from north to
+south in the following table.
 
 ========= ============== ============== ====================================================================
 Region    x              y              Contents
 ========= ============== ============== ====================================================================
 F0, R0    0 to 596       909 to 1,028   fibre list bank 0
-A1        0 to 596       799 to 909     fibre list ports, fibre side of the window
+A1        0 to 596       804 to 904     fibre list ports, fibre side of the window
 F1, MX    0 to 596       680 to 799     fibre list bank 1
 U0, R0    0 to 596       551 to 670     upstream list bank 0
-A2        0 to 596       432 to 551     upstream writer, upstream list ports, upstream side of the window
+A2        0 to 596       437 to 546     upstream writer, upstream list ports, upstream side of the window
 U1, MX    0 to 596       313 to 432     upstream list bank 1
-A3        0 to 596       137 to 313     resolver, ownership loop, fibre state
+A3        0 to 596       142 to 308     resolver, ownership loop, fibre state
 O, MX     0 to 703       0 to 137       ownership table
-corridor  596 to 756     62 to 1,028    north port and fibre writer at the top, lane inputs beside B1,
-                                        window below
+corridor  601 to 756     0 to 1,028     north port and fibre writer at the top, lane inputs beside B1,
+                                        window below, south pins at its foot
 K0, R0    756 to 1,540   964 to 1,028   coefficients of lane 0
-B1        756 to 1,540   531 to 964     lanes
-K1, MX    756 to 1,540   466 to 531     coefficients of lane 1
-C0, R0    756 to 1,540   392 to 456     candidate bank 0, even fibre segments
-B2        756 to 1,540   334 to 392     candidate sort, bank 0 write port
-C1, MX    756 to 1,540   270 to 334     candidate bank 0, odd fibre segments
-C2, R0    756 to 1,540   195 to 260     candidate bank 1, even fibre segments
-B3        756 to 1,540   127 to 195     bank 1 write port, candidate fetch
-C3, MX    756 to 1,540   62 to 127      candidate bank 1, odd fibre segments
-B4        703 to 1,540   0 to 62        output stage, registers, ring interface, synchronizers
+B1        756 to 1,540   549 to 959     lanes, sort, registers, ring interface
+K1, MX    724 to 1,509   480 to 544     coefficients of lane 1
+C0, R0    724 to 1,509   406 to 470     candidate bank 0, even fibre segments
+B2        756 to 1,540   338 to 401     bank 0 write port, candidate fetch
+C1, MX    724 to 1,509   268 to 333     candidate bank 0, odd fibre segments
+C2, R0    724 to 1,509   194 to 258     candidate bank 1, even fibre segments
+B3        756 to 1,540   69 to 189      bank 1 write port, candidate fetch, output stage, east pins
+C3, MX    756 to 1,540   0 to 64        candidate bank 1, odd fibre segments
+strip     1,509 to 1,540 194 to 544     routing only, beside K1, C0, C1 and C2
 ========= ============== ============== ====================================================================
 
-The corridor's foot is cut by O up to x = 703 below y = 137. The 10 um gaps between F1 and U0,
-K1 and C0, and C1 and C2 hold no rows. The floorplan is checked at the trial placement by the
-density of each region and the congestion map, and may change, with the reason recorded.
+The corridor's foot is cut by O up to x = 703 below y = 137, and C3 stands east of it below
+y = 64, so the foot is 53 um wide. It holds only the south pins' buffers and is kept free of logic
+by a soft blockage during global placement. The 10 um gaps between F1 and U0, K1 and C0, and C1
+and C2 hold no rows. The junction above O's north-east corner (x 640 to 756, y 142 to 205),
+where A3, the corridor and B3 meet, is held under 40% during global placement, because the
+resolver's nets to the candidate fetch and the output stage cross there.
 
 13.3 Channel sizes
 ------------------
 
-Each channel is sized from the cell area of the units that it holds, at about 60% local density.
-A unit's area is its planned cell count (section 16.6) times a mean of 19.4 um2 a cell, which
-corresponds to about 16% scan flops at 63.5 um2 and the other cells at about 11 um2. The trees,
-hold cells and repair buffers (3,700 cells) are spread over the units in proportion and add
-14.5%, and the spare groups (section 15.1) add 30,300 um2 evenly over about 1,047,000 um2 of
-rows, which is 2.9 points of density everywhere. These are estimates, and the heights are set
-again from the first synthesis. The result is given in the following table.
+Each channel was sized from the cell area of the units that it holds, at about 60% local density
+(the first floorplan's estimate is kept in the architecture). The rows and densities of the placed
+and the routed layout at RTL freeze (run R06) and of rev A's final layout (run R07) are given in
+the following table.
 
-================================ ========== ================================== ====== ========== =======
-Region                           Rows (um2) Units                              Cells  Area (um2) Density
-================================ ========== ================================== ====== ========== =======
-B1 and the corridor beside it    450,600    lanes                              11,000 244,400    57%
-A1, A2 and the rest of corridor  268,400    writers, window                    7,500  166,600    65%
-A3                               129,300    resolver loop, fibre state         2,400  53,300     44%
-B2                               54,900     sort, bank 0 write port            1,200  26,700     52%
-B3                               50,200     bank 1 write port, candidate fetch 900    20,000     43%
-B4                               93,500     output, registers, ring            2,500  55,500     62%
-total                            1,046,900                                     25,500 566,500    57%
-================================ ========== ================================== ====== ========== =======
+========= ==== ============ ============ ==== ========== ============ ============
+Region    R06  R06 placed   R06 routed   R07  Rows (um2) R07 placed   R07 routed
+          rows                           rows
+========= ==== ============ ============ ==== ========== ============ ============
+A1        26   65.9%        73.1%        26   58,622     68.4%        76.4%
+A2        28   65.7%        70.8%        28   63,131     67.5%        75.5%
+A3        43   64.7%        67.5%        43   96,952     65.8%        68.9%
+corridor  256  62.2%        65.2%        225  131,315    61.9%        64.3%
+B1        111  62.9%        65.2%        107  317,291    64.8%        67.2%
+B2        12   39.4%        44.9%        16   47,445     35.8%        41.5%
+B3        15   34.6%        37.6%        31   91,925     34.0%        36.0%
+B4        15   22.8%        23.9%        --   --         --           --
+========= ==== ============ ============ ==== ========== ============ ============
 
-The lanes need about 428,000 um2 of rows at 60%, which over the 1,024 um of B1 and the corridor
-beside it is 418 um, so B1 is 440 um tall. B2 and B3 need 60 and 45 um and are 70 and 64 um tall,
-which leaves room for one line of spare groups each. B4 needs 106 um and is 102 um tall. A3 is
-what remains of the west column and comes out at 44%, while the west channels and the corridor
-come out at 65%, about 23,000 um2 short. If the first synthesis confirms these figures, A1 and A2
-grow by about 20 um each and A3 shrinks by 40 um, and B4 takes 4 um from B3, which moves only C3.
-Neither change alters the core outline.
-
-At RTL freeze the core was cut to the outline of section 16.2, which takes 80 um from the
-corridor's width and 53 um from the height of each tower. The height came out of the channels
-that had the most room in the first full pass, and B3 gained two rows for the candidate wiring
-that leaves it westward. The rows and densities of the first pass's placed layout, and those of
-the placed and routed layout at RTL freeze, are given in the following table.
-
-========= =========== ============= ==== ========== ====== ======
-Region    First, rows First, placed Rows Rows (um2) Placed Routed
-========= =========== ============= ==== ========== ====== ======
-A1        29          53.2%         26   58,622     65.9%  73.1%
-A2        28          59.9%         28   63,131     65.7%  70.8%
-A3        54          49.4%         43   96,952     64.7%  67.5%
-corridor  260         51.8%         256  138,137    62.2%  65.2%
-B1        113         52.4%         111  329,152    62.9%  65.2%
-B2        15          35.5%         12   35,584     39.4%  44.9%
-B3        13          39.0%         15   44,480     34.6%  37.6%
-B4        25          35.8%         15   47,218     22.8%  23.9%
-========= =========== ============= ==== ========== ====== ======
-
-The west channels run above 60% because the height of the west tower is fixed by its five macros,
-and the clock tree and hold cells raise A1 and A2 by a further 5 to 7 points after placement. The
-layout routed without violations at these densities. B2 and B3 are held under 45% during global
-placement, because the candidate memories' wiring runs along them. Without that limit the trial
-placement reached 72% and 67% there, and its global route overflowed by 5,662 tracks against
-1,013 (run R05).
+The west channels run above 65% because the height of the west tower is fixed by its five macros,
+the writers and the window's list ports are pulled to the list memories' pins, and the clock tree
+and hold cells raise A1 and A2 by a further 8 points after placement. Held under 62% during
+global placement, A1 to A3 came out at 47 to 49% placed, but B1 and the corridor then reached 72%
+and 75% routed and the global route overflowed by 465 to 496 tracks in the corridor (two trials
+of run R07). B2 and B3 are held under 45% during global placement, because the candidate
+memories' wiring runs along them. At 65% to 76% every channel of the west tower and B1 routes
+with no global-route overflow and no violation, and rev B's 14 spare cells and 14 new nets
+routed in them with no violation (run R08).
 
 13.4 Pins
 ---------
@@ -714,39 +697,52 @@ Interface                     Edge  Span (um)                    Pins Channel
 ============================= ===== ============================ ==== ==========================
 west (up_*)                   west  y 437 to 546                 50   A2
 north (fib_*)                 north x 601 to 751                 50   corridor, fibre writer
-east (match_*)                east  y 0 to 57                    50   B4
-ring, clocks, resets, scan    south x 708 to 1,540               40   B4
+east (match_*)                east  y 90 to 180                  50   B3, output stage
+ring, clocks, resets, scan    south x 708 to 751                 40   corridor's foot
 ============================= ===== ============================ ==== ==========================
 
-13.5 South gap
---------------
+13.5 Congestion
+---------------
 
-Every net between band B4 and the rest of the block passes through the foot of the corridor,
-between O (to x = 703) and C3 (from x = 756), a gap of about 53 um, or along the die's east edge
-outside the core. The planned nets are counted in the following table.
+The layout at RTL freeze (run R06) went into detailed routing with 1,306 tracks of global-route
+overflow. The router cleared it, but 129 nets ran along the die margins, mostly along the east
+edge, and 802 tracks of the overflow lay there. The causes were the following:
 
-============================================================================= =====
-Nets                                                                          Count
-============================================================================= =====
-match or trailer word, valid and ready, from the resolver to the output       50
-CUT, WINDOW and ROUNDS to the lanes, the window and the resolver              26
-coefficient bubble request and grant, write strobe, bin, write and read data  105
-window overflow pulse and STATUS.READY                                        2
-clock and reset trunks, scan_en, chains 0 to 6 in and out                     17
-total                                                                         200
-============================================================================= =====
+- The candidate memories' write data goes to all four of C0 to C3, and their read data comes
+  back from all four, so every bit needs a horizontal run along B2 and along B3 and a vertical
+  link between them. With the C memories flush east, the only vertical links were the corridor
+  and the 15 um east die margin.
+- The ring, scan, clock and reset pins lay along the south edge east of the corridor's foot,
+  while the registers and the ring interface lie in B1, so their nets ran down the east margin.
+- The output stage lay partly in B3 and reached the match pins in band B4 past C3 along the east
+  margin.
 
-Metal2 and Metal4 run north to south at a pitch of 0.48 um, so the gap has about 110 tracks on
-each, 220 in all, and the 200 planned nets would take about 91% of them. Two settings of global
-placement keep the count down. The gap below y = 142 is a soft blockage, so it holds no logic,
-only one spare group and a few buffers. Band B4 is held under 35% density, so it takes the output
-stage, the port buffers and its spare groups but none of the resolver's compare and candidate
-logic. On a trial with a gap of 64 um and neither setting, that logic spread into B4 and the gap,
-297 nets crossed, and the global route overflowed in the gap by about 800 tracks (run R05). The registers
-and the ring interface are placed in B1 beside the coefficient memories, so the coefficient
-access does not cross the gap. In the routed layout of run R05 about 130 nets join B4 to the rest. About
-108 of them cross the gap on 40 Metal2 and 69 Metal4 tracks, half of its tracks, and the others
-run along the east edge.
+Rev A's final floorplan removes each cause: the routing strip beside K1, C0, C1 and C2 carries the
+candidate memories' vertical links, the south pins sit at the corridor's foot, C3 moves to the
+south edge so that B3 holds the output stage next to the match pins, B2 and B3 grow from 12 and
+15 rows to 16 and 31, the junction above O is held under 40%, and the die margins are closed. The
+overflow by region is given in the following table (the congestion report of the first global
+route, counted by the centre of each overfull gcell).
+
+============ ============ ============
+Region       R06 (tracks) R07 (tracks)
+============ ============ ============
+A1 to A3     0            0
+corridor     28           34
+B1           0            0
+B2           130          0
+B3           200          2
+die margin   802          0
+other        72           0
+total        1,306        36
+============ ============ ============
+
+By layer the R07 overflow is 18 tracks on Metal2, 7 on Metal3, 6 on Metal4 and 5 on Metal5. The 34
+tracks in the corridor lie where the corridor is narrowed to 118 um between U1 and C0 and between
+U0 and K1, and the window's nets cross there. They vary with the placement's random start: in the
+trials of run R07, six starts of this floorplan, with the margins still open, gave 17 to 159
+tracks. The target of no overflow is not met, and the
+residue is listed as open.
 
 14 Power grid
 =============
@@ -815,10 +811,12 @@ total                                                         226
 ================================ ============ ===== ========= ======
 
 That is about 2,000 cells and 31,600 um2, about 6% of the cell area. On the fitted outline the
-flow placed 226 groups, 2,034 cells and 31,574 um2, 6.25% of the cell area (run R06). The grid
-is not adjusted around the resolver's compare in A3. The station compare of rev B takes about
-ten gates, two of them XOR2, so it draws on the groups of A3 nearest the compare, which the
-grid's two lines in that channel provide.
+flow placed 226 groups, 2,034 cells and 31,574 um2, 6.25% of the cell area (run R06). On rev A's
+final floorplan, where B4 is gone and B2 and B3 are taller, it placed 230 groups, 2,070 cells and
+32,133 um2, 6.3% of the cell area, with every row point within 47.2 um of a group (run R07). The grid
+is not adjusted around the resolver's compare in A3. The station compare of rev B takes four
+cells, two of them XOR2 and two MUX2 (section 15.5), so it draws on two groups of A3 near the
+compare, which the grid's three lines in that channel provide.
 
 15.2 Rev B
 ----------
@@ -856,10 +854,12 @@ Rev A is built so that rev B only rewires spares:
   stations pass through the read register and both bypass registers to the compare (section 7.3).
 - The compare builds chi-square equal, proposer index lower and the select as three separate
   nets, and all three are kept through synthesis and layout.
-- The per-event WINDOW_OVERFLOW flag exists where the trailer is formed.
+- The per-event WINDOW_OVERFLOW flag exists where the trailer is formed. Synthesis merges it
+  with the trailer state into an AOI22 of the output stage, whose output is the set's inverse.
 - The OVERFLOW_STICKY register exists with its input tied to 0 and is kept. Its output drives
   STATUS bit 1 and trailer bit 19.
-- The write decode of STATUS bit 1 exists and is kept.
+- The STATUS write strobe exists, and the write data's bit 1 is a register. The strobe is not
+  kept by name, and the ECO script finds it as the input that clears ORDER_ERROR with bit 2.
 - The resolver loop keeps 1.0 ns of setup slack at the slow corner (section 16.5), and spare
   groups stand beside its compare (section 15.1).
 
@@ -906,11 +906,15 @@ keep_n       NAND2   OVERFLOW_STICKY, clear_n                         not (held 
 next         NAND2   set_n, keep_n                                    set OR (held AND NOT clear)
 ============ ======= ================================================ ===============================
 
-set_n is the existing NAND of the trailer state and the event's WINDOW_OVERFLOW flag at the output
-stage. Each spare is the free one of its type nearest to the pins that it joins. The script
-unsets the spares' dont_touch, moves only the pins named above, routes the changed nets
-incrementally and keeps every cell, fill included, where it stands. No register is added, so scan
-and reset are unchanged. The unused inputs of every spare in use stay on their group's tie cell.
+set_n is the output stage's AOI22 of the trailer state, by bank, with each bank's WINDOW_OVERFLOW
+flag, which is the inverse of the set. Synthesis numbers these nets, so the script finds each by
+its structure (the registers and kept nets around it) and stops if any is not found exactly once.
+The rev B equivalence proof then shows that the taps were the right ones. Each spare is the free
+one of its type nearest to the pins that it joins. The script unsets the spares' dont_touch,
+moves only the pins named above, routes every net whose pins changed again, the old nets that lost
+a pin included, and keeps every cell, fill included, where it stands. No register is added, so
+scan and reset are unchanged. Every input of each spare in use is rewired, so none stays on its
+group's tie cell.
 
 16 Budgets
 ==========
@@ -922,7 +926,8 @@ Utilization is the standard-cell area divided by the core area less the macro ar
 includes spares, tie cells, clock tree and repair buffers, and excludes fill. The project's own
 script measures it on the placed and routed design, and the target is 56%. On the outline of
 section 16.2 the routed layout of the RTL freeze run, from a synthesis netlist of 20,801 cells,
-measures 56.1%, with 29,607 cells and 505,323 um2 in 901,094 um2 of core outside the macros. The
+measures 56.1%, with 29,607 cells and 505,323 um2 in 901,094 um2 of core outside the macros, and
+rev A's final layout (run R08) 56.7%, with 29,975 cells and 510,610 um2. The
 sign-off command's figure utilisation_pct counts the macros as well, which gives about 75% for
 this core. It is reported but is not held to the target.
 
@@ -1007,10 +1012,10 @@ registers' clock arrival around the mean.
 ------------------
 
 The loop from the bypass registers through the bypass select and the compare to the write data
-of port B keeps at least 1.0 ns of setup slack at the slow corner in rev A. Rev B puts one more
-gate level (about 0.25 ns) into the select, and reaching spare gates up to 50 um away adds two
-detours of up to 100 um of wire at about 0.1 ns each, so the select path grows by about 0.5 ns
-with the derate. The station compare from spare gates runs beside the chi-square compare and may
+of port B keeps at least 1.0 ns of setup slack at the slow corner in rev A. Rev B puts two MUX2 levels
+(about 0.55 ns) between index_lower and the select, and reaching spare gates up to 50 um away adds
+detours of up to 100 um of wire at about 0.1 ns each, so that path grows by about 0.75 ns with
+the derate. The station compare from spare gates runs beside the chi-square compare and may
 end after it, and the rest of the reserve covers that. Rev B's sign-off checks the loop at the
 slow corner.
 
@@ -1063,6 +1068,8 @@ share of it is split inside the block.
 The RTL was frozen at commit 8341624, after the first full pass to GDS and the whole sign-off
 had run on it. The outline of section 16.2 was fixed at the same time. A later change to the
 RTL needs a reason from a report, a review finding or a failing test, and goes through the
-same review as the plan. Rev B changes the frozen RTL only through a patch that is applied to a
+same review as the plan. One such change was made: the round limit compares with greater or
+equal (commit f1e82f0), because the test +test=rounds_lowered saw more than four rounds when
+ROUNDS was lowered during an event. Rev B changes the frozen RTL only through a patch that is applied to a
 copy.
 

@@ -25,17 +25,23 @@ R03 first routed layout            sign-off   +0.600       0        +0.026   1,3
 R04 setup margin                   sign-off   +0.680       0        +0.070   391       0     512,374
 R05 outline at 56% utilization     route      +0.784       0        +0.068   1,344     0     503,113
 R06 RTL freeze sign-off            sign-off   +0.720       0        +0.073   1,306     0     505,323
+R07 closure of rev A               slack      +0.569       0        +0.050   36        0     510,610
+R08 rev B and release 1.0          sign-off   +0.569       0        +0.050   36        0     510,610
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
-overflow comes from a trial global route after placement.
+overflow comes from a trial global route after placement. From R07 on, the flow times the slow
+corner with the kit's maximum RC and the fast corner with its minimum, so its slack reads lower
+than before for the same layout. R08's row is rev A's. Rev B's layout has the same cells, and
+the flow reads the same slack on it.
 
 2 Records
 =========
 
 Each run has a record in this folder, under its number: R01 First synthesis and the lane
 count, R02 Trial placement, R03 First routed layout and sign-off, R04 Sign-off setup miss and
-repair margin, R05 Outline at 56% utilization, and R06 Sign-off at RTL freeze. The picture of
-the routed layout of R06 is drawn by ``make picture`` and the congestion map of R05 by
-``make congestion-picture``, and the sign-off command's recorded
-figures of R06 are written by its ``--record`` option.
+repair margin, R05 Outline at 56% utilization, R06 Sign-off at RTL freeze, R07 Closure of rev A,
+and R08 Rev B and release 1.0. The picture of the routed layout of R07 and R08
+(``sma_layout.png``) is drawn by ``make picture`` and its congestion map (``sma_congestion.png``)
+by ``make congestion-picture``, and the sign-off command's recorded figures of both revisions
+(``signoff.csv``) were written by its ``--record`` option in run R08.
