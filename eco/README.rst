@@ -95,3 +95,18 @@ window   sweep0 to 35                     the end of the east stall moved across
                                           a clear, three times for each stall length
 window   before_reset to core_reset       a core reset clears the bit
 ======== ================================ ======================================================
+
+4 ECO script
+============
+
+``eco/revb.tcl`` is sourced by the flow's ECO stage (``make revb-layout``) on rev A's final
+routed database, and writes rev B's database, DEF, netlist and GDS beside it as
+``build/flow/sma_revb.*``. It finds every net that it taps by name or by its structure around
+named registers and kept nets, and stops if one is not found exactly once. It then takes the
+nearest free spare of each type, connects its inputs, gives its output a new net and moves the
+named loads onto it. The mapping is given in the specification, section 15.5. The sticky bit's
+next value is formed twice, beside the register in B1 and beside the trailer's bit 19 in B3, and
+the signal that crosses between them is carried by spare buffers along the east routing strip.
+No cell is added, moved or resized, and fill stays where it is. The stage routes every net whose
+pins changed, extracts the routes at the corners' wire values and reports the spares used, the
+length of every new net and the ownership loop's slack before and after.
