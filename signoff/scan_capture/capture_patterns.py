@@ -1,0 +1,733 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# capture_patterns.py: scan capture patterns for the sticky bit
+# ----------------------------------------------------------------
+
+import argparse
+import os
+import random
+import re
+import sys
+from collections import deque
+
+# The shift check's netlist reader, imported without leaving bytecode
+# in its folder
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan_shift"))
+import scan_chains  # noqa: E402
+from scan_chains import NetlistError, plain_name  # noqa: E402
+
+STICKY = r"u_resolver\.overflow_sticky_register.*"
+DATA_BIT_1 = r"u_regs\.access_data\[1\].*"
+NAND2 = re.compile(r"^sg13g2_nand2_\d+$")
+AOI22 = re.compile(r"^sg13g2_a22oi_\d+$")
+
+CAPTURE_CLOCK = "clk"
+NEIGHBOURS = 2
+FILL_SEEDS = 64
+SEARCH_BUDGET = 200000
+
+# Ports as the testbench holds them at the capture pulse: test mode,
+# resets released, every functional input low
+CAPTURE_PORTS = {"scan_en": 0, "scan_mode": 1, "rst_n": 1, "ring_rst_n": 1,
+                 "up_valid": 0, "fib_valid": 0, "match_ready": 0, "ring_in_frame": 0}
+ZERO_BUSES = {"up_data": 48, "fib_data": 48, "ring_in_data": 8}
+
+# Case: name, set, write strobe, write data bit 1, register before the
+# pulse, and the set's AOI22 pair (A1 A2 or B1 B2, one bank each). None
+# leaves a signal free.
+CASES = [
+    ("set",            1, 0, None, 0, "A"),
+    ("clear",          0, 1, 1,    1, None),
+    ("keep",           0, 0, None, 1, None),
+    ("keep_write",     0, 1, 0,    1, None),
+    ("set_over_clear", 1, 1, 1,    1, "B"),
+]
+PAIRS = {"A": ("and", ("pin", "A1"), ("pin", "A2")), "B": ("and", ("pin", "B1"), ("pin", "B2"))}
+
+
+def sticky_rule(set_bit, strobe, data_1, held):
+    return int(set_bit or (held and not (strobe and data_1)))
+
+
+# ----------------------------------------------------------------
+# Cell functions from the kit's Liberty file
+# ----------------------------------------------------------------
+
+GROUP = re.compile(r"^\s*(\w+)\s*\((.*)\)\s*\{")
+ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*(.*?)\s*;")
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()])")
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.functions = {}
+        self.register = None
+        self.gate = None
+
+
+def parse_function(text):
+    items = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        found = FUNCTION_TOKEN.match(text, position)
+        if not found:
+            raise NetlistError(f"unparsed function {text}")
+        items.append(found.group(1))
+        position = found.end()
+    index = 0
+
+    def peek():
+        return items[index] if index < len(items) else None
+
+    def take():
+        nonlocal index
+        index += 1
+        return items[index - 1]
+
+    def primary():
+        item = take()
+        if item == "(":
+            node = either()
+            if take() != ")":
+                raise NetlistError(f"unbalanced function {text}")
+        elif item == "!":
+            node = ("not", primary())
+        elif item in ("0", "1"):
+            node = ("const", int(item))
+        elif re.match(r"[A-Za-z_]", item):
+            node = ("pin", item)
+        else:
+            raise NetlistError(f"unexpected {item} in function {text}")
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        node = primary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, primary())
+        return node
+
+    def both():
+        node = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, exclusive())
+        return node
+
+    def either():
+        node = both()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, both())
+        return node
+
+    node = either()
+    if index != len(items):
+        raise NetlistError(f"unparsed function {text}")
+    return node
+
+
+def function_pins(node):
+    if node[0] == "pin":
+        return {node[1]}
+    if node[0] == "const":
+        return set()
+    return set().union(*(function_pins(child) for child in node[1:]))
+
+
+def evaluate(node, value):
+    """Three-valued: 0, 1 or None for unknown."""
+    kind = node[0]
+    if kind == "const":
+        return node[1]
+    if kind == "pin":
+        return value(node[1])
+    if kind == "not":
+        result = evaluate(node[1], value)
+        return None if result is None else 1 - result
+    left = evaluate(node[1], value)
+    if kind == "and" and left == 0:
+        return 0
+    if kind == "or" and left == 1:
+        return 1
+    right = evaluate(node[2], value)
+    if kind == "and":
+        return 0 if right == 0 else (1 if left == right == 1 else None)
+    if kind == "or":
+        return 1 if right == 1 else (0 if left == right == 0 else None)
+    return None if left is None or right is None else left ^ right
+
+
+def read_liberty(path):
+    cells = {}
+    stack = []
+    with open(path) as handle:
+        for line in handle:
+            group = GROUP.match(line)
+            opens = line.count("{")
+            if group:
+                stack.append((group.group(1), group.group(2).strip().strip('"'), {}, []))
+                opens -= 1
+            stack.extend(("", "", {}, []) for _ in range(opens))
+            attribute = None if group else ATTRIBUTE.match(line)
+            if attribute and stack:
+                stack[-1][2][attribute.group(1)] = attribute.group(2).strip('"')
+            for _ in range(line.count("}")):
+                item = stack.pop()
+                if item[0] == "cell":
+                    cells[item[1]] = cell_from_group(item)
+                elif item[0] in ("pin", "ff") and stack:
+                    stack[-1][3].append(item)
+    if not cells:
+        raise NetlistError(f"no cells in {path}")
+    return cells
+
+
+def cell_from_group(group):
+    _, name, attributes, children = group
+    cell = Cell(name)
+    clock = output = None
+    enables = []
+    for kind, pin, pin_attributes, _ in children:
+        if kind == "ff":
+            stored, inverse = (part.strip() for part in pin.split(","))
+            cell.register = {
+                "stored": stored,
+                "inverse": inverse,
+                "next": parse_function(pin_attributes["next_state"]),
+                "clock": pin_attributes["clocked_on"].strip(),
+                "clear": parse_function(pin_attributes["clear"]) if "clear" in pin_attributes else None,
+                "preset": parse_function(pin_attributes["preset"]) if "preset" in pin_attributes else None,
+            }
+            continue
+        if pin_attributes.get("direction") == "output" and "function" in pin_attributes:
+            cell.functions[pin] = parse_function(pin_attributes["function"])
+        if pin_attributes.get("clock_gate_clock_pin") == "true":
+            clock = pin
+        if pin_attributes.get("clock_gate_out_pin") == "true":
+            output = pin
+        if "true" in (pin_attributes.get("clock_gate_enable_pin"), pin_attributes.get("clock_gate_test_pin")):
+            enables.append(pin)
+    if "clock_gating_integrated_cell" in attributes:
+        if clock is None or output is None or not enables:
+            raise NetlistError(f"clock gate {name} without clock, output or enable pins")
+        cell.gate = (clock, enables, output)
+    return cell
+
+
+# ----------------------------------------------------------------
+# Netlist logic
+# ----------------------------------------------------------------
+
+class Logic:
+    def __init__(self, design, cells, ports):
+        self.design = design
+        self.cells = cells
+        self.ports = ports
+        self.state = {}
+        self.memo = {}
+
+    def load(self, state):
+        self.state = state
+        self.memo = {}
+
+    def cell(self, instance):
+        return self.cells.get(self.design.master(instance))
+
+    def pin_value(self, instance, pin):
+        return self.net_value(self.design.net(instance, pin))
+
+    def net_value(self, net):
+        if net is None:
+            return None
+        if net.startswith("const:"):
+            digit = net[-1]
+            return int(digit) if digit in "01" else None
+        if net not in self.memo:
+            self.memo[net] = self.driven_value(net)
+        return self.memo[net]
+
+    def driven_value(self, net):
+        for port in self.design.port_of.get(net, []):
+            if self.design.ports[port] == "input":
+                return self.ports.get(port)
+        drivers = self.design.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None
+        instance, pin = drivers[0]
+        cell = self.cell(instance)
+        if cell is None or pin not in cell.functions:
+            return None
+        function = cell.functions[pin]
+        if cell.register and function[0] == "pin" and function[1] in (cell.register["stored"],
+                                                                       cell.register["inverse"]):
+            held = self.state.get(instance)
+            if held is None or function[1] == cell.register["stored"]:
+                return held
+            return 1 - held
+        return evaluate(function, lambda input_pin: self.pin_value(instance, input_pin))
+
+    def source(self, net):
+        """The register, port or other end that drives a net, and its kind."""
+        for port in self.design.port_of.get(net, []):
+            if self.design.ports[port] == "input":
+                return "port", port
+        drivers = self.design.drivers.get(net, [])
+        if len(drivers) != 1:
+            return "open", net
+        instance, pin = drivers[0]
+        cell = self.cell(instance)
+        if cell is None or pin not in cell.functions:
+            return "other", instance
+        if cell.register:
+            return "register", instance
+        return "cell", instance
+
+    def cone(self, nets):
+        """Registers and other ends behind nets, nearest first."""
+        registers = []
+        ends = []
+        seen = set()
+        queue = deque(nets)
+        while queue:
+            net = queue.popleft()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if net.startswith("const:"):
+                continue
+            kind, name = self.source(net)
+            if kind == "register":
+                if name not in registers:
+                    registers.append(name)
+            elif kind == "cell":
+                instance = name
+                pin = self.design.drivers[net][0][1]
+                for input_pin in sorted(function_pins(self.cell(instance).functions[pin])):
+                    queue.append(self.design.net(instance, input_pin))
+            elif f"{kind} {plain_name(name)}" not in ends:
+                ends.append(f"{kind} {plain_name(name)}")
+        return registers, ends
+
+    def clock_path(self, register):
+        """Clock port that reaches a register and the gates on the way."""
+        cell = self.cell(register)
+        net = self.design.net(register, cell.register["clock"])
+        gates = []
+        for _ in range(256):
+            if net is None or net.startswith("const:"):
+                return None, gates
+            kind, name = self.source(net)
+            if kind == "port":
+                return name, gates
+            drivers = self.design.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None, gates
+            instance, pin = drivers[0]
+            driver = self.cell(instance)
+            if driver is None:
+                return None, gates
+            if driver.gate and pin == driver.gate[2]:
+                gates.append(instance)
+                net = self.design.net(instance, driver.gate[0])
+                continue
+            function = driver.functions.get(pin)
+            inputs = function_pins(function) if function else set()
+            if len(inputs) != 1:
+                return None, gates
+            net = self.design.net(instance, inputs.pop())
+        return None, gates
+
+    def gate_enable(self, gate):
+        values = [self.pin_value(gate, pin) for pin in self.cell(gate).gate[1]]
+        if 1 in values:
+            return 1
+        return 0 if all(value == 0 for value in values) else None
+
+    def clocked(self, register):
+        port, gates = self.clock_path(register)
+        if port is None:
+            return None
+        if port != CAPTURE_CLOCK:
+            return 0
+        enables = [self.gate_enable(gate) for gate in gates]
+        if 0 in enables:
+            return 0
+        return None if None in enables else 1
+
+    def captured(self, register):
+        """The register's value after one capture pulse on clk."""
+        model = self.cell(register).register
+        value = lambda pin: self.pin_value(register, pin)  # noqa: E731
+        clear = evaluate(model["clear"], value) if model["clear"] else 0
+        preset = evaluate(model["preset"], value) if model["preset"] else 0
+        if clear is None or preset is None:
+            return None
+        if clear or preset:
+            return 0 if clear else 1
+        held = self.state.get(register)
+        clocked = self.clocked(register)
+        if clocked == 0:
+            return held
+        following = evaluate(model["next"], value)
+        if clocked is None:
+            return following if following == held else None
+        return following
+
+
+# ----------------------------------------------------------------
+# Sticky register and its next-value gates
+# ----------------------------------------------------------------
+
+def find_register(design, pattern):
+    found = [name for name in design.instances if re.fullmatch(pattern, plain_name(name))]
+    if len(found) != 1:
+        raise NetlistError(f"{len(found)} instances match {pattern}")
+    return found[0]
+
+
+def through_buffers(design, net):
+    """The net behind buffers, and the buffers passed."""
+    passed = []
+    while True:
+        drivers = design.drivers.get(net, [])
+        if len(drivers) != 1 or not re.match(r"^sg13g2_buf_\d+$", design.master(drivers[0][0])):
+            return net, passed
+        passed.append(drivers[0][0])
+        net = design.net(drivers[0][0], "A")
+
+
+def driver_of(design, net):
+    drivers = design.drivers.get(net, []) if net and not net.startswith("const:") else []
+    return drivers[0][0] if len(drivers) == 1 else None
+
+
+def next_value_gates(design, logic, sticky):
+    """Nets of the set, strobe and data bit that drive the sticky's D."""
+    d_net = design.net(sticky, "D")
+    logic.load({})
+    constant = logic.net_value(d_net)
+    if constant is not None:
+        raise NetlistError(f"D of {plain_name(sticky)} is tied to {constant} (net {plain_name(str(d_net))})")
+    next_gate = driver_of(design, d_net)
+    if next_gate is None or not NAND2.match(design.master(next_gate)):
+        raise NetlistError(f"D of {plain_name(sticky)} is not driven by a NAND2")
+
+    held_net = design.net(sticky, "Q")
+    keep_gate = None
+    set_net = None
+    for pin, other in (("A", "B"), ("B", "A")):
+        gate = driver_of(design, design.net(next_gate, pin))
+        if gate and NAND2.match(design.master(gate)) and held_net in (design.net(gate, "A"), design.net(gate, "B")):
+            keep_gate = gate
+            set_net = design.net(next_gate, other)
+    if keep_gate is None:
+        raise NetlistError(f"{plain_name(next_gate)} has no input from a NAND2 of the register's output")
+    clear_net = design.net(keep_gate, "B" if design.net(keep_gate, "A") == held_net else "A")
+    clear_gate = driver_of(design, clear_net)
+    if clear_gate is None or not NAND2.match(design.master(clear_gate)):
+        raise NetlistError(f"{plain_name(keep_gate)} does not take a NAND2 beside the register's output")
+
+    data_register = find_register(design, DATA_BIT_1)
+    data_net = design.net(data_register, "Q")
+    inputs = [design.net(clear_gate, "A"), design.net(clear_gate, "B")]
+    if data_net not in inputs:
+        raise NetlistError(f"{plain_name(clear_gate)} does not take {plain_name(data_register)}")
+    strobe_net = inputs[1] if inputs[0] == data_net else inputs[0]
+
+    set_source, carriers = through_buffers(design, set_net)
+    set_gate = driver_of(design, set_source)
+    if set_gate is None or not AOI22.match(design.master(set_gate)):
+        raise NetlistError(f"the set input of {plain_name(next_gate)} does not come from an AOI22")
+    return {
+        "next": next_gate, "keep": keep_gate, "clear": clear_gate, "set_gate": set_gate,
+        "carriers": carriers, "set_n": set_net, "strobe": strobe_net,
+        "data_register": data_register, "held": held_net,
+    }
+
+
+# ----------------------------------------------------------------
+# Pattern search
+# ----------------------------------------------------------------
+
+def justify(logic, objectives, order, fixed, rng):
+    """Register values that meet every objective, with the rest unknown.
+
+    A depth-first search over the registers in order, pruned as soon as
+    the three-valued netlist logic decides an objective against it.
+    """
+    assignment = dict(fixed)
+    steps = 0
+
+    def verdict():
+        logic.load(assignment)
+        results = [function() for _, function, _ in objectives]
+        if any(result is not None and result != want for result, (_, _, want) in zip(results, objectives)):
+            return False
+        return True if all(result == want for result, (_, _, want) in zip(results, objectives)) else None
+
+    def search(index):
+        nonlocal steps
+        steps += 1
+        if steps > SEARCH_BUDGET:
+            raise NetlistError(f"no pattern within {SEARCH_BUDGET} steps")
+        outcome = verdict()
+        if outcome is not None:
+            return outcome
+        while index < len(order) and order[index] in assignment:
+            index += 1
+        if index == len(order):
+            return False
+        register = order[index]
+        for bit in rng.sample([0, 1], 2):
+            assignment[register] = bit
+            if search(index + 1):
+                return True
+        del assignment[register]
+        return False
+
+    if not search(0):
+        return None, steps
+    return assignment, steps
+
+
+# ----------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------
+
+def chain_layout(design, report, label):
+    """Members and per-register inversions of every chain, checked against the report."""
+    faults = []
+    traced, _ = scan_chains.trace(design, faults)
+    for index, (members, _) in traced.items():
+        names = [plain_name(name) for _, name, _ in report.get(index, [])]
+        if names != [plain_name(member) for member in members]:
+            faults.append(f"chain {index} differs from the chain report")
+    if set(report) != set(traced):
+        faults.append(f"the chain report names chains {sorted(report)}")
+    if faults:
+        raise NetlistError(f"{label}: " + "; ".join(faults[:4]))
+    layout = {}
+    for index, (members, _) in traced.items():
+        inversions = [design.source(design.net(member, scan_chains.SCAN_DATA_PIN),
+                                    scan_chains.data_step)[2] % 2 for member in members]
+        output = design.source(design.find(f"scan_out[{index}]"), scan_chains.data_step)[2]
+        layout[index] = {"members": members, "inversions": inversions, "output": output % 2}
+    return layout
+
+
+def read_design(netlist, models):
+    outputs = scan_chains.read_directions(models)
+    instances, ports, aliases = scan_chains.read_netlist(netlist, "sma")
+    return scan_chains.Design(instances, ports, aliases, outputs)
+
+
+# ----------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="capture patterns for the sticky overflow register")
+    parser.add_argument("--netlist", required=True, help="netlist whose logic gives the expected values")
+    parser.add_argument("--simulated", help="netlist that the testbench runs, if another")
+    parser.add_argument("--report", required=True, help="the flow's chain report")
+    parser.add_argument("--models", nargs="+", required=True, help="Verilog models of the cells and macros")
+    parser.add_argument("--liberty", required=True, help="the cells' Liberty file")
+    parser.add_argument("--out", required=True, help="folder for the vectors, checks and plusargs")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    sys.setrecursionlimit(50000)
+
+    try:
+        cells = read_liberty(arguments.liberty)
+        design = read_design(arguments.netlist, arguments.models)
+        report = scan_chains.read_report(arguments.report)
+        layout = chain_layout(design, report, arguments.netlist)
+        print(f"capture: {arguments.netlist}, {len(design.instances)} cells, chains as in {arguments.report}")
+        if arguments.simulated and os.path.abspath(arguments.simulated) != os.path.abspath(arguments.netlist):
+            simulated = read_design(arguments.simulated, arguments.models)
+            chain_layout(simulated, report, arguments.simulated)
+            find_register(simulated, STICKY)
+            print(f"capture: {arguments.simulated} has the same chains")
+
+        ports = dict(CAPTURE_PORTS)
+        for bus, width in ZERO_BUSES.items():
+            ports.update({f"{bus}[{bit}]": 0 for bit in range(width)})
+        logic = Logic(design, cells, ports)
+        sticky = find_register(design, STICKY)
+        taps = next_value_gates(design, logic, sticky)
+    except (NetlistError, OSError, KeyError, IndexError, ValueError) as problem:
+        print(f"capture: {problem}")
+        print("capture patterns FAIL")
+        return 1
+
+    place = next((index, position) for index, chain in layout.items()
+                 for position, member in enumerate(chain["members"]) if member == sticky)
+    sticky_chain, sticky_position = place
+    members = layout[sticky_chain]["members"]
+    print(f"register  {plain_name(sticky)}, chain {sticky_chain} position {sticky_position}")
+    print(f"next      {plain_name(taps['next'])} (set_n, keep_n)")
+    print(f"keep_n    {plain_name(taps['keep'])} (register, clear_n)")
+    print(f"clear_n   {plain_name(taps['clear'])} (STATUS write strobe {plain_name(taps['strobe'])}, "
+          f"{plain_name(taps['data_register'])})")
+    print(f"set_n     {plain_name(taps['set_gate'])} through "
+          + (", ".join(plain_name(name) for name in taps["carriers"]) or "no buffer"))
+
+    # Objectives of each case on the next-value gates' inputs
+    port, gates = logic.clock_path(sticky)
+    if port != CAPTURE_CLOCK:
+        print(f"capture: {plain_name(sticky)} is clocked from {port}, not {CAPTURE_CLOCK}")
+        print("capture patterns FAIL")
+        return 1
+    cone_nets = [taps["set_n"], taps["strobe"]]
+    cone_nets += [design.net(gate, pin) for gate in gates for pin in logic.cell(gate).gate[1]]
+    cone_nets += [design.net(sticky, pin) for pin in ("SCE", "RESET_B")]
+    order, ends = logic.cone(cone_nets)
+    print(f"cone      {len(order)} registers behind set_n, the strobe, the clock gates, SCE and RESET_B"
+          + (f", other ends: {', '.join(ends)}" if ends else ""))
+    print(f"clock     {port}" + (f" through gates {', '.join(plain_name(gate) for gate in gates)}"
+                                 if gates else ", no gate"))
+
+    rng = random.Random(arguments.seed)
+    cases = []
+    for name, set_bit, strobe, data_1, held, pair in CASES:
+        objectives = [
+            ("set", lambda: None if logic.net_value(taps["set_n"]) is None
+             else 1 - logic.net_value(taps["set_n"]), set_bit),
+            ("strobe", lambda: logic.net_value(taps["strobe"]), strobe),
+            ("clocked", lambda: logic.clocked(sticky), 1),
+            ("SCE", lambda: logic.pin_value(sticky, "SCE"), 0),
+            ("RESET_B", lambda: logic.pin_value(sticky, "RESET_B"), 1),
+        ]
+        for term, function in PAIRS.items():
+            if pair is not None:
+                objectives.append((f"pair {term}", lambda function=function: evaluate(
+                    function, lambda pin: logic.pin_value(taps["set_gate"], pin)), int(term == pair)))
+        fixed = {sticky: held}
+        if data_1 is not None:
+            fixed[taps["data_register"]] = data_1
+        assignment, steps = justify(logic, objectives, order, fixed, rng)
+        if assignment is None:
+            print(f"capture {name}: no register values give the case")
+            print("capture patterns FAIL")
+            return 1
+        cases.append({"name": name, "assignment": assignment, "steps": steps, "pair": pair or "-",
+                      "signals": (set_bit, strobe, data_1, held)})
+
+    # Fill of the other registers. A fill is kept when both registers
+    # beside the sticky one take a known value that differs from it in
+    # at least one case, so that a shift by one position cannot pass.
+    registers = [name for name in design.instances if logic.cell(name) and logic.cell(name).register]
+    window = [position for position in range(sticky_position - NEIGHBOURS, sticky_position + NEIGHBOURS + 1)
+              if 0 <= position < len(members)]
+    best = None
+    for attempt in range(FILL_SEEDS):
+        results = []
+        for number, case in enumerate(cases):
+            fill = random.Random(arguments.seed * 1000003 + attempt * 101 + number)
+            state = {name: fill.randint(0, 1) for name in registers}
+            state.update(case["assignment"])
+            logic.load(state)
+            expected = {position: logic.captured(members[position]) for position in window}
+            results.append((state, expected))
+        differs = [(number, offset) for number, (_, expected) in enumerate(results) for offset in (-1, 1)
+                   if expected.get(sticky_position + offset) is not None
+                   and expected[sticky_position + offset] != expected[sticky_position]]
+        known = sum(value is not None for _, expected in results for value in expected.values())
+        score = ({offset for _, offset in differs} == {-1, 1}, known, len(differs))
+        if best is None or score > best[0]:
+            best = (score, attempt, results)
+    (separated, known, differing), fill_attempt, results = best
+
+    failed = False
+    print(f"fill      attempt {fill_attempt} of {FILL_SEEDS}, {known} of {len(window) * len(cases)} window bits "
+          f"known, the registers beside it differ from it in {differing} of {2 * len(cases)} places"
+          + ("" if separated else ", NOT on both sides"))
+    for position in window:
+        print(f"window    {position:>4} {plain_name(members[position])}")
+    print(f"{'case':<15} {'set':>3} {'pair':>4} {'strobe':>6} {'data1':>5} {'held':>4} {'rule':>4} {'netlist':>7} "
+          f"{'steps':>6}  {'loaded':>8} {'captured':>8}  (positions {window[0]} to {window[-1]})")
+    for case, (state, expected) in zip(cases, results):
+        case["state"] = state
+        case["expected"] = expected
+        netlist_value = expected[sticky_position]
+        set_bit, strobe, _, held = case["signals"]
+        data_value = state[taps["data_register"]]
+        rule = sticky_rule(set_bit, strobe, data_value, held)
+        agree = netlist_value is not None and netlist_value == rule
+        failed |= not agree
+        loaded = "".join(str(state[members[position]]) for position in window)
+        bits = "".join("x" if expected[position] is None else str(expected[position]) for position in window)
+        print(f"{case['name']:<15} {set_bit:>3} {case['pair']:>4} {strobe:>6} {data_value:>5} {held:>4} {rule:>4} "
+              f"{netlist_value!s:>7} {case['steps']:>6}  {loaded:>8} {bits:>8}"
+              + ("" if agree else "  netlist and rule DISAGREE"))
+    if failed:
+        print("capture patterns FAIL")
+        return 1
+
+    print(f"{'cone register':<56} " + " ".join(f"{case['name']:>14}" for case in cases))
+    for register in [sticky, taps["data_register"]] + order:
+        values = []
+        for case in cases:
+            bit = str(case["state"][register])
+            values.append(f"{bit if register in case['assignment'] else bit + ' (fill)':>14}")
+        print(f"{plain_name(register):<56} " + " ".join(values))
+
+    # ----------------------------------------------------------------
+    # Vectors: shift in, pulse, and shift out under the next load
+    # ----------------------------------------------------------------
+
+    pulses = max(len(chain["members"]) for chain in layout.values())
+    slots = []
+    checks = []
+    for number, case in enumerate(cases):
+        state = case["state"]
+        for pulse in range(pulses):
+            bits = 0
+            for index, chain in layout.items():
+                position = pulses - 1 - pulse
+                if position < len(chain["members"]):
+                    parity = sum(chain["inversions"][:position + 1]) % 2
+                    bits |= (state[chain["members"][position]] ^ parity) << index
+            slots.append((1, 1, 1, bits))
+        slots.append((1, 0, 0, 0))
+
+        unload = (number + 1) * (pulses + 1)
+        chain = layout[sticky_chain]
+        length = len(chain["members"])
+        for position in window:
+            value = case["expected"][position]
+            if value is None:
+                print(f"capture {case['name']}: position {position} is unknown and not checked")
+                continue
+            parity = (sum(chain["inversions"][position + 1:]) + chain["output"]) % 2
+            checks.append((unload + length - 1 - position, sticky_chain, position, value, parity,
+                           case["name"], plain_name(members[position])))
+    slots.extend((1, 1, 1, 0) for _ in range(pulses))
+
+    os.makedirs(arguments.out, exist_ok=True)
+    vector_path = os.path.join(arguments.out, "vectors.mem")
+    check_path = os.path.join(arguments.out, "checks.txt")
+    with open(vector_path, "w") as handle:
+        handle.write("// generated by capture_patterns.py: clk, ring_clk, scan_en, scan_in[7:0]\n")
+        for clock, ring_clock, enable, bits in slots:
+            handle.write(f"{clock}{ring_clock}{enable}_{bits:08b}\n")
+    with open(check_path, "w") as handle:
+        for check in sorted(checks):
+            handle.write("%d %d %d %d %d %s %s\n" % check)
+    with open(os.path.join(arguments.out, "plusargs.f"), "w") as handle:
+        handle.write(f"+vectors={vector_path} +checks={check_path} +slots={len(slots)} +check_count={len(checks)}\n")
+    print(f"capture: {len(cases)} captures, {pulses} shift pulses each, {len(slots)} slots, {len(checks)} checks")
+    print("capture patterns PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
