@@ -248,3 +248,76 @@ check-spares-bad:
 	@grep -q "farther than" $(SPARES_BAD)/check.log
 	@grep -q "spare_005_flop: clock from open" $(SPARES_BAD)/check.log
 	@echo "check-spares-bad: the spares check failed on the thinned layout, as it must"
+
+# ----------------------------------------------------------------
+# Scan capture
+# ----------------------------------------------------------------
+
+# One capture pulse on clk for each case of the sticky overflow register
+# (set, clear, keep, keep on a write, set over clear), on rev B's routed
+# netlist or the one named:
+#   make check-capture CAPTURE_NETLIST=build/flow/sma_final.v
+# Patterns and expected values always come from CAPTURE_SOURCE, so that
+# another netlist is judged against rev B's logic.
+CAPTURE_DIR      := $(CHECK_DIR)/capture
+CAPTURE_SOURCE   ?= build/flow/sma_revb.v
+CAPTURE_NETLIST  ?= $(CAPTURE_SOURCE)
+CAPTURE_REGISTER := u_resolver.overflow_sticky_register
+CAPTURE_BENCH    := signoff/scan_capture/sma_capture_tb.sv
+CAPTURE_LIBERTY  := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CAPTURE_CPUS     ?= 10-11
+CAPTURE_THREADS  ?= 2
+CAPTURE_PIN      := taskset -c $(CAPTURE_CPUS)
+CAPTURE_SIM      := $(CAPTURE_PIN) timeout $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(CAPTURE_THREADS)
+CAPTURE_PATTERNS := $(CAPTURE_PIN) timeout $(CHECK_TIMEOUT) python3 signoff/scan_capture/capture_patterns.py \
+                    --report $(SCAN_CHAINS) --liberty $(CAPTURE_LIBERTY) --models $(CHECK_CELLS) \
+                    $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
+
+# The Q-delayed cell copy of the shift check, written into this folder
+CAPTURE_CELLS := $(CAPTURE_DIR)/$(notdir $(SCAN_CELLS))
+CAPTURE_RUN   := $(CAPTURE_DIR)/$(call run_tag,$(CAPTURE_NETLIST))
+
+.PHONY: check-capture check-capture-bad
+check-capture:
+	@rm -rf $(CAPTURE_RUN) && mkdir -p $(CAPTURE_RUN)
+	@for file in $(CAPTURE_SOURCE) $(CAPTURE_NETLIST) $(SCAN_CHAINS) $(CAPTURE_LIBERTY); do \
+	    test -f $$file || { echo "capture: no file $$file"; echo "capture FAIL"; exit 1; }; done
+	@$(CHECK_MAKE) scan-cells SCAN_DIR=$(CAPTURE_DIR)
+	@start=`date +%s`; \
+	    $(CAPTURE_PATTERNS) --netlist $(CAPTURE_SOURCE) --simulated $(CAPTURE_NETLIST) --out $(CAPTURE_RUN) \
+	    > $(CAPTURE_RUN)/patterns.log 2>&1; echo $$? > $(CAPTURE_RUN)/patterns.status; \
+	    cat $(CAPTURE_RUN)/patterns.log; echo "capture: patterns in `expr \`date +%s\` - $$start` s"; \
+	    if [ `cat $(CAPTURE_RUN)/patterns.status` -eq 124 ]; then echo "capture: no patterns within $(CHECK_TIMEOUT) s"; fi
+	@test `cat $(CAPTURE_RUN)/patterns.status` -eq 0 && test -s $(CAPTURE_RUN)/plusargs.f || \
+	    { echo "capture FAIL (no patterns, log $(CAPTURE_RUN)/patterns.log)"; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL $(CHECK_SRAM_MODELS) $(CAPTURE_NETLIST) $(CAPTURE_BENCH) \
+	    -v $(CAPTURE_CELLS) -v $(CHECK_UDP) > $(CAPTURE_RUN)/files.f
+	@start=`date +%s`; \
+	    $(CAPTURE_SIM) -f $(CAPTURE_RUN)/files.f -f $(CAPTURE_RUN)/plusargs.f --top sma_capture_tb -nospecify \
+	    --cache $(CAPTURE_RUN)/cache > $(CAPTURE_RUN)/poppy.log 2>&1; echo $$? > $(CAPTURE_RUN)/sim.status; \
+	    sed -n '/^capture/p; /^ *case /,/^scan capture/p' $(CAPTURE_RUN)/poppy.log; \
+	    echo "capture: simulation in `expr \`date +%s\` - $$start` s"; \
+	    if [ `cat $(CAPTURE_RUN)/sim.status` -eq 124 ]; then echo "capture: no end within $(CHECK_TIMEOUT) s"; fi
+	@if [ `cat $(CAPTURE_RUN)/sim.status` -ne 0 ] \
+	    || [ "`tail -1 $(CAPTURE_RUN)/poppy.log`" != "scan capture PASS" ]; then \
+	    echo "capture FAIL (logs in $(CAPTURE_RUN))"; exit 1; fi
+	@echo "capture PASS"
+
+# Bad input: rev A's routed netlist, whose sticky register has its D
+# input tied low, run with rev B's patterns. The simulation must fail on
+# that register and on no other.
+CAPTURE_BAD := $(CAPTURE_DIR)/bad_input
+
+check-capture-bad:
+	@rm -rf $(CAPTURE_BAD) && mkdir -p $(CAPTURE_BAD)
+	@test -f $(FINAL_NETLIST) || { echo "check-capture-bad: no netlist $(FINAL_NETLIST)"; exit 1; }
+	@if $(CHECK_MAKE) check-capture CAPTURE_DIR=$(CAPTURE_BAD) CAPTURE_NETLIST=$(FINAL_NETLIST) \
+	    > $(CAPTURE_BAD)/check.log 2>&1; then \
+	    echo "check-capture passed rev A, whose sticky register is never set"; exit 1; fi
+	@run=$(CAPTURE_BAD)/$(call run_tag,$(FINAL_NETLIST)); \
+	    test -f $$run/sim.status && test `cat $$run/sim.status` -eq 1 || \
+	    { echo "check-capture-bad: the simulation of rev A did not run to a verdict"; cat $(CAPTURE_BAD)/check.log; exit 1; }
+	@grep -h "^capture .*: $(CAPTURE_REGISTER).* captured 0, expected 1" $(CAPTURE_BAD)/check.log
+	@if grep "^capture .* captured .*, expected " $(CAPTURE_BAD)/check.log | grep -v ": $(CAPTURE_REGISTER)"; then \
+	    echo "check-capture-bad: registers other than the sticky one failed as well"; exit 1; fi
+	@echo "check-capture-bad: the capture check failed on rev A's tied sticky register, as it must"
