@@ -25,6 +25,7 @@ include tools/equiv.mk
 -include tools/pnr.mk
 -include tools/route.mk
 -include tools/checks.mk
+-include tools/extract.mk
 -include tools/handoff.mk
 include eco/revb.mk
 
