@@ -122,3 +122,25 @@ sim-held-bad: $(VERILATOR_BIN)
 	    > $(SIM_DIR)/logs/verilator_held_bad.log 2>&1; then \
 	    echo "sim-held-bad: the held-field check passed a changed address"; exit 1; fi
 	@grep -m1 "access_fields_held" $(SIM_DIR)/logs/verilator_held_bad.log
+
+# ----------------------------------------------------------------
+# Race coincidences
+# ----------------------------------------------------------------
+
+# The races case with every race moved off its cycle must miss each
+# coincidence: every aligned race and every SPLIT or WITHIN group of the
+# case counts once.
+RACES_BAD_CASE := tests/cases/races_shifted.txt
+
+.PHONY: sim-races-bad
+sim-races-bad: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_DIR)/logs
+	@$(VERILATOR_BIN) +test=races +case=$(RACES_BAD_CASE) +period_ns=$(PERIOD_NS) \
+	    > $(SIM_DIR)/logs/verilator_races_bad.log 2>&1 || true
+	@grep -o "coincidence missed: .*" $(SIM_DIR)/logs/verilator_races_bad.log || true
+	@races=$$(awk '$$1 == "ALIGN" { print "race", $$2 } $$1 == "SPLIT" || $$1 == "WITHIN" { print "group", $$2 }' \
+	    $(RACES_BAD_CASE) | sort -u | wc -l); \
+	missed=$$(grep -c "coincidence missed: " $(SIM_DIR)/logs/verilator_races_bad.log); \
+	verdict=$$(grep -v "^- " $(SIM_DIR)/logs/verilator_races_bad.log | tail -1); \
+	echo "sim-races-bad: $$missed of $$races races missed their coincidence, $$verdict"; \
+	test "$$verdict" = "BENCH FAIL" && test $$races -gt 0 && test $$missed -eq $$races
