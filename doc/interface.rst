@@ -305,7 +305,56 @@ An event ends after round r, counted from 0, when no fibre segment proposed in t
 r is at least the ROUNDS value read at its end. An event in flight while ROUNDS changes from p to
 q therefore runs p + 1 or q + 1 rounds, or, when q is below p, any number of rounds between them.
 
-Rev A does not meet this rule when ROUNDS is lowered below the round in progress. Its resolver
-compares the round number with ROUNDS for equality, so the event runs on until the two-bit round
-number comes round to the new value, as many as seven rounds in all. ROUNDS must therefore be
-lowered in rev A only while no event is in flight.
+Both revisions meet this rule when ROUNDS is lowered below the round in progress, because the
+resolver ends an event once the round number reaches or passes ROUNDS. The rounds_lowered run
+checks it (section 5.4).
+
+5.4 Race runs
+-------------
+
+The testbench's races run meets each outcome of section 5.2 that depends on a single clk cycle,
+and checks at the ports that the two requests met. A race frame holds one trailer of its phase
+at the east port, with match_ready low, and transfers it at a chosen clk edge after the frame's
+request edge, which is the ring_clk edge that takes byte 7. Edge 1 is the first clk edge after
+the request edge, and the trailer is counted at the edge after its transfer. The frame starts
+only once its trailer waits at the east port, so the timing of the event stream does not decide
+the coincidence.
+
+The value read back shows whether the trailer's count came before or after the access, by the
+rules of section 5.2. Each race has a companion frame whose trailer is counted one cycle to the
+other side of the access. The two frames narrow the access edge from edges 1 to 6 (section 5.1)
+to one edge, and the race passes only when that edge is the one at which the race frame's
+trailer was counted. This assumes that both frames take the same number of edges to execute,
+which holds for every register access of the design (the fourth clk edge after the request
+edge). A write that changes a setting during events cannot be placed in one cycle from the
+ports, so its check requires the change to fall inside the phase's events.
+
+The races and their checks are listed in the following table. The phases belong to the races
+run, except rounds_lowered, which is a run of its own.
+
+================= ================================ ======================================== =========================================
+Phase             Coincidence                      Observation at the ports                 Allowed cycle
+================= ================================ ======================================== =========================================
+clear_race        EVENTS and DISCARDS clear in     trailer transfer on match_valid and      count at the access edge (increment
+                  the cycle of an increment        match_ready, counted from the request    lost), companion count one edge later
+                                                   edge, and the counter read afterwards    (kept)
+clear_race        STATUS clear of COUNT_ERROR in   the same, with STATUS read afterwards    set at the access edge (bit stays set),
+                  the cycle of its set                                                      companion set one edge earlier (cleared)
+status_race       STATUS read in the cycle that    the trailer transfer, and the read data  set at the access edge (bit read clear),
+                  COUNT_ERROR, ORDER_ERROR or      in ring_out bytes 14 to 19               companion EVENTS read with the count one
+                  LIST_OVERFLOW is set                                                      edge earlier (seen)
+coef_inflight     coefficient write at a pair      match and trailer words of each event,   one event uses both settings
+                  boundary inside an event         matched to the old, new or mixed result
+cut_inflight      CUT write at a pair boundary     the same                                 one event uses both settings
+                  inside an event
+window_inflight   WINDOW write during the events   the same                                 an earlier event uses the old width and
+                                                                                            a later one the new
+rounds_inflight   ROUNDS raised from 0 to 3        the same                                 an earlier event runs one round and a
+                  during the events                                                         later one four
+rounds_lowered    ROUNDS lowered from 3 to 0       the same                                 one event runs a number of rounds
+                  during a round                                                            between the two settings
+================= ================================ ======================================== =========================================
+
+The counter_wrap run has no race, because its counters wrap in phases without ring traffic and
+are read exactly. A copy of the races case with every race frame two edges late and every write
+during events moved past its stream (races_shifted) must fail each of these checks.

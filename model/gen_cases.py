@@ -48,6 +48,7 @@ class RingOp:
     to_byte: int = 0
     to_ps: int = 0
     volatile: str = ""
+    align: object = None
 
     def line(self, key):
         return ("%s %02x %02x %012x %012x %012x %02x %d %d %d %02x %012x %012x %d %d %d %d %d"
@@ -55,6 +56,26 @@ class RingOp:
                    self.status_in, self.length, self.gap, self.check, self.status,
                    self.rdata & m.MASK48, self.mask & m.MASK48, self.pulse,
                    self.from_byte, self.from_ps, self.to_byte, self.to_ps))
+
+
+@dataclass
+class Align:
+    """A race frame. The bench holds the phase's trailer number trailer at
+    the east port and transfers it at clk edge edge after the frame's
+    request edge. aim is the edge of the access, and rule says how a count
+    in the cycle of the access shows in the register: read, clear (a
+    counter) or sticky."""
+    race: int
+    trailer: int
+    edge: int
+    aim: int
+    rule: str
+    label: str
+    event: int
+
+    def line(self):
+        return "ALIGN %d %d %d %d %s %s" % (self.race, self.trailer, self.edge, self.aim,
+                                             self.rule, self.label)
 
 
 # ----------------------------------------------------------------
@@ -269,6 +290,17 @@ class Case:
             action()
         self.later = []
 
+        # Race frames must aim at their own event's trailer, in ring order
+        aimed = -1
+        for op in self.phase_ring:
+            if op.align is None:
+                continue
+            trailer = self.trailers[op.align.trailer]
+            if m.bits(trailer, 46, 39) != op.align.event or op.align.trailer <= aimed:
+                raise ValueError("%s: race %d aims at trailer %d, which is not that of event %d"
+                                 % (self.name, op.align.race, op.align.trailer, op.align.event))
+            aimed = op.align.trailer
+
         # The bench sends a phase's PRE frames before its RING frames
         for op in self.phase_pre + self.phase_ring:
             op.sent = self.sent
@@ -294,6 +326,11 @@ class Case:
         self.north_words = []
         self.lines += self.phase_lines
         self.phase_lines = None
+
+    def within(self, group, last):
+        """The change of a group must fall between the phase's first and
+        last position, so that both settings are seen."""
+        self.phase_lines.append("WITHIN %d %d" % (group, last))
 
     def events(self, events, west_gaps=None, north_gaps=None):
         for event in events:
@@ -322,13 +359,15 @@ class Case:
                 self.deferred.append((op, len(self.phase_lines) - 1))
         else:
             self.phase_lines.append(op.line("PRE"))
+        if op.align is not None:
+            self.phase_lines.append(op.align.line())
         return op
 
     def access(self, write, coefficient, address, data=0, during=False, error=False,
                mask=m.MASK48, later=False, values=None, **timing):
         """later applies a write to the model after the phase's events.
         values is a function, called when the phase closes, that gives the
-        read data allowed at each position as RV and RACE lines."""
+        read data allowed at each position as RV lines."""
         cmd = (CMD_WRITE if write else 0) | (CMD_COEFFICIENT if coefficient else 0) | address
         op = RingOp(cmd=cmd, wdata=data & m.MASK48, mask=mask, **timing)
         if error:
@@ -1202,17 +1241,15 @@ def event_change_lines(group, events, results):
     return lines
 
 
-def position_lines(anchor, values, race):
+def position_lines(anchor, values):
     """RV lines from [(position, value)], with equal neighbours joined."""
     lines = []
     for first, last, value in m.merge_outcomes(values):
         lines.append("RV %d %d %d %012x" % (anchor, first, last, value))
-    if race:
-        lines.append("RACE")
     return lines
 
 
-def read_during(case, address, race=False, **timing):
+def read_during(case, address, **timing):
     """A read during traffic: any trailer of the phase may come before it."""
     def values():
         start, trailers = op.history
@@ -1221,12 +1258,12 @@ def read_during(case, address, race=False, **timing):
         for position, trailer in enumerate(trailers):
             registers.trailer_sent(trailer)
             result.append((position + 1, registers.read(address)))
-        return position_lines(0, result, race)
+        return position_lines(0, result)
     op = case.read(address, during=True, values=values, **timing)
     return op
 
 
-def read_after_write(case, write_op, address, data, race=False, **timing):
+def read_after_write(case, write_op, address, data, **timing):
     """A quiet read of a register that write_op wrote during traffic of an
     earlier phase: the write took effect after some of that phase's
     trailers and before the rest."""
@@ -1241,7 +1278,7 @@ def read_after_write(case, write_op, address, data, race=False, **timing):
             for trailer in trailers[position:]:
                 registers.trailer_sent(trailer)
             result.append((position, registers.read(address)))
-        return position_lines(op.sent - write_op.sent, result, race)
+        return position_lines(op.sent - write_op.sent, result)
     op = case.read(address, during=True, values=values, **timing)
     return op
 
@@ -1282,22 +1319,46 @@ def long_chain_event(number):
     return Event(number, ups, fibs)
 
 
-# Timing of the races case. The frame gaps (ring_clk cycles) and the
-# delays before the end word of some status_race events make each clear,
-# and each read marked True, execute in the very clk cycle in which a
-# trailer is counted. The bench cannot see that cycle. It checks only that
-# the access lies close enough to the trailer for both values to be
-# allowed, so a timing change of a few cycles can move them apart unseen.
-CLEAR_DISCARDS = 118
-CLEAR_GAPS = (7, 3, 158)
+# Race frames aim a trailer's count at the clk edge of their access. A
+# register access executes at the fourth clk edge after its request edge,
+# of the six that the interface allows, so the bench transfers the trailer
+# at the third. Each race has a companion frame whose trailer falls one
+# cycle to the other side of its access, so that the two pin the access
+# edge from the ports.
+ACCESS_EDGE = 4
+
+# The failing races case aims every race frame two cycles late and moves
+# the writes during events past the end of their streams.
+SHIFT_EDGES = 2
+SHIFT_GAP = 300
+
+# Clears: (address, data, trailer, rule, label). The events are discarded
+# for a count error, so each trailer steps EVENTS and DISCARDS and sets
+# COUNT_ERROR, and the STATUS clear meets the last of them.
+CLEAR_DISCARDS = 12
+CLEAR_GOOD = 6
+CLEARS = ((m.REG_EVENTS, 0, 3, "clear", "events_clear"),
+          (m.REG_DISCARDS, 0, 7, "clear", "discards_clear"),
+          (m.REG_STATUS, 0x08, CLEAR_DISCARDS - 1, "sticky", "status_clear"))
+
+# STATUS reads: events whose trailer sets a bit for the first time
+STATUS_EVENTS = 40
+STATUS_COUNT = 10
+STATUS_ORDER = 25
 STATUS_OVERFLOW = 33
-STATUS_DELAYS = {10: 44, 25: 48, 33: 4}
-STATUS_READS = ((4, False), (14, True), (43, True), (43, True), (4, False), (4, False))
+STATUS_READS = ((STATUS_COUNT, "status_count"), (STATUS_ORDER, "status_order"),
+                (STATUS_OVERFLOW, "status_overflow"))
 
 
-def case_races():
-    case = new_case("races", 10)
+def case_races(shift=False):
+    case = new_case("races_shifted" if shift else "races", 10)
     rng = case.rng
+    access_edge = ACCESS_EDGE + (SHIFT_EDGES if shift else 0)
+    during_gap = 3 + (SHIFT_GAP if shift else 0)
+
+    def aligned(race, trailer, offset, rule, label, event):
+        return Align(race, trailer, access_edge - 1 + offset, access_edge, rule, label,
+                     event.number)
 
     # The registers take the write data at the third clk edge after the
     # request rises. With clk at 30 ns that is after the ring_clk edge that
@@ -1325,7 +1386,7 @@ def case_races():
     after[slope] = (0, 0, 0, 200)
     case.east_lines = pair_change_lines(1, events, case.block.config, before,
                                         case.block.config, after)
-    case.coef_write(slope, after[slope], during=True, later=True, gap=3)
+    case.coef_write(slope, after[slope], during=True, later=True, gap=during_gap)
 
     # CUT write while pairs of chi 200 are kept
     case.phase("cut_inflight", split=2)
@@ -1334,7 +1395,11 @@ def case_races():
     config = case.block.config
     cut = m.Config(150, config.window, config.rounds)
     case.east_lines = pair_change_lines(2, events, config, after, cut, after)
-    case.write(m.REG_CUT, 150, during=True, later=True, gap=3)
+    case.write(m.REG_CUT, 150, during=True, later=True, gap=during_gap)
+
+    # WINDOW and ROUNDS writes wait about 270 clk cycles into their streams,
+    # so that events on both sides of the change are seen.
+    late_gap = during_gap + 27
 
     # WINDOW write: each event takes the value at its start
     case.phase("window_setup")
@@ -1352,7 +1417,8 @@ def case_races():
                 (m.process_event(up, fib, wide, table).words, False, True)]
 
     case.east_lines = event_change_lines(3, events, by_width)
-    case.write(m.REG_WINDOW, 16, during=True, later=True, gap=3)
+    case.within(3, 2 * len(events) - 1)
+    case.write(m.REG_WINDOW, 16, during=True, later=True, gap=late_gap)
 
     # ROUNDS raised from 0 to 3 during events that need all four rounds
     case.phase("rounds_setup")
@@ -1372,54 +1438,57 @@ def case_races():
                  count == 1, count == 4) for count in counts]
 
     case.east_lines = event_change_lines(4, events, by_rounds)
-    case.write(m.REG_ROUNDS, 3, during=True, later=True, gap=3)
+    case.within(4, 2 * len(events) - 1)
+    case.write(m.REG_ROUNDS, 3, during=True, later=True, gap=late_gap)
 
-    # Counter clears and a sticky clear while trailers leave. Discarded
-    # events with a count error leave a trailer every 13 cycles, and good
-    # events after them none with a flag, so that the STATUS clear meets
-    # the last COUNT_ERROR.
+    # Counter clears and a sticky clear in the cycle of a trailer's count.
+    # The companion phase moves each trailer one cycle: after the access
+    # for the counters, before it for STATUS.
     case.phase("clear_setup")
     case.write(m.REG_WINDOW, 16)
     case.write(m.REG_STATUS, 0x3C)
-    case.phase("clear_race")
-    events = []
-    for index in range(CLEAR_DISCARDS):
-        event = Event((160 + index) & 0xFF, up_count=1)
-        events.append(event)
-    events += [random_event(rng, (160 + CLEAR_DISCARDS + index) & 0xFF, 4, 2, 1000, 1100)
-               for index in range(30)]
-    case.events(events)
-    clears = []
-    for address, data, gap in ((m.REG_EVENTS, 0, CLEAR_GAPS[0]),
-                               (m.REG_DISCARDS, 0, CLEAR_GAPS[1]),
-                               (m.REG_STATUS, 0x08, CLEAR_GAPS[2])):
-        clears.append((case.write(address, data, during=True, later=True, gap=gap),
-                       address, data))
-    case.phase("clear_check")
-    for op, address, data in clears:
-        read_after_write(case, op, address, data, race=True)
+    number = 160
+    for name, offsets in (("clear_race", (0, 0, 0)), ("clear_companion", (1, 1, -1))):
+        case.phase(name)
+        events = [Event((number + index) & 0xFF, up_count=1) for index in range(CLEAR_DISCARDS)]
+        events += [random_event(rng, (number + CLEAR_DISCARDS + index) & 0xFF, 4, 2, 1000, 1100)
+                   for index in range(CLEAR_GOOD)]
+        number += len(events)
+        case.events(events)
+        clears = []
+        for race, (address, data, trailer, rule, label) in enumerate(CLEARS, start=1):
+            align = aligned(race, trailer, offsets[race - 1], rule, label, events[trailer])
+            clears.append((case.write(address, data, during=True, later=True, align=align),
+                           address, data))
+        case.phase(name + "_check")
+        for op, address, data in clears:
+            read_after_write(case, op, address, data)
     case.phase("clear_end")
     case.write(m.REG_EVENTS, 0)
     case.write(m.REG_DISCARDS, 0)
     case.write(m.REG_STATUS, 0x3C)
     case.registers_quiet()
 
-    # STATUS reads while errors and list overflows set it
+    # STATUS reads in the cycle of a set. The companion of each is an
+    # EVENTS read whose trailer, two events earlier, comes one cycle
+    # before its access.
     case.phase("status_race")
-    for index in range(40):
+    events = []
+    for index in range(STATUS_EVENTS):
         event = random_event(rng, (170 + index) & 0xFF, 6, 3, 1000, 1100)
-        if index == 10:
+        if index == STATUS_COUNT:
             event.up_count = len(event.ups) + 1
-        if index == 25:
+        if index == STATUS_ORDER:
             event.ups[1] = (event.ups[2][0] + 1,) + event.ups[1][1:]
         if index == STATUS_OVERFLOW:
             event = random_event(rng, (170 + index) & 0xFF, 257, 2, 1000, 1100)
-        west = event.west()
-        case.west_words += [(word, 0) for word in west[:-1]]
-        case.west_words.append((west[-1], STATUS_DELAYS.get(index, 0)))
-        case.north_words += [(word, 0) for word in event.north()]
-    for gap, race in STATUS_READS:
-        read_during(case, m.REG_STATUS, race=race, gap=gap)
+        events.append(event)
+    case.events(events)
+    for race, (index, label) in enumerate(STATUS_READS, start=len(CLEARS) + 1):
+        read_during(case, m.REG_EVENTS,
+                    align=aligned(race, index - 2, -1, "read", label, events[index - 2]))
+        read_during(case, m.REG_STATUS,
+                    align=aligned(race, index, 0, "read", label, events[index]))
     case.phase("status_check")
     case.write(m.REG_STATUS, 0x3C)
     case.registers_quiet()
@@ -1513,6 +1582,7 @@ CASES = [
     case_races,
     case_counter_wrap,
     case_rounds_lowered,
+    lambda: case_races(shift=True),
 ]
 
 

@@ -224,6 +224,122 @@ module sma_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Race frames
+  // ----------------------------------------------------------------
+
+  // Transfer edges of the trailers and request edges of the frames
+  realtime     all_trailer_ns[$];
+  realtime     frame_request_ns[int];
+
+  // A race frame holds a trailer of its phase at the east port and
+  // releases it at a chosen clk edge after the frame's request edge. The
+  // value read back places the trailer's count before or after the access,
+  // and the frames of one race together bound the access edge.
+  int          align_frames[$];
+  ring_op_t    align_op[int];
+  int          align_base[int];
+  int          align_measured[int];
+  int          race_low[int];
+  int          race_high[int];
+  int          race_aim[int];
+  int          race_seen[int];
+  bit          race_met[int];
+  int          races_checked = 0;
+  int          races_missed = 0;
+
+  function automatic void miss(string message);
+    races_missed++;
+    fail({"coincidence missed: ", message});
+  endfunction
+
+  // Edge 1 is the first clk edge after the request edge, edge 0 the last
+  // one at or before it
+  function automatic int edge_after(realtime request_ns, realtime edge_ns);
+    if (edge_ns > request_ns) return int'($floor((edge_ns - request_ns) / period_ns)) + 1;
+    return -int'($floor((request_ns - edge_ns) / period_ns));
+  endfunction
+
+  function automatic bit aligned_trailer_offered(int number);
+    return match_valid === 1'b1 && match_data[47] === 1'b1
+           && all_trailer_ns.size() - align_base[number] == align_op[number].align_trailer;
+  endfunction
+
+  function automatic bit release_due(int number);
+    return frame_request_ns.exists(number)
+           && edge_after(frame_request_ns[number], $realtime + period_ns / 2.0)
+              >= align_op[number].align_edge;
+  endfunction
+
+  task automatic queue_race(ring_op_t op, int number, int trailer_base);
+    align_op[number]   = op;
+    align_base[number] = trailer_base;
+    align_frames.push_back(number);
+    // An access may fall at edges 1 to 6
+    if (!race_aim.exists(op.align_race)) begin
+      race_low[op.align_race]  = 1;
+      race_high[op.align_race] = 6;
+      race_aim[op.align_race]  = op.align_aim;
+      race_seen[op.align_race] = 0;
+      race_met[op.align_race]  = 0;
+    end
+  endtask
+
+  task automatic measure_race(int number, int first, int last);
+    ring_op_t op;
+    int       race;
+    int       counted;
+    int       shown;
+    bit       earlier;
+    string    side;
+    op   = align_op[number];
+    race = op.align_race;
+    if (!align_measured.exists(number)) begin
+      miss($sformatf("race %0d (%s): the trailer of ring frame %0d was never released",
+                     race, cases.race_label[race], number));
+      return;
+    end
+    if (last <= op.align_trailer) begin
+      earlier = 0;
+    end else if (first > op.align_trailer) begin
+      earlier = 1;
+    end else begin
+      miss($sformatf("race %0d (%s): the value read after ring frame %0d allows trailer %0d on either side of the access",
+                     race, cases.race_label[race], number, op.align_trailer));
+      return;
+    end
+    // An access at edge shown or later finds the trailer counted. A read
+    // or a sticky clear in the cycle of the count still finds it after the
+    // access, a counter clear finds it before.
+    counted = align_measured[number] + 1;
+    shown   = op.align_rule == RULE_CLEAR ? counted : counted + 1;
+    if (earlier && shown > race_low[race]) race_low[race] = shown;
+    if (!earlier && shown - 1 < race_high[race]) race_high[race] = shown - 1;
+    if (counted == race_aim[race]) race_met[race] = 1;
+    race_seen[race]++;
+    if (earlier) side = "before";
+    else side = "after";
+    $display("race %0d (%s): ring frame %0d, trailer %0d counted at edge %0d after the request edge, %s the access, which lies at edges %0d to %0d",
+             race, cases.race_label[race], number, op.align_trailer, counted, side,
+             race_low[race], race_high[race]);
+  endtask
+
+  task automatic check_races();
+    foreach (cases.race_frames[race]) begin
+      races_checked++;
+      if (!race_seen.exists(race) || race_seen[race] != cases.race_frames[race])
+        miss($sformatf("race %0d (%s): %0d of its %0d frames were measured", race,
+                       cases.race_label[race], race_seen.exists(race) ? race_seen[race] : 0,
+                       cases.race_frames[race]));
+      else if (race_low[race] != race_aim[race] || race_high[race] != race_aim[race] || !race_met[race])
+        miss($sformatf("race %0d (%s): the frames place the access at edge %0d or later and at edge %0d or earlier, and the trailer's count was aimed at edge %0d",
+                       race, cases.race_label[race], race_low[race], race_high[race], race_aim[race]));
+      else
+        $display("race %0d (%s): the access and the trailer's count met at edge %0d after the request edge",
+                 race, cases.race_label[race], race_aim[race]);
+    end
+  endtask
+
+  // ----------------------------------------------------------------
   // East checker
   // ----------------------------------------------------------------
 
@@ -245,7 +361,6 @@ module sma_tb;
   bit          measuring = 0;
   int unsigned trailer_cycles[$];
   realtime     trailer_times[$];
-  realtime     all_trailer_ns[$];
 
   // Events with several outcomes: the words up to the trailer are
   // gathered, then matched. The outcomes of one group share one unknown
@@ -311,6 +426,15 @@ module sma_tb;
 
   task automatic take_east(logic [47:0] word);
     int upstream;
+    int number;
+    if (word[47] && align_frames.size() > 0 && aligned_trailer_offered(align_frames[0])) begin
+      number = align_frames.pop_front();
+      align_measured[number] = edge_after(frame_request_ns[number], $realtime + period_ns / 2.0);
+      if (align_measured[number] != align_op[number].align_edge)
+        fail($sformatf("ring frame %0d: trailer %0d of its phase left at edge %0d after the request edge, not at edge %0d",
+                       number, align_op[number].align_trailer, align_measured[number],
+                       align_op[number].align_edge));
+    end
     if (east_index >= east_limit) begin
       fail($sformatf("unexpected east word %012h (%s)", word, describe(word)));
     end else if (cases.east_event[east_index] >= 0) begin
@@ -368,6 +492,8 @@ module sma_tb;
     end else begin
       ready = (lfsr % 100) < east_percent;
     end
+    if (align_frames.size() > 0 && aligned_trailer_offered(align_frames[0]))
+      ready = release_due(align_frames[0]);
     match_ready = ready;
 
     east_waiting      = rst_n && match_valid === 1'b1 && !ready;
@@ -406,7 +532,6 @@ module sma_tb;
   ring_op_t    expect_op;
   logic [47:0] read_value = '0;
   int          phase_trailer_base = 0;
-  realtime     frame_request_ns[int];
   real         frame_period_ns[int];
   int          frame_trailer_base[int];
 
@@ -451,14 +576,13 @@ module sma_tb;
     int          high;
     int          entry;
     bit          found;
-    bit          seen;
-    bit          differ;
-    logic [47:0] seen_data;
-    found  = 0;
-    seen   = 0;
-    differ = 0;
-    low    = 0;
-    high   = 0;
+    int          first;
+    int          last;
+    found = 0;
+    low   = 0;
+    high  = 0;
+    first = 32'h7FFF_FFFF;
+    last  = -1;
     for (int index = 0; index < op.value_count; index++) begin
       entry  = op.value_first + index;
       anchor = number - cases.value_anchor[entry];
@@ -467,25 +591,23 @@ module sma_tb;
         return;
       end
       frame_positions(anchor, low, high);
-      if (cases.value_high[entry] >= low && cases.value_low[entry] <= high) begin
-        if (((data ^ cases.value_data[entry]) & op.mask) === 48'h0) found = 1;
-        if (seen && cases.value_data[entry] !== seen_data) differ = 1;
-        seen      = 1;
-        seen_data = cases.value_data[entry];
+      if (cases.value_high[entry] >= low && cases.value_low[entry] <= high
+          && ((data ^ cases.value_data[entry]) & op.mask) === 48'h0) begin
+        found = 1;
+        if (cases.value_low[entry] < first) first = cases.value_low[entry];
+        if (cases.value_high[entry] > last) last = cases.value_high[entry];
       end
     end
+    if (first < low) first = low;
+    if (last > high) last = high;
     if (!found) begin
       fail($sformatf("ring frame %0d: read data %012h is none of the values for positions %0d to %0d of frame %0d",
                      number, data, low, high, anchor));
       for (int index = 0; index < op.value_count; index++)
         $display("  allowed %012h at positions %0d to %0d", cases.value_data[op.value_first + index],
                  cases.value_low[op.value_first + index], cases.value_high[op.value_first + index]);
-    end else if (op.race && !differ) begin
-      fail($sformatf("ring frame %0d: positions %0d to %0d of frame %0d allow one value only, so the access met no change",
-                     number, low, high, anchor));
-    end else if (op.race) begin
-      $display("ring frame %0d: read %012h, positions %0d to %0d of frame %0d allow more than one value",
-               number, data, low, high, anchor);
+    end else if (align_op.exists(anchor)) begin
+      measure_race(anchor, first, last);
     end
   endtask
 
@@ -534,7 +656,9 @@ module sma_tb;
       ring_drop = 0;
 
     // Next input byte and what it must give one cycle later
-    if (!ring_busy && ring_queue.size() > 0) begin
+    // A race frame starts once its trailer waits at the east port
+    if (!ring_busy && ring_queue.size() > 0
+        && (ring_queue[0].align_race < 0 || aligned_trailer_offered(ring_number + 1))) begin
       ring_op   = ring_queue.pop_front();
       ring_busy = 1;
       ring_byte = -ring_op.gap;
@@ -608,9 +732,12 @@ module sma_tb;
   endfunction
 
   task automatic queue_frames(bit during, int first, int last);
+    ring_op_t op;
     for (int index = first; index < last; index++) begin
-      ring_queue.push_back(during ? cases.ring_ops[index] : cases.pre_ops[index]);
+      op = during ? cases.ring_ops[index] : cases.pre_ops[index];
+      ring_queue.push_back(op);
       ring_issued++;
+      if (op.align_race >= 0) queue_race(op, ring_issued, phase_trailer_base);
     end
   endtask
 
@@ -628,6 +755,32 @@ module sma_tb;
       fail($sformatf("mean event interval %0.1f cycles is over %0d", mean, MAX_EVENT_CYCLES));
     $display("FIGURE steady_from_ns %0d", int'(trailer_times[skip]));
     $display("FIGURE steady_to_ns %0d", int'(trailer_times[count - 1]));
+  endtask
+
+  // Writes during events: the change must fall inside one event (SPLIT),
+  // or between the phase's first and last event (WITHIN)
+  task automatic check_split(int group);
+    races_checked++;
+    if (!group_split.exists(group))
+      miss($sformatf("group %0d saw no event at all", group));
+    else if (!group_split[group] && !group_failed[group])
+      miss($sformatf("group %0d: the change fell between events, so no event used both settings",
+                     group));
+  endtask
+
+  task automatic check_within(int group, int last);
+    races_checked++;
+    if (!group_low.exists(group))
+      miss($sformatf("group %0d saw no event at all", group));
+    else if (!group_failed[group] && group_low[group] == 0)
+      miss($sformatf("group %0d: every event may have used the new setting, so the write may have come before the events",
+                     group));
+    else if (!group_failed[group] && group_high[group] > last)
+      miss($sformatf("group %0d: every event used the old setting, so the write came after the events",
+                     group));
+    else if (!group_failed[group])
+      $display("group %0d: the change fell between positions %0d and %0d of the events", group,
+               group_low[group], group_high[group]);
   endtask
 
   task automatic run_phase(int number);
@@ -681,12 +834,8 @@ module sma_tb;
     while (!phase_done(phase) && !stop_now) @(posedge clk);
     if (phase.end_words >= 0) repeat (phase.end_wait) @(posedge clk);
     if (measuring) report_measure(phase.measure_skip);
-    if (phase.split_group >= 0 && !group_split.exists(phase.split_group))
-      fail($sformatf("group %0d saw no event at all", phase.split_group));
-    else if (phase.split_group >= 0 && !group_split[phase.split_group]
-             && !group_failed[phase.split_group])
-      fail($sformatf("group %0d: the change fell between events, so no event used both settings",
-                     phase.split_group));
+    if (phase.split_group >= 0) check_split(phase.split_group);
+    if (phase.within_group >= 0) check_within(phase.within_group, phase.within_last);
     $display("phase %s done at cycle %0d: %0d west, %0d north, %0d east words, %0d frames",
              phase.name, cycle, phase.west_last - phase.west_first,
              phase.north_last - phase.north_first, east_phase_words, ring_issued);
@@ -697,6 +846,9 @@ module sma_tb;
   // ----------------------------------------------------------------
 
   task automatic finish_run();
+    check_races();
+    if (races_checked > 0)
+      $display("races: %0d checked, %0d missed their coincidence", races_checked, races_missed);
     $display("bench %s: %0d errors, %0d east words, %0d ring frames, %0d clk cycles",
              cases.name, errors, east_total, ring_checked, cycle);
     if (errors == 0) $display("BENCH PASS");

@@ -16,6 +16,11 @@ package sma_tb_pkg;
   localparam int PULSE_CORE = 1;
   localparam int PULSE_RING = 2;
 
+  // How a trailer counted in the cycle of an access shows in the register
+  localparam int RULE_READ   = 0;
+  localparam int RULE_STICKY = 1;
+  localparam int RULE_CLEAR  = 2;
+
   typedef struct {
     logic [7:0]  hop;
     logic [7:0]  cmd;
@@ -36,7 +41,11 @@ package sma_tb_pkg;
     int          to_ps;
     int          value_first;
     int          value_count;
-    bit          race;
+    int          align_race;
+    int          align_trailer;
+    int          align_edge;
+    int          align_aim;
+    int          align_rule;
   } ring_op_t;
 
   typedef struct {
@@ -65,6 +74,8 @@ package sma_tb_pkg;
     int    clock_ps;
     int    loops;
     int    split_group;
+    int    within_group;
+    int    within_last;
   } phase_t;
 
   class case_file;
@@ -101,6 +112,10 @@ package sma_tb_pkg;
     int          value_high[$];
     logic [47:0] value_data[$];
 
+    // Race frames by race number
+    string       race_label[int];
+    int          race_frames[int];
+
     // Phase bookkeeping
     function automatic void open_phase(string phase_name);
       phase_t phase;
@@ -119,6 +134,8 @@ package sma_tb_pkg;
       phase.clock_ps     = 0;
       phase.loops        = 1;
       phase.split_group  = -1;
+      phase.within_group = -1;
+      phase.within_last  = 0;
       phase.west_first   = west_data.size();
       phase.north_first  = north_data.size();
       phase.east_first   = east_data.size();
@@ -148,12 +165,12 @@ package sma_tb_pkg;
                        op.pulse, op.from_byte, op.from_ps, op.to_byte, op.to_ps);
       op.value_first = value_data.size();
       op.value_count = 0;
-      op.race        = 0;
+      op.align_race  = -1;
       return fields == 18;
     endfunction
 
-    // RV and RACE lines belong to the ring frame above them
-    function automatic bit add_value(string line, bit race);
+    // RV and ALIGN lines belong to the ring frame above them
+    function automatic bit add_value(string line);
       ring_op_t    op;
       string       key;
       int          anchor;
@@ -162,18 +179,35 @@ package sma_tb_pkg;
       logic [47:0] data;
       if (ring_ops.size() == 0) return 0;
       op = ring_ops[ring_ops.size() - 1];
-      if (race) begin
-        op.race = 1;
-      end else begin
-        if ($sscanf(line, "%s %d %d %d %h", key, anchor, low, high, data) != 5) return 0;
-        if (op.value_first + op.value_count != value_data.size()) return 0;
-        value_anchor.push_back(anchor);
-        value_low.push_back(low);
-        value_high.push_back(high);
-        value_data.push_back(data);
-        op.value_count++;
-      end
+      if ($sscanf(line, "%s %d %d %d %h", key, anchor, low, high, data) != 5) return 0;
+      if (op.value_first + op.value_count != value_data.size()) return 0;
+      value_anchor.push_back(anchor);
+      value_low.push_back(low);
+      value_high.push_back(high);
+      value_data.push_back(data);
+      op.value_count++;
       ring_ops[ring_ops.size() - 1] = op;
+      return 1;
+    endfunction
+
+    function automatic bit add_align(string line);
+      ring_op_t op;
+      string    key;
+      string    rule;
+      string    label;
+      if (ring_ops.size() == 0) return 0;
+      op = ring_ops[ring_ops.size() - 1];
+      if ($sscanf(line, "%s %d %d %d %d %s %s", key, op.align_race, op.align_trailer,
+                  op.align_edge, op.align_aim, rule, label) != 7) return 0;
+      if (rule == "read") op.align_rule = RULE_READ;
+      else if (rule == "sticky") op.align_rule = RULE_STICKY;
+      else if (rule == "clear") op.align_rule = RULE_CLEAR;
+      else return 0;
+      if (op.align_race < 0 || op.align_trailer < 0) return 0;
+      ring_ops[ring_ops.size() - 1] = op;
+      race_label[op.align_race] = label;
+      if (!race_frames.exists(op.align_race)) race_frames[op.align_race] = 0;
+      race_frames[op.align_race]++;
       return 1;
     endfunction
 
@@ -268,6 +302,14 @@ package sma_tb_pkg;
             void'($sscanf(line, "%s %d", key, first));
             phases[phases.size() - 1].split_group = first;
           end
+          "WITHIN": begin
+            if ($sscanf(line, "%s %d %d", key, first, second) != 3) begin
+              problem = $sformatf("%s:%0d: bad WITHIN", path, line_number);
+              return 0;
+            end
+            phases[phases.size() - 1].within_group = first;
+            phases[phases.size() - 1].within_last  = second;
+          end
           "EVENT": begin
             if ($sscanf(line, "%s %d %d", key, first, second) != 3 || open_event >= 0
                 || second < 1) begin
@@ -292,9 +334,15 @@ package sma_tb_pkg;
             outcome_high.push_back(second);
             outcome_mixed.push_back(third != 0);
           end
-          "RV", "RACE": begin
-            if (!add_value(line, key == "RACE")) begin
-              problem = $sformatf("%s:%0d: bad %s", path, line_number, key);
+          "RV": begin
+            if (!add_value(line)) begin
+              problem = $sformatf("%s:%0d: bad RV", path, line_number);
+              return 0;
+            end
+          end
+          "ALIGN": begin
+            if (!add_align(line)) begin
+              problem = $sformatf("%s:%0d: bad ALIGN", path, line_number);
               return 0;
             end
           end
