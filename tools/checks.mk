@@ -178,6 +178,8 @@ check-scan-bad:
 
 # The routed layout, else the one after the clock tree, or the one named:
 #   make check-skew SKEW_DEF=build/flow/sma_cts.def
+# Each corner reads its own SPEF (NAME_slow.spef, NAME_fast.spef) where
+# the flow wrote one, and the nominal SPEF otherwise.
 SKEW_DIR  := $(CHECK_DIR)/skew
 SKEW_DEF  ?= $(firstword $(wildcard $(FINAL_DEF)) $(CTS_DEF))
 SKEW_SPEF ?= $(wildcard $(basename $(SKEW_DEF)).spef)
@@ -188,7 +190,10 @@ define skew_run
 	@mkdir -p $(SKEW_DIR)/$(1)
 	@test -f $(2) || { echo "skew $(1): no layout $(2)"; echo "skew $(1) FAIL"; exit 1; }
 	@failed=0; for corner in slow fast; do \
-	    CHECK_DEF=$(2) CHECK_CORNER=$$corner CHECK_SDC=$(SKEW_SDC) CHECK_SPEF=$(SKEW_SPEF) \
+	    spef=$(SKEW_SPEF); \
+	    if [ -n "$$spef" ] && [ -f $(basename $(SKEW_SPEF))_$$corner.spef ]; then spef=$(basename $(SKEW_SPEF))_$$corner.spef; fi; \
+	    echo "skew $(1) $$corner: parasitics $${spef:-none}"; \
+	    CHECK_DEF=$(2) CHECK_CORNER=$$corner CHECK_SDC=$(SKEW_SDC) CHECK_SPEF=$$spef \
 	        $(CHECK_STA) signoff/clock_skew.tcl > $(SKEW_DIR)/$(1)/$$corner.log 2>&1 || failed=1; \
 	    grep -h "^clock\|^tree\|^fault\|^clk \|^ring_clk \|^Error" $(SKEW_DIR)/$(1)/$$corner.log; \
 	    [ "`tail -1 $(SKEW_DIR)/$(1)/$$corner.log`" = "clock_skew PASS" ] || failed=1; \
