@@ -110,8 +110,32 @@ EARLY ?= $(PLACE_DEF)
 signoff-early: $(EARLY)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY) --out build/signoff/early
 
+# Rev A's routed netlist against its RTL
+.PHONY: reva-equiv
+reva-equiv: $(FINAL_DEF)
+	@$(MAKE) --no-print-directory equiv NETLIST=$(FINAL_DEF:.def=.v) EQUIV_DIR=build/equiv-reva EQUIV_SCAN=1
+
 # The project's own checks that the sign-off command does not make
-SIGNOFF_CHECKS += check-floorplan utilization-final checks check-revb check-loop
+SIGNOFF_CHECKS += check-floorplan utilization-final checks check-revb check-loop reva-equiv
+
+# Arrival, tree path and place of every clk sink, the spread by cause,
+# the worst pairs and the spare-only leaves' power, on sign-off's SPEF
+CLOCK_DIR        := build/clock
+CLOCK_PARASITICS ?= build/signoff/sma/parasitics
+CLOCK_RUN        := taskset -c 12-13 timeout 1800 openroad -no_init -no_splash -exit -threads 2
+
+.PHONY: clock-sinks
+clock-sinks: $(FINAL_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	@pairs=; for corner in slow fast typ; do \
+	    CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=constraints/sma_func.sdc \
+	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_OUT=$(CLOCK_DIR)/$$corner CLOCK_PAIRS=$$pairs \
+	        $(CLOCK_RUN) signoff/clock_sinks.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 \
+	        || { echo "clock-sinks: $$corner failed, see $(CLOCK_DIR)/$$corner.log"; exit 1; }; \
+	    pairs=$(CLOCK_DIR)/slow/pairs_chosen.tsv; \
+	done
+	python3 signoff/clock_sinks.py $(CLOCK_DIR) --signoff $(CLOCK_PARASITICS)/../report.json \
+	    --compare-def $(FLOW_DIR)/sma_cts.def --layout-def $(FINAL_DEF)
 
 # ----------------------------------------------------------------
 # Rev B
@@ -147,7 +171,8 @@ check-xor-bad: $(FINAL_GDS)
 	@grep "differs\|FAIL" $(XOR_DIR)/bad.log
 
 # Rev B's own checks: scan shift, the four-state reset run, spares,
-# the loop reserve on sign-off's parasitics, the XOR and equivalence
+# the loop reserve on sign-off's parasitics, the XOR, the sticky
+# register's scan capture and equivalence
 REVB_CHECK_VARS = FINAL_NETLIST=$(FLOW_DIR)/sma_revb.v FINAL_DEF=$(REVB_DEF) CHECK_DIR=build/checks-revb \
                   SYNTH_NETLIST=$(REVB_SYNTH) CHECK_RTL="$(REVB_RTL)"
 
@@ -159,6 +184,7 @@ checks-revb: revb-synth
 	    LOOP_SPEF=$(firstword $(wildcard build/signoff/sma_revb/parasitics/slow_1p08V_125C.spef) $(REVB_DEF:.def=_slow.spef)) \
 	    || failed="$$failed check-loop"; \
 	$(MAKE) --no-print-directory check-xor || failed="$$failed check-xor"; \
+	$(MAKE) --no-print-directory check-capture || failed="$$failed check-capture"; \
 	$(MAKE) --no-print-directory revb-equiv || failed="$$failed revb-equiv"; \
 	if [ -n "$$failed" ]; then echo "checks-revb: failed:$$failed"; exit 1; fi
 
