@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------
 
 # Included after pnr.mk and route.mk, whose tool, folders and
-# environment it uses. The views are written with laypnr and checked
-# with OpenROAD, as the chip top reads them.
+# environment it uses, and after extract.mk, whose SPEFs it copies. The
+# views are written with laypnr and checked with OpenROAD, as the chip
+# top reads them.
 
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= 4
@@ -13,9 +14,34 @@ HANDOFF_PNR     := taskset -c $(HANDOFF_CPUS) $(PNR) -exit -no_init -threads $(H
 HANDOFF_STA     := taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 HANDOFF_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
 HANDOFF_SDC     := constraints/sma_func.sdc
-HANDOFF_MODES   := sma_func sma_shift sma
+HANDOFF_SDCS    := sma_func sma_shift sma
 HANDOFF_MACROS  := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# laypnr times the inputs of a gate that carry one signal as switching
+# together, and sign-off's timer times them one by one. With the default
+# the slow views asked 39 ps more hold at up_valid than the block, so
+# the views are written with joint inputs off.
+HANDOFF_TIMER   := set_joint_inputs 0
+
+# Timing views of every mode at every corner. The func views keep the
+# names of the first hand-off.
+handoff_view  = $(if $(filter func,$(1)),sma_$(2),sma_$(1)_$(2))
+handoff_word  = $(word $(1),$(subst :, ,$(2)))
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
+
+# Parasitics handed off: the nominal extraction with each corner's
+# scaled units, on the same rule set as sign-off. The kit's own corner
+# rule sets give 2.6 times that capacitance, and views built on them
+# stay a trial: HANDOFF_PARASITICS=extracted.
+HANDOFF_PARASITICS ?= scaled
+ifeq ($(filter extracted scaled,$(HANDOFF_PARASITICS)),)
+$(error HANDOFF_PARASITICS is $(HANDOFF_PARASITICS), not extracted or scaled)
+endif
+ifeq ($(HANDOFF_PARASITICS)$(EXTRACT_DIR),extracted)
+$(error HANDOFF_PARASITICS=extracted needs EXTRACT_DIR, which extract.mk sets)
+endif
 
 # Revisions as layout in the flow folder, views folder and sign-off name
 HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb
@@ -59,9 +85,10 @@ $(HANDOFF_RC): $(HANDOFF_DIR)/corner_rc.sha256
 #   $(1) layout   $(2) views folder   $(3) sign-off name   $(4) folder whose pins must match
 define handoff_revision
 HANDOFF_VIEWS_$(2) := $(addprefix $(HANDOFF_DIR)/$(2)/,sma.gds sma.lef sma.v sma_pins.txt \
-                      $(HANDOFF_CORNERS:%=sma_%.lib) $(HANDOFF_CORNERS:%=sma_%.spef) $(HANDOFF_MODES:%=sdc/%.sdc))
+                      $(foreach view,$(HANDOFF_VIEWS),$(call handoff_view,$(call handoff_word,1,$(view)),$(call handoff_word,2,$(view))).lib) \
+                      $(HANDOFF_CORNERS:%=sma_%.spef) $(HANDOFF_SDCS:%=sdc/%.sdc))
 HANDOFF_ENV_$(2)   := HANDOFF_DIR=$(HANDOFF_DIR)/$(2) HANDOFF_WORK=$(HANDOFF_DIR)/$(2)/work \
-                      HANDOFF_ODB=$(FLOW_DIR)/sma_$(1).odb HANDOFF_SDC=$(HANDOFF_SDC)
+                      HANDOFF_ODB=$(FLOW_DIR)/sma_$(1).odb
 
 $(HANDOFF_DIR)/$(2)/work/abstract.sha256: FORCE
 	@mkdir -p $$(@D)
@@ -95,22 +122,26 @@ $(HANDOFF_DIR)/$(2)/sma_pins.txt: FORCE
 
 # Every part of the check runs, and any fault fails it at the end.
 .PHONY: handoff-check-$(2)
-handoff-check-$(2): $$(HANDOFF_VIEWS_$(2)) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(2)/work/block_%.tsv) \
+handoff-check-$(2): $$(HANDOFF_VIEWS_$(2)) \
+                    $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(2)/work/block_$(subst :,_,$(view)).tsv) \
                     $(if $(4),$(HANDOFF_DIR)/$(4)/sma.lef)
 	@rm -f $(HANDOFF_DIR)/$(2)/work/check.failed
-	@HANDOFF_STEP=check HANDOFF_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v $$(HANDOFF_ENV_$(2)) $(HANDOFF_STA) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/$(2)/work/check.log 2>&1 && \
+	@HANDOFF_STEP=check HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v \
+	    $$(HANDOFF_ENV_$(2)) $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/$(2)/work/check.log 2>&1 && \
 	    test "`tail -1 $(HANDOFF_DIR)/$(2)/work/check.log`" = "handoff check PASS" || touch $(HANDOFF_DIR)/$(2)/work/check.failed
-	@grep -h "^netlist:\|^abstract:\|view:\|^clock to output\|^fault:\|^handoff check\|^Error" $(HANDOFF_DIR)/$(2)/work/check.log
-	@for corner in $(HANDOFF_CORNERS); do \
-	    CHECK_STEP=model CHECK_CORNER=$$$$corner CHECK_SDC=$(HANDOFF_SDC) \
-	    CHECK_FIGURES=$(HANDOFF_DIR)/$(2)/work/block_$$$$corner.tsv CHECK_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v \
-	    CHECK_LIB=$(HANDOFF_DIR)/$(2)/sma_$$$$corner.lib CHECK_LEF=$(HANDOFF_DIR)/$(2)/sma.lef \
-	    CHECK_RESULT=$(HANDOFF_DIR)/$(2)/work/model_$$$$corner.tsv \
-	        $(HANDOFF_STA) signoff/check_handoff_timing.tcl > $(HANDOFF_DIR)/$(2)/work/model_$$$$corner.log 2>&1 && \
-	        test "`tail -1 $(HANDOFF_DIR)/$(2)/work/model_$$$$corner.log`" = "check_handoff_timing $$$$corner PASS" \
+	@grep -h "^netlist:\|^abstract:\|^view \|^clock to output\|^fault:\|^handoff check\|^Error" $(HANDOFF_DIR)/$(2)/work/check.log
+	@for view in $(HANDOFF_VIEWS); do \
+	    mode=$$$${view%:*}; corner=$$$${view#*:}; \
+	    name=sma_$$$${mode}_$$$$corner; test $$$$mode = func && name=sma_$$$$corner; \
+	    CHECK_STEP=model CHECK_CORNER=$$$$corner CHECK_SDC=constraints/sma_$$$$mode.sdc \
+	    CHECK_FIGURES=$(HANDOFF_DIR)/$(2)/work/block_$$$${mode}_$$$$corner.tsv CHECK_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v \
+	    CHECK_LIB=$(HANDOFF_DIR)/$(2)/$$$$name.lib CHECK_LEF=$(HANDOFF_DIR)/$(2)/sma.lef \
+	    CHECK_RESULT=$(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.tsv \
+	        $(HANDOFF_STA) signoff/check_handoff_timing.tcl > $(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.log 2>&1 && \
+	        test "`tail -1 $(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.log`" = "check_handoff_timing $$$$mode $$$$corner PASS" \
 	        || touch $(HANDOFF_DIR)/$(2)/work/check.failed; \
-	    grep -h "^model \|^fault:\|^check_handoff_timing\|^Error" $(HANDOFF_DIR)/$(2)/work/model_$$$$corner.log | head -12; \
+	    grep -h "^fault:" $(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.log | head -6; \
+	    grep -h "^model \|^check_handoff_timing\|^Error" $(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.log; \
 	done
 	@python3 signoff/check_handoff.py verdict build/signoff/$(3)/report.json $(3) $(FLOW_DIR)/sma_$(1).def \
 	    $(FLOW_DIR)/sma_$(1).gds $(HANDOFF_DIR)/$(2)/signoff.json || touch $(HANDOFF_DIR)/$(2)/work/check.failed
@@ -122,82 +153,118 @@ handoff-check-$(2): $$(HANDOFF_VIEWS_$(2)) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(
 handoff-$(2): handoff-check-$(2)
 	@cd $(HANDOFF_DIR)/$(2) && sha256sum $$(HANDOFF_VIEWS_$(2):$(HANDOFF_DIR)/$(2)/%=%) signoff.json > sha256.txt
 	@cd $(HANDOFF_DIR)/$(2) && ls -l $$(HANDOFF_VIEWS_$(2):$(HANDOFF_DIR)/$(2)/%=%) signoff.json \
-	    | awk '{ printf "%-18s %10d bytes\n", $$$$NF, $$$$5 }'
+	    | awk '{ printf "%-20s %10d bytes\n", $$$$NF, $$$$5 }'
 endef
 
-# One corner of one revision: its SPEF, its timing view in a session of
-# its own, and the block's own figures that the view must reproduce.
+# One corner of one revision: its SPEF, copied from the extraction or
+# scaled from the nominal one.
 #   $(1) layout   $(2) views folder   $(3) corner
-define handoff_corner
+define handoff_spef_scaled
 $(HANDOFF_DIR)/$(2)/work/spef_$(3).sha256: $(HANDOFF_RC) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum flow/handoff.tcl flow/settings.tcl $(HANDOFF_RC) $(FLOW_DIR)/sma_$(1).spef > $$@.new
+	@{ echo scaled; sha256sum flow/handoff.tcl flow/settings.tcl $(HANDOFF_RC) $(FLOW_DIR)/sma_$(1).spef; } > $$@.new
 	$$(HANDOFF_STAMP)
 
 $(HANDOFF_DIR)/$(2)/sma_$(3).spef: $(HANDOFF_DIR)/$(2)/work/spef_$(3).sha256
 	@HANDOFF_STEP=spef HANDOFF_CORNER=$(3) HANDOFF_RC=$(HANDOFF_RC) HANDOFF_SPEF=$(FLOW_DIR)/sma_$(1).spef \
 	    $$(HANDOFF_ENV_$(2)) tclsh flow/handoff.tcl
+endef
 
-$(HANDOFF_DIR)/$(2)/work/timing_$(3).sha256: $(HANDOFF_DIR)/$(2)/sma_$(3).spef FORCE
+# The extracted SPEF is a prerequisite, so that extract.mk brings it up
+# to date first. The copy must hold the content that was stamped, in
+# case the extraction rewrites its file meanwhile.
+define handoff_spef_extracted
+$(HANDOFF_DIR)/$(2)/work/spef_$(3).sha256: $(EXTRACT_DIR)/$(1)/sma_$(3).spef FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum flow/handoff.tcl flow/settings.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
-	       $(FLOW_DIR)/sma_$(1).odb $(HANDOFF_DIR)/$(2)/sma_$(3).spef \
-	       $(wildcard $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(3)_*.lib \
-	           $(HANDOFF_MACROS:%=$(HANDOFF_KIT)/sg13g2_sram/lib/%_$(3)_*.lib)); \
-	   $(PNR) -version; } > $$@.new
+	@{ echo extracted; sha256sum $(EXTRACT_DIR)/$(1)/sma_$(3).spef; } > $$@.new
 	$$(HANDOFF_STAMP)
 
-$(HANDOFF_DIR)/$(2)/sma_$(3).lib: $(HANDOFF_DIR)/$(2)/work/timing_$(3).sha256
-	@echo "handoff $(2): timing view $(3)"
-	@rm -f $$@
-	@HANDOFF_STEP=timing HANDOFF_CORNER=$(3) $$(HANDOFF_ENV_$(2)) $(HANDOFF_PNR) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/$(2)/work/timing_$(3).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(2)/work/timing_$(3).log; rm -f $$@; exit 1; }
-	@grep -h "^view \|^worst slack\|^\[WARNING" $(HANDOFF_DIR)/$(2)/work/timing_$(3).log
+$(HANDOFF_DIR)/$(2)/sma_$(3).spef: $(HANDOFF_DIR)/$(2)/work/spef_$(3).sha256
+	@cp $(EXTRACT_DIR)/$(1)/sma_$(3).spef $$@.new
+	@test "`sha256sum < $$@.new | cut -d' ' -f1`" = "`sed -n 2p $$< | cut -d' ' -f1`" \
+	    || { echo "handoff $(2): $(EXTRACT_DIR)/$(1)/sma_$(3).spef changed while it was copied"; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@echo "spef $(3): copy of $(EXTRACT_DIR)/$(1)/sma_$(3).spef"
+endef
 
-$(HANDOFF_DIR)/$(2)/work/block_$(3).sha256: $(HANDOFF_DIR)/$(2)/sma_$(3).spef $(HANDOFF_DIR)/$(2)/sma.v FORCE
+# One view of one revision in a session of its own, and the block's own
+# figures that the view must reproduce.
+#   $(1) layout   $(2) views folder   $(3) mode   $(4) corner
+define handoff_view_rules
+$(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).sha256: $(HANDOFF_DIR)/$(2)/sma_$(4).spef FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum flow/handoff.tcl flow/settings.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
+	       $(FLOW_DIR)/sma_$(1).odb $(HANDOFF_DIR)/$(2)/sma_$(4).spef \
+	       $(wildcard $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(4)_*.lib \
+	           $(HANDOFF_MACROS:%=$(HANDOFF_KIT)/sg13g2_sram/lib/%_$(4)_*.lib)); \
+	   echo "$(HANDOFF_TIMER)"; $(PNR) -version; } > $$@.new
+	$$(HANDOFF_STAMP)
+
+$(HANDOFF_DIR)/$(2)/$(call handoff_view,$(3),$(4)).lib: $(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).sha256
+	@echo "handoff $(2): timing view $(3) $(4)"
+	@rm -f $$@
+	@HANDOFF_STEP=timing HANDOFF_CORNER=$(4) HANDOFF_SDC=constraints/sma_$(3).sdc HANDOFF_TIMER="$(HANDOFF_TIMER)" \
+	    $$(HANDOFF_ENV_$(2)) $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).log; rm -f $$@; exit 1; }
+	@grep -h "^view \|^worst slack\|^\[WARNING" $(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).log
+
+$(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).sha256: $(HANDOFF_DIR)/$(2)/sma_$(4).spef $(HANDOFF_DIR)/$(2)/sma.v FORCE
 	@{ sha256sum signoff/check_handoff_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc) \
-	       $(HANDOFF_DIR)/$(2)/sma.v $(HANDOFF_DIR)/$(2)/sma_$(3).spef \
-	       $(wildcard $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(3)_*.lib \
-	           $(HANDOFF_MACROS:%=$(HANDOFF_KIT)/sg13g2_sram/lib/%_$(3)_*.lib)); \
+	       $(HANDOFF_DIR)/$(2)/sma.v $(HANDOFF_DIR)/$(2)/sma_$(4).spef \
+	       $(wildcard $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(4)_*.lib \
+	           $(HANDOFF_MACROS:%=$(HANDOFF_KIT)/sg13g2_sram/lib/%_$(4)_*.lib)); \
 	   openroad -version; } > $$@.new
 	$$(HANDOFF_STAMP)
 
-$(HANDOFF_DIR)/$(2)/work/block_$(3).tsv: $(HANDOFF_DIR)/$(2)/work/block_$(3).sha256
-	@echo "handoff $(2): block timing $(3)"
+$(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).tsv: $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).sha256
+	@echo "handoff $(2): block timing $(3) $(4)"
 	@rm -f $$@
-	@CHECK_STEP=block CHECK_CORNER=$(3) CHECK_SDC=$(HANDOFF_SDC) CHECK_FIGURES=$$@ \
-	    CHECK_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v CHECK_SPEF=$(HANDOFF_DIR)/$(2)/sma_$(3).spef \
-	    $(HANDOFF_STA) signoff/check_handoff_timing.tcl > $(HANDOFF_DIR)/$(2)/work/block_$(3).log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$(2)/work/block_$(3).log; rm -f $$@; exit 1; }
-	@grep -h "^block " $(HANDOFF_DIR)/$(2)/work/block_$(3).log
+	@CHECK_STEP=block CHECK_CORNER=$(4) CHECK_SDC=constraints/sma_$(3).sdc CHECK_FIGURES=$$@ \
+	    CHECK_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v CHECK_SPEF=$(HANDOFF_DIR)/$(2)/sma_$(4).spef \
+	    $(HANDOFF_STA) signoff/check_handoff_timing.tcl > $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).log; rm -f $$@; exit 1; }
+	@grep -h "^block " $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).log
 endef
 
 $(eval $(call handoff_revision,final,reva,sma,))
 $(eval $(call handoff_revision,revb,revb,sma_revb,reva))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,final,reva,$(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,revb,revb,$(corner))))
+$(foreach rev,final:reva revb:revb,$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_spef_$(HANDOFF_PARASITICS),$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(corner)))))
+$(foreach rev,final:reva revb:revb,$(foreach view,$(HANDOFF_VIEWS), \
+    $(eval $(call handoff_view_rules,$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(call handoff_word,1,$(view)),$(call handoff_word,2,$(view))))))
 
 # ----------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------
 
+# Parasitics of each corner, as the views listing tells them
+HANDOFF_SPEF_TEXT_scaled_slow    := parasitics at the kit's maximum RC, nominal extraction scaled
+HANDOFF_SPEF_TEXT_scaled_typ     := parasitics at the kit's nominal RC
+HANDOFF_SPEF_TEXT_scaled_fast    := parasitics at the kit's minimum RC, nominal extraction scaled
+HANDOFF_SPEF_TEXT_extracted_slow := parasitics extracted with the kit's maximum RC rules
+HANDOFF_SPEF_TEXT_extracted_typ  := parasitics extracted with the kit's nominal RC rules
+HANDOFF_SPEF_TEXT_extracted_fast := parasitics extracted with the kit's minimum RC rules
+
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_FOLDERS:%=handoff-%)
 	@printf '%s\n' \
-	    "reva/, revb/    views of each revision, each folder holding:" \
-	    "sma.gds         layout of the routed block" \
-	    "sma.lef         abstract: outline, pins, obstructions on Metal1 to TopMetal1" \
-	    "sma_slow.lib    timing model, slow corner (1.08 V, 125 C), from sma_slow.spef" \
-	    "sma_typ.lib     timing model, typical corner (1.20 V, 25 C), from sma_typ.spef" \
-	    "sma_fast.lib    timing model, fast corner (1.32 V, -40 C, SRAMs at -55 C), from sma_fast.spef" \
-	    "sma_slow.spef   parasitics at the kit's maximum RC, nominal extraction scaled" \
-	    "sma_typ.spef    parasitics at the kit's nominal RC" \
-	    "sma_fast.spef   parasitics at the kit's minimum RC, nominal extraction scaled" \
-	    "sma.v           netlist of the routed block, scan included, fill cells left out" \
-	    "sdc/            constraints of the modes func and shift, with sma.sdc that both source" \
-	    "sma_pins.txt    pin order along each edge" \
-	    "signoff.json    sign-off verdict and main figures of the revision's layout" \
-	    "sha256.txt      checksums of the views" > $(HANDOFF_DIR)/views.txt
+	    "reva/, revb/        views of each revision, each folder holding:" \
+	    "sma.gds             layout of the routed block" \
+	    "sma.lef             abstract: outline, pins, obstructions on Metal1 to TopMetal1" \
+	    "sma_slow.lib        timing model, mode func, slow corner (1.08 V, 125 C), from sma_slow.spef" \
+	    "sma_typ.lib         timing model, mode func, typical corner (1.20 V, 25 C), from sma_typ.spef" \
+	    "sma_fast.lib        timing model, mode func, fast corner (1.32 V, -40 C, SRAMs at -55 C), from sma_fast.spef" \
+	    "sma_shift_slow.lib  timing model, mode shift, slow corner, from sma_slow.spef" \
+	    "sma_shift_typ.lib   timing model, mode shift, typical corner, from sma_typ.spef" \
+	    "sma_shift_fast.lib  timing model, mode shift, fast corner, from sma_fast.spef" \
+	    "sma_slow.spef       $(HANDOFF_SPEF_TEXT_$(HANDOFF_PARASITICS)_slow)" \
+	    "sma_typ.spef        $(HANDOFF_SPEF_TEXT_$(HANDOFF_PARASITICS)_typ)" \
+	    "sma_fast.spef       $(HANDOFF_SPEF_TEXT_$(HANDOFF_PARASITICS)_fast)" \
+	    "sma.v               netlist of the routed block, scan included, fill cells left out" \
+	    "sdc/                constraints of the modes func and shift, with sma.sdc that both source" \
+	    "sma_pins.txt        pin order along each edge" \
+	    "signoff.json        sign-off verdict and main figures of the revision's layout" \
+	    "sha256.txt          checksums of the views" > $(HANDOFF_DIR)/views.txt
 	$(if $(filter revb,$(HANDOFF_FOLDERS)),,@echo "handoff: no rev B layout ($(FLOW_DIR)/sma_revb.odb) yet, so rev B has no views and its pins were not compared")
 
 handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
@@ -209,9 +276,11 @@ handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
 # The checks must stop on each broken input, made here from rev A's
 # views and layout: a pin moved off its edge and another put on
 # TopMetal1 in the abstract, an output turned into an input in every
-# timing view, the slow view renamed as the fast one, the fast view
-# checked against the slow block, a fast view written from the slow
-# parasitics, a pin shape moved in the other revision's abstract, a
+# func view, the slow view renamed as the fast one, a func view handed
+# off as the shift view, the fast view checked against the slow block,
+# a fast view written from the slow parasitics, a slow view written
+# with laypnr's default joint inputs, the func view checked against the
+# block in shift, a pin shape moved in the other revision's abstract, a
 # failed sign-off verdict, a signal wire on TopMetal1, and a pin off
 # the die edge in the DEF.
 HANDOFF_A   := $(HANDOFF_DIR)/reva
@@ -219,30 +288,30 @@ HANDOFF_BAD := $(HANDOFF_DIR)/bad
 
 #   $(1) case   $(2) text that the check's log must hold
 define handoff_bad_check
-	@if HANDOFF_STEP=check HANDOFF_DIR=$(HANDOFF_BAD)/$(1) HANDOFF_NETLIST=$(HANDOFF_A)/sma.v $(HANDOFF_STA) \
-	    flow/handoff.tcl > $(HANDOFF_BAD)/$(1)/check.log 2>&1; then \
+	@if HANDOFF_STEP=check HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_DIR=$(HANDOFF_BAD)/$(1) \
+	    HANDOFF_NETLIST=$(HANDOFF_A)/sma.v $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_BAD)/$(1)/check.log 2>&1; then \
 	    echo "handoff-bad: the check passed the case $(1)"; exit 1; fi
 	@grep -q "$(2)" $(HANDOFF_BAD)/$(1)/check.log
 	@echo "$(1): `grep -c '^fault:' $(HANDOFF_BAD)/$(1)/check.log` faults, first `grep -m1 '^fault:' $(HANDOFF_BAD)/$(1)/check.log | cut -c8-`"
 endef
 
-#   $(1) case   $(2) corner of the block's figures   $(3) view
+#   $(1) case   $(2) mode and $(3) corner of the block's figures   $(4) view
 define handoff_bad_model
-	@if CHECK_STEP=model CHECK_CORNER=$(2) CHECK_SDC=$(HANDOFF_SDC) CHECK_FIGURES=$(HANDOFF_A)/work/block_$(2).tsv \
-	    CHECK_NETLIST=$(HANDOFF_A)/sma.v CHECK_LIB=$(3) CHECK_LEF=$(HANDOFF_A)/sma.lef \
-	    CHECK_RESULT=$(HANDOFF_BAD)/$(1)/model.tsv $(HANDOFF_STA) signoff/check_handoff_timing.tcl \
-	    > $(HANDOFF_BAD)/$(1)/model.log 2>&1; then \
+	@if CHECK_STEP=model CHECK_CORNER=$(3) CHECK_SDC=constraints/sma_$(2).sdc \
+	    CHECK_FIGURES=$(HANDOFF_A)/work/block_$(2)_$(3).tsv CHECK_NETLIST=$(HANDOFF_A)/sma.v CHECK_LIB=$(4) \
+	    CHECK_LEF=$(HANDOFF_A)/sma.lef CHECK_RESULT=$(HANDOFF_BAD)/$(1)/model.tsv $(HANDOFF_STA) \
+	    signoff/check_handoff_timing.tcl > $(HANDOFF_BAD)/$(1)/model.log 2>&1; then \
 	    echo "handoff-bad: the model check passed the case $(1)"; exit 1; fi
-	@grep -q "^check_handoff_timing $(2) FAIL" $(HANDOFF_BAD)/$(1)/model.log
+	@grep -q "^check_handoff_timing $(2) $(3) FAIL" $(HANDOFF_BAD)/$(1)/model.log
 	@echo "$(1): `grep -c '^fault:' $(HANDOFF_BAD)/$(1)/model.log` faults, first `grep -m1 '^fault:' $(HANDOFF_BAD)/$(1)/model.log | cut -c8-`"
-	@grep "^model $(2): " $(HANDOFF_BAD)/$(1)/model.log
+	@grep "^model $(2) $(3): " $(HANDOFF_BAD)/$(1)/model.log
 endef
 
 .PHONY: handoff-bad
-handoff-bad: $(HANDOFF_VIEWS_reva) $(HANDOFF_CORNERS:%=$(HANDOFF_A)/work/block_%.tsv)
+handoff-bad: $(HANDOFF_VIEWS_reva) $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_A)/work/block_$(subst :,_,$(view)).tsv)
 	@rm -rf $(HANDOFF_BAD)
-	@for case in abstract direction corner model spef revision verdict; do mkdir -p $(HANDOFF_BAD)/$$case; done
-	@for case in abstract direction corner; do cp $(HANDOFF_A)/sma.lef $(HANDOFF_A)/sma_*.lib $(HANDOFF_BAD)/$$case/; done
+	@for case in abstract direction corner mode model spef timer shift revision verdict; do mkdir -p $(HANDOFF_BAD)/$$case; done
+	@for case in abstract direction corner mode; do cp $(HANDOFF_A)/sma.lef $(HANDOFF_A)/sma_*.lib $(HANDOFF_BAD)/$$case/; done
 	@awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT/ && !moved { $$3 += 5; $$5 += 5; moved = 1 } \
 	      /^  PIN up_valid$$/ { valid = 1 } valid && /^ *LAYER Metal3 ;$$/ && !raised { sub(/Metal3/, "TopMetal1"); raised = 1 } \
 	      { print }' $(HANDOFF_A)/sma.lef > $(HANDOFF_BAD)/abstract/sma.lef
@@ -252,18 +321,28 @@ handoff-bad: $(HANDOFF_VIEWS_reva) $(HANDOFF_CORNERS:%=$(HANDOFF_A)/work/block_%
 	@sed -e 's/sma_slow/sma_fast/' -e 's/nom_voltage : 1.08;/nom_voltage : 1.32;/' \
 	     -e 's/nom_temperature : 125.0;/nom_temperature : -40.0;/' \
 	     $(HANDOFF_A)/sma_slow.lib > $(HANDOFF_BAD)/corner/sma_fast.lib
+	@sed 's/^library (sma_slow)/library (sma_shift_slow)/' $(HANDOFF_A)/sma_slow.lib > $(HANDOFF_BAD)/mode/sma_shift_slow.lib
+	@! cmp -s $(HANDOFF_A)/sma_slow.lib $(HANDOFF_BAD)/mode/sma_shift_slow.lib
 	@! cmp -s $(HANDOFF_A)/sma.lef $(HANDOFF_BAD)/abstract/sma.lef
 	@! cmp -s $(HANDOFF_A)/sma_slow.lib $(HANDOFF_BAD)/direction/sma_slow.lib
 	$(call handoff_bad_check,abstract,pin up_valid on TopMetal1)
 	@grep -q "pin clk lies on no edge" $(HANDOFF_BAD)/abstract/check.log
 	$(call handoff_bad_check,direction,pin match_valid is input)
 	$(call handoff_bad_check,corner,clock to output)
-	$(call handoff_bad_model,model,slow,$(HANDOFF_A)/sma_fast.lib)
+	$(call handoff_bad_check,mode,sma_shift_slow: reset rst_n has recovery or setup arcs from clk)
+	$(call handoff_bad_model,model,func,slow,$(HANDOFF_A)/sma_fast.lib)
 	@HANDOFF_STEP=timing HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_BAD)/spef HANDOFF_SPEF=$(HANDOFF_A)/sma_slow.spef \
-	    HANDOFF_ODB=$(FLOW_DIR)/sma_final.odb HANDOFF_SDC=$(HANDOFF_SDC) $(HANDOFF_PNR) flow/handoff.tcl \
-	    > $(HANDOFF_BAD)/spef/timing.log 2>&1 || { tail -20 $(HANDOFF_BAD)/spef/timing.log; exit 1; }
-	@grep -q "^view fast: parasitics sma_slow.spef" $(HANDOFF_BAD)/spef/timing.log
-	$(call handoff_bad_model,spef,fast,$(HANDOFF_BAD)/spef/sma_fast.lib)
+	    HANDOFF_ODB=$(FLOW_DIR)/sma_final.odb HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_TIMER="$(HANDOFF_TIMER)" \
+	    $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF_BAD)/spef/timing.log 2>&1 || { tail -20 $(HANDOFF_BAD)/spef/timing.log; exit 1; }
+	@grep -q "^view sma_fast: parasitics sma_slow.spef" $(HANDOFF_BAD)/spef/timing.log
+	$(call handoff_bad_model,spef,func,fast,$(HANDOFF_BAD)/spef/sma_fast.lib)
+	@HANDOFF_STEP=timing HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_BAD)/timer HANDOFF_SPEF=$(HANDOFF_A)/sma_slow.spef \
+	    HANDOFF_ODB=$(FLOW_DIR)/sma_final.odb HANDOFF_SDC=$(HANDOFF_SDC) \
+	    $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF_BAD)/timer/timing.log 2>&1 || { tail -20 $(HANDOFF_BAD)/timer/timing.log; exit 1; }
+	@! grep -q "timer settings" $(HANDOFF_BAD)/timer/timing.log
+	$(call handoff_bad_model,timer,func,slow,$(HANDOFF_BAD)/timer/sma_slow.lib)
+	@grep -q "^fault: func slow: hold at up_valid" $(HANDOFF_BAD)/timer/model.log
+	$(call handoff_bad_model,shift,shift,slow,$(HANDOFF_A)/sma_slow.lib)
 	@awk '/^  PIN match_valid$$/ { pin = 1 } pin && /^ *RECT/ && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' \
 	    $(HANDOFF_A)/sma.lef > $(HANDOFF_BAD)/revision/sma.lef
 	@! cmp -s $(HANDOFF_A)/sma.lef $(HANDOFF_BAD)/revision/sma.lef
