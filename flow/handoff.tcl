@@ -25,6 +25,19 @@ proc view_corner {corner} {
     error "no view corner $corner"
 }
 
+# A mode is named by its constraints file (sma_MODE.sdc). The func views
+# keep the names of the first hand-off.
+proc sdc_mode {file} {
+    if {![regexp {^sma_(\w+)\.sdc$} [file tail $file] -> mode]} {
+        error "no mode in the name of $file"
+    }
+    return $mode
+}
+
+proc view_name {mode corner} {
+    return [expr {$mode eq "func" ? "sma_$corner" : "sma_${mode}_$corner"}]
+}
+
 # ----------------------------------------------------------------
 # Parasitics of one corner
 # ----------------------------------------------------------------
@@ -122,13 +135,14 @@ if {$step eq "timing"} {
     set corner  $::env(HANDOFF_CORNER)
     lassign [view_corner $corner] cells memories
     set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$out_dir/sma_$corner.spef"}]
+    set mode_sdc $::env(HANDOFF_SDC)
+    set view [view_name [sdc_mode $mode_sdc] $corner]
 
     # The mode's constraints without set_driving_cell, because the model
     # would count the driver into every arc. The mode file sources its
     # neighbours, so the whole folder is copied. A line left that names
     # another corner's library stops the view.
-    set mode_sdc $::env(HANDOFF_SDC)
-    set sdc_dir  $work_dir/timing_$corner/sdc
+    set sdc_dir $work_dir/timing_$view/sdc
     file mkdir $sdc_dir
     set others [lmap {name other_cells other_memories volts degrees} $view_corners {
         if {$name eq $corner} continue
@@ -143,14 +157,14 @@ if {$step eq "timing"} {
         incr dropped [expr {[llength $lines] - [llength $kept]}]
         foreach name [concat {*}$others] {
             if {[llength [lsearch -all -glob $kept "*$name*"]]} {
-                error "view $corner: [file tail $file] names the library $name"
+                error "view $view: [file tail $file] names the library $name"
             }
         }
         set channel [open $sdc_dir/[file tail $file] w]
         puts $channel [join $kept \n]
         close $channel
     }
-    puts "view $corner: $dropped set_driving_cell lines left out of [file tail $mode_sdc] and its neighbours"
+    puts "view $view: $dropped set_driving_cell lines left out of [file tail $mode_sdc] and its neighbours"
 
     read_db $::env(HANDOFF_ODB)
     define_corners $corner
@@ -161,23 +175,31 @@ if {$step eq "timing"} {
     set ::clock_tree_built 1
     read_sdc $sdc_dir/[file tail $mode_sdc]
     read_spef $spef
-    puts "view $corner: parasitics [file tail $spef]"
+    puts "view $view: parasitics [file tail $spef]"
 
-    puts [format "view %s: clock latency clk %.3f ns, ring_clk %.3f ns" $corner \
+    # The timer must calculate delays as the sign-off timer does, or the
+    # view differs from the block. The make include passes the settings
+    # that its tool needs for that.
+    if {[info exists ::env(HANDOFF_TIMER)] && $::env(HANDOFF_TIMER) ne ""} {
+        eval $::env(HANDOFF_TIMER)
+        puts "view $view: timer settings $::env(HANDOFF_TIMER)"
+    }
+
+    puts [format "view %s: clock latency clk %.3f ns, ring_clk %.3f ns" $view \
         [mean_clock_arrival clk] [mean_clock_arrival ring_clk]]
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 
-    write_timing_model -corner $corner -library_name sma_$corner -cell_name sma $out_dir/sma_$corner.lib
-    puts [format "view %s: written in %.0f s" $corner [expr {([clock milliseconds] - $started) / 1000.0}]]
+    write_timing_model -corner $corner -library_name $view -cell_name sma $out_dir/$view.lib
+    puts [format "view %s: written in %.0f s" $view [expr {([clock milliseconds] - $started) / 1000.0}]]
 }
 
 # ----------------------------------------------------------------
 # Checks of the views
 # ----------------------------------------------------------------
 
-# Ports by the clock that times them in mode func. Inputs need setup
-# and hold arcs, outputs a clock-to-output arc.
+# Ports by the clock that times them, the same in both modes. Inputs
+# need setup and hold arcs, outputs a clock-to-output arc.
 #   clock      ports
 set port_clocks {
     clk        {up_valid up_ready up_data[*] fib_valid fib_ready fib_data[*]
@@ -187,10 +209,21 @@ set port_clocks {
     ring_clk   {ring_in_data[*] ring_in_frame ring_out_data[*] ring_out_frame scan_in[7] scan_out[7]}
 }
 
-# Resets are bounded by set_max_delay and have no hold check. The test
-# pins are held by case analysis in func, so they have no arcs.
+# Clocks of each reset's arcs. In shift scan_mode bypasses both
+# synchronizers, so rst_n also clears the ring's core-reset flag and its
+# release synchronizer.
+#   mode    reset        clocks
+set reset_clocks {
+    func    rst_n        clk
+    func    ring_rst_n   ring_clk
+    shift   rst_n        {clk ring_clk}
+    shift   ring_rst_n   ring_clk
+}
 set reset_ports {rst_n ring_rst_n}
-set held_ports  {scan_en scan_mode}
+
+# The test pins are held by case analysis in every mode, so they have
+# no arcs.
+set held_ports {scan_en scan_mode}
 
 # A name matches itself, and a bit matches its bus written as NAME[*].
 proc port_matches {patterns name} {
@@ -339,30 +372,42 @@ if {$step eq "check"} {
     # Liberty views
     # ----------------------------------------------------------------
 
-    set corner_names [lmap {name cells memories volts degrees} $view_corners { set name }]
-    define_corners {*}$corner_names
-    foreach {corner cells memories volts degrees} $view_corners {
-        set file $out_dir/sma_$corner.lib
-        read_liberty -corner $corner $file
+    # Every mode has a view at every corner, each read as a timing corner
+    # of its own.
+    set view_modes [expr {[info exists ::env(HANDOFF_MODES)] ? $::env(HANDOFF_MODES) : "func"}]
+    set views {}
+    foreach mode $view_modes {
+        foreach {corner cells memories volts degrees} $view_corners {
+            lappend views [list [view_name $mode $corner] $mode $corner $volts $degrees]
+        }
+    }
+    define_corners {*}[lmap view $views { lindex $view 0 }]
+    foreach item $views {
+        lassign $item view mode corner volts degrees
+        set file $out_dir/$view.lib
+        read_liberty -corner $view $file
 
-        # Conditions of the corner
+        # Name and conditions of the corner
         set channel [open $file]
         set text [read $channel]
         close $channel
         if {![regexp -line {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $text -> library]} {
-            fault "$corner view: no library group in $file"
+            fault "view $view: no library group in $file"
             continue
+        }
+        if {$library ne $view} {
+            fault "view $view: the library is named $library"
         }
         foreach {key value} [list nom_voltage $volts nom_temperature $degrees] {
             if {![regexp -line "^\\s*$key\\s*:\\s*(\\S+)\\s*;" $text -> found] || abs($found - $value) > 1e-6} {
-                fault "$corner view: $key [expr {[info exists found] ? $found : {missing}}], the corner $value"
+                fault "view $view: $key [expr {[info exists found] ? $found : {missing}}], the corner $value"
             }
             unset -nocomplain found
         }
         unset text
         set cell [[sta::find_liberty $library] find_liberty_cell sma]
         if {$cell eq "NULL"} {
-            fault "$corner view: no cell sma in $library"
+            fault "view $view: no cell sma in $library"
             continue
         }
 
@@ -392,19 +437,19 @@ if {$step eq "check"} {
         $iterator finish
         dict for {name direction} $ports {
             if {![dict exists $view_ports $name]} {
-                fault "$corner view: no pin for port $name"
+                fault "view $view: no pin for port $name"
             } elseif {[dict get $view_ports $name] ne $direction} {
-                fault "$corner view: pin $name is [dict get $view_ports $name], the port $direction"
+                fault "view $view: pin $name is [dict get $view_ports $name], the port $direction"
             }
         }
         dict for {name direction} $view_ports {
             if {![dict exists $ports $name]} {
-                fault "$corner view: pin $name is no port of the netlist"
+                fault "view $view: pin $name is no port of the netlist"
             }
         }
         set clock_names [dict keys $port_clocks]
         if {[lsort $clocks] ne [lsort $clock_names]} {
-            fault "$corner view: clocks [lsort $clocks], expected [lsort $clock_names]"
+            fault "view $view: clocks [lsort $clocks], expected [lsort $clock_names]"
         }
 
         # Arcs by the pin they end at
@@ -416,7 +461,7 @@ if {$step eq "check"} {
             set role [$arc_set role]
             dict lappend arcs $to [list $role $from]
             if {$role eq "combinational"} {
-                fault "$corner view: combinational arc from $from to $to"
+                fault "view $view: combinational arc from $from to $to"
             }
         }
         set counts {}
@@ -425,14 +470,25 @@ if {$step eq "check"} {
             set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
             if {[port_matches $held_ports $name]} {
                 if {[llength $found]} {
-                    fault "$corner view: $name is held in func, but has arcs $found"
+                    fault "view $view: $name is held in $mode, but has arcs $found"
                 }
                 dict incr counts held
                 continue
             }
-            if {[port_matches $reset_ports $name]} {
-                if {![llength [lsearch -all -inline -regexp $found {^(setup|recovery) }]]} {
-                    fault "$corner view: reset $name has no recovery or setup arc"
+            if {$name in $reset_ports} {
+                set expected {}
+                foreach {reset_mode reset reset_clock_names} $reset_clocks {
+                    if {$reset_mode eq $mode && $reset eq $name} {
+                        set expected $reset_clock_names
+                    }
+                }
+                set timed [lsort -unique [lmap arc $found {
+                    if {[lindex $arc 0] ni {setup recovery}} continue
+                    lindex $arc 1
+                }]]
+                if {$timed ne [lsort $expected]} {
+                    fault "view $view: reset $name has recovery or setup arcs from\
+                        [expr {[llength $timed] ? $timed : {no clock}}], in $mode from [lsort $expected]"
                 }
                 dict incr counts reset
                 continue
@@ -444,18 +500,18 @@ if {$step eq "check"} {
                 }
             }
             if {$clock eq ""} {
-                fault "$corner view: $name is in no group of this check"
+                fault "view $view: $name is in no group of this check"
                 continue
             }
             set needed [expr {$direction eq "output" ? {{Reg Clk to Q}} : {setup hold}}]
             foreach role $needed {
                 if {[list $role $clock] ni $found} {
-                    fault "$corner view: $direction $name has no $role arc from $clock"
+                    fault "view $view: $direction $name has no $role arc from $clock"
                 }
             }
             dict incr counts "$direction $clock"
         }
-        puts "$corner view: $library, [dict size $view_ports] pins, clocks [lsort $clocks],\
+        puts "view $view: $mode $corner, [dict size $view_ports] pins, clocks [lsort $clocks],\
             [join [lmap {group count} $counts { format "%s %d" $group $count }] {, }]"
     }
 
@@ -489,32 +545,38 @@ if {$step eq "check"} {
     set_propagated_clock [all_clocks]
     set_load 0.020 [all_outputs]
 
+    set corner_names [lmap {name cells memories volts degrees} $view_corners { set name }]
     set worst {}
-    dict for {name direction} $ports {
-        if {$direction ne "output"} continue
-        set times {}
-        foreach corner $corner_names {
-            set paths [find_timing_paths -unconstrained -to [get_ports $name] -path_delay max -corner $corner]
-            if {![llength $paths]} {
-                fault "$corner view: no path to $name"
-                continue
+    foreach mode $view_modes {
+        dict for {name direction} $ports {
+            if {$direction ne "output"} continue
+            set times {}
+            foreach corner $corner_names {
+                set view [view_name $mode $corner]
+                set paths [find_timing_paths -unconstrained -to [get_ports $name] -path_delay max -corner $view]
+                if {![llength $paths]} {
+                    fault "view $view: no path to $name"
+                    continue
+                }
+                set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+                dict set times $corner $arrival
+                set clock [get_name [get_property [lindex $paths 0] startpoint_clock]]
+                if {![dict exists $worst $clock $mode $corner] || $arrival > [dict get $worst $clock $mode $corner]} {
+                    dict set worst $clock $mode $corner $arrival
+                }
             }
-            set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
-            dict set times $corner $arrival
-            set clock [get_name [get_property [lindex $paths 0] startpoint_clock]]
-            if {![dict exists $worst $clock $corner] || $arrival > [dict get $worst $clock $corner]} {
-                dict set worst $clock $corner $arrival
+            if {[dict size $times] != 3} continue
+            lassign [lmap corner $corner_names { dict get $times $corner }] slow typ fast
+            if {!($fast < $typ && $typ < $slow)} {
+                fault [format "%s: %s clock to output %.3f ns slow, %.3f typical, %.3f fast" $name $mode $slow $typ $fast]
             }
-        }
-        if {[dict size $times] != 3} continue
-        lassign [lmap corner $corner_names { dict get $times $corner }] slow typ fast
-        if {!($fast < $typ && $typ < $slow)} {
-            fault [format "%s: clock to output %.3f ns slow, %.3f typical, %.3f fast" $name $slow $typ $fast]
         }
     }
-    dict for {clock times} $worst {
-        puts [format "clock to output from %s, worst: %s" $clock \
-            [join [lmap corner $corner_names { format "%s %.3f ns" $corner [dict get $times $corner] }] {, }]]
+    dict for {clock modes} $worst {
+        dict for {mode times} $modes {
+            puts [format "clock to output from %s in %s, worst: %s" $clock $mode \
+                [join [lmap corner $corner_names { format "%s %.3f ns" $corner [dict get $times $corner] }] {, }]]
+        }
     }
 
     if {[llength $faults]} {

@@ -18,8 +18,8 @@ set check_corners {
 
 # A view's figure may differ from the block's by this much (ns). It
 # covers the view's table interpolation and the two sessions' delay
-# calculation, which stayed under 9 ps on rev A, and lies below the
-# constraints' 50 ps hold uncertainty.
+# calculation, which stayed within 5 ps on both revisions, and lies
+# below the constraints' 50 ps hold uncertainty.
 set tolerance [expr {[info exists ::env(CHECK_TOLERANCE)] ? $::env(CHECK_TOLERANCE) : 0.020}]
 
 # Both sides are timed with the mode's derates, which the chip top
@@ -40,8 +40,17 @@ foreach file [glob [file dirname $::env(CHECK_SDC)]/*.sdc] {
     close $channel
 }
 set clock_ports    {clk ring_clk}
-set reset_ports    {rst_n ring_rst_n}
 set held_ports     {scan_en scan_mode}
+
+# Mode of the constraints, which holds the test pins at its test_value
+set channel [open $::env(CHECK_SDC)]
+set mode_text [read $channel]
+close $channel
+if {![regexp {^sma_(\w+)\.sdc$} [file tail $::env(CHECK_SDC)] -> mode]
+    || ![regexp -line {^\s*set\s+test_value\s+([01])\s*$} $mode_text -> test_value]} {
+    error "check_handoff_timing: $::env(CHECK_SDC) names no mode or sets no test_value"
+}
+unset mode_text
 
 proc fault {text} {
     lappend ::faults $text
@@ -61,15 +70,24 @@ proc compare_constraints {} {
         eval $derate
     }
 
-    # Mode func, as the views are written
-    set_case_analysis 0 [get_ports $::held_ports]
+    # Test pins as the mode holds them
+    set_case_analysis $::test_value [get_ports $::held_ports]
 
     # A port is compared against each clock on its own, so paths that
     # start at one clock and end at the other are left out.
     set_false_path -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -from [get_clocks ring_clk] -to [get_clocks clk]
 
-    set skipped [concat $::clock_ports $::reset_ports $::held_ports]
+    # Recovery and removal checks of every clock fall into one default
+    # group. A group for each capture clock gives a reset that reaches
+    # both domains (rst_n in shift) a figure from each.
+    foreach clock $::clock_ports {
+        group_path -name to_$clock -to [get_clocks $clock]
+    }
+
+    # The resets are compared as data inputs, because the views carry
+    # their recovery and removal as setup and hold arcs.
+    set skipped [concat $::clock_ports $::held_ports]
     set ::data_inputs [lsort [lmap port [all_inputs] {
         set name [get_full_name $port]
         if {$name in $skipped} continue
@@ -84,7 +102,8 @@ proc compare_constraints {} {
 }
 
 # {port clock kind} -> ns. setup and hold are the requirements at an
-# input; late and early are the clock-to-output times at an output.
+# input (recovery and removal at a reset). late and early are the
+# clock-to-output times at an output.
 proc port_figures {} {
     set result {}
     foreach name $::data_inputs {
@@ -133,6 +152,7 @@ foreach {name cells memories} $check_corners {
 if {![info exists corner_cells]} {
     error "check_handoff_timing: no corner $corner"
 }
+set label "$mode $corner"
 
 # ----------------------------------------------------------------
 # Block: the routed netlist with the corner's parasitics
@@ -155,16 +175,16 @@ if {$step eq "block"} {
 
     set result [port_figures]
     if {![dict size $result]} {
-        error "block $corner: no port paths found"
+        error "block $label: no port paths found"
     }
     set channel [open $figures.new w]
-    puts $channel "# block $corner, [file tail $::env(CHECK_NETLIST)], [file tail $::env(CHECK_SPEF)]"
+    puts $channel "# block $label, [file tail $::env(CHECK_NETLIST)], [file tail $::env(CHECK_SPEF)]"
     dict for {key value} $result {
         puts $channel [format "%s\t%s\t%s\t%.4f" {*}$key $value]
     }
     close $channel
     file rename -force $figures.new $figures
-    puts [format "block %s: %d figures of %d inputs and %d outputs in %.0f s" $corner [dict size $result] \
+    puts [format "block %s: %d figures of %d inputs and %d outputs in %.0f s" $label [dict size $result] \
         [llength $data_inputs] [llength $data_outputs] [expr {([clock milliseconds] - $started) / 1000.0}]]
 }
 
@@ -176,17 +196,21 @@ if {$step eq "model"} {
     set faults {}
     set block {}
     set channel [open $figures]
-    foreach line [split [read -nonewline $channel] \n] {
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    if {![regexp {^# block (\w+ \w+),} [lindex $lines 0] -> source] || $source ne $label} {
+        error "model $label: $figures does not hold the block's figures of $label"
+    }
+    foreach line $lines {
         if {[string match "#*" $line]} continue
         if {[llength [split $line \t]] != 4} {
-            error "model $corner: unread line in $figures: $line"
+            error "model $label: unread line in $figures: $line"
         }
         lassign [split $line \t] name clock kind value
         dict set block [list $name $clock $kind] $value
     }
-    close $channel
     if {![dict size $block]} {
-        error "model $corner: no figures in $figures"
+        error "model $label: no figures in $figures"
     }
 
     # The block alone in a wrapper, with its abstract for the link
@@ -229,7 +253,7 @@ if {$step eq "model"} {
         foreach name $names {
             foreach kind $kinds {
                 if {![dict exists $present [list $name $kind]]} {
-                    fault "$corner: the block has no $kind figure at $name"
+                    fault "$label: the block has no $kind figure at $name"
                 }
             }
         }
@@ -243,11 +267,11 @@ if {$step eq "model"} {
     foreach key [lsort -unique [concat [dict keys $block] [dict keys $model]]] {
         lassign $key name clock kind
         if {![dict exists $model $key]} {
-            fault "$corner: the view has no $kind figure from $clock at $name"
+            fault "$label: the view has no $kind figure from $clock at $name"
             continue
         }
         if {![dict exists $block $key]} {
-            fault "$corner: the view has a $kind figure from $clock at $name, the block none"
+            fault "$label: the view has a $kind figure from $clock at $name, the block none"
             continue
         }
         set difference [expr {[dict get $model $key] - [dict get $block $key]}]
@@ -258,7 +282,7 @@ if {$step eq "model"} {
             dict set worst $kind [list $difference $name $clock [dict get $block $key]]
         }
         if {abs($difference) > $tolerance} {
-            fault [format "%s: %s at %s from %s, view %.3f ns, block %.3f ns (%+.3f)" $corner $kind $name $clock \
+            fault [format "%s: %s at %s from %s, view %.3f ns, block %.3f ns (%+.3f)" $label $kind $name $clock \
                 [dict get $model $key] [dict get $block $key] $difference]
         }
     }
@@ -266,18 +290,18 @@ if {$step eq "model"} {
 
     foreach kind {setup hold late early} {
         if {![dict exists $worst $kind]} {
-            fault "$corner: no $kind figures compared"
+            fault "$label: no $kind figures compared"
             continue
         }
         lassign [dict get $worst $kind] difference name clock value
         puts [format "model %s: %-5s worst difference %+.4f ns at %s (%s, block %.3f ns)" \
-            $corner $kind $difference $name $clock $value]
+            $label $kind $difference $name $clock $value]
     }
-    puts [format "model %s: %d figures compared within %.3f ns, %d faults, in %.0f s" $corner $compared \
+    puts [format "model %s: %d figures compared within %.3f ns, %d faults, in %.0f s" $label $compared \
         $tolerance [llength $faults] [expr {([clock milliseconds] - $started) / 1000.0}]]
     if {[llength $faults]} {
-        puts "check_handoff_timing $corner FAIL"
+        puts "check_handoff_timing $label FAIL"
         exit 1
     }
-    puts "check_handoff_timing $corner PASS"
+    puts "check_handoff_timing $label PASS"
 }
