@@ -213,7 +213,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # ----------------------------------------------------------------
 
 CI_STEPS := ci-sources ci-revb place-global place ci-equiv signoff-early check-floorplan check-floorplan-bad \
-            place-global-bad
+            place-global-bad sim-races-bad
 
 .PHONY: ci ci-sources ci-equiv
 ci:
