@@ -33,7 +33,7 @@ HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 
 # Parasitics handed off: the nominal extraction with each corner's
 # scaled units, on the same rule set as sign-off. The kit's own corner
-# rule sets give 2.6 times that capacitance, and views built on them
+# rule sets give about 2.5 times that capacitance, and views built on them
 # stay a trial: HANDOFF_PARASITICS=extracted.
 HANDOFF_PARASITICS ?= scaled
 ifeq ($(filter extracted scaled,$(HANDOFF_PARASITICS)),)
