@@ -587,6 +587,14 @@ are included, so they are tested and start from a known value. No chain ends on 
 of a synchronizer, because that flop must drive only the second flop beside it to keep its
 resolution time, while the last flop of a chain also drives the wire to its scan_out pin.
 
+The chains are flushed in simulation on every routed netlist. In rev B, whose sticky register
+(section 15.2) has a D input that is no longer constant, five single captures are also
+simulated on the routed netlist: set, clear, keep, keep on a write without bit 1, and a set in
+the cycle of a clear. Each shifts in the conditions, pulses clk once with scan_en low and
+scan_mode high, and shifts out, and the sticky bit and its two neighbours on each side of chain
+4 must hold the values that the netlist's gates give. Rev A's netlist, whose D input is tied
+low, must fail the four cases in which the bit is 1 after the capture.
+
 13 Floorplan
 ============
 
@@ -868,9 +876,9 @@ Rev A is built so that rev B only rewires spares:
 
 Rev B is one ECO script on rev A's routed database, which rewires spare cells only. No instance
 is added, moved or resized, the SRAMs are untouched, and a layer XOR of the two layouts is empty
-below Metal1. The RTL change is a patch applied to a copy of rev A's RTL. Rev B is proved
-equivalent to the patched RTL and is signed off against rev A's limits in a sign-off
-configuration of its own.
+below Metal1. The RTL change is a patch applied to a copy of rev A's RTL. Rev B is compared with
+the patched RTL as rev A is with its own (section 18) and is signed off against rev A's limits
+in a sign-off configuration of its own.
 
 15.5 ECO plan
 -------------
@@ -1073,3 +1081,33 @@ equal (commit f1e82f0), because the test +test=rounds_lowered saw more than four
 ROUNDS was lowered during an event. Rev B changes the frozen RTL only through a patch that is applied to a
 copy.
 
+18 Equivalence
+==============
+
+Each revision's routed netlist is compared with its RTL in three steps, two of them made by the
+sign-off command and one by the project. Every step holds scan_en at 0, so the scan muxes pass
+their functional input, and none compares the eight scan_out bits, which scan stitching rewires.
+Scan shift and capture are checked by simulation instead (section 12.5). The steps and their
+results in run R09, the same for both revisions except where noted, are given in the following
+table.
+
+==================== ======================== ================================================
+Step                 Compares                 Result
+==================== ======================== ================================================
+netlist to netlist   routed netlist against   proved: 60 of 60 outputs, the next state, clock
+(sign-off)           the synthesized one      and reset of 4,003 of 4,003 registers, 2,848 of
+                                              2,848 macro inputs
+RTL to netlist       routed netlist against   not a full proof: 60 of 60 outputs proved, the
+(sign-off)           the RTL                  next state of 3,867 of 4,003 registers proved
+                                              (3,869 in rev B), and 136 of 14,917 compare
+                                              points (134 in rev B), the lanes' extrapolation
+                                              (s1_extrapolated_x), rest on 64 random runs of
+                                              20,000 cycles with no difference
+RTL to netlist       routed netlist against   proved: a checked certificate, registers not
+(project)            the RTL                  paired one to one, 11 macros compared at their
+                                              pins, glitches on clocks and resets not looked
+                                              for
+==================== ======================== ================================================
+
+For rev B, the RTL is rev A's with the rev B patch applied, and the synthesized netlist of the
+first step is the synthesis of that patched RTL.
