@@ -133,14 +133,15 @@ sim-held-bad: $(VERILATOR_BIN)
 RACES_BAD_CASE := tests/cases/races_shifted.txt
 
 .PHONY: sim-races-bad
-sim-races-bad: $(VERILATOR_BIN)
+sim-races-bad: $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)/logs
-	@$(VERILATOR_BIN) +test=races +case=$(RACES_BAD_CASE) +period_ns=$(PERIOD_NS) \
-	    > $(SIM_DIR)/logs/verilator_races_bad.log 2>&1 || true
-	@grep -o "coincidence missed: .*" $(SIM_DIR)/logs/verilator_races_bad.log || true
+	@poppy sim -f $(SIM_DIR)/files.f --top sma_tb --timescale 1ns/1ps \
+	    --cache $(SIM_DIR)/poppy --threads $(SIM_THREADS) +test=races +case=$(RACES_BAD_CASE) +period_ns=$(PERIOD_NS) \
+	    > $(SIM_DIR)/logs/poppy_races_bad.log 2>&1 || true
+	@grep -o "coincidence missed: .*" $(SIM_DIR)/logs/poppy_races_bad.log || true
 	@races=$$(awk '$$1 == "ALIGN" { print "race", $$2 } $$1 == "SPLIT" || $$1 == "WITHIN" { print "group", $$2 }' \
 	    $(RACES_BAD_CASE) | sort -u | wc -l); \
-	missed=$$(grep -c "coincidence missed: " $(SIM_DIR)/logs/verilator_races_bad.log); \
-	verdict=$$(grep -v "^- " $(SIM_DIR)/logs/verilator_races_bad.log | tail -1); \
-	echo "sim-races-bad: $$missed of $$races races missed their coincidence, $$verdict"; \
+	missed=$$(grep -c "coincidence missed: " $(SIM_DIR)/logs/poppy_races_bad.log); \
+	verdict=$$(grep -x "BENCH PASS\|BENCH FAIL" $(SIM_DIR)/logs/poppy_races_bad.log | tail -1); \
+	echo "sim-races-bad: $$missed of $$races races missed their coincidence, $${verdict:-no verdict}"; \
 	test "$$verdict" = "BENCH FAIL" && test $$races -gt 0 && test $$missed -eq $$races
