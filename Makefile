@@ -240,3 +240,89 @@ ci-revb: $(REVB_DIR)/design.json
 
 ci-equiv: $(PLACE_NETLIST)
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)
+
+# ----------------------------------------------------------------
+# Fill and density
+# ----------------------------------------------------------------
+
+# The block fills Metal1 to Metal5 with the router's density_fill and
+# Activ with KLayout, in a copy of each revision's GDS. TopMetal1 and
+# TopMetal2 are the chip top's. Fill reads the layout that the flow
+# last wrote and never starts the flow, so the DEF and GDS are stamped
+# inputs and not prerequisites.
+FILL_DIR     := build/fill
+FILL_CPUS    ?= 12-14
+FILL_THREADS ?= 3
+FILL_PIN     := taskset -c $(FILL_CPUS)
+FILL_PYTHON  := $(FILL_PIN) $(or $(PYTHON_EXE),python3)
+FILL_PNR     := $(FILL_PIN) $(PNR) -exit -no_init -threads $(FILL_THREADS)
+FILL_STAMP    = @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FILL_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_RULES   := $(FILL_KIT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+                $(FILL_KIT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+
+# Revision folder, its layout and its sign-off configuration
+FILL_DEF_reva    := $(FINAL_DEF)
+FILL_GDS_reva    := $(FINAL_GDS)
+FILL_CONFIG_reva := signoff/sma_fill.toml
+FILL_DEF_revb    := $(REVB_DEF)
+FILL_GDS_revb    := $(REVB_GDS)
+FILL_CONFIG_revb := signoff/sma_revb_fill.toml
+
+.PRECIOUS: $(FILL_DIR)/%/inputs.sha256
+$(FILL_DIR)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/fill.py flow/fill.tcl flow/settings.tcl $(FILL_RULES) $(FILL_DEF_$*) $(FILL_GDS_$*) && \
+	   $(PNR) -version; } > $@.new || { rm -f $@.new; exit 1; }
+	$(FILL_STAMP)
+
+# The filled copy is kept only if its own check passes.
+$(FILL_DIR)/%/sma_filled.gds: $(FILL_DIR)/%/inputs.sha256
+	@rm -f $@
+	@echo "fill $*: $(FILL_GDS_$*)"
+	@$(FILL_PYTHON) flow/fill.py rules $(@D)/metal_rules.json > /dev/null
+	@FILL_DEF=$(FILL_DEF_$*) FILL_RULES=$(@D)/metal_rules.json FILL_OUT=$(@D)/metal_fill.def \
+	    $(FILL_PNR) flow/fill.tcl > $(@D)/metal.log 2>&1 || { tail -20 $(@D)/metal.log; exit 1; }
+	@$(FILL_PYTHON) flow/fill.py fill $(FILL_GDS_$*) $(@D)/metal_fill.def $@.new > $(@D)/fill.log 2>&1 || \
+	    { cat $(@D)/fill.log; rm -f $@.new; exit 1; }
+	@grep "^fill:" $(@D)/fill.log
+	@$(FILL_PYTHON) flow/fill.py check $@.new > $(@D)/check.log 2>&1; status=$$?; \
+	    grep "^fill check" $(@D)/check.log; \
+	    if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+
+.PHONY: fill fill-bad
+fill: $(FILL_DIR)/reva/sma_filled.gds $(FILL_DIR)/revb/sma_filled.gds
+
+# Metal2 fill over a memory and TopMetal1 fill in the core must both fail.
+fill-bad: $(FILL_DIR)/reva/sma_filled.gds
+	@mkdir -p $(FILL_DIR)/bad
+	@$(FILL_PYTHON) flow/fill.py plant $< $(FILL_DIR)/bad/sma_planted.gds
+	@if $(FILL_PYTHON) flow/fill.py check $(FILL_DIR)/bad/sma_planted.gds > $(FILL_DIR)/bad/check.log 2>&1; then \
+	    echo "fill-bad: the check passed planted fill"; exit 1; fi
+	@grep "FAIL" $(FILL_DIR)/bad/check.log
+	@grep -q "Metal2 fill over a memory" $(FILL_DIR)/bad/check.log && grep -q "TopMetal1 fill" $(FILL_DIR)/bad/check.log
+
+# The kit's density rules with the rest of its deck, on each filled
+# copy in turn (35 to 50 minutes each), and on rev A's unfilled GDS.
+# The four global minimums that only the whole chip can meet are listed
+# in signoff/pending, so a filled copy ends OPEN and the unfilled GDS
+# fails.
+DENSITY_RUN = $(FILL_PIN) signoff run $(1) --only drc -j $(FILL_THREADS) --out $(FILL_DIR)/$(2) $(3) \
+                  > $(FILL_DIR)/$(2).log 2>&1; status=$$?; \
+              grep "^SIGNOFF" $(FILL_DIR)/$(2).log; \
+              $(FILL_PYTHON) flow/fill.py density $(FILL_DIR)/$(2)/drc || status=1
+
+.PHONY: density density-unfilled
+density: fill
+	@failed=""; \
+	for revision in reva revb; do \
+	    config=$(FILL_CONFIG_reva); test $$revision = revb && config=$(FILL_CONFIG_revb); \
+	    $(call DENSITY_RUN,$$config,so-$$revision); test $$status -eq 0 || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "density: failed:$$failed"; exit 1; fi
+
+density-unfilled:
+	@test -f $(FINAL_GDS) || { echo "density-unfilled: $(FINAL_GDS) is not built"; exit 1; }
+	@mkdir -p $(FILL_DIR)
+	@$(call DENSITY_RUN,$(FILL_CONFIG_reva),so-unfilled,-D gds=$(FINAL_GDS)); exit $$status

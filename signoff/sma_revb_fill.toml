@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------
+# sma_revb_fill.toml: rev B with metal fill and density rules
+# ----------------------------------------------------------------
+
+# Rev B's configuration with the filled GDS and the kit's density rules
+include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_common.toml"]
+design  = "build/revb/design.json"
+
+# ----------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------
+
+[vars]
+flow = "build/flow"
+gds  = "build/fill/revb/sma_filled.gds"
+
+[files]
+synth = "build/revb/synth/sma.v"
+def   = "$flow/sma_revb.def"
+gds   = "$gds"
+
+# ----------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------
+
+[frozen]
+start  = "$flow/sma_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "rev B rewires spare cells of rev A's routed database by metal alone; the grid's straps stay"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# ----------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------
+
+[decks]
+density = true
