@@ -74,16 +74,24 @@ clk and ring_clk are asynchronous in both modes, and the chip top must not assum
 them. If the chip top derives ring_clk by dividing a faster clock, it delivers the divided clock
 itself at the ring_clk pin, and the ring ports count from that pin. The latency and skew are
 taken from the routed block and entered here at each hand-off. The figures below are those of
-release 1.0 (run R08), the same for rev A and rev B. The latency is the sign-off command's mean arrival at the registers, and
-the skew is the spread of register arrivals at the slow corner that the project's clock-skew
-script measures. The clocks are given in the following table.
+release 1.0.1 (run R09), the same for rev A and rev B and unchanged from release 1.0. The latency
+is the sign-off command's mean arrival at the registers. The skew is the spread of register
+arrivals at the slow corner that the project's clock-skew script measures on the layout flow's
+maximum-RC SPEF; release 1.0 gave 0.325 ns for clk, read on the nominal SPEF. The clocks are
+given in the following table.
 
 ========== =========== ============ ============== ============== ==========
 Clock      func (ns)   shift (ns)   Latency slow   Latency fast   Skew slow
 ========== =========== ============ ============== ============== ==========
-clk        7.142       40           1.373 ns       0.581 ns       0.325 ns
-ring_clk   50          40           0.676 ns       0.302 ns       0.019 ns
+clk        7.142       40           1.373 ns       0.581 ns       0.369 ns
+ring_clk   50          40           0.676 ns       0.302 ns       0.017 ns
 ========== =========== ============ ============== ============== ==========
+
+The late registers of clk sit in the west tower, where three tree nets with sinks on both sides
+of u_up_list1 route round its east end. Registers there arrive up to 0.28 ns after the mean,
+and ports on the west edge (up_*) are registered on that branch. The views' setup and hold
+arcs at those ports contain the branch's own latency, so the chip top needs no margin of its
+own for it.
 
 4 Power
 =======
@@ -150,15 +158,15 @@ interface specification, sections 3 and 4.
 ---------
 
 Views are made for each revision from its routed layout, rev A's from the final layout and rev B's
-from the layout of the metal-only change, once that exists. Each revision has a folder of its own
-(reva and revb) with the views in the following table.
+from the layout of the metal-only change. Each revision has a folder of its own (reva and revb)
+with the views in the following table.
 
 ==================== ===========================================================================
 View                 Contents
 ==================== ===========================================================================
 GDS                  layout of the block
 LEF                  abstract with the outline, pins and obstructions
-Liberty              timing view for each corner (slow, typical and fast), mode func
+Liberty              timing view for each mode (func and shift) and corner (slow, typical, fast)
 SPEF                 extracted parasitics for each corner
 netlist              gate-level Verilog of the routed block, scan included, fill cells left out
 SDC                  constraints of the modes func and shift, with the file that both source
@@ -168,37 +176,76 @@ sign-off record      verdict and main figures of the revision's sign-off, with t
 checksums            SHA-256 of every view
 ==================== ===========================================================================
 
+The Liberty files are named by mode and corner as given in the following table. Each holds the
+one cell sma, in a library of the file's own name, and is timed with the SPEF of its row.
+
+======== ================== ==================== ===============
+Corner   Mode func          Mode shift           Parasitics
+======== ================== ==================== ===============
+slow     sma_slow.lib       sma_shift_slow.lib   sma_slow.spef
+typical  sma_typ.lib        sma_shift_typ.lib    sma_typ.spef
+fast     sma_fast.lib       sma_shift_fast.lib   sma_fast.spef
+======== ================== ==================== ===============
+
 The corners of the views are given in the following table.
 
-======== ======================= ============== ==================== ===================
-Corner   Standard cells          SRAMs          Extraction rules     SPEF scale (C, R)
-======== ======================= ============== ==================== ===================
-slow     1.08 V, 125 C           1.08 V, 125 C  maximum RC           1.1350, 1.1705
-typical  1.20 V, 25 C            1.20 V, 25 C   nominal RC           1.0, 1.0
-fast     1.32 V, -40 C           1.32 V, -55 C  minimum RC           0.8685, 0.8295
-======== ======================= ============== ==================== ===================
+======== ======================= ============== ==============================
+Corner   Standard cells          SRAMs          SPEF scale (C, R)
+======== ======================= ============== ==============================
+slow     1.08 V, 125 C           1.08 V, 125 C  1.1350, 1.1705
+typical  1.20 V, 25 C            1.20 V, 25 C   1.0, 1.0
+fast     1.32 V, -40 C           1.32 V, -55 C  0.8685, 0.8295
+======== ======================= ============== ==============================
 
 8.2 Parasitics
 --------------
 
-The routed layout is extracted once with the PDK's nominal rules, after the resistance of every
-cut layer is set to the technology LEF's value (20 ohm for Via1 to Via4, 22 ohm for Cont, 4 ohm
-for TopVia1 and 2.2 ohm for TopVia2). Each corner's SPEF is that file with the capacitance and
-resistance units of its header scaled. The scales are the mean ratios of the PDK's maximum (slow)
-or minimum (fast) rule set to the nominal one over Metal2 to Metal5, and are given in section 8.1.
-The layout flow scales its corners' SPEF files in the same way.
+The SPEF files handed off come from one extraction of the routed layout with the nominal rule
+set that the layout flow and sign-off use. Each corner's file is that extraction with the
+capacitance and resistance units of its header scaled by the mean ratio of the PDK's maximum
+(slow) or minimum (fast) rule set to its nominal one over Metal2 to Metal5, with the scales of
+section 8.1. Every cut layer takes the technology LEF's resistance (20 ohm for Via1 to Via4,
+22 ohm for Cont, 4 ohm for TopVia1 and 2.2 ohm for TopVia2). Sign-off extracts with the same
+rule set and scales capacitance alone (1.12 and 0.88), so the handed-off files are the
+pessimistic side at the slow corner.
+
+The PDK also has minimum, nominal and maximum rule sets of its own, and each corner was extracted
+with its own set in run R09. Those sets give about 2.5 times the capacitance of the rule set
+above (753 pF against 296 pF at the slow corner for rev A), almost all of it coupling. The
+block then misses setup at the slow corner by up to 4.9 ns, and the views built on them fail
+their check at eight outputs (section 8.5). Which rule set is nearer the silicon was not
+settled, so the scaled files stay the hand-off and the item is open. The views can be built on
+the PDK's sets as a trial, and the listing handed off with the views names the source of its
+SPEF files.
 
 8.3 Timing views
 ----------------
 
-Each corner's Liberty view is written in a session of its own, with only that corner's cell and
-SRAM libraries and that corner's SPEF loaded, so that no figure of another corner can enter it. The
-session reads the constraints of mode func without their driving cell, because the driver's delay
-would otherwise be counted into every arc of the view.
+Each view is written in a session of its own, with only its corner's cell and SRAM libraries and
+its corner's SPEF loaded, so that no figure of another corner can enter it. The session reads the
+constraints of the view's mode without their driving cell, because the driver's delay would
+otherwise be counted into every arc.
+
+The router, which writes the views, by default times the inputs of a gate that carry one signal
+(a select and its complement, for example) as switching together, and the sign-off timer times
+them one by one. The views are written with that setting off, so that they reproduce the block as
+it was signed off (section 8.6).
 
 The setup and hold values at the inputs already contain the block's derates (0.95 early and 1.05
 late on cell and net delays). The clock-to-output arcs are written without derates, and the chip
 top must apply the same cell derates to them. The views carry no clock uncertainty.
+
+Both modes have the same data arcs. They differ at the resets, because in shift scan_mode
+bypasses the synchronizers. The reset arcs of each mode are given in the following table. The
+views carry them as setup and hold arcs without the constraints' 7.0 ns bound, which the chip top
+must apply to the reset ports itself.
+
+=========== ========================= =========================
+Reset       func                      shift
+=========== ========================= =========================
+rst_n       clk                       clk and ring_clk
+ring_rst_n  ring_clk                  ring_clk
+=========== ========================= =========================
 
 8.4 Checks
 ----------
@@ -213,55 +260,106 @@ abstract            the outline differs from the die, a pin lies off its planned
                     a layer above Metal5, a layer from Metal1 to TopMetal1 is not blocked, or
                     pins and netlist ports differ
 Liberty             a view has other pins than the netlist, a port lacks its arcs or has a
-                    combinational arc, a view states another corner's voltage or temperature,
-                    or clock-to-output times are not ordered slow, typical, fast
-view against block  a figure of a view differs from the block's own at that corner by more
-                    than 20 ps, or exists on one side only
+                    combinational arc, a test pin has arcs, a reset has arcs from other clocks
+                    than its mode's, a library is not named as its file, a view states another
+                    corner's voltage or temperature, or the clock-to-output times of a mode are
+                    not ordered slow, typical, fast
+view against block  a figure of a view differs from the block's own in the same mode and at the
+                    same corner by more than 20 ps, or exists on one side only
 pins                rev B's abstract has other pin names, directions, layers or shapes than
                     rev A's, or another outline
 sign-off            the sign-off verdict is not PASS, or the sign-off read another DEF or GDS
                     than the one handed off
 =================== ===========================================================================
 
-The view against block check times every data port at each corner twice, once through the view
-and once through the routed netlist with that corner's SPEF. It compares the setup and hold
-requirements at each input, and the late and early clock-to-output times at each output, for each
-clock that times the port. Both sides are timed with the derates of section 8.3, propagated
-clocks, ports at the clock edge, no driving cell, 20 fF on each output and no clock uncertainty.
-The resets are not compared, because they are bounded by a maximum delay rather than timed to a
-clock, and neither are scan_en and scan_mode, which mode func holds low.
+The view against block check times every data port and reset of each view twice, once through
+the view and once through the routed netlist with the same SPEF. It compares the setup and hold
+requirements at each input (recovery and removal at a reset), and the late and early
+clock-to-output times at each output, for each clock that times the port. Both sides hold
+scan_en and scan_mode at the mode's value (low in func, high in shift) and are timed with the
+derates of section 8.3, propagated clocks, ports at the clock edge, no driving cell, 20 fF on
+each output and no clock uncertainty. A mode compares 372 figures (func) or 374 (shift) of 118
+inputs and 68 outputs at each corner.
 
 The tolerance of 20 ps is 0.3% of the clk period and below the 50 ps hold uncertainty of the
 constraints. It covers the interpolation in the view's tables and the different delay
-calculations of the two timing sessions, which stayed within 9 ps on rev A. A view built from the
-wrong corner fails clearly: the fast view timed against the slow block differed by up to 3.0 ns,
-and a fast view written from the slow SPEF by up to 0.22 ns, at 320 of 368 figures.
+calculations of the two timing sessions. Views built from the wrong input fail clearly, as the
+following table gives for rev A's views on the scaled SPEF of section 8.2.
+
+============================================= ========== ====================================
+Wrong input                                   Faults     Largest difference
+============================================= ========== ====================================
+fast view checked against the slow block      356 of 372 3.53 ns (setup at ring_in_frame)
+fast view written from the slow SPEF          356 of 372 0.24 ns (late at scan_out[2])
+func view checked against the block in shift  4 of 372   4.47 ns (recovery at rst_n)
+slow view written with joint switching on     1 of 372   39 ps (hold at up_valid)
+============================================= ========== ====================================
 
 8.5 Results
 -----------
 
-The largest differences between views and block are given in the following table, for the
-views of release 1.0 (run R08), rev A first and rev B second. Each corner compares 368 figures
-of 116 inputs and 68 outputs.
+The views of run R09 were built from both sources of parasitics and checked. The largest
+differences between view and block on the layout flow's scaled SPEF are given in the following
+table, rev A first and rev B second. Every view passes.
 
-======== ============= ============= ================== ==================
-Corner   Setup (ps)    Hold (ps)     Late output (ps)   Early output (ps)
-======== ============= ============= ================== ==================
-slow     +1.4, +1.4    +39.2, +39.3  +1.8, +1.9         -1.5, -1.6
-typical  +1.2, +1.2    +5.2, +5.1    -2.5, -2.5         -1.2, -1.1
-fast     +0.6, +0.5    +1.9, +1.9    -1.6, -1.5         -1.1, -1.0
-======== ============= ============= ================== ==================
+============== ============ ============ ================== ==================
+Mode, corner   Setup (ps)   Hold (ps)    Late output (ps)   Early output (ps)
+============== ============ ============ ================== ==================
+func, slow     +1.4, +1.4   +1.2, +1.1   +1.8, +1.9         -1.5, -1.6
+func, typical  +1.2, +1.2   -0.6, -0.6   -2.5, -2.5         -1.2, -1.1
+func, fast     +0.6, +0.5   -0.4, -0.4   -1.6, -1.5         -1.1, -1.0
+shift, slow    +1.4, +1.4   +1.2, +1.1   +1.8, +1.8         -1.5, -1.6
+shift, typical +1.2, +1.2   -2.8, -2.8   -2.5, -2.5         -1.2, -1.1
+shift, fast    +0.6, +0.5   -1.5, -1.5   -1.5, -1.6         -1.1, -1.0
+============== ============ ============ ================== ==================
 
-Every figure lies within the 20 ps tolerance but one: at the slow corner the view asks 39 ps
-more hold at up_valid than the block needs (640 ps against 601 ps), in both revisions, so the
-timing check of the slow views fails and is listed as open. The view is pessimistic there, which
-costs the chip top hold buffers but hides no miss. The cause was not traced. The abstracts, the
-Liberty checks, the sign-off verdicts (PASS for sma and sma_revb, on the DEF and GDS that were
-signed off) and the comparison of the two abstracts' pins (192 pins, 232 shapes, no difference)
-pass.
+The largest differences on the SPEF extracted per corner are given in the following table, in
+the same order. Setup and hold agree within 5 ps, but every view fails at the outputs.
 
-The views are of mode func only. In shift, the chip top times the block's ports with the budgets
-of the shift constraints.
+============== ============ ============ ================== ==================
+Mode, corner   Setup (ps)   Hold (ps)    Late output (ps)   Early output (ps)
+============== ============ ============ ================== ==================
+func, slow     +5.0, +5.0   -2.8, -3.0   -101.3, -101.3     -79.1, -79.1
+func, typical  +3.1, +3.2   +1.5, +1.5   -66.4, -66.5       -50.4, -50.4
+func, fast     +2.1, +2.1   -1.0, -1.1   -43.3, -43.2       -34.8, -34.7
+shift, slow    +5.0, +5.0   -2.8, -3.0   -101.2, -101.2     -79.0, -79.1
+shift, typical +3.1, +3.2   -2.8, -2.8   -66.4, -66.4       -50.4, -50.4
+shift, fast    +2.1, +2.1   -1.4, -1.4   -43.3, -43.2       -34.8, -34.7
+============== ============ ============ ================== ==================
+
+Where the wire of an output port alone loads its driver close to or beyond its maximum
+capacitance (0.42 pF at ring_out_data[6] against 0.30 pF for its sg13g2_buf_1), the router writes
+that output's clock-to-output arc without a load index, timed at no outside load. The view then
+ignores the 20 fF that the block is timed with and is optimistic by up to 101 ps at the slow
+corner (late at ring_out_data[6]). At the slow corner the check fails at ring_out_frame,
+ring_out_data[3], ring_out_data[5] to ring_out_data[7], scan_out[4], scan_out[5] and
+scan_out[7]. These outputs are within 3 ps on the scaled SPEF, where their wires stay well below
+the drivers' limits. On the extracted SPEF the block itself breaks the maximum capacitance of many
+drivers that pass sign-off, because that SPEF holds about 2.5 times the capacitance of sign-off's
+own extraction. The hand-off fails on the extracted views until the two extractions are
+reconciled.
+
+The abstracts, the Liberty checks, the sign-off verdicts (PASS for sma and sma_revb, on the DEF
+and GDS that were signed off) and the comparison of the two abstracts' pins (192 pins, 232
+shapes, no difference) pass with either source.
+
+8.6 Hold at up_valid
+--------------------
+
+The views of release 1.0 (run R08) asked 39 ps more hold at up_valid than the block at the slow
+corner (640 ps against 601 ps) in both revisions, and 5 ps more at the typical corner. The 640 ps
+is the falling input. Its path runs through u_up_writer.u_skid._480_, an inverter with eight
+loads, into the B2 input of the sg13g2_a22oi_1 u_up_writer.u_skid._574_, whose A1 input carries
+the complement of the same signal, and on to skid_data[40]. The router times A1 and B2 as
+switching together, which takes 35 ps off the gate's rising delay and shortens the next
+inverter's input slew. The sign-off timer times them one by one and needs 598 ps at the falling
+input. The input slew (0 ns), clock slew, clock latency (within 1 ps), derates and SPEF were the
+same on both sides, the path meets no clock gate, and its input buffer (input111) has the same
+delay on both sides.
+
+The views are now written with joint switching off. Hold at up_valid from the slow views is then
+599 ps (falling) and 601 ps (rising), within 1 ps of the block, and the view is neither
+pessimistic nor optimistic there.
 
 9 Rev B
 =======
@@ -286,3 +384,131 @@ ports, pins, clocks      --                                           unchanged
 Rev B's timing views are built from its own layout and parasitics and differ from rev A's only
 where the new wires pass. A chip top built with rev A's views is timed again with rev B's.
 
+
+10 Fill and density
+===================
+
+10.1 Fill
+---------
+
+The block's GDS as signed off carries no fill. A filled copy of each revision is made from it
+for the chip top (``make fill``, which writes ``build/fill/reva/sma_filled.gds`` and
+``build/fill/revb/sma_filled.gds``). The fill is drawn on the kit's filler datatype 22 as plain
+shapes in the top cell ``sma``, inside the core. No cell is added, and the layout still matches
+its database. The router's ``density_fill`` places the metal fill in a copy of the routed
+database. KLayout places the Activ fill, because the technology LEF has no Activ layer for the
+router to fill. The kit's filler script fills only inside a seal ring, and the block has none.
+On rev A it ran for 19 minutes and wrote a copy without a single fill shape.
+
+The fill of each layer over the block is given in the following table.
+
+================ ============ ====================================================================
+Layer            Filled by    Fill over the block
+================ ============ ====================================================================
+Activ            block        outside every cell and memory
+GatPoly          none         not needed, the block alone has 18.98% against a minimum of 15%
+Metal1 to Metal4 block        everywhere in the core except over the memories
+Metal5           block        everywhere in the core, over the memories too
+TopMetal1        chip top     between the supply straps, at least 3.0 um from them
+TopMetal2        chip top     free
+================ ============ ====================================================================
+
+The chip top must place no fill from Activ to Metal5 inside the block's outline. Its TopMetal1
+fill must stay 3.0 um (TM1Fil.c) from the block's TopMetal1 straps, which are also the block's
+supply pins. The straps are 2.20 um wide. 41 of them run over the core's height (y = 11.12 um to
+about 1,040 um) on a pitch of 37.80 um, the first one from x = 27.86 um, so each gap between them
+is 35.60 um wide and 29.60 um of it can be filled. A short strap from x = 732.42 um, which runs
+from y = 10.71 um to 87.57 um, splits one gap into 21.96 um and 11.44 um.
+
+The fill keeps out of the memories on Activ to Metal4, which they draw themselves and which
+their LEF views obstruct. Metal5 fill crosses them between the memory straps, where the LEF views
+leave Metal5 free. The die margins get no fill, and the chip top's wires to the pins meet none at
+the block's edge.
+
+The hand-off views of section 8 carry the GDS as signed off, without fill.
+
+10.2 Fill rules
+---------------
+
+The fill keeps to the kit's rule values, which are read from the kit's rule files at each run.
+The values used are given in the following table.
+
+========================= ========================= =================================================
+Rule                      Value                     Use
+========================= ========================= =================================================
+MFil.c                    0.42 um                   metal fill to any shape on the same layer
+MFil.b                    0.60 um                   metal fill to metal fill
+MFil size                 5.0 x 2.0 um              first metal tile
+MFil.a1                   2.0 um                    side of the square second metal tile
+MFil.a2                   5.0 um                    largest width of a metal fill shape
+AFil size, space, offset  3.4 x 3.4 um, 1.6, 2.5 um Activ tile, gap and row offset
+AFil.c, AFil.d, AFil.e    1.1, 1.0, 1.0 um          Activ fill to GatPoly and Cont, NWell and TRANS,
+                                                    applied as 1.1 um from every cell outline
+========================= ========================= =================================================
+
+The router places the 5.0 x 2.0 um tiles first and the 2.0 um squares in the gaps that remain. The
+squares add about 30% to the Metal2 fill of rev A (134,040 um2 against 103,260 um2 with the larger
+tile alone), because the routing leaves few gaps that are wide enough for the larger tile.
+
+The kit's density rules are given in the following table. The windows are 800 x 800 um, stepped
+by 400 um, and on this die the deck places six of them, at x = 0, 400 and 770.62 um and at
+y = 0 and 247.08 um.
+
+==================== ==================== ============ ========= =========
+Rules                Layers               Area         Minimum   Maximum
+==================== ==================== ============ ========= =========
+AFil.g, AFil.g1      Activ                whole die    35%       55%
+AFil.g2, AFil.g3     Activ                window       25%       65%
+GFil.g               GatPoly              whole die    15%       --
+Mn.j, Mn.k           Metal1 to Metal5     whole die    35%       60%
+MnFil.h, MnFil.k     Metal1 to Metal5     window       25%       75%
+TMn.c, TMn.d         TopMetal1, TopMetal2 whole die    25%       70%
+==================== ==================== ============ ========= =========
+
+10.3 Results
+------------
+
+The kit's density rules were run in run R09 on both filled copies and on rev A's unfilled GDS, by
+the sign-off command's DRC check with density turned on (``make density`` and
+``make density-unfilled``, with ``signoff/sma_fill.toml`` and ``signoff/sma_revb_fill.toml``).
+The density of each layer over the whole die is given in the following table.
+
+========== ================ ================ ================
+Layer      Rev A unfilled   Rev A filled     Rev B filled
+========== ================ ================ ================
+Activ      34.59%           36.01%           36.01%
+GatPoly    18.98%           18.98%           18.98%
+Metal1     31.47%           41.10%           41.10%
+Metal2     20.27%           28.42%           28.42%
+Metal3     24.19%           31.40%           31.39%
+Metal4     23.58%           39.37%           39.33%
+Metal5     18.82%           47.24%           47.21%
+TopMetal1  5.65%            5.65%            5.65%
+TopMetal2  0.00%            0.00%            0.00%
+========== ================ ================ ================
+
+Without fill, 28 density items fail. They are the global minimum on Activ and on Metal1 to
+Metal5, the window minimum in 20 of the 30 metal windows (6 on Metal2, 4 on Metal3, 4 on Metal4
+and 6 on Metal5, the lowest at 16.69% on Metal5 in the window with its lower left corner at
+(770.62, 247.08) um), and the global minimum on TopMetal1 and TopMetal2.
+
+With fill, every window of every layer lies within its minimum and maximum, and no maximum is
+exceeded anywhere. The rest of the deck, 862 rules with the fill rules among them, finds nothing
+in either revision. The four global minimums in the following table still fail. These rules judge
+the whole chip, and the chip top must make up the missing area with fill outside the block, and
+on TopMetal1 and TopMetal2 also over it. The missing area is the deck's figure for the block's
+outline.
+
+======== ========== ========== ========== ================== ==================
+Rule     Layer      Rev A      Rev B      Missing, rev A     Missing, rev B
+======== ========== ========== ========== ================== ==================
+M2.j     Metal2     28.42%     28.42%     108,143 um2        108,138 um2
+M3.j     Metal3     31.40%     31.39%     59,263 um2         59,354 um2
+TM1.c    TopMetal1  5.65%      5.65%      318,191 um2        318,191 um2
+TM2.c    TopMetal2  0.00%      0.00%      411,141 um2        411,141 um2
+======== ========== ========== ========== ================== ==================
+
+The sign-off parasitics and timing of both revisions were extracted without fill, because the
+fill is not in the database. The coupling that the metal fill adds to the signal wires at 0.42 um
+has not been timed. LVS was not run on the filled copies. The chip's density windows will lie
+elsewhere than the block's six, and the block's density at other window positions was not checked.
