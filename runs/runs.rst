@@ -27,13 +27,14 @@ R05 outline at 56% utilization     route      +0.784       0        +0.068   1,3
 R06 RTL freeze sign-off            sign-off   +0.720       0        +0.073   1,306     0     505,323
 R07 closure of rev A               slack      +0.569       0        +0.050   36        0     510,610
 R08 rev B and release 1.0          sign-off   +0.569       0        +0.050   36        0     510,610
+R09 release 1.0.1                  sign-off   +0.569       0        +0.050   36        0     510,610
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
 overflow comes from a trial global route after placement. From R07 on, the flow times the slow
 corner with the kit's maximum RC and the fast corner with its minimum, so its slack reads lower
-than before for the same layout. R08's row is rev A's. Rev B's layout has the same cells, and
-the flow reads the same slack on it.
+than before for the same layout. R08's and R09's rows are rev A's. Rev B's layout has the same
+cells, and the flow reads the same slack on it. R09 rebuilt R08's layouts unchanged.
 
 2 Records
 =========
@@ -41,7 +42,7 @@ the flow reads the same slack on it.
 Each run has a record in this folder, under its number: R01 First synthesis and the lane
 count, R02 Trial placement, R03 First routed layout and sign-off, R04 Sign-off setup miss and
 repair margin, R05 Outline at 56% utilization, R06 Sign-off at RTL freeze, R07 Closure of rev A,
-and R08 Rev B and release 1.0. The picture of the routed layout of R07 and R08
+R08 Rev B and release 1.0, and R09 Release 1.0.1. The picture of the routed layout of R07 and R08
 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map (``sma_congestion.png``)
 by ``make congestion-picture``, and the sign-off command's recorded figures of both revisions
 (``signoff.csv``) were written by its ``--record`` option in run R08.
