@@ -299,11 +299,20 @@ and Metal3 (108,143 and 59,263 um2 for rev A), and on TopMetal1 and TopMetal2 ov
 were listed in signoff/pending after the runs, so that a filled copy now ends OPEN; the runs were
 not repeated with the rows in place.
 
-9 Not run
+9 Release
 =========
 
-``signoff run --release`` was not run on R09: the layouts and every sign-off figure are those of
-R08, where it passed on both revisions. Neither sign-off nor LVS ran on the filled GDS, and the
+``signoff run --release`` then ran on both configurations in the checkout of section 1, brought
+to commit 42e65cb, one after the other. It leaves out the PDK's extra DRC rules for a block of
+over 10,000 cells, which it notes. It took 12 min 15 s and 11 min 44 s and ended as follows::
+
+    SIGNOFF PASS sma: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sma_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+10 Not run
+==========
+
+Neither sign-off nor LVS ran on the filled GDS, and the
 fill's coupling was not timed. The extraction with the PDK's own rule sets was not compared with a
 measured or field-solver reference. The clock analysis could not look at R06's tree, whose
 layout no longer exists, and did not count the hold buffers that the skew made the flow insert.
@@ -312,4 +321,5 @@ port checks.
 
 ``make ci`` passed all ten steps from a fresh clone of commit 97ecfc4 with an empty HOME, in
 22 min 22 s on the shared machine, 18.6 min of it in the equivalence proof of the placed netlist,
-which took 39 s when run again alone.
+which took 39 s when run again alone. From a fresh clone of commit 42e65cb it passed all ten in
+4 min 36 s.
