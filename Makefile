@@ -306,8 +306,8 @@ fill-bad: $(FILL_DIR)/reva/sma_filled.gds
 # The kit's density rules with the rest of its deck, on each filled
 # copy in turn (35 to 50 minutes each), and on rev A's unfilled GDS.
 # The four global minimums that only the whole chip can meet are listed
-# in signoff/pending, so a filled copy ends OPEN and the unfilled GDS
-# fails.
+# in signoff/pending, so the DRC check of a filled copy ends open and
+# that of the unfilled GDS fails.
 DENSITY_RUN = $(FILL_PIN) signoff run $(1) --only drc -j $(FILL_THREADS) --out $(FILL_DIR)/$(2) $(3) \
                   > $(FILL_DIR)/$(2).log 2>&1; status=$$?; \
               grep "^SIGNOFF" $(FILL_DIR)/$(2).log; \

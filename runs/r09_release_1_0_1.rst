@@ -296,8 +296,13 @@ exceeded, and the other 862 rules of the deck find nothing. The runs ended::
 
 These four rules judge the whole chip. The chip top makes up the area outside the block on Metal2
 and Metal3 (108,143 and 59,263 um2 for rev A), and on TopMetal1 and TopMetal2 over it too. They
-were listed in signoff/pending after the runs, so that a filled copy now ends OPEN; the runs were
-not repeated with the rows in place.
+were listed in signoff/pending after the runs. A repeat on rev A's filled copy with the rows in
+place (1,541 s) ended with the DRC check open on exactly those four and nothing else::
+
+    OPEN  drc          3 of 7 items passed, 1541 s
+    SIGNOFF PARTIAL sma_fill (not signed off): 0 passed; open: drc; not run: lock, design, ...
+
+Rev B's filled copy was not run again.
 
 9 Release
 =========
