@@ -16,13 +16,14 @@ PLACE_DEF     ?= $(FLOW_DIR)/sma_place.def
 PLACE_NETLIST ?= $(FLOW_DIR)/sma_place.v
 SCAN_CHAINS   := $(FLOW_DIR)/sma_scan_chains.tsv
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_CORNER_RC) $(wildcard constraints/*.sdc) \
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_CORNER_RC) $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC)) \
                /opt/signoff/sdc.tcl $(PLATFORM_DIR)/setRC.tcl \
                $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+FLOW_GRADE  ?=
 FLOW_TRIAL  ?=
-FLOW_COMMON += $(FLOW_TRIAL)
+FLOW_COMMON += $(FLOW_GRADE) $(FLOW_TRIAL)
 FLOW_ENV    := FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-               FLOW_CORNER_RC=$(FLOW_CORNER_RC) FLOW_TRIAL=$(FLOW_TRIAL)
+               FLOW_CORNER_RC=$(FLOW_CORNER_RC) FLOW_GRADE=$(FLOW_GRADE) FLOW_TRIAL=$(FLOW_TRIAL)
 PNR_RUN     := $(PNR) -exit -no_init -threads $(PNR_THREADS)
 
 # ----------------------------------------------------------------

@@ -9,7 +9,7 @@ THREADS ?= 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 SYNTH_SDC    := constraints/sma_func.sdc
-SYNTH_INPUTS := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl /opt/signoff/sdc.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) tools/synth.tcl /opt/signoff/sdc.tcl
 
 # The study of other lane counts keeps the main netlist apart.
 SYNTH_DIR     := build/synth$(if $(filter-out 2,$(LANES)),/lanes$(LANES))
@@ -36,7 +36,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	rm -rf $@ $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) \
+	DESIGN_DIR=$(CURDIR)/constraints gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
