@@ -118,10 +118,9 @@ set_output_delay {*}$ring_clock -min 0.0              $ring_scan_out
 # Resets
 # ----------------------------------------------------------------
 
-# Crossings and asynchronous inputs are bounded to 7.0 ns, below the
-# shorter period of every mode.
-set crossing_delay 7.0
-set reset_ports    [get_ports {rst_n ring_rst_n}]
+# Crossings and asynchronous inputs are bounded to the mode file's
+# crossing_delay, below the shorter period of every mode.
+set reset_ports [get_ports {rst_n ring_rst_n}]
 
 # In func rst_n and ring_rst_n clear only the two flops of their own
 # synchronizer, whose outputs stay timed for recovery and removal at
@@ -137,7 +136,7 @@ if {$test_value} {
 }
 
 # The reset pins are asynchronous to both clocks, so their paths to
-# those clears are bounded to 7.0 ns rather than timed to a clock.
+# those clears are bounded rather than timed to a clock.
 set_max_delay $crossing_delay -ignore_clock_latency -from $reset_ports -to $reset_ends
 
 # Removal from an asynchronous pin has no common edge to count from.

@@ -15,4 +15,7 @@ set north_delay 3.9
 set east_delay  2.9
 set ring_delay  20.0
 
+# Bound of crossings and asynchronous inputs (ns)
+set crossing_delay 7.0
+
 source [file join [file dirname [info script]] sma.sdc]

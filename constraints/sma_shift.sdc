@@ -14,4 +14,7 @@ set north_delay [expr {0.25 * $clk_period}]
 set east_delay  [expr {0.25 * $clk_period}]
 set ring_delay  [expr {0.25 * $ring_clk_period}]
 
+# Bound of crossings and asynchronous inputs (ns)
+set crossing_delay 7.0
+
 source [file join [file dirname [info script]] sma.sdc]

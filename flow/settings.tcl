@@ -236,6 +236,7 @@ set hold_margin     0.0
 # The resolver loop ends at the ownership memory's write port; rev B
 # needs 1.0 ns of its slack.
 set loop_endpoints  {u_owner_ram*/B_*}
+set loop_reserve    1.0
 set max_utilization 80
 set max_displacement 100
 
@@ -257,8 +258,12 @@ set utilization_tolerance 4.0
 # Trial settings
 # ----------------------------------------------------------------
 
-# A trial of the floorplan or of a setting names a file that sets
-# values anew; a trial runs in a folder of its own.
+# A speed grade names a file of its own settings, and a trial of the
+# floorplan or of a setting a file that sets values anew after it. Each
+# runs in a folder of its own.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)
+}
 if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
     source $::env(FLOW_TRIAL)
 }

@@ -4,11 +4,11 @@
 
 # Reads the layout named by CHECK_DEF at the slow corner, with the
 # constraints CHECK_SDC and the parasitics CHECK_SPEF, and holds the
-# worst setup slack into the ownership memory's write port to the rev B
-# reserve. The derates and uncertainty are the constraints' own.
+# worst setup slack into the ownership memory's write port to the
+# reserve of the settings (loop_reserve). The derates and uncertainty are the constraints' own.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set reserve_ns 1.0
+set reserve_ns $loop_reserve
 
 read_lef $tech_lef
 read_lef $cell_lef

@@ -2,7 +2,8 @@
 # sma.toml: sign-off configuration of sma
 # ----------------------------------------------------------------
 
-include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_common.toml"]
+include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_modes.toml",
+           "signoff/sma_common.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------

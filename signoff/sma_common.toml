@@ -1,18 +1,6 @@
 # ----------------------------------------------------------------
-# sma_common.toml: modes, macros, scan and crossings of both revisions
+# sma_common.toml: macros, scan and crossings of every level
 # ----------------------------------------------------------------
-
-# ----------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/sma_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sma_shift.sdc"]
 
 # ----------------------------------------------------------------
 # Macros

@@ -4,7 +4,8 @@
 
 # Rev A's configuration with the filled GDS and the kit's density rules.
 # The unfilled GDS is judged with -D gds=build/flow/sma_final.gds.
-include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_common.toml"]
+include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_modes.toml",
+           "signoff/sma_common.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------

@@ -4,7 +4,8 @@
 
 # Rev B is judged by rev A's limits, on the patched RTL and on the
 # database that the ECO stage writes from rev A's final one.
-include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_common.toml"]
+include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_modes.toml",
+           "signoff/sma_common.toml"]
 design  = "build/revb/design.json"
 
 # ----------------------------------------------------------------

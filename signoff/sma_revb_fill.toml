@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------
 
 # Rev B's configuration with the filled GDS and the kit's density rules
-include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_common.toml"]
+include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_modes.toml",
+           "signoff/sma_common.toml"]
 design  = "build/revb/design.json"
 
 # ----------------------------------------------------------------
