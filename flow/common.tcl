@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set build_dir  $::env(FLOW_BUILD)
+set flow_dir   [file dirname [info script]]
 set stage_start [clock milliseconds]
 set_thread_count $thread_count
 
@@ -123,6 +124,26 @@ proc check_constraints {} {
     tee -variable findings {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
     if {[string trim $findings] ne ""} {
         error "constraints: check_setup found gaps"
+    }
+}
+
+# ----------------------------------------------------------------
+# Stage hooks
+# ----------------------------------------------------------------
+
+# A grade's settings may name scripts of the flow folder that run at
+# fixed points of a stage (stage_hooks: point and file, in pairs).
+proc has_hook {point} {
+    if {![info exists ::stage_hooks]} {
+        return 0
+    }
+    return [expr {[lsearch -exact [dict keys $::stage_hooks] $point] >= 0}]
+}
+
+proc run_hook {point} {
+    if {[has_hook $point]} {
+        puts "hook $point: [dict get $::stage_hooks $point]"
+        uplevel #0 [list source [file join $::flow_dir [dict get $::stage_hooks $point]]]
     }
 }
 

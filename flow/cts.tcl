@@ -32,7 +32,11 @@ if {[info exists ::env(FLOW_CTS_OPTIONS)]} {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis {*}$clock_tree_options
+if {[has_hook clock_tree]} {
+    run_hook clock_tree
+} else {
+    clock_tree_synthesis {*}$clock_tree_options
+}
 report_cts -out_file $reports/cts_tree.txt
 
 # A clock of ten registers or fewer can be left without a tree, so that
@@ -97,6 +101,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement -max_displacement $max_displacement
+run_hook cts_repaired
 check_placement -verbose
 connect_supplies
 check_supplies

@@ -21,6 +21,7 @@ detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement -max_displacement $max_displacement
+run_hook place_repaired
 check_placement -verbose
 check_constraints
 

@@ -36,6 +36,7 @@ proc report_corners {label} {
 # Global route
 # ----------------------------------------------------------------
 
+run_hook route_start
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -80,6 +81,7 @@ connect_supplies
 
 estimate_parasitics -global_routing
 report_corners "global route repaired"
+run_hook route_repaired
 
 # ----------------------------------------------------------------
 # Antennas
