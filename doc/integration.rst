@@ -200,23 +200,24 @@ fast     1.32 V, -40 C           1.32 V, -55 C  0.8685, 0.8295
 8.2 Parasitics
 --------------
 
-The SPEF files handed off come from one extraction of the routed layout with the nominal rule
-set that the layout flow and sign-off use. Each corner's file is that extraction with the
-capacitance and resistance units of its header scaled by the mean ratio of the PDK's maximum
-(slow) or minimum (fast) rule set to its nominal one over Metal2 to Metal5, with the scales of
-section 8.1. Every cut layer takes the technology LEF's resistance (20 ohm for Via1 to Via4,
-22 ohm for Cont, 4 ohm for TopVia1 and 2.2 ohm for TopVia2). Sign-off extracts with the same
-rule set and scales capacitance alone (1.12 and 0.88), so the handed-off files are the
-pessimistic side at the slow corner.
+The SPEF files handed off come from one extraction of the routed layout with the PDK's default
+rule set, which the PDK's flow configuration selects and which the layout flow and sign-off also
+use. Each corner's file is that extraction with the capacitance and resistance units of its
+header scaled, with the scales of section 8.1. Each scale is the mean ratio over Metal2 to Metal5
+of the PDK's alternative maximum (slow) or minimum (fast) rule set to the alternative nominal
+one. Every cut layer takes the technology LEF's resistance (20 ohm for Via1 to Via4, 22 ohm for
+Cont, 4 ohm for TopVia1 and 2.2 ohm for TopVia2). Sign-off extracts with the same default rule
+set and scales capacitance alone (1.12 and 0.88), so the handed-off files are the pessimistic
+side at the slow corner.
 
-The PDK also has minimum, nominal and maximum rule sets of its own, and each corner was extracted
-with its own set in run R09. Those sets give about 2.5 times the capacitance of the rule set
-above (753 pF against 296 pF at the slow corner for rev A), almost all of it coupling. The
-block then misses setup at the slow corner by up to 4.9 ns, and the views built on them fail
-their check at eight outputs (section 8.5). Which rule set is nearer the silicon was not
-settled, so the scaled files stay the hand-off and the item is open. The views can be built on
-the PDK's sets as a trial, and the listing handed off with the views names the source of its
-SPEF files.
+The alternative minimum, nominal and maximum rule sets are left unselected by the PDK's flow
+configuration. As a sensitivity, each corner was extracted with the matching alternative set in
+run R09. Those sets give about 2.5 times the capacitance of the default set (753 pF against
+296 pF at the slow corner for rev A), almost all of it coupling. The block then misses setup at
+the slow corner by up to 4.9 ns, and the views built on them fail their check at eight outputs
+(section 8.5). Neither set was compared with a measured or field-solver reference. The views can
+be built on the alternative sets as a trial, and the listing handed off with the views names the
+source of its SPEF files.
 
 8.3 Timing views
 ----------------
@@ -313,8 +314,9 @@ shift, typical +1.2, +1.2   -2.8, -2.8   -2.5, -2.5         -1.2, -1.1
 shift, fast    +0.6, +0.5   -1.5, -1.5   -1.5, -1.6         -1.1, -1.0
 ============== ============ ============ ================== ==================
 
-The largest differences on the SPEF extracted per corner are given in the following table, in
-the same order. Setup and hold agree within 5 ps, but every view fails at the outputs.
+The largest differences on the SPEF extracted per corner with the alternative rule sets are
+given in the following table, in the same order. Setup and hold agree within 5 ps, but every
+view fails at the outputs.
 
 ============== ============ ============ ================== ==================
 Mode, corner   Setup (ps)   Hold (ps)    Late output (ps)   Early output (ps)
@@ -336,8 +338,7 @@ ring_out_data[3], ring_out_data[5] to ring_out_data[7], scan_out[4], scan_out[5]
 scan_out[7]. These outputs are within 3 ps on the scaled SPEF, where their wires stay well below
 the drivers' limits. On the extracted SPEF the block itself breaks the maximum capacitance of many
 drivers that pass sign-off, because that SPEF holds about 2.5 times the capacitance of sign-off's
-own extraction. The hand-off fails on the extracted views until the two extractions are
-reconciled.
+extraction with the default set. The extracted views fail the hand-off check and stay a trial.
 
 The abstracts, the Liberty checks, the sign-off verdicts (PASS for sma and sma_revb, on the DEF
 and GDS that were signed off) and the comparison of the two abstracts' pins (192 pins, 232

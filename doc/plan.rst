@@ -1070,6 +1070,32 @@ The static drop limit of 3% per rail is the block's own. It is measured from the
 TopMetal1 pins, fed at the chip top's TopMetal2 crossings, and the block is one level, so no
 share of it is split inside the block.
 
+16.8 Corner wire values
+-----------------------
+
+The layout flow, sign-off and the hand-off extract with the PDK's default rule set, which the
+PDK's flow configuration selects. That set has no minimum or maximum version, so the slow and fast
+corners are the nominal extraction scaled. Sign-off scales capacitance alone, by one figure for
+all layers, and leaves resistance at nominal. The flow needs each layer's resistance and
+capacitance at each corner before any extraction, for its estimates during placement, tree
+building and repair. It therefore takes each layer's scales from the PDK's alternative minimum,
+nominal and maximum rule sets, as the mean ratio of the maximum or minimum set to the nominal
+one, and applies them to the default set's values. Only the ratios are used, because the
+alternative sets themselves give about 2.5 times the default set's capacitance (run R09). The
+scales over Metal2 to Metal5 are compared in the following table (sign-off's from the units of
+its SPEFs in run R09).
+
+====== ===================== ==================== ==================== ====================
+Corner Flow capacitance      Flow resistance      Sign-off capacitance Sign-off resistance
+====== ===================== ==================== ==================== ====================
+slow   x 1.135               x 1.1705             x 1.12               x 1.0
+fast   x 0.8685              x 0.8295             x 0.88               x 1.0
+====== ===================== ==================== ==================== ====================
+
+The flow thus reads about 1.3% more capacitance and 17% more resistance than sign-off at the
+slow corner, and about 1.3% less capacitance and 17% less resistance at the fast corner. Its
+repair sees the slow corner slightly slower and the fast corner slightly faster than sign-off.
+
 17 RTL freeze
 =============
 

@@ -107,38 +107,40 @@ fast
 3 Parasitics by corner
 ======================
 
-Each routed layout was extracted once per corner with the PDK's own rule set (maximum RC for
-slow, nominal for typical, minimum for fast), with the technology LEF's cut resistances
-(``make extract``, 24 s for six files). The extractor read the sets without a warning, but they
-give about 2.5 times the capacitance of the rule set that the flow and sign-off use, almost all
-of it coupling (rev B is within 0.4 pF of rev A).
+The flow, sign-off and the hand-off extract with the PDK's default rule set, which the PDK's
+flow configuration selects. The PDK also has alternative minimum, nominal and maximum rule sets,
+which that configuration leaves unselected. As a sensitivity to them, each routed layout was
+extracted once per corner with the matching alternative set (maximum RC for slow, nominal for
+typical, minimum for fast), with the technology LEF's cut resistances (``make extract``, 24 s for
+six files). The extractor read the sets without a warning, but they give about 2.5 times the
+capacitance of the default set, almost all of it coupling (rev B is within 0.4 pF of rev A).
 
-On Metal2 to Metal5 the PDK's nominal set has 3.8 to 4.0 times the coupling per um of the
-flow's set and 0.44 to 0.81 times its fringe. At Metal2's minimum spacing (0.21 um) it gives
-0.460 fF/um, the flow's set 0.117 fF/um, and the PDK's own layout extraction coefficients
-0.232 fF/um. Between the PDK's three sets the ratios are the usual ones (1.11 and 0.89). Which set
-is nearer the silicon was not settled here, since no measured or field-solver reference was at
-hand.
+On Metal2 to Metal5 the alternative nominal set has 3.8 to 4.0 times the coupling per um of the
+default set and 0.44 to 0.81 times its fringe. At Metal2's minimum spacing (0.21 um) it gives
+0.460 fF/um, the default set 0.117 fF/um, and the PDK's own layout extraction coefficients
+0.232 fF/um. Between the three alternative sets the ratios are the usual ones (1.11 and 0.89).
+Which set is nearer the silicon was not settled here, since no measured or field-solver
+reference was at hand.
 
 The block was timed on each SPEF in one session per corner with only that corner's libraries
 (``make extract-table``). The following tables, written by flow/spef_table.py for rev A, give
-the total capacitance in pF of each SPEF (the PDK's set, the flow's nominal extraction with
-scaled units, and sign-off's), then sign-off's 20 worst endpoints with sign-off's slack, the
-block on the scaled SPEF and the block on the PDK's set. Sign-off's figures are those of run R08,
-whose layouts R09 rebuilt unchanged.
+the total capacitance in pF of each SPEF (the alternative set, the flow's nominal extraction
+with scaled units, and sign-off's), then sign-off's 20 worst endpoints with sign-off's slack, the
+block on the scaled SPEF and the block on the alternative set. Sign-off's figures are those of
+run R08, whose layouts R09 rebuilt unchanged.
 
 .. include:: r09_extraction_table.rst
 
-On the PDK's sets, sign-off's 20 worst setup endpoints lose 0.091 to 0.701 ns and none fails, the
-largest losses at the skid registers of the west and north ports. Beyond them, rev A misses
-setup at the slow corner at 751 endpoints (737 on clk and 14 on the reset bound), worst
+On the alternative sets, sign-off's 20 worst setup endpoints lose 0.091 to 0.701 ns and none
+fails, the largest losses at the skid registers of the west and north ports. Beyond them, rev A
+misses setup at the slow corner at 751 endpoints (737 on clk and 14 on the reset bound), worst
 u_resolver.u_match_skid.out_data[14] at -4.906 ns where sign-off has +1.110 ns, spread over
 u_resolver (296), u_window (216), u_fib_writer (65), the lanes (99) and others. Rev B misses at
 752. The typical corner passes (setup +0.105 ns), and hold passes at fast (+0.023 ns). Eight
 outputs' own wires reach their drivers' maximum capacitance on these SPEFs, where the view
 writer gives their clock-to-output arcs no load index, so views built on them failed the check
-by up to 101 ps (integration notes, section 8.5). The hand-off keeps the scaled SPEFs, and the
-item stays open.
+by up to 101 ps (integration notes, section 8.5). The hand-off keeps the scaled SPEFs on the
+default set, as sign-off does.
 
 4 Race runs
 ===========
@@ -318,8 +320,8 @@ over 10,000 cells, which it notes. It took 12 min 15 s and 11 min 44 s and ended
 ==========
 
 Neither sign-off nor LVS ran on the filled GDS, and the
-fill's coupling was not timed. The extraction with the PDK's own rule sets was not compared with a
-measured or field-solver reference. The clock analysis could not look at R06's tree, whose
+fill's coupling was not timed. Neither the default nor the alternative rule sets were compared
+with a measured or field-solver reference. The clock analysis could not look at R06's tree, whose
 layout no longer exists, and did not count the hold buffers that the skew made the flow insert.
 The scan capture ran without delays. Rev B's sweep phases in the window run were not converted to
 port checks.
