@@ -176,6 +176,7 @@ foreach point $points {
 # tree builder stops on a register that it may not touch.
 set_dont_touch [lmap inst $spare_gates_made { get_cells [$inst getName] }]
 connect_supplies
+run_hook spares_placed
 
 # ----------------------------------------------------------------
 # Checks
