@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------
+# sma_160.tcl: layout settings of the 160 MHz grade
+# ----------------------------------------------------------------
+
+# Read after settings.tcl, whose values hold unless set here.
+
+# ----------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------
+
+# Reserve of the resolver loop for a later metal-only change: one spare
+# gate level with its wires to a group within reach (specification,
+# section on the 160 MHz grade).
+set loop_reserve 0.40
+
+# ----------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------
+
+# Legalization moved one of the grade's groups in B2 to 50.2 um from a
+# row point at the released pitch of 70 um, so the grid is drawn tighter.
+set spare_pitch 66.0
+
+# Spare groups are legalized and held once they are made.
+set stage_hooks {spares_placed spares_fixed.tcl}
+
+# ----------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------
+
+# The grade's first layout overflowed by 72 tracks, 67 of them in the
+# corridor: vertically where U0 and U1 face K1 and C0 across it, and
+# horizontally above the ownership table, where the resolver's nets meet
+# the south pins and the output stage. The narrows are held at 45%, and
+# the junction grows to the corridor's whole width up to 260 um and is
+# held at 25%.
+lappend regions narrows 601.48 430.00 755.84 620.00
+set junction_at [lsearch -exact $regions junction]
+set regions [lreplace $regions $junction_at+1 $junction_at+4 601.48 141.97 755.84 260.00]
+set region_density_limits {B2 45 B3 45 junction 25 narrows 45}
