@@ -28,6 +28,7 @@ include tools/equiv.mk
 -include tools/extract.mk
 -include tools/handoff.mk
 include eco/revb.mk
+include grade/sma_160.mk
 
 # ----------------------------------------------------------------
 # Wire values by corner
@@ -76,12 +77,13 @@ check-revb-bad: $(REVB_NETLIST)
 # slow-corner parasitics are used where a sign-off run left them.
 LOOP_DEF  ?= $(FINAL_DEF)
 LOOP_SPEF ?= $(firstword $(wildcard build/signoff/sma/parasitics/slow_1p08V_125C.spef) $(FINAL_DEF:.def=_slow.spef))
+LOOP_SDC  ?= constraints/sma_func.sdc
 LOOP_RUN  := openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: check-loop check-loop-bad
 check-loop: $(LOOP_DEF)
 	@mkdir -p build/checks/loop
-	@CHECK_DEF=$(LOOP_DEF) CHECK_SDC=constraints/sma_func.sdc CHECK_SPEF=$(LOOP_SPEF) \
+	@CHECK_DEF=$(LOOP_DEF) CHECK_SDC=$(LOOP_SDC) CHECK_SPEF=$(LOOP_SPEF) \
 	    $(LOOP_RUN) signoff/loop_slack.tcl > build/checks/loop/check.log 2>&1; status=$$?; \
 	    grep "^loop_slack" build/checks/loop/check.log; \
 	    test $$status -eq 0 && test "`tail -1 build/checks/loop/check.log`" = "loop_slack PASS"
@@ -212,8 +214,8 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ----------------------------------------------------------------
 
-CI_STEPS := ci-sources ci-revb place-global place ci-equiv signoff-early check-floorplan check-floorplan-bad \
-            place-global-bad sim-races-bad
+CI_STEPS := ci-sources ci-revb ci-g160 place-global place g160-place ci-equiv signoff-early g160-signoff-early \
+            check-floorplan check-floorplan-bad g160-check-floorplan place-global-bad sim-races-bad
 
 .PHONY: ci ci-sources ci-equiv
 ci:
@@ -238,8 +240,30 @@ ci-sources:
 ci-revb: $(REVB_DIR)/design.json
 	signoff run signoff/sma_revb.toml --only lock,design,bench --out build/signoff/ci-revb
 
+# The two proofs of the placed netlists run side by side, each with a
+# budget of 20 minutes, so that CI stays near its aim when a proof runs
+# long. A proof that runs out of time fails.
+CI_EQUIV_WALL    := 1200
+CI_EQUIV_THREADS := 6
+
+.PHONY: ci-equiv-reva ci-equiv-g160
 ci-equiv: $(PLACE_NETLIST)
-	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)
+	@$(MAKE) --no-print-directory -j2 ci-equiv-reva ci-equiv-g160
+
+ci-equiv-reva:
+	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST) EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
+
+ci-equiv-g160: g160-place
+	$(MAKE) --no-print-directory equiv NETLIST=$(G160_FLOW)/sma_place.v $(G160_SYNTH_VARS) \
+	    EQUIV_DIR=build/equiv-160-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
+
+# The grade's bench, and its floorplan and scan targets on its placed layout
+.PHONY: ci-g160 g160-check-floorplan
+ci-g160: g160-src
+	signoff run $(G160_CONFIG) --only lock,design,bench --out build/signoff/ci-160
+
+g160-check-floorplan: g160-place
+	@$(MAKE) --no-print-directory check-floorplan $(G160_CHECK_VARS)
 
 # ----------------------------------------------------------------
 # Fill and density
