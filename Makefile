@@ -29,6 +29,7 @@ include tools/equiv.mk
 -include tools/handoff.mk
 include eco/revb.mk
 include grade/sma_160.mk
+-include tools/grade_sim.mk
 
 # ----------------------------------------------------------------
 # Wire values by corner
@@ -199,7 +200,17 @@ checks-revb: revb-synth
 # target fails at the end if any of them failed.
 SIGNOFF_FLAGS ?=
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+# make signoff builds and signs off every design: rev A and rev B at
+# 140 MHz, then the 160 MHz grade. Each half can run alone.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-140 || failed="$$failed signoff-140"; \
+	$(MAKE) --no-print-directory g160-signoff || failed="$$failed g160-signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every design signed off, own checks passed"
+
+.PHONY: signoff-140
+signoff-140: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@failed=""; \
 	$(MAKE) --no-print-directory feed-points || failed="$$failed feed-points"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma"; \
@@ -207,8 +218,8 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) --no-print-directory revb-src revb-synth revb-layout || failed="$$failed revb-build"; \
 	signoff run signoff/sma_revb.toml $(SIGNOFF_FLAGS) || failed="$$failed sma_revb"; \
 	$(MAKE) --no-print-directory checks-revb || failed="$$failed own-checks-b"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: rev A and rev B signed off, own checks passed"
+	if [ -n "$$failed" ]; then echo "signoff-140: failed:$$failed"; exit 1; fi; \
+	echo "signoff-140: rev A and rev B signed off, own checks passed"
 
 # ----------------------------------------------------------------
 # Continuous integration

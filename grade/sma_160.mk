@@ -98,7 +98,7 @@ g160-equiv: g160-synth
 
 # Four-state reset, scan shift, skew, spares, floorplan, utilization,
 # loop reserve, the sticky register's capture and equivalence
-G160_OWN_CHECKS := check-floorplan utilization-final checks check-loop check-capture
+G160_OWN_CHECKS := check-floorplan utilization-final checks check-loop check-capture check-skid
 
 g160-checks: g160-synth
 	@failed=""; \
@@ -119,3 +119,26 @@ g160-signoff: g160-layout
 # Constraints and taps on the grade's placed layout
 g160-signoff-early: g160-place
 	signoff run $(G160_CONFIG) --early $(G160_FLOW)/sma_place.def --out build/signoff/early-160
+
+# ----------------------------------------------------------------
+# Planning report
+# ----------------------------------------------------------------
+
+# Rev B's routed layout timed at the grade's period with its sign-off
+# parasitics: the report behind the grade's port registers.
+RETIME_DIR := build/retime
+
+.PHONY: g160-retime-revb
+g160-retime-revb:
+	@mkdir -p $(RETIME_DIR)
+	@test -f build/signoff/sma_revb/parasitics/slow_1p08V_125C.spef || \
+	    { echo "g160-retime-revb: rev B's sign-off parasitics are not built (make signoff)"; exit 1; }
+	@sed 's/^set clk_period      7.142$$/set clk_period      $(G160_PERIOD)/' constraints/sma_func.sdc \
+	    > $(RETIME_DIR)/sma_func.sdc
+	@grep -q "^set clk_period      $(G160_PERIOD)$$" $(RETIME_DIR)/sma_func.sdc
+	@cp constraints/sma.sdc $(RETIME_DIR)/sma.sdc
+	@RETIME_DEF=$(REVB_DEF) RETIME_SDC=$(RETIME_DIR)/sma_func.sdc RETIME_WINDOW=0.1 \
+	    RETIME_SPEF=build/signoff/sma_revb/parasitics/slow_1p08V_125C.spef \
+	    openroad -no_init -no_splash -exit -threads 4 flow/retime.tcl > $(RETIME_DIR)/revb.log 2>&1 || \
+	    { tail -20 $(RETIME_DIR)/revb.log; exit 1; }
+	@grep "^endpoint\|^retime\|^tns\|^wns" $(RETIME_DIR)/revb.log
