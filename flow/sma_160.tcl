@@ -21,8 +21,12 @@ set loop_reserve 0.40
 # row point at the released pitch of 70 um, so the grid is drawn tighter.
 set spare_pitch 66.0
 
-# Spare groups are legalized and held once they are made.
-set stage_hooks {spares_placed spares_fixed.tcl}
+# Stage hooks: spare groups are legalized and held once they are made,
+# and neighbouring tied memory pins share their tie cells after repair.
+set stage_hooks {
+    spares_placed   spares_fixed.tcl
+    place_repaired  shared_ties.tcl
+}
 
 # ----------------------------------------------------------------
 # Global placement
