@@ -19,8 +19,21 @@ from scan_chains import NetlistError, plain_name  # noqa: E402
 
 STICKY = r"u_resolver\.overflow_sticky_register.*"
 DATA_BIT_1 = r"u_regs\.access_data\[1\].*"
-NAND2 = re.compile(r"^sg13g2_nand2_\d+$")
-AOI22 = re.compile(r"^sg13g2_a22oi_\d+$")
+
+# Registers behind the set and the STATUS write strobe, by RTL name.
+# Synthesis flattens bank_flags[1:0][11:1], so the window overflow flag
+# (bit 1) of bank b is bit 11 b.
+SET_STATE = (r"u_resolver\.state\[(\d+)\].*", 3)
+SET_BANK = r"u_resolver\.bank(\$.*)?"
+SET_FLAGS = (r"u_resolver\.bank_flags\[0\](\$.*)?", r"u_resolver\.bank_flags\[11\](\$.*)?")
+STROBE_STATE = (r"u_regs\.state\[(\d+)\].*", 3)
+STROBE_WRITE = r"u_regs\.access_write(\$.*)?"
+STROBE_ADDRESS = (r"u_regs\.access_address\[(\d+)\].*", 6)
+
+# RTL encodings
+STATE_TRAILER = 3
+STATE_REGISTER = 1
+ADDRESS_STATUS = 0x00
 
 CAPTURE_CLOCK = "clk"
 NEIGHBOURS = 2
@@ -34,16 +47,15 @@ CAPTURE_PORTS = {"scan_en": 0, "scan_mode": 1, "rst_n": 1, "ring_rst_n": 1,
 ZERO_BUSES = {"up_data": 48, "fib_data": 48, "ring_in_data": 8}
 
 # Case: name, set, write strobe, write data bit 1, register before the
-# pulse, and the set's AOI22 pair (A1 A2 or B1 B2, one bank each). None
-# leaves a signal free.
+# pulse, and the bank whose flag sets it (one case each). None leaves a
+# signal free.
 CASES = [
-    ("set",            1, 0, None, 0, "A"),
+    ("set",            1, 0, None, 0, 0),
     ("clear",          0, 1, 1,    1, None),
     ("keep",           0, 0, None, 1, None),
     ("keep_write",     0, 1, 0,    1, None),
-    ("set_over_clear", 1, 1, 1,    1, "B"),
+    ("set_over_clear", 1, 1, 1,    1, 1),
 ]
-PAIRS = {"A": ("and", ("pin", "A1"), ("pin", "A2")), "B": ("and", ("pin", "B1"), ("pin", "B2"))}
 
 
 def sticky_rule(set_bit, strobe, data_1, held):
@@ -383,7 +395,7 @@ class Logic:
 
 
 # ----------------------------------------------------------------
-# Sticky register and its next-value gates
+# Sticky register and the registers of its rule
 # ----------------------------------------------------------------
 
 def find_register(design, pattern):
@@ -393,15 +405,28 @@ def find_register(design, pattern):
     return found[0]
 
 
-def through_buffers(design, net):
-    """The net behind buffers, and the buffers passed."""
-    passed = []
-    while True:
-        drivers = design.drivers.get(net, [])
-        if len(drivers) != 1 or not re.match(r"^sg13g2_buf_\d+$", design.master(drivers[0][0])):
-            return net, passed
-        passed.append(drivers[0][0])
-        net = design.net(drivers[0][0], "A")
+def find_bus(design, pattern, width):
+    """Registers of a bus, bit 0 first."""
+    bits = {}
+    for name in design.instances:
+        found = re.fullmatch(pattern, plain_name(name))
+        if found:
+            bits.setdefault(int(found.group(1)), []).append(name)
+    if sorted(bits) != list(range(width)) or any(len(names) != 1 for names in bits.values()):
+        raise NetlistError(f"{pattern} matches bits {sorted(bits)}, not each of 0 to {width - 1} once")
+    return [bits[bit][0] for bit in range(width)]
+
+
+def equals(bits, value):
+    node = None
+    for index, bit in enumerate(bits):
+        term = ("pin", bit) if value >> index & 1 else ("not", ("pin", bit))
+        node = term if node is None else ("and", node, term)
+    return node
+
+
+def bus_label(bits):
+    return re.sub(r"\[0\].*", f"[{len(bits) - 1}:0]", plain_name(bits[0]))
 
 
 def driver_of(design, net):
@@ -409,47 +434,46 @@ def driver_of(design, net):
     return drivers[0][0] if len(drivers) == 1 else None
 
 
-def next_value_gates(design, logic, sticky):
-    """Nets of the set, strobe and data bit that drive the sticky's D."""
+def rule_sources(design, logic, sticky):
+    """Set and strobe as functions of the registers that the RTL names.
+
+    D's cone must hold exactly these registers, the data bit and the
+    sticky one, and no other end.
+    """
     d_net = design.net(sticky, "D")
     logic.load({})
     constant = logic.net_value(d_net)
     if constant is not None:
         raise NetlistError(f"D of {plain_name(sticky)} is tied to {constant} (net {plain_name(str(d_net))})")
-    next_gate = driver_of(design, d_net)
-    if next_gate is None or not NAND2.match(design.master(next_gate)):
-        raise NetlistError(f"D of {plain_name(sticky)} is not driven by a NAND2")
 
-    held_net = design.net(sticky, "Q")
-    keep_gate = None
-    set_net = None
-    for pin, other in (("A", "B"), ("B", "A")):
-        gate = driver_of(design, design.net(next_gate, pin))
-        if gate and NAND2.match(design.master(gate)) and held_net in (design.net(gate, "A"), design.net(gate, "B")):
-            keep_gate = gate
-            set_net = design.net(next_gate, other)
-    if keep_gate is None:
-        raise NetlistError(f"{plain_name(next_gate)} has no input from a NAND2 of the register's output")
-    clear_net = design.net(keep_gate, "B" if design.net(keep_gate, "A") == held_net else "A")
-    clear_gate = driver_of(design, clear_net)
-    if clear_gate is None or not NAND2.match(design.master(clear_gate)):
-        raise NetlistError(f"{plain_name(keep_gate)} does not take a NAND2 beside the register's output")
-
+    state = find_bus(design, *SET_STATE)
+    bank = find_register(design, SET_BANK)
+    flags = [find_register(design, pattern) for pattern in SET_FLAGS]
+    access_state = find_bus(design, *STROBE_STATE)
+    access_write = find_register(design, STROBE_WRITE)
+    address = find_bus(design, *STROBE_ADDRESS)
     data_register = find_register(design, DATA_BIT_1)
-    data_net = design.net(data_register, "Q")
-    inputs = [design.net(clear_gate, "A"), design.net(clear_gate, "B")]
-    if data_net not in inputs:
-        raise NetlistError(f"{plain_name(clear_gate)} does not take {plain_name(data_register)}")
-    strobe_net = inputs[1] if inputs[0] == data_net else inputs[0]
 
-    set_source, carriers = through_buffers(design, set_net)
-    set_gate = driver_of(design, set_source)
-    if set_gate is None or not AOI22.match(design.master(set_gate)):
-        raise NetlistError(f"the set input of {plain_name(next_gate)} does not come from an AOI22")
+    flag = ("or", ("and", ("not", ("pin", bank)), ("pin", flags[0])), ("and", ("pin", bank), ("pin", flags[1])))
+    set_function = ("and", equals(state, STATE_TRAILER), flag)
+    strobe_function = ("and", ("and", equals(access_state, STATE_REGISTER), ("pin", access_write)),
+                       equals(address, ADDRESS_STATUS))
+
+    named = {sticky, data_register, bank, access_write, *state, *flags, *access_state, *address}
+    support, ends = logic.cone([d_net])
+    if ends:
+        raise NetlistError(f"D of {plain_name(sticky)} depends on {', '.join(ends)}, which the rule does not name")
+    extra = [plain_name(name) for name in support if name not in named]
+    missing = sorted(plain_name(name) for name in named - set(support))
+    if extra or missing:
+        raise NetlistError(f"D of {plain_name(sticky)}: registers outside the rule "
+                           f"{', '.join(extra) or 'none'}; registers of the rule not reached "
+                           f"{', '.join(missing) or 'none'}")
     return {
-        "next": next_gate, "keep": keep_gate, "clear": clear_gate, "set_gate": set_gate,
-        "carriers": carriers, "set_n": set_net, "strobe": strobe_net,
-        "data_register": data_register, "held": held_net,
+        "d": d_net, "driver": driver_of(design, d_net), "support": support,
+        "set": set_function, "strobe": strobe_function, "bank": bank, "flags": flags,
+        "state": state, "access_state": access_state, "access_write": access_write, "address": address,
+        "data_register": data_register,
     }
 
 
@@ -562,7 +586,7 @@ def main():
             ports.update({f"{bus}[{bit}]": 0 for bit in range(width)})
         logic = Logic(design, cells, ports)
         sticky = find_register(design, STICKY)
-        taps = next_value_gates(design, logic, sticky)
+        sources = rule_sources(design, logic, sticky)
     except (NetlistError, OSError, KeyError, IndexError, ValueError) as problem:
         print(f"capture: {problem}")
         print("capture patterns FAIL")
@@ -573,99 +597,113 @@ def main():
     sticky_chain, sticky_position = place
     members = layout[sticky_chain]["members"]
     print(f"register  {plain_name(sticky)}, chain {sticky_chain} position {sticky_position}")
-    print(f"next      {plain_name(taps['next'])} (set_n, keep_n)")
-    print(f"keep_n    {plain_name(taps['keep'])} (register, clear_n)")
-    print(f"clear_n   {plain_name(taps['clear'])} (STATUS write strobe {plain_name(taps['strobe'])}, "
-          f"{plain_name(taps['data_register'])})")
-    print(f"set_n     {plain_name(taps['set_gate'])} through "
-          + (", ".join(plain_name(name) for name in taps["carriers"]) or "no buffer"))
+    driver = sources["driver"]
+    print(f"next      D from {plain_name(driver)} ({design.master(driver)}), "
+          f"{len(sources['support'])} registers in its cone, all named by the rule")
+    print(f"set       {bus_label(sources['state'])} == {STATE_TRAILER} and the flag of {plain_name(sources['bank'])}: "
+          + ", ".join(plain_name(flag) for flag in sources["flags"]))
+    print(f"strobe    {bus_label(sources['access_state'])} == {STATE_REGISTER}, {plain_name(sources['access_write'])}, "
+          f"{bus_label(sources['address'])} == {ADDRESS_STATUS}")
+    print(f"data      {plain_name(sources['data_register'])}")
 
-    # Objectives of each case on the next-value gates' inputs
+    # Objectives of each case on the rule's registers
     port, gates = logic.clock_path(sticky)
     if port != CAPTURE_CLOCK:
         print(f"capture: {plain_name(sticky)} is clocked from {port}, not {CAPTURE_CLOCK}")
         print("capture patterns FAIL")
         return 1
-    cone_nets = [taps["set_n"], taps["strobe"]]
+    cone_nets = [sources["d"]]
     cone_nets += [design.net(gate, pin) for gate in gates for pin in logic.cell(gate).gate[1]]
     cone_nets += [design.net(sticky, pin) for pin in ("SCE", "RESET_B")]
     order, ends = logic.cone(cone_nets)
-    print(f"cone      {len(order)} registers behind set_n, the strobe, the clock gates, SCE and RESET_B"
+    print(f"cone      {len(order)} registers behind D, the clock gates, SCE and RESET_B"
           + (f", other ends: {', '.join(ends)}" if ends else ""))
     print(f"clock     {port}" + (f" through gates {', '.join(plain_name(gate) for gate in gates)}"
                                  if gates else ", no gate"))
 
     rng = random.Random(arguments.seed)
     cases = []
-    for name, set_bit, strobe, data_1, held, pair in CASES:
+    registered = lambda register: logic.state.get(register)  # noqa: E731
+    for name, set_bit, strobe, data_1, held, bank in CASES:
+        # D known from the case's registers alone, so that no fill
+        # decides the captured value
         objectives = [
-            ("set", lambda: None if logic.net_value(taps["set_n"]) is None
-             else 1 - logic.net_value(taps["set_n"]), set_bit),
-            ("strobe", lambda: logic.net_value(taps["strobe"]), strobe),
+            ("set", lambda: evaluate(sources["set"], registered), set_bit),
+            ("strobe", lambda: evaluate(sources["strobe"], registered), strobe),
+            ("D", lambda: None if logic.net_value(sources["d"]) is None else 1, 1),
             ("clocked", lambda: logic.clocked(sticky), 1),
             ("SCE", lambda: logic.pin_value(sticky, "SCE"), 0),
             ("RESET_B", lambda: logic.pin_value(sticky, "RESET_B"), 1),
         ]
-        for term, function in PAIRS.items():
-            if pair is not None:
-                objectives.append((f"pair {term}", lambda function=function: evaluate(
-                    function, lambda pin: logic.pin_value(taps["set_gate"], pin)), int(term == pair)))
         fixed = {sticky: held}
         if data_1 is not None:
-            fixed[taps["data_register"]] = data_1
+            fixed[sources["data_register"]] = data_1
+        if bank is not None:
+            fixed[sources["bank"]] = bank
         assignment, steps = justify(logic, objectives, order, fixed, rng)
         if assignment is None:
             print(f"capture {name}: no register values give the case")
             print("capture patterns FAIL")
             return 1
-        cases.append({"name": name, "assignment": assignment, "steps": steps, "pair": pair or "-",
-                      "signals": (set_bit, strobe, data_1, held)})
+        cases.append({"name": name, "assignment": assignment, "steps": steps, "bank": "-" if bank is None else bank})
 
-    # Fill of the other registers. A fill is kept when both registers
-    # beside the sticky one take a known value that differs from it in
-    # at least one case, so that a shift by one position cannot pass.
+    # Fill of the other registers, chosen for each case from FILL_SEEDS
+    # seeds. A fill is kept when the most window bits are known and the
+    # registers beside the sticky one differ from it, first on a side
+    # that no earlier case covers, so that a shift by one position
+    # cannot pass.
     registers = [name for name in design.instances if logic.cell(name) and logic.cell(name).register]
     window = [position for position in range(sticky_position - NEIGHBOURS, sticky_position + NEIGHBOURS + 1)
               if 0 <= position < len(members)]
-    best = None
-    for attempt in range(FILL_SEEDS):
-        results = []
-        for number, case in enumerate(cases):
+    results = []
+    attempts = []
+    differing = 0
+    covered = set()
+    for number, case in enumerate(cases):
+        best = None
+        for attempt in range(FILL_SEEDS):
             fill = random.Random(arguments.seed * 1000003 + attempt * 101 + number)
             state = {name: fill.randint(0, 1) for name in registers}
             state.update(case["assignment"])
             logic.load(state)
             expected = {position: logic.captured(members[position]) for position in window}
-            results.append((state, expected))
-        differs = [(number, offset) for number, (_, expected) in enumerate(results) for offset in (-1, 1)
-                   if expected.get(sticky_position + offset) is not None
-                   and expected[sticky_position + offset] != expected[sticky_position]]
-        known = sum(value is not None for _, expected in results for value in expected.values())
-        score = ({offset for _, offset in differs} == {-1, 1}, known, len(differs))
-        if best is None or score > best[0]:
-            best = (score, attempt, results)
-    (separated, known, differing), fill_attempt, results = best
+            sides = {offset for offset in (-1, 1) if expected.get(sticky_position + offset) is not None
+                     and expected[sticky_position + offset] != expected[sticky_position]}
+            known = sum(value is not None for value in expected.values())
+            score = (known, len(sides - covered), len(sides))
+            if best is None or score > best[0]:
+                best = (score, attempt, state, expected, sides)
+        _, attempt, state, expected, sides = best
+        attempts.append(attempt)
+        results.append((state, expected))
+        differing += len(sides)
+        covered |= sides
+    separated = covered == {-1, 1}
+    known = sum(value is not None for _, expected in results for value in expected.values())
 
     failed = False
-    print(f"fill      attempt {fill_attempt} of {FILL_SEEDS}, {known} of {len(window) * len(cases)} window bits "
-          f"known, the registers beside it differ from it in {differing} of {2 * len(cases)} places"
+    print(f"fill      seeds {', '.join(str(attempt) for attempt in attempts)} of {FILL_SEEDS}, "
+          f"{known} of {len(window) * len(cases)} window bits known, "
+          f"the registers beside it differ from it in {differing} of {2 * len(cases)} places"
           + ("" if separated else ", NOT on both sides"))
     for position in window:
         print(f"window    {position:>4} {plain_name(members[position])}")
-    print(f"{'case':<15} {'set':>3} {'pair':>4} {'strobe':>6} {'data1':>5} {'held':>4} {'rule':>4} {'netlist':>7} "
+    print(f"{'case':<15} {'set':>3} {'bank':>4} {'strobe':>6} {'data1':>5} {'held':>4} {'rule':>4} {'netlist':>7} "
           f"{'steps':>6}  {'loaded':>8} {'captured':>8}  (positions {window[0]} to {window[-1]})")
     for case, (state, expected) in zip(cases, results):
         case["state"] = state
         case["expected"] = expected
         netlist_value = expected[sticky_position]
-        set_bit, strobe, _, held = case["signals"]
-        data_value = state[taps["data_register"]]
+        set_bit = evaluate(sources["set"], state.get)
+        strobe = evaluate(sources["strobe"], state.get)
+        data_value = state[sources["data_register"]]
+        held = state[sticky]
         rule = sticky_rule(set_bit, strobe, data_value, held)
         agree = netlist_value is not None and netlist_value == rule
         failed |= not agree
         loaded = "".join(str(state[members[position]]) for position in window)
         bits = "".join("x" if expected[position] is None else str(expected[position]) for position in window)
-        print(f"{case['name']:<15} {set_bit:>3} {case['pair']:>4} {strobe:>6} {data_value:>5} {held:>4} {rule:>4} "
+        print(f"{case['name']:<15} {set_bit:>3} {case['bank']:>4} {strobe:>6} {data_value:>5} {held:>4} {rule:>4} "
               f"{netlist_value!s:>7} {case['steps']:>6}  {loaded:>8} {bits:>8}"
               + ("" if agree else "  netlist and rule DISAGREE"))
     if failed:
@@ -673,7 +711,7 @@ def main():
         return 1
 
     print(f"{'cone register':<56} " + " ".join(f"{case['name']:>14}" for case in cases))
-    for register in [sticky, taps["data_register"]] + order:
+    for register in order:
         values = []
         for case in cases:
             bit = str(case["state"][register])
