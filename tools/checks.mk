@@ -262,8 +262,9 @@ check-spares-bad:
 # (set, clear, keep, keep on a write, set over clear), on rev B's routed
 # netlist or the one named:
 #   make check-capture CAPTURE_NETLIST=build/flow/sma_final.v
-# Patterns and expected values always come from CAPTURE_SOURCE, so that
-# another netlist is judged against rev B's logic.
+# Patterns and expected values always come from CAPTURE_SOURCE (rev B's
+# netlist unless named), so that another netlist is judged against that
+# logic.
 CAPTURE_DIR      := $(CHECK_DIR)/capture
 CAPTURE_SOURCE   ?= build/flow/sma_revb.v
 CAPTURE_NETLIST  ?= $(CAPTURE_SOURCE)
@@ -308,9 +309,23 @@ check-capture:
 	    echo "capture FAIL (logs in $(CAPTURE_RUN))"; exit 1; fi
 	@echo "capture PASS"
 
+# Verdict on a bad input: name, run folder, log of check-capture. The
+# simulation must run to its end, and the sticky register must fail in
+# exactly the cases that expect a 1 there, with no other register.
+define capture_bad_verdict
+	@test -f $(2)/sim.status && test `cat $(2)/sim.status` -eq 1 || \
+	    { echo "$(1): the simulation did not run to a verdict"; cat $(3); exit 1; }
+	@grep -h "^capture .*: $(CAPTURE_REGISTER).* captured 0, expected 1" $(3)
+	@if grep "^capture .* captured .*, expected " $(3) | grep -v ": $(CAPTURE_REGISTER)"; then \
+	    echo "$(1): registers other than the sticky one failed as well"; exit 1; fi
+	@expected=`awk 'index($$7, "$(CAPTURE_REGISTER)") == 1 && $$4 == 1 { print $$6 }' $(2)/checks.txt | sort | xargs`; \
+	    failed=`sed -n 's/^capture \([a-z_]*\): $(CAPTURE_REGISTER).* captured 0, expected 1$$/\1/p' $(3) | sort | xargs`; \
+	    test -n "$$expected" && test "$$failed" = "$$expected" || \
+	    { echo "$(1): the sticky register failed in cases '$$failed', not in '$$expected'"; exit 1; }
+endef
+
 # Bad input: rev A's routed netlist, whose sticky register has its D
-# input tied low, run with rev B's patterns. The simulation must fail on
-# that register and on no other.
+# input tied low, run with rev B's patterns.
 CAPTURE_BAD := $(CAPTURE_DIR)/bad_input
 
 check-capture-bad:
@@ -319,10 +334,27 @@ check-capture-bad:
 	@if $(CHECK_MAKE) check-capture CAPTURE_DIR=$(CAPTURE_BAD) CAPTURE_NETLIST=$(FINAL_NETLIST) \
 	    > $(CAPTURE_BAD)/check.log 2>&1; then \
 	    echo "check-capture passed rev A, whose sticky register is never set"; exit 1; fi
-	@run=$(CAPTURE_BAD)/$(call run_tag,$(FINAL_NETLIST)); \
-	    test -f $$run/sim.status && test `cat $$run/sim.status` -eq 1 || \
-	    { echo "check-capture-bad: the simulation of rev A did not run to a verdict"; cat $(CAPTURE_BAD)/check.log; exit 1; }
-	@grep -h "^capture .*: $(CAPTURE_REGISTER).* captured 0, expected 1" $(CAPTURE_BAD)/check.log
-	@if grep "^capture .* captured .*, expected " $(CAPTURE_BAD)/check.log | grep -v ": $(CAPTURE_REGISTER)"; then \
-	    echo "check-capture-bad: registers other than the sticky one failed as well"; exit 1; fi
+	$(call capture_bad_verdict,check-capture-bad,$(CAPTURE_BAD)/$(call run_tag,$(FINAL_NETLIST)),$(CAPTURE_BAD)/check.log)
 	@echo "check-capture-bad: the capture check failed on rev A's tied sticky register, as it must"
+
+# Bad input for the 160 MHz grade: a copy of its routed netlist with the
+# sticky register's D input tied low, run with the grade's own patterns.
+CAPTURE_GRADE_FLOW ?= build/sma_160/flow
+CAPTURE_GRADE_BAD  := build/checks-160/capture/bad_input
+CAPTURE_GRADE_TIED := $(CAPTURE_GRADE_BAD)/sma_final_tied.v
+
+.PHONY: g160-check-capture-bad
+g160-check-capture-bad:
+	@rm -rf $(CAPTURE_GRADE_BAD) && mkdir -p $(CAPTURE_GRADE_BAD)
+	@test -f $(CAPTURE_GRADE_FLOW)/sma_final.v || \
+	    { echo "g160-check-capture-bad: no netlist $(CAPTURE_GRADE_FLOW)/sma_final.v"; exit 1; }
+	@sed '/^ *sg13g2_sdf[a-z0-9_]* *\\$(CAPTURE_REGISTER)[$$ ]/,/;/ s/\.D([^)]*)/.D(1'"'"'b0)/' \
+	    $(CAPTURE_GRADE_FLOW)/sma_final.v > $(CAPTURE_GRADE_TIED)
+	@test `diff $(CAPTURE_GRADE_FLOW)/sma_final.v $(CAPTURE_GRADE_TIED) | grep -c "^> *\.D(1'b0)"` -eq 1 || \
+	    { echo "g160-check-capture-bad: the D pin of $(CAPTURE_REGISTER) was not tied once"; exit 1; }
+	@if $(CHECK_MAKE) check-capture CAPTURE_DIR=$(CAPTURE_GRADE_BAD) CAPTURE_NETLIST=$(CAPTURE_GRADE_TIED) \
+	    CAPTURE_SOURCE=$(CAPTURE_GRADE_FLOW)/sma_final.v SCAN_CHAINS=$(CAPTURE_GRADE_FLOW)/sma_scan_chains.tsv \
+	    > $(CAPTURE_GRADE_BAD)/check.log 2>&1; then \
+	    echo "check-capture passed the grade with its sticky register's D tied low"; exit 1; fi
+	$(call capture_bad_verdict,g160-check-capture-bad,$(CAPTURE_GRADE_BAD)/$(call run_tag,$(CAPTURE_GRADE_TIED)),$(CAPTURE_GRADE_BAD)/check.log)
+	@echo "g160-check-capture-bad: the capture check failed on the grade's tied sticky register, as it must"
