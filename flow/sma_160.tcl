@@ -11,7 +11,7 @@
 # Reserve of the resolver loop for a later metal-only change: one spare
 # gate level with its wires to a group within reach (specification,
 # section on the 160 MHz grade).
-set loop_reserve 0.40
+set loop_reserve 0.50
 
 # ----------------------------------------------------------------
 # Spares
@@ -22,10 +22,12 @@ set loop_reserve 0.40
 set spare_pitch 66.0
 
 # Stage hooks: spare groups are legalized and held once they are made,
-# and neighbouring tied memory pins share their tie cells after repair.
+# and neighbouring tied memory pins share their tie cells after the
+# placement's repair and again after the last repair on global routes.
 set stage_hooks {
     spares_placed   spares_fixed.tcl
     place_repaired  shared_ties.tcl
+    route_repaired  shared_ties_routed.tcl
 }
 
 # ----------------------------------------------------------------
