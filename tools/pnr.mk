@@ -21,9 +21,11 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_CORNER_RC) $(sort $(wild
                $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 FLOW_GRADE  ?=
 FLOW_TRIAL  ?=
-FLOW_COMMON += $(FLOW_GRADE) $(FLOW_TRIAL)
+FLOW_PINS   ?=
+FLOW_COMMON += $(FLOW_GRADE) $(FLOW_TRIAL) $(FLOW_PINS)
 FLOW_ENV    := FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-               FLOW_CORNER_RC=$(FLOW_CORNER_RC) FLOW_GRADE=$(FLOW_GRADE) FLOW_TRIAL=$(FLOW_TRIAL)
+               FLOW_CORNER_RC=$(FLOW_CORNER_RC) FLOW_GRADE=$(FLOW_GRADE) FLOW_TRIAL=$(FLOW_TRIAL) \
+               FLOW_PINS=$(FLOW_PINS)
 PNR_RUN     := $(PNR) -exit -no_init -threads $(PNR_THREADS)
 
 # ----------------------------------------------------------------
