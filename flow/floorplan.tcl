@@ -75,19 +75,24 @@ make_tracks TopMetal2
 # Pins
 # ----------------------------------------------------------------
 
-# Spans are given along the core and moved onto the die's edge.
-foreach {edge from to patterns} $pin_sides {
-    if {$edge in {left right}} {
-        set offset $core_y
-    } else {
-        set offset $core_x
+# Spans are given along the core and moved onto the die's edge. A grade
+# that must keep another layout's pins places them by its hook instead.
+if {[has_hook pins]} {
+    run_hook pins
+} else {
+    foreach {edge from to patterns} $pin_sides {
+        if {$edge in {left right}} {
+            set offset $core_y
+        } else {
+            set offset $core_x
+        }
+        set names [lmap port [get_ports $patterns] { get_name $port }]
+        set_io_pin_constraint -pin_names $names \
+            -region $edge:[expr {$offset + $from}]-[expr {$offset + $to}]
     }
-    set names [lmap port [get_ports $patterns] { get_name $port }]
-    set_io_pin_constraint -pin_names $names \
-        -region $edge:[expr {$offset + $from}]-[expr {$offset + $to}]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------
 # Die margins
