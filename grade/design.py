@@ -11,6 +11,7 @@ parser.add_argument("source")
 parser.add_argument("folder")
 parser.add_argument("--period", type=float, required=True)
 parser.add_argument("--insert", nargs=2, action="append", default=[], metavar=("BEFORE", "FILE"))
+parser.add_argument("--sdc", action="append", default=[])
 arguments = parser.parse_args()
 
 folder = arguments.folder
@@ -46,6 +47,8 @@ for clock in design["clocks"]:
     if clock["port"] == "clk":
         clock["period_ns"] = arguments.period
         clock["target_ns"] = arguments.period
+if arguments.sdc:
+    design["flow"]["sdc"] = arguments.sdc
 bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["data"] = [moved(path) for path in bench["data"]]

@@ -45,7 +45,7 @@ $(G160_SRC)/stamp: $(G160_DIR)/inputs.sha256
 
 $(G160_DIR)/design.json: $(G160_SRC)/stamp grade/design.py
 	@python3 grade/design.py design.json $(G160_SRC) --period $(G160_PERIOD) \
-	    --insert rtl/sma_up_writer.sv rtl/sma_input_skid.sv > $@.new
+	    --insert rtl/sma_up_writer.sv rtl/sma_input_skid.sv --sdc $(G160_SDC) > $@.new
 	@mv $@.new $@
 	@echo "g160-src: $@, $$(ls $(G160_SRC)/tests/cases | wc -l) case files"
 
@@ -60,7 +60,7 @@ g160-src: $(G160_DIR)/design.json
 
 G160_SYNTH_VARS  = SYNTH_DIR=$(G160_DIR)/synth SYNTH_NETLIST=$(G160_SYNTH) RTL_FILES="$(G160_RTL)" \
                    SYNTH_SDC=$(G160_SDC)
-G160_LAYOUT_VARS = $(G160_SYNTH_VARS) FLOW_DIR=$(G160_FLOW) FLOW_SDC=$(G160_SDC) \
+G160_LAYOUT_VARS = $(G160_SYNTH_VARS) FLOW_DIR=$(G160_FLOW) FLOW_SDC=$(G160_SDC) FLOW_PINS=$(G160_PINS) \
                    FLOW_GRADE=$(G160_GRADE) PLACE_DEF=$(G160_FLOW)/sma_place.def \
                    PLACE_NETLIST=$(G160_FLOW)/sma_place.v FINAL_DEF=$(G160_DEF) \
                    FINAL_GDS=$(G160_FLOW)/sma_final.gds
@@ -69,7 +69,10 @@ G160_LAYOUT_VARS = $(G160_SYNTH_VARS) FLOW_DIR=$(G160_FLOW) FLOW_SDC=$(G160_SDC)
 g160-synth: $(G160_DIR)/design.json
 	@$(MAKE) --no-print-directory synth $(G160_SYNTH_VARS)
 
-g160-place-global g160-place g160-layout: g160-%: g160-synth
+# The grade's pins are rev A's, taken from rev A's floorplan.
+G160_PINS := build/flow/sma_floorplan.def
+
+g160-place-global g160-place g160-layout: g160-%: g160-synth $(G160_PINS)
 	@$(MAKE) --no-print-directory $* $(G160_LAYOUT_VARS)
 
 # Supply feed points of the grade's layout
