@@ -31,9 +31,12 @@ handoff_view  = $(if $(filter func,$(1)),sma_$(2),sma_$(1)_$(2))
 handoff_word  = $(word $(1),$(subst :, ,$(2)))
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
 
-# Parasitics handed off: the nominal extraction with each corner's
-# scaled units, on the same rule set as sign-off. The kit's own corner
-# rule sets give about 2.5 times that capacitance, and views built on them
+# Parasitics handed off: the nominal extraction with the PDK's default
+# rule set, which sign-off also uses, with its units scaled by the
+# flow's corner scales (flow/corner_rc.py). The scales are ratios of the
+# PDK's alternative maximum and minimum rule sets to the alternative
+# nominal one. Extracted with those alternative sets, the layout has
+# about 2.5 times the capacitance, and views built on that extraction
 # stay a trial: HANDOFF_PARASITICS=extracted.
 HANDOFF_PARASITICS ?= scaled
 ifeq ($(filter extracted scaled,$(HANDOFF_PARASITICS)),)
@@ -43,13 +46,27 @@ ifeq ($(HANDOFF_PARASITICS)$(EXTRACT_DIR),extracted)
 $(error HANDOFF_PARASITICS=extracted needs EXTRACT_DIR, which extract.mk sets)
 endif
 
-# Revisions as layout in the flow folder, views folder and sign-off name
-HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb
+# The 160 MHz grade, laid out by grade/sma_160.mk in a flow folder of
+# its own, with its own mode constraints and layout settings
+HANDOFF_GRADE_FLOW     ?= build/sma_160/flow
+HANDOFF_GRADE_SDCS     := $(HANDOFF_MODES:%=constraints/sma_160/sma_160_%.sdc)
+HANDOFF_GRADE_SETTINGS := flow/sma_160.tcl
+HANDOFF_GRADE_READ     := $(HANDOFF_DIR)/sma_160/work/constraints
 
-# Rev B is handed off once the ECO stage has written its layout.
-# HANDOFF_REV=final or HANDOFF_REV=revb asks for one revision alone.
-HANDOFF_REV ?= final $(if $(wildcard $(FLOW_DIR)/sma_revb.odb),revb)
+# Layouts as HANDOFF_REV names them, views folder and sign-off name
+HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb sma_160:sma_160:sma_160
+
+# Rev B is handed off once the ECO stage has written its layout, and
+# the grade once its flow has. HANDOFF_REV=final, HANDOFF_REV=revb or
+# HANDOFF_REV=sma_160 asks for one layout alone.
+HANDOFF_REV ?= final $(if $(wildcard $(FLOW_DIR)/sma_revb.odb),revb) \
+               $(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),sma_160)
 HANDOFF_FOLDERS := $(foreach rev,$(HANDOFF_REV),$(word 2,$(subst :, ,$(filter $(rev):%,$(HANDOFF_REVISIONS)))))
+
+# Only rev A and rev B have an extraction per corner.
+ifeq ($(HANDOFF_PARASITICS)$(filter sma_160,$(HANDOFF_FOLDERS)),extractedsma_160)
+$(error HANDOFF_PARASITICS=extracted: the 160 MHz grade has no extraction per corner, leave it out of HANDOFF_REV)
+endif
 
 # The hand-off packages the layout that the flow last wrote and never
 # starts the flow itself, so its rules name the layout's files as
@@ -81,18 +98,25 @@ $(HANDOFF_RC): $(HANDOFF_DIR)/corner_rc.sha256
 # ----------------------------------------------------------------
 
 # Each view is redone when the content of its inputs changes, and a
-# failed step leaves no view behind.
+# failed step leaves no view behind. The scripts take a view's mode
+# from the name of its constraints file (sma_MODE.sdc) and read sma.sdc
+# and the derates beside it, in the folder given here.
 #   $(1) layout   $(2) views folder   $(3) sign-off name   $(4) folder whose pins must match
+#   $(5) flow folder   $(6) folder of the mode constraints that the scripts read
+#   $(7) constraints handed off, below constraints/   $(8) layout settings of a grade
 define handoff_revision
+HANDOFF_FLOW_$(2)     := $(5)
+HANDOFF_SDC_DIR_$(2)  := $(6)
+HANDOFF_SETTINGS_$(2) := $(8)
 HANDOFF_VIEWS_$(2) := $(addprefix $(HANDOFF_DIR)/$(2)/,sma.gds sma.lef sma.v sma_pins.txt \
                       $(foreach view,$(HANDOFF_VIEWS),$(call handoff_view,$(call handoff_word,1,$(view)),$(call handoff_word,2,$(view))).lib) \
-                      $(HANDOFF_CORNERS:%=sma_%.spef) $(HANDOFF_SDCS:%=sdc/%.sdc))
+                      $(HANDOFF_CORNERS:%=sma_%.spef) $(7:%=sdc/%.sdc))
 HANDOFF_ENV_$(2)   := HANDOFF_DIR=$(HANDOFF_DIR)/$(2) HANDOFF_WORK=$(HANDOFF_DIR)/$(2)/work \
-                      HANDOFF_ODB=$(FLOW_DIR)/sma_$(1).odb
+                      HANDOFF_ODB=$(5)/sma_$(1).odb $(if $(8),FLOW_GRADE=$(8))
 
 $(HANDOFF_DIR)/$(2)/work/abstract.sha256: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum flow/handoff.tcl flow/settings.tcl $(FLOW_DIR)/sma_$(1).odb; $(PNR) -version; } > $$@.new
+	@{ sha256sum flow/handoff.tcl flow/settings.tcl $(8) $(5)/sma_$(1).odb; $(PNR) -version; } > $$@.new
 	$$(HANDOFF_STAMP)
 
 $(HANDOFF_DIR)/$(2)/sma.lef: $(HANDOFF_DIR)/$(2)/work/abstract.sha256
@@ -105,11 +129,11 @@ $(HANDOFF_DIR)/$(2)/sma.lef: $(HANDOFF_DIR)/$(2)/work/abstract.sha256
 # Copies, rewritten only where the content differs
 $(HANDOFF_DIR)/$(2)/sma.gds: FORCE
 	@mkdir -p $$(@D)
-	@cmp -s $(FLOW_DIR)/sma_$(1).gds $$@ || cp $(FLOW_DIR)/sma_$(1).gds $$@
+	@cmp -s $(5)/sma_$(1).gds $$@ || cp $(5)/sma_$(1).gds $$@
 
 $(HANDOFF_DIR)/$(2)/sma.v: FORCE
 	@mkdir -p $$(@D)
-	@cmp -s $(FLOW_DIR)/sma_$(1).v $$@ || cp $(FLOW_DIR)/sma_$(1).v $$@
+	@cmp -s $(5)/sma_$(1).v $$@ || cp $(5)/sma_$(1).v $$@
 
 $(HANDOFF_DIR)/$(2)/sdc/%.sdc: constraints/%.sdc FORCE
 	@mkdir -p $$(@D)
@@ -117,7 +141,7 @@ $(HANDOFF_DIR)/$(2)/sdc/%.sdc: constraints/%.sdc FORCE
 
 $(HANDOFF_DIR)/$(2)/sma_pins.txt: FORCE
 	@mkdir -p $$(@D)
-	@python3 flow/pin_order.py $(FLOW_DIR)/sma_$(1).def $$@.new || { rm -f $$@.new; exit 1; }
+	@python3 flow/pin_order.py $(5)/sma_$(1).def $$@.new || { rm -f $$@.new; exit 1; }
 	$$(HANDOFF_STAMP)
 
 # Every part of the check runs, and any fault fails it at the end.
@@ -133,18 +157,18 @@ handoff-check-$(2): $$(HANDOFF_VIEWS_$(2)) \
 	@for view in $(HANDOFF_VIEWS); do \
 	    mode=$$$${view%:*}; corner=$$$${view#*:}; \
 	    name=sma_$$$${mode}_$$$$corner; test $$$$mode = func && name=sma_$$$$corner; \
-	    CHECK_STEP=model CHECK_CORNER=$$$$corner CHECK_SDC=constraints/sma_$$$$mode.sdc \
+	    CHECK_STEP=model CHECK_CORNER=$$$$corner CHECK_SDC=$(6)/sma_$$$$mode.sdc \
 	    CHECK_FIGURES=$(HANDOFF_DIR)/$(2)/work/block_$$$${mode}_$$$$corner.tsv CHECK_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v \
 	    CHECK_LIB=$(HANDOFF_DIR)/$(2)/$$$$name.lib CHECK_LEF=$(HANDOFF_DIR)/$(2)/sma.lef \
-	    CHECK_RESULT=$(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.tsv \
+	    CHECK_RESULT=$(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.tsv $(if $(8),FLOW_GRADE=$(8)) \
 	        $(HANDOFF_STA) signoff/check_handoff_timing.tcl > $(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.log 2>&1 && \
 	        test "`tail -1 $(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.log`" = "check_handoff_timing $$$$mode $$$$corner PASS" \
 	        || touch $(HANDOFF_DIR)/$(2)/work/check.failed; \
 	    grep -h "^fault:" $(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.log | head -6; \
 	    grep -h "^model \|^check_handoff_timing\|^Error" $(HANDOFF_DIR)/$(2)/work/model_$$$${mode}_$$$$corner.log; \
 	done
-	@python3 signoff/check_handoff.py verdict build/signoff/$(3)/report.json $(3) $(FLOW_DIR)/sma_$(1).def \
-	    $(FLOW_DIR)/sma_$(1).gds $(HANDOFF_DIR)/$(2)/signoff.json || touch $(HANDOFF_DIR)/$(2)/work/check.failed
+	@python3 signoff/check_handoff.py verdict build/signoff/$(3)/report.json $(3) $(5)/sma_$(1).def \
+	    $(5)/sma_$(1).gds $(HANDOFF_DIR)/$(2)/signoff.json || touch $(HANDOFF_DIR)/$(2)/work/check.failed
 	$(if $(4),@python3 signoff/check_handoff.py pins $(HANDOFF_DIR)/$(4)/sma.lef $(HANDOFF_DIR)/$(2)/sma.lef || touch $(HANDOFF_DIR)/$(2)/work/check.failed)
 	@if test -e $(HANDOFF_DIR)/$(2)/work/check.failed; then echo "handoff $(2): FAIL"; exit 1; fi
 	@echo "handoff $(2): PASS"
@@ -157,16 +181,19 @@ handoff-$(2): handoff-check-$(2)
 endef
 
 # One corner of one revision: its SPEF, copied from the extraction or
-# scaled from the nominal one.
+# scaled from the nominal one. These rules and the view rules read the
+# flow folder, constraints folder and settings that handoff_revision
+# sets, so they are made after it.
 #   $(1) layout   $(2) views folder   $(3) corner
 define handoff_spef_scaled
 $(HANDOFF_DIR)/$(2)/work/spef_$(3).sha256: $(HANDOFF_RC) FORCE
 	@mkdir -p $$(@D)
-	@{ echo scaled; sha256sum flow/handoff.tcl flow/settings.tcl $(HANDOFF_RC) $(FLOW_DIR)/sma_$(1).spef; } > $$@.new
+	@{ echo scaled; sha256sum flow/handoff.tcl flow/settings.tcl $(HANDOFF_SETTINGS_$(2)) $(HANDOFF_RC) \
+	       $(HANDOFF_FLOW_$(2))/sma_$(1).spef; } > $$@.new
 	$$(HANDOFF_STAMP)
 
 $(HANDOFF_DIR)/$(2)/sma_$(3).spef: $(HANDOFF_DIR)/$(2)/work/spef_$(3).sha256
-	@HANDOFF_STEP=spef HANDOFF_CORNER=$(3) HANDOFF_RC=$(HANDOFF_RC) HANDOFF_SPEF=$(FLOW_DIR)/sma_$(1).spef \
+	@HANDOFF_STEP=spef HANDOFF_CORNER=$(3) HANDOFF_RC=$(HANDOFF_RC) HANDOFF_SPEF=$(HANDOFF_FLOW_$(2))/sma_$(1).spef \
 	    $$(HANDOFF_ENV_$(2)) tclsh flow/handoff.tcl
 endef
 
@@ -188,13 +215,15 @@ $(HANDOFF_DIR)/$(2)/sma_$(3).spef: $(HANDOFF_DIR)/$(2)/work/spef_$(3).sha256
 endef
 
 # One view of one revision in a session of its own, and the block's own
-# figures that the view must reproduce.
+# figures that the view must reproduce. The constraints are hashed as
+# the recipe runs, after the grade's have been written.
 #   $(1) layout   $(2) views folder   $(3) mode   $(4) corner
 define handoff_view_rules
-$(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).sha256: $(HANDOFF_DIR)/$(2)/sma_$(4).spef FORCE
+$(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).sha256: $(HANDOFF_DIR)/$(2)/sma_$(4).spef \
+        $(HANDOFF_SDC_DIR_$(2))/sma.sdc $(HANDOFF_SDC_DIR_$(2))/sma_$(3).sdc FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum flow/handoff.tcl flow/settings.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
-	       $(FLOW_DIR)/sma_$(1).odb $(HANDOFF_DIR)/$(2)/sma_$(4).spef \
+	@{ sha256sum flow/handoff.tcl flow/settings.tcl $(HANDOFF_SETTINGS_$(2)) $$(wildcard $(HANDOFF_SDC_DIR_$(2))/*.sdc) \
+	       /opt/signoff/sdc.tcl $(HANDOFF_FLOW_$(2))/sma_$(1).odb $(HANDOFF_DIR)/$(2)/sma_$(4).spef \
 	       $(wildcard $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(4)_*.lib \
 	           $(HANDOFF_MACROS:%=$(HANDOFF_KIT)/sg13g2_sram/lib/%_$(4)_*.lib)); \
 	   echo "$(HANDOFF_TIMER)"; $(PNR) -version; } > $$@.new
@@ -203,14 +232,15 @@ $(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).sha256: $(HANDOFF_DIR)/$(2)/sma_$(4).s
 $(HANDOFF_DIR)/$(2)/$(call handoff_view,$(3),$(4)).lib: $(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).sha256
 	@echo "handoff $(2): timing view $(3) $(4)"
 	@rm -f $$@
-	@HANDOFF_STEP=timing HANDOFF_CORNER=$(4) HANDOFF_SDC=constraints/sma_$(3).sdc HANDOFF_TIMER="$(HANDOFF_TIMER)" \
+	@HANDOFF_STEP=timing HANDOFF_CORNER=$(4) HANDOFF_SDC=$(HANDOFF_SDC_DIR_$(2))/sma_$(3).sdc HANDOFF_TIMER="$(HANDOFF_TIMER)" \
 	    $$(HANDOFF_ENV_$(2)) $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).log; rm -f $$@; exit 1; }
 	@grep -h "^view \|^worst slack\|^\[WARNING" $(HANDOFF_DIR)/$(2)/work/timing_$(3)_$(4).log
 
-$(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).sha256: $(HANDOFF_DIR)/$(2)/sma_$(4).spef $(HANDOFF_DIR)/$(2)/sma.v FORCE
-	@{ sha256sum signoff/check_handoff_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc) \
-	       $(HANDOFF_DIR)/$(2)/sma.v $(HANDOFF_DIR)/$(2)/sma_$(4).spef \
+$(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).sha256: $(HANDOFF_DIR)/$(2)/sma_$(4).spef $(HANDOFF_DIR)/$(2)/sma.v \
+        $(HANDOFF_SDC_DIR_$(2))/sma.sdc $(HANDOFF_SDC_DIR_$(2))/sma_$(3).sdc FORCE
+	@{ sha256sum signoff/check_handoff_timing.tcl flow/settings.tcl $(HANDOFF_SETTINGS_$(2)) \
+	       $$(wildcard $(HANDOFF_SDC_DIR_$(2))/*.sdc) $(HANDOFF_DIR)/$(2)/sma.v $(HANDOFF_DIR)/$(2)/sma_$(4).spef \
 	       $(wildcard $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(4)_*.lib \
 	           $(HANDOFF_MACROS:%=$(HANDOFF_KIT)/sg13g2_sram/lib/%_$(4)_*.lib)); \
 	   openroad -version; } > $$@.new
@@ -219,31 +249,57 @@ $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).sha256: $(HANDOFF_DIR)/$(2)/sma_$(4).sp
 $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).tsv: $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).sha256
 	@echo "handoff $(2): block timing $(3) $(4)"
 	@rm -f $$@
-	@CHECK_STEP=block CHECK_CORNER=$(4) CHECK_SDC=constraints/sma_$(3).sdc CHECK_FIGURES=$$@ \
+	@CHECK_STEP=block CHECK_CORNER=$(4) CHECK_SDC=$(HANDOFF_SDC_DIR_$(2))/sma_$(3).sdc CHECK_FIGURES=$$@ \
 	    CHECK_NETLIST=$(HANDOFF_DIR)/$(2)/sma.v CHECK_SPEF=$(HANDOFF_DIR)/$(2)/sma_$(4).spef \
+	    $(if $(HANDOFF_SETTINGS_$(2)),FLOW_GRADE=$(HANDOFF_SETTINGS_$(2))) \
 	    $(HANDOFF_STA) signoff/check_handoff_timing.tcl > $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).log; rm -f $$@; exit 1; }
 	@grep -h "^block " $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).log
 endef
 
-$(eval $(call handoff_revision,final,reva,sma,))
-$(eval $(call handoff_revision,revb,revb,sma_revb,reva))
+$(eval $(call handoff_revision,final,reva,sma,,$(FLOW_DIR),constraints,$(HANDOFF_SDCS),))
+$(eval $(call handoff_revision,revb,revb,sma_revb,reva,$(FLOW_DIR),constraints,$(HANDOFF_SDCS),))
+$(eval $(call handoff_revision,final,sma_160,sma_160,reva,$(HANDOFF_GRADE_FLOW),$(HANDOFF_GRADE_READ), \
+    $(HANDOFF_GRADE_SDCS:constraints/%.sdc=%) sma,$(HANDOFF_GRADE_SETTINGS)))
 $(foreach rev,final:reva revb:revb,$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_spef_$(HANDOFF_PARASITICS),$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(corner)))))
-$(foreach rev,final:reva revb:revb,$(foreach view,$(HANDOFF_VIEWS), \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_160,$(corner))))
+$(foreach rev,final:reva revb:revb final:sma_160,$(foreach view,$(HANDOFF_VIEWS), \
     $(eval $(call handoff_view_rules,$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(call handoff_word,1,$(view)),$(call handoff_word,2,$(view))))))
+
+# The scripts take the mode from a file named sma_MODE.sdc and read
+# sma.sdc beside it, but the grade's mode files source sma.sdc from the
+# folder above. They are read from renamed copies whose source line
+# points beside them, and handed off in sdc/ unchanged.
+HANDOFF_GRADE_SOURCE := source [file join [file dirname [info script]] .. sma.sdc]
+
+$(HANDOFF_GRADE_READ)/sma.sdc: constraints/sma.sdc FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(HANDOFF_GRADE_READ)/sma_%.sdc: constraints/sma_160/sma_160_%.sdc FORCE
+	@mkdir -p $(@D)
+	@test "`grep -cxF '$(HANDOFF_GRADE_SOURCE)' $<`" = 1 \
+	    || { echo "handoff sma_160: $< does not source sma.sdc by the line '$(HANDOFF_GRADE_SOURCE)'"; exit 1; }
+	@sed 's/^source \[file join \[file dirname \[info script\]\] \.\. sma\.sdc\]$$/source [file join [file dirname [info script]] sma.sdc]/' \
+	    $< > $@.new
+	@test "`diff $< $@.new | grep -c '^>'`" = 1 || { rm -f $@.new; echo "handoff sma_160: $< was not rewritten"; exit 1; }
+	$(HANDOFF_STAMP)
 
 # ----------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------
 
 # Parasitics of each corner, as the views listing tells them
-HANDOFF_SPEF_TEXT_scaled_slow    := parasitics at the kit's maximum RC, nominal extraction scaled
-HANDOFF_SPEF_TEXT_scaled_typ     := parasitics at the kit's nominal RC
-HANDOFF_SPEF_TEXT_scaled_fast    := parasitics at the kit's minimum RC, nominal extraction scaled
-HANDOFF_SPEF_TEXT_extracted_slow := parasitics extracted with the kit's maximum RC rules
-HANDOFF_SPEF_TEXT_extracted_typ  := parasitics extracted with the kit's nominal RC rules
-HANDOFF_SPEF_TEXT_extracted_fast := parasitics extracted with the kit's minimum RC rules
+HANDOFF_SPEF_TEXT_scaled_slow    := nominal extraction with the PDK's default rule set, as in sign-off, scaled by the flow's slow corner scales
+HANDOFF_SPEF_TEXT_scaled_typ     := nominal extraction with the PDK's default rule set, as in sign-off, at the flow's typical scale of 1.0
+HANDOFF_SPEF_TEXT_scaled_fast    := nominal extraction with the PDK's default rule set, as in sign-off, scaled by the flow's fast corner scales
+HANDOFF_SPEF_TEXT_extracted_slow := parasitics extracted with the PDK's alternative maximum rule set
+HANDOFF_SPEF_TEXT_extracted_typ  := parasitics extracted with the PDK's alternative nominal rule set
+HANDOFF_SPEF_TEXT_extracted_fast := parasitics extracted with the PDK's alternative minimum rule set
+
+# The grade's folder in the listing
+HANDOFF_GRADE_TEXT := sma_160/            views of the 160 MHz grade, the same files, with its mode constraints in sdc/sma_160/
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_FOLDERS:%=handoff-%)
@@ -264,8 +320,11 @@ handoff: $(HANDOFF_FOLDERS:%=handoff-%)
 	    "sdc/                constraints of the modes func and shift, with sma.sdc that both source" \
 	    "sma_pins.txt        pin order along each edge" \
 	    "signoff.json        sign-off verdict and main figures of the revision's layout" \
-	    "sha256.txt          checksums of the views" > $(HANDOFF_DIR)/views.txt
+	    "sha256.txt          checksums of the views" \
+	    $(if $(filter sma_160,$(HANDOFF_FOLDERS)),"$(HANDOFF_GRADE_TEXT)") \
+	    > $(HANDOFF_DIR)/views.txt
 	$(if $(filter revb,$(HANDOFF_FOLDERS)),,@echo "handoff: no rev B layout ($(FLOW_DIR)/sma_revb.odb) yet, so rev B has no views and its pins were not compared")
+	$(if $(filter sma_160,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),,@echo "handoff: no layout of the 160 MHz grade ($(HANDOFF_GRADE_FLOW)/sma_final.odb) yet, so it has no views"))
 
 handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
 
