@@ -41,8 +41,9 @@ set stage_hooks {
 # horizontally above the ownership table, where the resolver's nets meet
 # the south pins and the output stage. The narrows are held at 45%, and
 # the junction grows to the corridor's whole width up to 260 um and is
-# held at 25%.
+# held at 15%, since with rev A's pins the south pins' and the output
+# stage's nets met there again at 25% (120 tracks).
 lappend regions narrows 601.48 430.00 755.84 620.00
 set junction_at [lsearch -exact $regions junction]
 set regions [lreplace $regions $junction_at+1 $junction_at+4 601.48 141.97 755.84 260.00]
-set region_density_limits {B2 45 B3 45 junction 25 narrows 45}
+set region_density_limits {B2 45 B3 45 junction 15 narrows 45}
