@@ -23,6 +23,8 @@ FLOW_GRADE  ?=
 FLOW_TRIAL  ?=
 FLOW_PINS   ?=
 FLOW_COMMON += $(FLOW_GRADE) $(FLOW_TRIAL) $(FLOW_PINS)
+# Every script of the flow, hooks included, is an input of every stage.
+FLOW_COMMON += $(sort $(wildcard flow/*.tcl))
 FLOW_ENV    := FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
                FLOW_CORNER_RC=$(FLOW_CORNER_RC) FLOW_GRADE=$(FLOW_GRADE) FLOW_TRIAL=$(FLOW_TRIAL) \
                FLOW_PINS=$(FLOW_PINS)
