@@ -221,6 +221,41 @@ check-skew-bad:
 	@echo "check-skew-bad: the skew check failed on the layout without trees, as it must"
 
 # ----------------------------------------------------------------
+# Clock tree nets across memories
+# ----------------------------------------------------------------
+
+# The routed layout, else the one after the clock tree, or the one named:
+#   make check-clock-crossings CROSSINGS_DEF=build/sma_160/flow/sma_final.def
+CROSSINGS_DIR := $(CHECK_DIR)/crossings
+CROSSINGS_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(CTS_DEF))
+
+.PHONY: check-clock-crossings check-clock-crossings-bad
+check-clock-crossings:
+	@mkdir -p $(CROSSINGS_DIR)
+	@test -f $(CROSSINGS_DEF) || { echo "clock crossings: no layout $(CROSSINGS_DEF)"; echo "clock_crossings FAIL"; exit 1; }
+	@CHECK_DEF=$(CROSSINGS_DEF) $(CHECK_STA) signoff/clock_crossings.tcl > $(CROSSINGS_DIR)/crossings.log 2>&1; status=$$?; \
+	    grep -h "^crossing \|^clock_crossings" $(CROSSINGS_DIR)/crossings.log; \
+	    [ $$status -eq 0 ] && [ "`tail -1 $(CROSSINGS_DIR)/crossings.log`" = "clock_crossings PASS" ]
+
+# Bad input: rev A's routed layout, whose west tower has three tree nets
+# round the east end of u_up_list1. The check must fail and name them.
+CROSSINGS_BAD     := $(CROSSINGS_DIR)/bad_input
+CROSSINGS_BAD_DEF ?= build/flow/sma_final.def
+CROSSINGS_BAD_NETS := clknet_5_0_0_clk clknet_6_1__f_clk clknet_leaf_39_clk
+
+check-clock-crossings-bad:
+	@rm -rf $(CROSSINGS_BAD) && mkdir -p $(CROSSINGS_BAD)
+	@test -f $(CROSSINGS_BAD_DEF) || { echo "check-clock-crossings-bad: no layout $(CROSSINGS_BAD_DEF)"; exit 1; }
+	@if $(CHECK_MAKE) check-clock-crossings CROSSINGS_DIR=$(CROSSINGS_BAD) CROSSINGS_DEF=$(CROSSINGS_BAD_DEF) \
+	    > $(CROSSINGS_BAD)/check.log 2>&1; then \
+	    echo "check-clock-crossings passed rev A's layout, whose tree nets cross u_up_list1"; exit 1; fi
+	@for net in $(CROSSINGS_BAD_NETS); do \
+	    grep "^crossing $$net: .*u_up_list1" $(CROSSINGS_BAD)/check.log || \
+	        { echo "check-clock-crossings-bad: $$net not found across u_up_list1"; exit 1; }; done
+	@grep -h "^clock_crossings" $(CROSSINGS_BAD)/check.log
+	@echo "check-clock-crossings-bad: the crossing check failed on rev A's layout, as it must"
+
+# ----------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------
 
