@@ -21,12 +21,14 @@ set loop_reserve 0.50
 # row point at the released pitch of 70 um, so the grid is drawn tighter.
 set spare_pitch 66.0
 
-# Stage hooks: the pins are placed as rev A's floorplan has them, spare
-# groups are legalized and held once they are made,
-# and neighbouring tied memory pins share their tie cells after the
-# placement's repair and again after the last repair on global routes.
+# Stage hooks: the pins are placed as rev A's floorplan has them, the
+# clock tree is built as channel branches off a corridor trunk, spare
+# groups are legalized and held once they are made, and neighbouring
+# tied memory pins share their tie cells after the placement's repair
+# and again after the last repair on global routes.
 set stage_hooks {
     pins            pins_from_def.tcl
+    clock_tree      clock_branches.tcl
     spares_placed   spares_fixed.tcl
     place_repaired  shared_ties.tcl
     route_repaired  shared_ties_routed.tcl

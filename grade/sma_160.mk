@@ -100,8 +100,9 @@ g160-equiv: g160-synth
 	    EQUIV_DIR=build/equiv-160 EQUIV_SCAN=1
 
 # Four-state reset, scan shift, skew, spares, floorplan, utilization,
-# loop reserve, the sticky register's capture and equivalence
-G160_OWN_CHECKS := check-floorplan utilization-final checks check-loop check-capture check-skid
+# loop reserve, the sticky register's capture, clock tree nets across
+# memories and equivalence
+G160_OWN_CHECKS := check-floorplan utilization-final checks check-loop check-capture check-skid check-clock-crossings
 
 g160-checks: g160-synth
 	@failed=""; \
