@@ -39,7 +39,7 @@ CHECK_UDP   := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: checks checks-bad
 checks: check-xprop check-scan check-skew check-spares
-checks-bad: check-xprop-bad check-scan-bad check-skew-bad check-spares-bad
+checks-bad: check-xprop-bad check-scan-bad check-skew-bad check-skew-spef-bad check-spares-bad
 
 # ----------------------------------------------------------------
 # Four-state check
@@ -197,12 +197,15 @@ define skew_run
 	        $(CHECK_STA) signoff/clock_skew.tcl > $(SKEW_DIR)/$(1)/$$corner.log 2>&1 || failed=1; \
 	    grep -h "^clock\|^tree\|^fault\|^clk \|^ring_clk \|^Error" $(SKEW_DIR)/$(1)/$$corner.log; \
 	    [ "`tail -1 $(SKEW_DIR)/$(1)/$$corner.log`" = "clock_skew PASS" ] || failed=1; \
+	    if grep -q "^\[WARNING" $(SKEW_DIR)/$(1)/$$corner.log; then failed=1; \
+	        echo "skew $(1) $$corner: `grep -c '^\[WARNING' $(SKEW_DIR)/$(1)/$$corner.log` warnings in reading the layout or parasitics, such as"; \
+	        grep -m 2 "^\[WARNING" $(SKEW_DIR)/$(1)/$$corner.log; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "skew $(1) FAIL (logs in $(SKEW_DIR)/$(1))"; exit 1; fi
 	@echo "skew $(1) PASS"
 endef
 
-.PHONY: check-skew check-skew-bad
+.PHONY: check-skew check-skew-bad check-skew-spef-bad
 check-skew:
 	$(call skew_run,$(call run_tag,$(SKEW_DEF)),$(SKEW_DEF))
 
@@ -219,6 +222,26 @@ check-skew-bad:
 	@grep -h "^fault" $(SKEW_BAD)/check.log | sort -u
 	@grep -q "has no clock tree\|outside the tree" $(SKEW_BAD)/check.log
 	@echo "check-skew-bad: the skew check failed on the layout without trees, as it must"
+
+# Bad input: the routed layout with parasitics in which one clock buffer's
+# name is changed, so that its pins are not found. Arrival times then
+# leave out part of the tree's wires, and the check must fail.
+SKEW_SPEF_BAD := $(SKEW_DIR)/bad_parasitics
+
+check-skew-spef-bad:
+	@rm -rf $(SKEW_SPEF_BAD) && mkdir -p $(SKEW_SPEF_BAD)
+	@test -f $(SKEW_DEF) && test -n "$(SKEW_SPEF)" || { echo "check-skew-spef-bad: no routed layout with parasitics"; exit 1; }
+	@for corner in slow fast; do \
+	    sed -E '0,/^(\*[0-9]+ clkbuf_[^ ]+)$$/s//\1_absent/' $(basename $(SKEW_SPEF))_$$corner.spef \
+	        > $(SKEW_SPEF_BAD)/sma_final_$$corner.spef; \
+	    ! cmp -s $(basename $(SKEW_SPEF))_$$corner.spef $(SKEW_SPEF_BAD)/sma_final_$$corner.spef || exit 1; done
+	@touch $(SKEW_SPEF_BAD)/sma_final.spef
+	@if $(CHECK_MAKE) check-skew SKEW_DIR=$(SKEW_SPEF_BAD) SKEW_DEF=$(SKEW_DEF) SKEW_SDC=$(SKEW_SDC) \
+	    SKEW_SPEF=$(SKEW_SPEF_BAD)/sma_final.spef \
+	    > $(SKEW_SPEF_BAD)/check.log 2>&1; then \
+	    echo "check-skew passed parasitics whose pins are not found"; exit 1; fi
+	@grep -h "warnings in reading" $(SKEW_SPEF_BAD)/check.log
+	@echo "check-skew-spef-bad: the skew check failed on parasitics that name a missing cell, as it must"
 
 # ----------------------------------------------------------------
 # Clock tree nets across memories
