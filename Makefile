@@ -87,6 +87,9 @@ check-loop: $(LOOP_DEF)
 	@CHECK_DEF=$(LOOP_DEF) CHECK_SDC=$(LOOP_SDC) CHECK_SPEF=$(LOOP_SPEF) \
 	    $(LOOP_RUN) signoff/loop_slack.tcl > build/checks/loop/check.log 2>&1; status=$$?; \
 	    grep "^loop_slack" build/checks/loop/check.log; \
+	    if grep -q "^\[WARNING" build/checks/loop/check.log; then \
+	        echo "loop_slack: `grep -c '^\[WARNING' build/checks/loop/check.log` warnings in reading the layout or parasitics, such as"; \
+	        grep -m 2 "^\[WARNING" build/checks/loop/check.log; exit 1; fi; \
 	    test $$status -eq 0 && test "`tail -1 build/checks/loop/check.log`" = "loop_slack PASS"
 
 # The same layout timed 1.5 ns faster must miss the reserve.
