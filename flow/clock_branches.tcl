@@ -493,12 +493,15 @@ puts [format "clock trunk: %d zones along x %.1f" $zones [expr {[microns $trunk_
 # Wire values for the tree
 # ----------------------------------------------------------------
 
-# The flow prices wires at the kit's corner values, which are well over
-# what extraction with the sign-off rules gives, and more so on the long
-# wires of a tree. The trees are built and balanced with the setup
-# corner's wires scaled by clock_balance_rc_scale (resistance,
-# capacitance), and the flow's values are set again afterwards.
-set clock_balance_rc_scale {0.25 0.5}
+# The trees are built and balanced with the setup corner's wires scaled
+# by clock_balance_rc_scale (resistance, capacitance), and the flow's
+# values are set again afterwards. With no scale set, the flow's own
+# values stand: on the grade's routed layout they gave a register spread
+# of 0.199 ns on the maximum-RC SPEF, where 0.6 and 0.8 gave 0.147 ns and
+# 0.25 and 0.5 gave 0.239 ns (run R11).
+if {![info exists clock_balance_rc_scale]} {
+    set clock_balance_rc_scale {1.0 1.0}
+}
 
 proc scale_wire_rc {corner resistance_scale capacitance_scale} {
     source $::env(FLOW_CORNER_RC)
