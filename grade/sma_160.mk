@@ -146,3 +146,18 @@ g160-retime-revb:
 	    openroad -no_init -no_splash -exit -threads 4 flow/retime.tcl > $(RETIME_DIR)/revb.log 2>&1 || \
 	    { tail -20 $(RETIME_DIR)/revb.log; exit 1; }
 	@grep "^endpoint\|^retime\|^tns\|^wns" $(RETIME_DIR)/revb.log
+
+# The grade's worst setup path at each clk port group, on its routed
+# layout with its sign-off parasitics
+.PHONY: g160-port-slack
+g160-port-slack:
+	@mkdir -p $(RETIME_DIR)
+	@test -f build/signoff/sma_160/parasitics/slow_1p08V_125C.spef || \
+	    { echo "g160-port-slack: the grade's sign-off parasitics are not built (make g160-signoff)"; exit 1; }
+	@RETIME_DEF=$(G160_DEF) RETIME_SDC=$(G160_SDC) \
+	    RETIME_SPEF=build/signoff/sma_160/parasitics/slow_1p08V_125C.spef \
+	    openroad -no_init -no_splash -exit -threads 4 flow/port_slack.tcl > $(RETIME_DIR)/ports_160.log 2>&1 || \
+	    { tail -20 $(RETIME_DIR)/ports_160.log; exit 1; }
+	@if grep -q "^\[WARNING" $(RETIME_DIR)/ports_160.log; then \
+	    echo "g160-port-slack: warnings in reading the layout or parasitics"; exit 1; fi
+	@grep "^port" $(RETIME_DIR)/ports_160.log
