@@ -15,6 +15,22 @@ sma,setup_slack_ns,0.755316
 sma,synth_cells,20768
 sma,timed_endpoints,20360
 sma,wire_length_um,1.70305e+06
+sma_160,bench_event_cycles,1084
+sma_160,bench_steady_from_ns,105591
+sma_160,bench_steady_to_ns,152978
+sma_160,cell_area_um2,535957
+sma_160,core_area_um2,1.5837e+06
+sma_160,die_area_um2,1.64456e+06
+sma_160,excepted_endpoints,2776
+sma_160,exceptions,7
+sma_160,hold_slack_ns,0.049296
+sma_160,max_delays_ns,6
+sma_160,period_ns,6.25
+sma_160,power_mw,45.4146
+sma_160,setup_slack_ns,0.038324
+sma_160,synth_cells,21544
+sma_160,timed_endpoints,21204
+sma_160,wire_length_um,1.63781e+06
 sma_revb,bench_event_cycles,1084
 sma_revb,bench_steady_from_ns,109326
 sma_revb,bench_steady_to_ns,163491
