@@ -181,9 +181,11 @@ $(FLOW_DIR)/sma_final.png: $(FLOW_DIR)/sma_final.def flow/picture.tcl
 	    > $(FLOW_DIR)/picture_final.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_final.log; rm -f $@; exit 1; }
 	@test -s $@
 
+PICTURE_COPY ?= runs/sma_layout.png
+
 .PHONY: picture
 picture: $(FLOW_DIR)/sma_final.png
-	convert $< -resize 480x -colors 32 PNG8:runs/sma_layout.png
+	convert $< -resize 480x -colors 32 PNG8:$(PICTURE_COPY)
 
 # Congestion map of the layout after the clock tree, from a global route
 $(FLOW_DIR)/sma_congestion.png: $(FLOW_DIR)/sma_cts.def flow/congestion_picture.tcl
