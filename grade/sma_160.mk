@@ -75,6 +75,11 @@ G160_PINS := build/flow/sma_floorplan.def
 g160-place-global g160-place g160-layout: g160-%: g160-synth $(G160_PINS)
 	@$(MAKE) --no-print-directory $* $(G160_LAYOUT_VARS)
 
+# Picture of the grade's routed layout for the run records
+.PHONY: g160-picture
+g160-picture: g160-layout
+	@$(MAKE) --no-print-directory picture $(G160_LAYOUT_VARS) PICTURE_COPY=runs/sma_160_layout.png
+
 # Supply feed points of the grade's layout
 .PHONY: g160-feed-points
 g160-feed-points: $(G160_DEF)
