@@ -9,9 +9,9 @@
 # ----------------------------------------------------------------
 
 # Reserve of the resolver loop for a later metal-only change: one spare
-# gate level with its wires to a group within reach (specification,
-# section on the 160 MHz grade).
-set loop_reserve 0.50
+# MUX2 level, and its wires to a group and back routed along the grid,
+# up to one spare pitch each way.
+set loop_reserve 0.55
 
 # ----------------------------------------------------------------
 # Spares
