@@ -46,7 +46,7 @@ if {![llength $paths]} {
 
 set path  [lindex $paths 0]
 set slack [get_property $path slack]
-puts [format "loop_slack: %d endpoints, worst %.3f ns at %s from %s (reserve %.1f ns)" \
+puts [format "loop_slack: %d endpoints, worst %.3f ns at %s from %s (reserve %.2f ns)" \
     [llength $endpoints] $slack [get_full_name [get_property $path endpoint]] \
     [get_full_name [get_property $path startpoint]] $reserve_ns]
 report_checks -to $endpoints -path_delay max -format full -digits 3
