@@ -278,3 +278,123 @@ tool. No finding was serious. The findings are listed in the following table.
 The reviewer did not work the antenna exposure of the new long nets, the slew limit, hold at the
 fast corner, the SRAM setup times or scan capture of the sticky register. Rev B's sign-off covers
 each of them except scan capture, which no sign-off check judges.
+
+5 Review of the 160 MHz grade
+=============================
+
+The grade's plan (specification, section 19) was reviewed by one reviewer who had no part in
+it, against the requirements alone. The reviewer worked the worst west input path at the slow
+corner, back-to-back proposals to one segment on equal chi-square at 6.25 ns, hold at the fast
+corner with the new tree, the crossings' bound against the synchronizers and the settle window,
+the spares' reach after the re-plan, and the memory read paths against the period, by hand and
+from the section's figures alone. Every table of section 19 recomputed as given. The cases found
+in planning the grade (G1 to G5) stand with the reviewer's findings (F1 to F7) in the following
+table. The status is that of run R12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none, and the test or run that covers it
+     - Status
+   * - G1
+     - At 6.25 ns up_valid's path to the skid's out_data[9] takes 2.972 ns of the 2.835 ns
+       inside the block, because the pin drives the load enables of 96 skid registers through a
+       tree of three levels. Balancing the tree recovers about 0.075 ns.
+     - high
+     - The west and north ports enter a port register with no enable and a three-entry buffer
+       (section 19.3). Rev B's layout retimed at 6.25 ns (``make g160-retime-revb``, run R10),
+       the grade's port slack (``make g160-port-slack``, +1.778 ns west, +0.951 ns north), the
+       unit bench with the buffer full and the extra beat in flight (``make check-skid``) and
+       its broken copy (``make check-skid-bad``).
+     - passed
+   * - G2
+     - The loop check's 1.0 ns reserve served rev B's spare-cell change, and the grade's loop has
+       the tie-break in the RTL, so the reserve must be derived again.
+     - medium
+     - 0.55 ns: one spare MUX2 level and its wires to a group and back along the grid (section
+       19.4, with F2). The loop check on the grade with its sign-off parasitics: +1.128 ns.
+     - passed
+   * - G3
+     - The chip top's paths to rst_n and ring_rst_n and between clk and ring_clk carry no bound
+       in the views, and a bound of 7.0 ns would exceed the reset and crossing budget at 6.25 ns.
+     - medium
+     - The grade's constraints bound them to 6.0 ns, and its integration notes (section 11) ask
+       the chip top for the same bound. Sign-off's crossings and exceptions checks with 6.0 ns
+       bounds.
+     - passed
+   * - G4
+     - Release 1.0.1's register arrival spread was 0.369 ns on the maximum-RC SPEF, against the
+       aim of 0.20 ns, with tree nets routed round memory strips.
+     - medium
+     - A tree in channels, balanced with the flow's own wire values (section 19.8). The skew
+       check on the maximum-RC SPEF: 0.199 ns. The crossing check: no tree net across a memory,
+       and its bad input, rev A's layout, fails with 38.
+     - passed
+   * - G5
+     - CI runs two equivalence proofs, and one took 18.6 minutes on a loaded machine, which
+       would take CI far past 20 minutes.
+     - low
+     - The two proofs run side by side, each with a budget of 1,200 s, and a proof that runs out
+       of it fails. The CI run of the release (run R12).
+     - passed
+   * - F1
+     - A memory whose clock arrives at the late end of the registers' spread, feeding a capture
+       register at the early end, leaves no time for the read path's wire, and the worst path's
+       +0.038 ns could not be rebuilt from the section's figures.
+     - medium
+     - Section 19.5 gives the worst read path step by step, the 0.041 ns of common clock path
+       included. The tree is not given per-memory targets, because an earlier memory clock takes
+       hold time from the memories' inputs, which need about 1.0 ns at the slow corner. Sign-off's
+       setup check at the slow corner judges every read path.
+     - passed
+   * - F2
+     - The reserve counted the 50 um reach as the wire's length, but wires are routed along the
+       grid: from a point 47 um from a group the route is up to 66 um each way, so the reserve is
+       0.544 ns and not 0.50 ns.
+     - low
+     - The reserve is 0.55 ns (section 19.4). The loop check on the grade.
+     - passed
+   * - F3
+     - 15 of the 253 spare flops sit on leaves that clock no register of the design, and the
+       spare check only notes it.
+     - medium
+     - None. The tree is built after the spares and clusters its leaves over all registers, so
+       such a leaf is a leaf of the balanced tree, and its flops are inside the measured spread
+       (section 19.9). Moving them onto full leaves would break the fanout limit of 8.
+     - open as noted
+   * - F4
+     - Section 19.3 said that no port pin drives anything but a register's D input, but the valid
+       bit takes valid AND ready.
+     - low
+     - Section 19.3 corrected. The port slack report times the gate.
+     - closed
+   * - F5
+     - The spare pitch of 66 um for one group in B2 costs about 28 groups in channels that are
+       already over the density aim.
+     - low
+     - None. The grid stays one rule for the whole block. It costs 23 groups more than rev A's,
+       and the utilization stays inside its tolerance (59.5%).
+     - closed
+   * - F6
+     - Section 19.4 did not say who wins back-to-back proposals on equal chi-square and equal
+       stations.
+     - low
+     - Section 19.4 states rev B's rule of section 15.2 (more stations, then the lower fibre
+       index). The resolver case's back_to_back phase and rev B's tie-break phases in the
+       grade's bench at 6.25 ns.
+     - passed
+   * - F7
+     - Section 19 gave no hold slack at the slow corner and no slack at the output ports.
+     - low
+     - Sections 19.3 and 19.8 give them: hold +0.141 ns at the slow corner, outputs +0.986 ns and
+       more.
+     - closed
+
+The reviewer could not check from the two documents the 150 ns and 265 ns of the settle window,
+which section 8.2 derives, the synchronizers' failure rate, for which no figures are given, the
+tie cells' share of the area, and hold at the new port registers. Sign-off's hold check covers
+the port registers at both corners.

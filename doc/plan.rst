@@ -1137,3 +1137,240 @@ RTL to netlist       routed netlist against   proved: a checked certificate, reg
 
 For rev B, the RTL is rev A's with the rev B patch applied, and the synthesized netlist of the
 first step is the synthesis of that patched RTL.
+
+19 The 160 MHz grade
+====================
+
+19.1 Scope
+----------
+
+The 160 MHz grade, sma_160, is the next stepping of the part. It has rev B's function, rev A's
+ports, clocks, modes and outline (1,570.62 x 1,047.08 um), and rev A's pin positions, layers and
+order, so that the chip top's floorplan takes either grade unchanged. clk runs at 6.25 ns in func
+at the slow corner, and the bound of the resets and of the paths between clk and ring_clk falls
+from 7.0 ns to 6.0 ns. ring_clk, the shift mode, the port delays outside the block and every
+other target of this specification stay as they are.
+
+The grade is built from a copy of rev A's sources to which rev B's patch and the grade's own patch
+are applied in turn, each exactly. Rev A's sources are not changed, so release 1.0.1's layouts
+rebuild as they were. The grade is synthesized, laid out and signed off on its own, with its own
+constraints (``constraints/sma_160``). Its memories, power grid and macro placement are rev A's;
+its clock tree, spare grid, region holds and tie cells differ (sections 19.7 and 19.8).
+
+19.2 Register to register
+-------------------------
+
+At 6.25 ns the steps of section 16.3 give the figures in the following table.
+
+=============================================================== =====
+Step                                                            ns
+=============================================================== =====
+clock period                                                    6.25
+less setup uncertainty of 0.215                                 6.035
+less setup of sg13g2_sdfrbpq_1, 0.35                            5.685
+divided by 1.05 for the late derate                             5.414
+less clock-to-output of sg13g2_sdfrbpq_1, 0.47                  4.94
+=============================================================== =====
+
+A stage has about 4.9 ns of logic and wire, 0.85 ns less than at 140 MHz, or about 17 to 21 cell
+levels. Rev B's released layout, timed at 6.25 ns with its sign-off parasitics, had 16 failing
+endpoints (run R10): 14 in the port skids behind up_valid and fib_valid (section 19.3) and two in
+lane 0's stage 3 (s2_residual_y to s3_inner_y, -0.071 ns). The next 36, with 0.05 to 0.1 ns, were
+the memory read captures (section 19.5). The grade's synthesis and repair at 6.25 ns close the
+lanes with no RTL change: the grade's placed layout, with scan flops, clock gates, OCV and
+uncertainty in and before the clock tree, had a worst setup slack of +0.164 ns at the slow corner
+(run R12). A placed layout whose worst slack there is below -5% of the period (-0.31 ns) needs
+its long paths fixed in the RTL. No long path needed an RTL change besides the ports.
+
+19.3 Ports
+----------
+
+The port budgets of section 16.4 at 6.25 ns are given in the following table. The outside delays
+are unchanged, so the time inside the block falls by the whole 0.892 ns.
+
+============================== ========= ============ =========== =========
+Ports                          Direction Outside (ns) Inside (ns) Wire (ns)
+============================== ========= ============ =========== =========
+up_valid, up_data              in        3.2          2.835       2.37
+up_ready                       out       3.2          2.835       2.23
+fib_valid, fib_data            in        3.9          2.135       1.70
+fib_ready                      out       3.9          2.135       1.56
+match_ready                    in        2.9          3.135       2.65
+match_valid, match_data        out       2.9          3.135       2.52
+============================== ========= ============ =========== =========
+
+In rev A and rev B the west and north ports enter a skid buffer whose registers load on the
+port's valid. up_valid drives the load enables of 96 skid registers through the port buffer and a
+tree of three levels, and in rev B's layout timed at 6.25 ns the path from up_valid to
+u_up_writer.u_skid.out_data[9] took 2.972 ns of the 2.835 ns inside the block, a miss of 0.137
+ns before the clock's spread is counted and of 0.271 ns with it (run R10). fib_valid missed by
+0.033 ns. Balancing the tree recovers only about 0.075 ns, so the grade changes the RTL.
+
+In the grade, both writers take their port into sma_input_skid, a port register and a
+three-entry buffer:
+
+- The port register takes the data pins at every edge, with no enable, and takes valid AND ready
+  into its valid bit. The data pins drive only a register's D input, the valid pin one AND gate
+  in front of one, and in_ready is itself a register.
+- The buffer is the output register and two skid entries. A beat taken at an edge enters the
+  buffer one edge later, so one more beat can be in flight than in rev B's skid.
+- in_ready falls at the edge after which two beats are held while the output is stalled. The beat
+  that the port register took at that edge is the extra one, and fills the third entry. No beat is
+  taken while in_ready is low, and in_ready rises again at the edge after the output has taken a
+  beat.
+
+The port's valid/ready rules are those of the interface specification (section 1): a beat
+passes at an edge where valid and ready are both high, ready is a register, and the sender may
+hold valid high with ready low. Only the latency from the pins to the writer grows, by one
+cycle. The unit bench ``grade/sma_input_skid_tb.sv`` shows the buffer full with the extra beat in
+flight: with out_ready low and beats offered back to back, in_ready falls after the second beat
+is held, the third arrives from the port register, and in_ready stays low while three are held.
+It also streams 400 beats in 400 edges and runs 192,451 cycles of random valid, ready and reset
+against a model (``make check-skid``; a copy that drops the extra beat fails,
+``make check-skid-bad``).
+
+On the grade's routed layout with its sign-off parasitics the worst input paths had
++1.778 ns (west, up_data[32] to its port register) and +0.951 ns (north, fib_data[18] to its
+port register) of setup slack at the slow corner, and match_ready +0.738 ns. The outputs had
++2.023 ns (up_ready), +0.986 ns (fib_ready) and +1.880 ns (match_data[23]). The figures are from
+``make g160-port-slack`` (run R12).
+
+19.4 Resolver loop
+------------------
+
+In the grade the tie-break of rev B is RTL, synthesized with the rest, so the loop of section 16.5
+holds no spare cells. The loop must keep a reserve for a later metal-only change in it, which
+the grade sets to 0.55 ns. One spare MUX2 level takes about 0.28 ns at the slow corner with the
+late derate. The wires to a spare group and back are routed along the grid, and with the groups
+on a 66 um grid the nearest group lies up to 66 um of route away from any point, so the two
+wires take up to 132 um, or about 0.27 ns at 0.1 ns for 50 um. The project's loop check holds the
+grade to that reserve on its routed layout with its sign-off parasitics. The worst loop endpoint,
+u_owner_ram's B_DIN[24] from u_resolver.tag[2], had +1.128 ns (run R12).
+
+Back-to-back proposals to one segment on equal chi-square are resolved by rev B's rule of section
+15.2 in one cycle, as at 140 MHz: the holder or proposer with more fibre stations hit keeps the
+segment, and on equal stations the lower fibre index. The period changes, the cycle-level
+behaviour does not. The bench's resolver case, whose back_to_back phase sends eight proposals in
+a row with equal chi-square and stations 0, 1, 2 and 3 in turn to one upstream segment, and rev
+B's tie-break phases run on the grade at 6.25 ns.
+
+19.5 Memory access
+------------------
+
+With the figures of section 11.4, a read data capture at 6.25 ns keeps 6.25 - 0.215 - 0.35 -
+1.05 x 5.40 = 0.015 ns for its wire at a clock slew of 0.19 ns and a load of 34 fF, and 0.16 ns
+with 5.26 ns at 8 ps and 0.8 fF, against 0.91 ns at 140 MHz. The read paths are therefore the
+grade's critical paths, and the layout must hold three things: the capture registers stand
+beside the memories' pin edges with no logic in front of them, as in rev A, so that the read data
+pins see a few fF, and the memories' clock pins have a sharp slew. The grade's tree balances the
+memory clock pins into the registers' spread (section 19.8) but does not hold a memory's clock
+ahead of its capture registers', so a read path can lose up to the spread, and sign-off's setup
+check at the slow corner judges every read path as built. The grade's worst setup path is one,
+given in the following table (run R12).
+
+============================================================== ========
+Step, from u_owner_ram's A_DOUT[27] to stored_holder[2]          ns
+============================================================== ========
+clock at u_owner_ram's A_CLK, late derate, clock slew 0.064 ns  1.508
+read access, late derate, 5.2 fF                                5.560
+arrival at u_resolver.u_compare.stored_holder[2]               7.068
+clock at the register, early derate, one period later           7.604
+less uncertainty                                               -0.215
+common clock path (clk pin to clock_zone_0), pessimism removed +0.041
+less setup of sg13g2_sdfrbpq_1                                 -0.324
+required                                                        7.107
+slack                                                          +0.038
+============================================================== ========
+
+The memory's clock comes 0.154 ns after the register's, with the derates, because the resolver's
+compare registers lie in the corridor's south branch and the ownership table on A3's.
+
+19.6 Crossings and reset
+------------------------
+
+Every path between clk and ring_clk, and from rst_n and ring_rst_n, is bounded to 6.0 ns in both
+modes, below the shorter period of either clock. The held data of section 12.2 are used at least
+two destination cycles after their last change, 12.5 ns at clk, so the bound leaves 6.5 ns. The
+synchronizers are two flops as in rev A. The chip top must keep the same 6.0 ns bound on its own
+paths to rst_n and ring_rst_n and between the two clocks; the integration notes state it with the
+grade's views (section 11).
+
+The window of section 8.2 is derived again for 6.25 ns. A request that the ring raises before its
+synchronized core-reset flag shows a short core reset comes at most 150 ns (three ring_clk
+cycles) after the reset starts, and reaches the core's request synchronizer within the 6.0 ns
+bound and its output within three clk cycles: 150 + 6.0 + 3 x 6.25 = 174.75 ns, or 28 clk cycles.
+The ring's next request reaches the core at the earliest 265 ns after the reset ends, 42 clk
+cycles at 6.25 ns. The window of 31 cycles is 193.75 ns, so it lies between the two with 19 ns
+to spare below and 71 ns above. At 7.142 ns the same steps give 178.4 ns, a window of 221.4 ns
+and 265 ns, 43 ns to spare on each side. The window needs no change. The bench's reset cases run
+at 6.25 ns in the grade's sign-off.
+
+19.7 Floorplan
+--------------
+
+The macros, the supply grid and the pins are rev A's. The grade's first layout with rev A's
+settings (run R10) routed with 72 tracks of global-route overflow, 67 of them in the corridor,
+and the following holds were added in global placement (run R11):
+
+- The narrows, the corridor between y = 430 and 620 where U0 and U1 face K1 and C0, are held at
+  45%, so that the window's cells leave the vertical tracks to its nets.
+- The junction grows to the corridor's whole width up to y = 260 and is held at 15%, because the
+  resolver's nets to the output stage and the south pins' nets cross it horizontally.
+
+The spare grid's pitch falls from 70 to 66 um, because legalization moved one group in B2 to 50.2
+um from a row point at 70 um. The grid stays one rule for the whole block, and costs 23 groups more
+than rev A's. The groups are legalized once they are made and then held in place. Neighbouring tied
+inputs of one memory that take the same constant share a tie cell, up to the fanout limit of 8 and
+within 24 um along the pin edge, after the placement's repair and again after the last repair on
+global routes. This kept the grade's utilization inside the tolerance of section 16.1 (60.3%
+without it, run R11).
+
+A1 to A3 and B1 route at 74 to 78%, above the aim of about 65% (run R12). The west tower's
+channels hold the writers with their port registers, the window's two sides and the resolver in
+rows that five memories fix, and the trials that moved cells out of them (run R11) overflowed the
+corridor and the east strip by hundreds of tracks. The densities are listed as open.
+
+19.8 Clock tree
+---------------
+
+Rev A's tree, built by the tree builder over the whole block, had nets that ran round the ends of
+memory strips, whose sinks then came late, and a register arrival spread of 0.369 ns on the
+maximum-RC SPEF (release 1.0.1). The grade's tree is built in channels:
+
+- A trunk of sg13g2_buf_16 runs along the corridor's spine, the part of the corridor that no
+  memory reaches, in three zones.
+- Each channel (A1 to A3, B1 to B3 and the corridor's parts) gets a root at its mouth on the
+  spine, and the tree builder builds each channel's tree below its root alone, from the leaves
+  up: the clock gates' trees first, then the mouths and the branches.
+- Nets over Liberty's fanout limit are split in order along their longer side.
+- The branches are balanced to the latest with pad buffers in steps of about 0.1 ns, with the
+  flow's own wire values at the slow corner.
+- No tree net has pins on both sides of a memory, so none routes round a memory strip. The tree's
+  cells are then held, and repair does not touch them.
+
+The project's skew check on the grade's routed layout and the flow's maximum-RC SPEF gave a
+register arrival spread of 0.199 ns at the slow corner (1.352 to 1.551 ns) and 0.056 ns at the
+fast corner, with the 12 memory clock pins at 1.392 to 1.495 ns, inside the registers' spread
+(run R12). The crossing check found no tree net across a memory. With this tree, sign-off's worst
+hold slack was +0.049 ns at the fast corner and +0.141 ns at the slow corner.
+
+19.9 Spares
+-----------
+
+The grade has 253 spare groups, 2,277 cells and 35,346 um2, 6.59% of the cell area, every row
+point within 47.0 um of a group, 246 spare flops on clk leaves and 7 on ring_clk leaves, all on
+the scan chains (run R12). The tree is built after the spares, so its leaves are clustered over
+every register, spares included, and 15 spare flops sit on leaves that clock no register of the
+design, which the spare check notes. Such a leaf is a leaf of the balanced tree, and its flops
+are in the measured spread.
+
+19.10 Equivalence and test
+--------------------------
+
+The grade's routed netlist is compared with its patched RTL in the three steps of section 18. In
+run R12 the netlist-to-netlist step and the project's proof passed in full, and sign-off's
+RTL-to-netlist step proved every output and left 130 of 15,505 compare points, the lanes'
+extrapolation again, to random runs of 20,000 cycles with no difference. The grade's bench runs
+at 6.25 ns with the races cases generated for that period, and its event interval on the
+worst-case workload is 1,084 cycles as at 140 MHz. The scan chains are flushed, and the sticky
+register's five captures are simulated on the grade's routed netlist, as for rev B.
