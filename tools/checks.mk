@@ -17,6 +17,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Runs of a bad input call this file again on its own
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST))
 
+# Timer warnings that a check may pass. clk at 7.142 ns and ring_clk at
+# 50 ns have no common period within the timer's limit (STA-1010), and
+# no path that the checks time crosses between them. Every other warning
+# fails a check that reads a layout or parasitics.
+CHECK_WARNINGS_KNOWN := STA-1010
+
 # Layouts and netlists of the flow
 SYNTH_NETLIST ?= build/synth/sma.v
 PLACE_DEF     ?= build/flow/sma_place.def
@@ -197,9 +203,10 @@ define skew_run
 	        $(CHECK_STA) signoff/clock_skew.tcl > $(SKEW_DIR)/$(1)/$$corner.log 2>&1 || failed=1; \
 	    grep -h "^clock\|^tree\|^fault\|^clk \|^ring_clk \|^Error" $(SKEW_DIR)/$(1)/$$corner.log; \
 	    [ "`tail -1 $(SKEW_DIR)/$(1)/$$corner.log`" = "clock_skew PASS" ] || failed=1; \
-	    if grep -q "^\[WARNING" $(SKEW_DIR)/$(1)/$$corner.log; then failed=1; \
-	        echo "skew $(1) $$corner: `grep -c '^\[WARNING' $(SKEW_DIR)/$(1)/$$corner.log` warnings in reading the layout or parasitics, such as"; \
-	        grep -m 2 "^\[WARNING" $(SKEW_DIR)/$(1)/$$corner.log; fi; \
+	    grep "^\[WARNING" $(SKEW_DIR)/$(1)/$$corner.log | grep -v "$(CHECK_WARNINGS_KNOWN)" > $(SKEW_DIR)/$(1)/$$corner.warnings; \
+	    if [ -s $(SKEW_DIR)/$(1)/$$corner.warnings ]; then failed=1; \
+	        echo "skew $(1) $$corner: `wc -l < $(SKEW_DIR)/$(1)/$$corner.warnings` warnings in reading the layout or parasitics, such as"; \
+	        head -2 $(SKEW_DIR)/$(1)/$$corner.warnings; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "skew $(1) FAIL (logs in $(SKEW_DIR)/$(1))"; exit 1; fi
 	@echo "skew $(1) PASS"
