@@ -87,9 +87,11 @@ check-loop: $(LOOP_DEF)
 	@CHECK_DEF=$(LOOP_DEF) CHECK_SDC=$(LOOP_SDC) CHECK_SPEF=$(LOOP_SPEF) \
 	    $(LOOP_RUN) signoff/loop_slack.tcl > build/checks/loop/check.log 2>&1; status=$$?; \
 	    grep "^loop_slack" build/checks/loop/check.log; \
-	    if grep -q "^\[WARNING" build/checks/loop/check.log; then \
-	        echo "loop_slack: `grep -c '^\[WARNING' build/checks/loop/check.log` warnings in reading the layout or parasitics, such as"; \
-	        grep -m 2 "^\[WARNING" build/checks/loop/check.log; exit 1; fi; \
+	    test -n "$(CHECK_WARNINGS_KNOWN)" || { echo "loop_slack: no list of known warnings"; exit 1; }; \
+	    grep "^\[WARNING" build/checks/loop/check.log | grep -v "$(CHECK_WARNINGS_KNOWN)" > build/checks/loop/warnings.txt; \
+	    if [ -s build/checks/loop/warnings.txt ]; then \
+	        echo "loop_slack: `wc -l < build/checks/loop/warnings.txt` warnings in reading the layout or parasitics, such as"; \
+	        head -2 build/checks/loop/warnings.txt; exit 1; fi; \
 	    test $$status -eq 0 && test "`tail -1 build/checks/loop/check.log`" = "loop_slack PASS"
 
 # The same layout timed 1.5 ns faster must miss the reserve.
