@@ -267,8 +267,8 @@ Liberty             a view has other pins than the netlist, a port lacks its arc
                     not ordered slow, typical, fast
 view against block  a figure of a view differs from the block's own in the same mode and at the
                     same corner by more than 20 ps, or exists on one side only
-pins                rev B's abstract has other pin names, directions, layers or shapes than
-                    rev A's, or another outline
+pins                rev B's or the 160 MHz grade's abstract has other pin names, directions,
+                    layers or shapes than rev A's, or another outline
 sign-off            the sign-off verdict is not PASS, or the sign-off read another DEF or GDS
                     than the one handed off
 =================== ===========================================================================
@@ -513,3 +513,96 @@ The sign-off parasitics and timing of both revisions were extracted without fill
 fill is not in the database. The coupling that the metal fill adds to the signal wires at 0.42 um
 has not been timed. LVS was not run on the filled copies. The chip's density windows will lie
 elsewhere than the block's six, and the block's density at other window positions was not checked.
+
+
+11 160 MHz grade
+================
+
+11.1 Differences
+----------------
+
+The 160 MHz grade (sma_160) is rev B's function with clk at 6.25 ns in func. It is synthesized and
+laid out on its own, and its top module ``sma``, ports, clocks and modes are those of rev A. The
+items that differ for the chip top are given in the following table.
+
+============================== ==================== ====================
+Item                           Rev A and rev B      160 MHz grade
+============================== ==================== ====================
+clk period in func             7.142 ns             6.25 ns
+bound of resets and crossings  7.0 ns               6.0 ns
+views folder                   reva, revb           sma_160
+============================== ==================== ====================
+
+The chip top must bound rst_n and ring_rst_n, and the paths between clk and ring_clk in both
+directions, to 6.0 ns in both modes, because the views carry the reset arcs without the bound
+(section 8.3). ring_clk, the shift mode and the outside delays of section 2 are unchanged, so the
+block keeps less time inside for the clk ports.
+
+The outline, the pins and the pin order are rev A's, so the chip top's floorplan takes either
+grade. The supply pins, the feed points and the grid of section 4 are also rev A's. The hand-off
+check compares the grade's abstract with rev A's (section 8.4), and the grade is handed off only
+when every pin matches.
+
+11.2 Views
+----------
+
+The grade's views are built and checked as in section 8, from its own layout, SPEF and
+constraints. Its mode files source ``sma.sdc`` from the folder above their own, so they are handed
+off in ``sdc/sma_160/`` below it. The views are given in the following table, in which CORNER
+stands for slow, typ or fast.
+
+================================== ==========================================================
+File                               Contents
+================================== ==========================================================
+sma.gds                            layout of the grade, without fill
+sma.lef                            abstract, with rev A's outline and pins
+sma_CORNER.lib                     timing view of mode func at the corner
+sma_shift_CORNER.lib               timing view of mode shift at the corner
+sma_CORNER.spef                    parasitics of the corner, scaled as in section 8.2
+sma.v                              netlist of the routed grade, scan included, fill cells left out
+sdc/sma_160/sma_160_func.sdc       constraints of mode func (clk 6.25 ns, bound 6.0 ns)
+sdc/sma_160/sma_160_shift.sdc      constraints of mode shift (both clocks 40 ns, bound 6.0 ns)
+sdc/sma.sdc                        file that both mode files source
+sma_pins.txt                       pins along each edge, in order
+signoff.json                       verdict and main figures of the grade's sign-off
+sha256.txt                         SHA-256 of every view
+================================== ==========================================================
+
+No filled copy of the grade's GDS has been made (section 10).
+
+11.3 Results
+------------
+
+The grade's views of run R12 were built from the layout flow's scaled SPEF and checked. The
+largest differences between view and block are given in the following table. Every view passed,
+with 372 figures compared in func and 374 in shift.
+
+============== ============ ============ ================== ==================
+Mode, corner   Setup (ps)   Hold (ps)    Late output (ps)   Early output (ps)
+============== ============ ============ ================== ==================
+func, slow     -1.2         +0.7         +1.6               -1.7
+func, typical  -0.5         -0.6         -1.0               -1.4
+func, fast     -0.6         -0.3         -1.0               -0.7
+shift, slow    -1.2         -1.8         +1.5               -1.7
+shift, typical +0.6         -3.2         -1.0               -1.4
+shift, fast    -0.6         -1.5         -1.0               -0.7
+============== ============ ============ ================== ==================
+
+The grade's abstract has rev A's outline and the same 192 pins and 232 shapes on Metal3, Metal4
+and TopMetal1 as rev A's, with no difference, and its pin order file lists the same 190 signal
+pins (50 west, 50 north, 50 east, 40 south). The sign-off verdict that the hand-off recorded is
+PASS, on the DEF and GDS that were signed off (setup +0.038 ns, hold +0.049 ns).
+
+In the views, the worst clock-to-output time from clk is 2.972 ns at the slow corner, 1.806 ns
+at the typical corner and 1.150 ns at the fast corner, and from ring_clk 2.031 ns, 1.221 ns and
+0.776 ns. The grade's clocks, measured as in section 3, are given in the following table.
+
+========== =========== ============ ============== ============== ==========
+Clock      func (ns)   shift (ns)   Latency slow   Latency fast   Skew slow
+========== =========== ============ ============== ============== ==========
+clk        6.25        40           1.385 ns       0.608 ns       0.199 ns
+ring_clk   50          40           0.844 ns       0.364 ns       0.022 ns
+========== =========== ============ ============== ============== ==========
+
+The grade's clk tree has a branch for each channel from the corridor, and no tree net crosses a
+memory, so the west ports' registers are not on a late branch as in rev A.
