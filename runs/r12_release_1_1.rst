@@ -147,8 +147,8 @@ Rev A's and rev B's views were checked as in run R09 and passed.
 ========================
 
 ``.ci/run`` in a fresh clone of commit cfb095e with an empty HOME passed all 14 steps in 2 min 24
-s, while the first release run of section 1 ran beside it. Later commits do not change CI's
-steps. The two equivalence proofs of the placed
+s, while the first release run of section 1 ran beside it. A second run, of commit e523e78 and
+alone on the machine, passed all 14 steps in 2 min 29 s. The two equivalence proofs of the placed
 netlists ran side by side and both ended EQUIVALENT.
 
 6 Not run or not met
