@@ -29,6 +29,8 @@ include tools/equiv.mk
 -include tools/handoff.mk
 include eco/revb.mk
 include grade/sma_160.mk
+include revc/sma_revc.mk
+-include tools/revc_sim.mk
 -include tools/grade_sim.mk
 
 # ----------------------------------------------------------------

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------
+# sma_revc.mk: rev C, built from patched sources
+# ----------------------------------------------------------------
+
+REVC_DIR     := build/sma_revc
+REVC_SRC     := $(REVC_DIR)/src
+REVC_PATCHES := eco/revb.patch revc/sma_revc.patch
+REVC_PERIOD  := 7.142
+REVC_SDC     := constraints/sma_func.sdc
+REVC_SHIFT   := constraints/sma_shift.sdc
+REVC_GRADE   := flow/sma_revc.tcl
+REVC_FLOW    ?= $(REVC_DIR)/flow
+REVC_SYNTH   := $(REVC_DIR)/synth/sma.v
+REVC_DEF     := $(REVC_FLOW)/sma_final.def
+REVC_CONFIG  := signoff/sma_revc.toml
+
+# ----------------------------------------------------------------
+# Patched copy and its cases
+# ----------------------------------------------------------------
+
+# Rev B's patch and rev C's apply in turn to a copy of rev A's
+# sources, each exactly (no fuzz) and after a dry run.
+REVC_INPUTS = $(shell find rtl tb model tests -type f ! -name '*.pyc' | sort) \
+              design.json $(REVC_PATCHES)
+
+$(REVC_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(REVC_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVC_SRC)/stamp: $(REVC_DIR)/inputs.sha256
+	@rm -rf $(REVC_SRC) $(REVC_DIR)/design.json
+	@mkdir -p $(REVC_SRC)
+	@cp -r rtl tb model tests $(REVC_SRC)/
+	@rm -rf $(REVC_SRC)/model/__pycache__
+	@for patch in $(REVC_PATCHES); do \
+	    patch -p1 -d $(REVC_SRC) --dry-run --batch --fuzz=0 < $$patch > $(REVC_DIR)/patch.log 2>&1 || \
+	        { cat $(REVC_DIR)/patch.log; echo "revc-src: $$patch does not apply"; exit 1; }; \
+	    patch -p1 -d $(REVC_SRC) --batch --fuzz=0 --no-backup-if-mismatch < $$patch > $(REVC_DIR)/patch.log 2>&1 || \
+	        { cat $(REVC_DIR)/patch.log; exit 1; }; \
+	    echo "$$patch:"; sed -n 's/^patching file /  /p' $(REVC_DIR)/patch.log; \
+	done
+	@cd $(REVC_SRC)/model && python3 gen_cases_revc.py
+	@cp $(REVC_DIR)/inputs.sha256 $@
+
+$(REVC_DIR)/design.json: $(REVC_SRC)/stamp grade/design.py
+	@python3 grade/design.py design.json $(REVC_SRC) --period $(REVC_PERIOD) --sdc $(REVC_SDC) > $@.new
+	@mv $@.new $@
+	@echo "revc-src: $@, $$(ls $(REVC_SRC)/tests/cases | wc -l) case files"
+
+REVC_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVC_DIR)/design.json"))["files"]))')
+
+.PHONY: revc-src
+revc-src: $(REVC_DIR)/design.json
+
+# ----------------------------------------------------------------
+# Synthesis and layout
+# ----------------------------------------------------------------
+
+REVC_SYNTH_VARS  = SYNTH_DIR=$(REVC_DIR)/synth SYNTH_NETLIST=$(REVC_SYNTH) RTL_FILES="$(REVC_RTL)" \
+                   SYNTH_SDC=$(REVC_SDC)
+REVC_LAYOUT_VARS = $(REVC_SYNTH_VARS) FLOW_DIR=$(REVC_FLOW) FLOW_SDC=$(REVC_SDC) FLOW_PINS=$(REVC_PINS) \
+                   FLOW_GRADE=$(REVC_GRADE) PLACE_DEF=$(REVC_FLOW)/sma_place.def \
+                   PLACE_NETLIST=$(REVC_FLOW)/sma_place.v FINAL_DEF=$(REVC_DEF) \
+                   FINAL_GDS=$(REVC_FLOW)/sma_final.gds
+
+.PHONY: revc-synth revc-place-global revc-place revc-layout
+revc-synth: $(REVC_DIR)/design.json
+	@$(MAKE) --no-print-directory synth $(REVC_SYNTH_VARS)
+
+# Rev C's pins are rev A's, taken from rev A's floorplan.
+REVC_PINS := build/flow/sma_floorplan.def
+
+revc-place-global revc-place revc-layout: revc-%: revc-synth $(REVC_PINS)
+	@$(MAKE) --no-print-directory $* $(REVC_LAYOUT_VARS)
+
+# Picture of rev C's routed layout for the run records
+.PHONY: revc-picture
+revc-picture: revc-layout
+	@$(MAKE) --no-print-directory picture $(REVC_LAYOUT_VARS) PICTURE_COPY=runs/sma_revc_layout.png
+
+# Supply feed points of rev C's layout
+.PHONY: revc-feed-points
+revc-feed-points: $(REVC_DEF)
+	python3 signoff/feed_points.py $(REVC_DEF) $(FEED_PITCH) signoff/sma_revc_feed.toml
+
+# ----------------------------------------------------------------
+# Sign-off and rev C's own checks
+# ----------------------------------------------------------------
+
+REVC_CHECK_VARS = $(REVC_LAYOUT_VARS) FINAL_NETLIST=$(REVC_FLOW)/sma_final.v CTS_DEF=$(REVC_FLOW)/sma_cts.def \
+                  SCAN_CHAINS=$(REVC_FLOW)/sma_scan_chains.tsv CHECK_DIR=build/checks-revc \
+                  CHECK_RTL="$(REVC_RTL)" SKEW_SDC=$(REVC_SDC) LOOP_SDC=$(REVC_SDC) \
+                  LOOP_DEF=$(REVC_DEF) LOOP_SPEF=$(REVC_LOOP_SPEF) CAPTURE_SOURCE=$(REVC_FLOW)/sma_final.v
+
+REVC_LOOP_SPEF = $(firstword $(wildcard build/signoff/sma_revc/parasitics/slow_1p08V_125C.spef) \
+                             $(REVC_FLOW)/sma_final_slow.spef)
+
+# Rev C's routed netlist against its RTL
+.PHONY: revc-equiv revc-checks revc-signoff revc-signoff-early
+revc-equiv: revc-synth
+	@test -f $(REVC_FLOW)/sma_final.v || { echo "revc-equiv: $(REVC_FLOW)/sma_final.v is not built"; exit 1; }
+	@$(MAKE) --no-print-directory equiv NETLIST=$(REVC_FLOW)/sma_final.v $(REVC_SYNTH_VARS) \
+	    EQUIV_DIR=build/equiv-revc EQUIV_SCAN=1
+
+# Four-state reset, scan shift, skew, spares, floorplan, utilization,
+# loop reserve, the sticky register's capture, clock tree nets across
+# memories and equivalence
+REVC_OWN_CHECKS := check-floorplan utilization-final checks check-loop check-capture check-clock-crossings
+
+revc-checks: revc-synth
+	@failed=""; \
+	for check in $(REVC_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -k $$check $(REVC_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory revc-equiv || failed="$$failed revc-equiv"; \
+	if [ -n "$$failed" ]; then echo "revc-checks: failed:$$failed"; exit 1; fi
+
+revc-signoff: revc-layout
+	@failed=""; \
+	$(MAKE) --no-print-directory revc-feed-points || failed="$$failed feed-points"; \
+	signoff run $(REVC_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma_revc"; \
+	$(MAKE) --no-print-directory revc-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "revc-signoff: failed:$$failed"; exit 1; fi; \
+	echo "revc-signoff: rev C signed off, own checks passed"
+
+# Constraints and taps on rev C's placed layout
+revc-signoff-early: revc-place
+	signoff run $(REVC_CONFIG) --early $(REVC_FLOW)/sma_place.def --out build/signoff/early-revc
+
