@@ -53,19 +53,28 @@ HANDOFF_GRADE_SDCS     := $(HANDOFF_MODES:%=constraints/sma_160/sma_160_%.sdc)
 HANDOFF_GRADE_SETTINGS := flow/sma_160.tcl
 HANDOFF_GRADE_READ     := $(HANDOFF_DIR)/sma_160/work/constraints
 
+# Rev C, laid out by revc/sma_revc.mk in a flow folder of its own, with
+# rev A's mode constraints and its own layout settings
+HANDOFF_REVC_FLOW     ?= build/sma_revc/flow
+HANDOFF_REVC_SETTINGS := flow/sma_revc.tcl
+
 # Layouts as HANDOFF_REV names them, views folder and sign-off name
-HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb sma_160:sma_160:sma_160
+HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb sma_160:sma_160:sma_160 sma_revc:sma_revc:sma_revc
 
 # Rev B is handed off once the ECO stage has written its layout, and
-# the grade once its flow has. HANDOFF_REV=final, HANDOFF_REV=revb or
-# HANDOFF_REV=sma_160 asks for one layout alone.
+# the grade and rev C once their flows have. HANDOFF_REV=final,
+# HANDOFF_REV=revb, HANDOFF_REV=sma_160 or HANDOFF_REV=sma_revc asks for
+# one layout alone.
 HANDOFF_REV ?= final $(if $(wildcard $(FLOW_DIR)/sma_revb.odb),revb) \
-               $(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),sma_160)
+               $(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),sma_160) \
+               $(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),sma_revc)
 HANDOFF_FOLDERS := $(foreach rev,$(HANDOFF_REV),$(word 2,$(subst :, ,$(filter $(rev):%,$(HANDOFF_REVISIONS)))))
 
 # Only rev A and rev B have an extraction per corner.
-ifeq ($(HANDOFF_PARASITICS)$(filter sma_160,$(HANDOFF_FOLDERS)),extractedsma_160)
-$(error HANDOFF_PARASITICS=extracted: the 160 MHz grade has no extraction per corner, leave it out of HANDOFF_REV)
+ifneq ($(HANDOFF_PARASITICS)$(filter sma_160 sma_revc,$(HANDOFF_FOLDERS)),$(HANDOFF_PARASITICS))
+ifeq ($(HANDOFF_PARASITICS),extracted)
+$(error HANDOFF_PARASITICS=extracted: the 160 MHz grade and rev C have no extraction per corner, leave them out of HANDOFF_REV)
+endif
 endif
 
 # The hand-off packages the layout that the flow last wrote and never
@@ -263,8 +272,11 @@ $(eval $(call handoff_revision,final,sma_160,sma_160,reva,$(HANDOFF_GRADE_FLOW),
     $(HANDOFF_GRADE_SDCS:constraints/%.sdc=%) sma,$(HANDOFF_GRADE_SETTINGS)))
 $(foreach rev,final:reva revb:revb,$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_spef_$(HANDOFF_PARASITICS),$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(corner)))))
+$(eval $(call handoff_revision,final,sma_revc,sma_revc,reva,$(HANDOFF_REVC_FLOW),constraints,$(HANDOFF_SDCS), \
+    $(HANDOFF_REVC_SETTINGS)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_160,$(corner))))
-$(foreach rev,final:reva revb:revb final:sma_160,$(foreach view,$(HANDOFF_VIEWS), \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_revc,$(corner))))
+$(foreach rev,final:reva revb:revb final:sma_160 final:sma_revc,$(foreach view,$(HANDOFF_VIEWS), \
     $(eval $(call handoff_view_rules,$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(call handoff_word,1,$(view)),$(call handoff_word,2,$(view))))))
 
 # The scripts take the mode from a file named sma_MODE.sdc and read
@@ -298,8 +310,9 @@ HANDOFF_SPEF_TEXT_extracted_slow := parasitics extracted with the PDK's alternat
 HANDOFF_SPEF_TEXT_extracted_typ  := parasitics extracted with the PDK's alternative nominal rule set
 HANDOFF_SPEF_TEXT_extracted_fast := parasitics extracted with the PDK's alternative minimum rule set
 
-# The grade's folder in the listing
+# The grade's and rev C's folders in the listing
 HANDOFF_GRADE_TEXT := sma_160/            views of the 160 MHz grade, the same files, with its mode constraints in sdc/sma_160/
+HANDOFF_REVC_TEXT  := sma_revc/           views of rev C, the same files
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_FOLDERS:%=handoff-%)
@@ -322,9 +335,11 @@ handoff: $(HANDOFF_FOLDERS:%=handoff-%)
 	    "signoff.json        sign-off verdict and main figures of the revision's layout" \
 	    "sha256.txt          checksums of the views" \
 	    $(if $(filter sma_160,$(HANDOFF_FOLDERS)),"$(HANDOFF_GRADE_TEXT)") \
+	    $(if $(filter sma_revc,$(HANDOFF_FOLDERS)),"$(HANDOFF_REVC_TEXT)") \
 	    > $(HANDOFF_DIR)/views.txt
 	$(if $(filter revb,$(HANDOFF_FOLDERS)),,@echo "handoff: no rev B layout ($(FLOW_DIR)/sma_revb.odb) yet, so rev B has no views and its pins were not compared")
 	$(if $(filter sma_160,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),,@echo "handoff: no layout of the 160 MHz grade ($(HANDOFF_GRADE_FLOW)/sma_final.odb) yet, so it has no views"))
+	$(if $(filter sma_revc,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),,@echo "handoff: no layout of rev C ($(HANDOFF_REVC_FLOW)/sma_final.odb) yet, so it has no views"))
 
 handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
 
