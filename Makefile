@@ -208,11 +208,12 @@ checks-revb: revb-synth
 SIGNOFF_FLAGS ?=
 
 # make signoff builds and signs off every design: rev A and rev B at
-# 140 MHz, then the 160 MHz grade. Each half can run alone.
+# 140 MHz, the 160 MHz grade, then rev C. Each part can run alone.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-140 || failed="$$failed signoff-140"; \
 	$(MAKE) --no-print-directory g160-signoff || failed="$$failed g160-signoff"; \
+	$(MAKE) --no-print-directory revc-signoff || failed="$$failed revc-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every design signed off, own checks passed"
 
@@ -232,8 +233,9 @@ signoff-140: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ----------------------------------------------------------------
 
-CI_STEPS := ci-sources ci-revb ci-g160 place-global place g160-place ci-equiv signoff-early g160-signoff-early \
-            check-floorplan check-floorplan-bad g160-check-floorplan place-global-bad sim-races-bad
+CI_STEPS := ci-sources ci-revb ci-g160 ci-revc place-global place g160-place revc-place ci-equiv signoff-early \
+            g160-signoff-early revc-signoff-early check-floorplan check-floorplan-bad g160-check-floorplan \
+            revc-check-floorplan place-global-bad sim-races-bad
 
 .PHONY: ci ci-sources ci-equiv
 ci:
@@ -258,15 +260,15 @@ ci-sources:
 ci-revb: $(REVB_DIR)/design.json
 	signoff run signoff/sma_revb.toml --only lock,design,bench --out build/signoff/ci-revb
 
-# The two proofs of the placed netlists run side by side, each with a
+# The three proofs of the placed netlists run side by side, each with a
 # budget of 20 minutes, so that CI stays near its aim when a proof runs
 # long. A proof that runs out of time fails.
 CI_EQUIV_WALL    := 1200
-CI_EQUIV_THREADS := 6
+CI_EQUIV_THREADS := 4
 
-.PHONY: ci-equiv-reva ci-equiv-g160
+.PHONY: ci-equiv-reva ci-equiv-g160 ci-equiv-revc
 ci-equiv: $(PLACE_NETLIST)
-	@$(MAKE) --no-print-directory -j2 ci-equiv-reva ci-equiv-g160
+	@$(MAKE) --no-print-directory -j3 ci-equiv-reva ci-equiv-g160 ci-equiv-revc
 
 ci-equiv-reva:
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST) EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
@@ -274,6 +276,18 @@ ci-equiv-reva:
 ci-equiv-g160: g160-place
 	$(MAKE) --no-print-directory equiv NETLIST=$(G160_FLOW)/sma_place.v $(G160_SYNTH_VARS) \
 	    EQUIV_DIR=build/equiv-160-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
+
+ci-equiv-revc: revc-place
+	$(MAKE) --no-print-directory equiv NETLIST=$(REVC_FLOW)/sma_place.v $(REVC_SYNTH_VARS) \
+	    EQUIV_DIR=build/equiv-revc-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
+
+# Rev C's bench, and its floorplan and scan targets on its placed layout
+.PHONY: ci-revc revc-check-floorplan
+ci-revc: revc-src
+	signoff run $(REVC_CONFIG) --only lock,design,bench --out build/signoff/ci-revc
+
+revc-check-floorplan: revc-place
+	@$(MAKE) --no-print-directory check-floorplan $(REVC_CHECK_VARS)
 
 # The grade's bench, and its floorplan and scan targets on its placed layout
 .PHONY: ci-g160 g160-check-floorplan
