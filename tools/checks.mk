@@ -329,11 +329,14 @@ check-spares-bad:
 #   make check-capture CAPTURE_NETLIST=build/flow/sma_final.v
 # Patterns and expected values always come from CAPTURE_SOURCE (rev B's
 # netlist unless named), so that another netlist is judged against that
-# logic.
+# logic. Registers named in CAPTURE_GATED, each behind a clock gate, are
+# captured in three more pulses, twice with the gate open and once with
+# it closed.
 CAPTURE_DIR      := $(CHECK_DIR)/capture
 CAPTURE_SOURCE   ?= build/flow/sma_revb.v
 CAPTURE_NETLIST  ?= $(CAPTURE_SOURCE)
 CAPTURE_REGISTER := u_resolver.overflow_sticky_register
+CAPTURE_GATED    ?=
 CAPTURE_BENCH    := signoff/scan_capture/sma_capture_tb.sv
 CAPTURE_LIBERTY  := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CAPTURE_CPUS     ?= 10-11
@@ -341,7 +344,8 @@ CAPTURE_THREADS  ?= 2
 CAPTURE_PIN      := taskset -c $(CAPTURE_CPUS)
 CAPTURE_SIM      := $(CAPTURE_PIN) timeout $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(CAPTURE_THREADS)
 CAPTURE_PATTERNS := $(CAPTURE_PIN) timeout $(CHECK_TIMEOUT) python3 signoff/scan_capture/capture_patterns.py \
-                    --report $(SCAN_CHAINS) --liberty $(CAPTURE_LIBERTY) --models $(CHECK_CELLS) \
+                    --report $(SCAN_CHAINS) --liberty $(CAPTURE_LIBERTY) \
+                    $(foreach register,$(CAPTURE_GATED),--gated '$(register)') --models $(CHECK_CELLS) \
                     $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
 
 # The Q-delayed cell copy of the shift check, written into this folder
