@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------
-# capture_patterns.py: scan capture patterns for the sticky bit
+# capture_patterns.py: scan capture patterns, sticky bit and gated registers
 # ----------------------------------------------------------------
 
 import argparse
@@ -62,6 +62,16 @@ def sticky_rule(set_bit, strobe, data_1, held):
     return int(set_bit or (held and not (strobe and data_1)))
 
 
+# Cases of a register behind a clock gate: name, gate enable, register
+# before the pulse, and its next state. A closed gate must hold a
+# register whose next state differs.
+GATED_CASES = [
+    ("gate_open_1",  1, 0, 1),
+    ("gate_open_0",  1, 1, 0),
+    ("gate_closed",  0, 1, 0),
+]
+
+
 # ----------------------------------------------------------------
 # Cell functions from the kit's Liberty file
 # ----------------------------------------------------------------
@@ -77,6 +87,7 @@ class Cell:
         self.functions = {}
         self.register = None
         self.gate = None
+        self.test_pins = []
 
 
 def parse_function(text):
@@ -227,6 +238,8 @@ def cell_from_group(group):
             output = pin
         if "true" in (pin_attributes.get("clock_gate_enable_pin"), pin_attributes.get("clock_gate_test_pin")):
             enables.append(pin)
+        if pin_attributes.get("clock_gate_test_pin") == "true":
+            cell.test_pins.append(pin)
     if "clock_gating_integrated_cell" in attributes:
         if clock is None or output is None or not enables:
             raise NetlistError(f"clock gate {name} without clock, output or enable pins")
@@ -523,6 +536,111 @@ def justify(logic, objectives, order, fixed, rng):
 
 
 # ----------------------------------------------------------------
+# Registers behind clock gates
+# ----------------------------------------------------------------
+
+def gated_register(design, name):
+    return find_register(design, re.escape(name) + r"(\$.*)?")
+
+
+def gate_test_faults(design, cells):
+    """Clock gates whose test pin is not the scan_en port itself."""
+    gates = [name for name in design.instances if cells.get(design.master(name)) is not None
+             and cells[design.master(name)].gate]
+    faults = []
+    for gate in gates:
+        pins = cells[design.master(gate)].test_pins
+        if not pins:
+            faults.append(f"{plain_name(gate)} has no test pin")
+        for pin in pins:
+            kind, what, inversions = design.source(design.net(gate, pin), scan_chains.data_step)
+            if kind != "port" or what != "scan_en" or inversions % 2:
+                faults.append(f"{plain_name(gate)}: {pin} from {kind} {what}"
+                              + (" inverted" if inversions % 2 else ""))
+    return gates, faults
+
+
+def gated_cases(logic, register, layout, rng, seed):
+    """Patterns that open and close the gates in front of a register.
+
+    Each case fixes the register, and the search sets the registers
+    behind its gates, D and reset so that the gates' enable and the
+    next state are known. The fill is chosen so that the registers
+    beside it on its chain capture another value where they can.
+    """
+    design = logic.design
+    port, gates = logic.clock_path(register)
+    if port != CAPTURE_CLOCK or not gates:
+        raise NetlistError(f"{plain_name(register)} is clocked from {port} through {len(gates)} gates, "
+                           f"not from {CAPTURE_CLOCK} through a clock gate")
+    model = logic.cell(register).register
+    pins = function_pins(model["next"]) - {scan_chains.SCAN_DATA_PIN}
+    for pin in ("clear", "preset"):
+        if model[pin]:
+            pins |= function_pins(model[pin])
+    nets = [design.net(register, pin) for pin in sorted(pins)]
+    nets += [design.net(gate, pin) for gate in gates for pin in logic.cell(gate).gate[1]]
+    order, ends = logic.cone(nets)
+    chain, position = next((index, place) for index, layout_chain in layout.items()
+                           for place, member in enumerate(layout_chain["members"]) if member == register)
+    members = layout[chain]["members"]
+    value = lambda pin: logic.pin_value(register, pin)  # noqa: E731
+    inactive = lambda function: 0 if function is None else evaluate(function, value)  # noqa: E731
+
+    print(f"gated     {plain_name(register)}, chain {chain} position {position}, {CAPTURE_CLOCK} through "
+          + ", ".join(plain_name(gate) for gate in gates))
+    print(f"cone      {len(order)} registers behind D, the gate enables and the reset"
+          + (f", other ends: {', '.join(ends)}" if ends else ""))
+
+    registers = [name for name in design.instances if logic.cell(name) and logic.cell(name).register]
+    cases = []
+    for number, (name, enable, held, following) in enumerate(GATED_CASES):
+        objectives = [
+            ("clocked", lambda: logic.clocked(register), enable),
+            ("next", lambda: evaluate(model["next"], value), following),
+            ("clear", lambda: inactive(model["clear"]), 0),
+            ("preset", lambda: inactive(model["preset"]), 0),
+        ]
+        assignment, steps = justify(logic, objectives, order, {register: held}, rng)
+        if assignment is None:
+            raise NetlistError(f"{plain_name(register)} {name}: no register values give the case")
+
+        best = None
+        for attempt in range(FILL_SEEDS):
+            fill = random.Random(seed * 1000003 + attempt * 101 + number + 7919)
+            state = {other: fill.randint(0, 1) for other in registers}
+            state.update(assignment)
+            logic.load(state)
+            captured = logic.captured(register)
+            sides = sum(0 <= position + offset < len(members)
+                        and logic.captured(members[position + offset]) not in (None, captured)
+                        for offset in (-1, 1))
+            if best is None or sides > best[0]:
+                best = (sides, attempt, state, captured)
+        sides, attempt, state, captured = best
+        want = following if enable else held
+        if captured != want:
+            raise NetlistError(f"{plain_name(register)} {name}: the netlist captures {captured}, not {want}")
+        cases.append({"name": name, "assignment": assignment, "steps": steps, "state": state,
+                      "watch": [(chain, position)], "values": {(chain, position): captured},
+                      "row": (enable, held, following, captured, sides, attempt)})
+
+    print(f"{'case':<15} {'gate':>4} {'held':>4} {'next':>4} {'captured':>8} {'beside':>6} {'fill':>4} {'steps':>6}")
+    for case in cases:
+        enable, held, following, captured, sides, attempt = case["row"]
+        print(f"{case['name']:<15} {enable:>4} {held:>4} {following:>4} {captured:>8} {sides:>4}/2 {attempt:>4} "
+              f"{case['steps']:>6}")
+    print(f"{'cone register':<56} " + " ".join(f"{case['name']:>14}" for case in cases))
+    for other in order:
+        values = []
+        for case in cases:
+            bit = str(case["state"][other])
+            values.append(f"{bit if other in case['assignment'] else bit + ' (fill)':>14}")
+        print(f"{plain_name(other):<56} " + " ".join(values))
+    return cases
+
+
+# ----------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------
 
@@ -565,6 +683,8 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models of the cells and macros")
     parser.add_argument("--liberty", required=True, help="the cells' Liberty file")
     parser.add_argument("--out", required=True, help="folder for the vectors, checks and plusargs")
+    parser.add_argument("--gated", action="append", default=[], metavar="REGISTER",
+                        help="register behind a clock gate, by RTL name, captured with the gate open and closed")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     sys.setrecursionlimit(50000)
@@ -579,6 +699,12 @@ def main():
             simulated = read_design(arguments.simulated, arguments.models)
             chain_layout(simulated, report, arguments.simulated)
             find_register(simulated, STICKY)
+            for name in arguments.gated:
+                gated_register(simulated, name)
+            if arguments.gated:
+                _, faults = gate_test_faults(simulated, cells)
+                if faults:
+                    raise NetlistError(f"{arguments.simulated}: " + "; ".join(faults[:4]))
             print(f"capture: {arguments.simulated} has the same chains")
 
         ports = dict(CAPTURE_PORTS)
@@ -587,6 +713,12 @@ def main():
         logic = Logic(design, cells, ports)
         sticky = find_register(design, STICKY)
         sources = rule_sources(design, logic, sticky)
+        gated = [gated_register(design, name) for name in arguments.gated]
+        if gated:
+            gates, faults = gate_test_faults(design, cells)
+            if faults or not gates:
+                raise NetlistError(f"{arguments.netlist}: " + ("; ".join(faults[:4]) or "no clock gate"))
+            print(f"gates     {len(gates)} clock gates, each with its test pin on port scan_en")
     except (NetlistError, OSError, KeyError, IndexError, ValueError) as problem:
         print(f"capture: {problem}")
         print("capture patterns FAIL")
@@ -692,7 +824,8 @@ def main():
           f"{'steps':>6}  {'loaded':>8} {'captured':>8}  (positions {window[0]} to {window[-1]})")
     for case, (state, expected) in zip(cases, results):
         case["state"] = state
-        case["expected"] = expected
+        case["watch"] = [(sticky_chain, position) for position in window]
+        case["values"] = {(sticky_chain, position): expected[position] for position in window}
         netlist_value = expected[sticky_position]
         set_bit = evaluate(sources["set"], state.get)
         strobe = evaluate(sources["strobe"], state.get)
@@ -718,6 +851,14 @@ def main():
             values.append(f"{bit if register in case['assignment'] else bit + ' (fill)':>14}")
         print(f"{plain_name(register):<56} " + " ".join(values))
 
+    for register in gated:
+        try:
+            cases += gated_cases(logic, register, layout, rng, arguments.seed)
+        except NetlistError as problem:
+            print(f"capture: {problem}")
+            print("capture patterns FAIL")
+            return 1
+
     # ----------------------------------------------------------------
     # Vectors: shift in, pulse, and shift out under the next load
     # ----------------------------------------------------------------
@@ -738,16 +879,16 @@ def main():
         slots.append((1, 0, 0, 0))
 
         unload = (number + 1) * (pulses + 1)
-        chain = layout[sticky_chain]
-        length = len(chain["members"])
-        for position in window:
-            value = case["expected"][position]
+        for index, position in case["watch"]:
+            value = case["values"][(index, position)]
             if value is None:
                 print(f"capture {case['name']}: position {position} is unknown and not checked")
                 continue
+            chain = layout[index]
+            length = len(chain["members"])
             parity = (sum(chain["inversions"][position + 1:]) + chain["output"]) % 2
-            checks.append((unload + length - 1 - position, sticky_chain, position, value, parity,
-                           case["name"], plain_name(members[position])))
+            checks.append((unload + length - 1 - position, index, position, value, parity,
+                           case["name"], plain_name(chain["members"][position])))
     slots.extend((1, 1, 1, 0) for _ in range(pulses))
 
     os.makedirs(arguments.out, exist_ok=True)
