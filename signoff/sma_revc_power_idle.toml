@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------
+# sma_revc_power_idle.toml: rev C power while the coefficients load
+# ----------------------------------------------------------------
+
+# Power check alone over one window of the workload run. The locked
+# limits are left out, because their power goal judges the whole run.
+kind    = "block"
+kit     = "ihp-sg13g2"
+include = ["signoff/sma_revc_feed.toml", "signoff/sma_modes.toml", "signoff/sma_common.toml"]
+design  = "build/sma_revc/design.json"
+
+# ----------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------
+
+[vars]
+flow = "build/sma_revc/flow"
+
+[files]
+synth = "build/sma_revc/synth/sma.v"
+def   = "$flow/sma_final.def"
+gds   = "$flow/sma_final.gds"
+
+# ----------------------------------------------------------------
+# Power run
+# ----------------------------------------------------------------
+
+# The load phase of the workload run: from the end of the ownership table's
+# initialization after the core reset to the edge at which the first word
+# of the first event is offered. Only ring frames run in it.
+[power]
+corner  = "typ_1p20V_25C"
+mode    = "func"
+from_ns = 1200
+to_ns   = 79440
