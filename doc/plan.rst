@@ -1374,3 +1374,173 @@ extrapolation again, to random runs of 20,000 cycles with no difference. The gra
 at 6.25 ns with the races cases generated for that period, and its event interval on the
 worst-case workload is 1,084 cycles as at 140 MHz. The scan chains are flushed, and the sticky
 register's five captures are simulated on the grade's routed netlist, as for rev B.
+
+20 Rev C
+========
+
+20.1 Scope
+----------
+
+Rev C, sma_revc, is a full-layer revision of the 140 MHz part at lower power. It has rev B's
+function at the ports, rev A's clocks, modes, constraints, outline (1,570.62 x 1,047.08 um), pin
+positions and pin order, and every target of this specification. Its power on the bench's
+workload run, at the typical corner in func, must be at most 32.6 mW, 85% of rev B's 38.34 mW.
+The 11 memories and their contents are rev A's. Logic, clock gating, clock tree and layout
+settings are its own.
+
+Rev C is built from a copy of rev A's sources to which rev B's patch and rev C's own patch
+(``revc/sma_revc.patch``) are applied in turn, each exactly. Rev A's sources do not change, so
+releases 1.0.1 and 1.1 rebuild as they were. Its cases are rev B's, written again by the patched
+copy's model, so their stimulus is rev B's line for line.
+
+20.2 Power of rev B
+-------------------
+
+Rev B's power was measured on its released layout before any change, by the sign-off command on
+the workload run (184.03 us, 25,767 cycles of clk, run R13). The figures by group are given in
+the following table, in mW.
+
+============================ ======== ===========================================================
+Group                        Rev B    Main part
+============================ ======== ===========================================================
+registers                    17.80    every register clocked in every cycle, 24 clock gates
+clock tree                   7.35     buffers of the tree, running whatever the core does
+memories                     9.90     K0 and K1 4.68, lists 2.50, candidate banks 2.35, O 0.38
+combinational                3.29     lanes 1.61, window 0.16
+total                        38.34    internal 31.53, switching 6.81, leakage 0.01
+============================ ======== ===========================================================
+
+With the core idle, in the ring's load phase before the first event, rev B draws 25.75 mW, of
+which the registers take 17.63 mW and the clock tree 7.27 mW. Over back-to-back worst-case
+events it draws 53.28 mW. The memories' accesses on the run are given in the following table,
+against the accesses that the function needs (sections 2 to 7). The counts come from the
+activity of each memory's enable and write pins, and agree with a count in simulation of the
+same run.
+
+============ ========== ======= ======= =============== ======================================
+Memory       Enabled    Reads   Writes  Needed          Cause of the difference
+============ ========== ======= ======= =============== ======================================
+U0, U1       5,403      2,699   2,704   2,704 and 2,704 the walk ends with the last fibre
+F0, F1       5,408      2,704   2,704   2,704 and 2,704 none
+K0           10,943     10,855  88      363 and 88      a read for every pair
+K1           10,938     10,850  88      310 and 88      a read for every pair
+C0 to C3     8,088      6,736   1,352   3,111 and 1,352 each pass reads every fibre's word
+O            2,010      1,831   2,189   1,831 and 2,113 writes enabled during a core reset
+============ ========== ======= ======= =============== ======================================
+
+A coefficient memory needs one read for each change of bin of its lane (310 on the run), the
+ring's writes (88) and, in lane 0, the ring's reads (53). Every enabled cycle of K0 costs 39.4 pJ,
+and a cycle with the enable low about 0.5 pJ.
+
+20.3 Power budget
+-----------------
+
+The changes of rev C, each with the figure that asks for it, and the budget by group are given in
+the following table, in mW. The planned savings are the estimates made before the measurement,
+and the last column is rev C's first layout (run R14).
+
+================================ ====== ============================ ======= ==========
+Change                           Rev B  Figure that asks for it      Planned Rev C
+================================ ====== ============================ ======= ==========
+coefficient word held per lane   4.68   K0 and K1 enabled for every  -4.4    0.29
+                                        pair, 30 times the need
+clock gates on data registers    17.80  17.63 of the registers'      -2.0    11.59
+                                        power with the core idle
+sizing on setup slack            3.29   +0.755 ns of setup in rev B  -1.0    3.11
+clock tree in channels           7.35   38 tree nets across memories -0.5    8.01
+other memories                   5.22   per-access enables already   0       4.84
+total                            38.34                               -7.9    27.84
+================================ ====== ============================ ======= ==========
+
+The coefficient estimate held (4.39 mW saved, with the enable high in 510 cycles against
+10,943). The clock gates saved three times the estimate (6.21 mW), because they stop registers
+during events as well as while idle. The estimate for sizing could not be confirmed, because
+rev C's settings have no step that sizes for power, and the combinational figure fell by 0.19
+mW with inputs that the gates now hold still. The tree in channels of section 19.8 costs 0.66
+mW more than rev B's, not 0.5 mW less: it draws 1.0 mW less while idle, where its gated branches
+stop, and 2.2 mW more over events. The other memories draw 0.37 mW less because the gated sort
+no longer toggles the candidate banks' data pins between writes.
+
+20.4 Held coefficient word
+--------------------------
+
+The slope bin is the fibre key's bits 11:6 (section 5), so every candidate of a fibre segment
+has the bin of that segment, and neighbouring segments mostly share it. Each lane keeps the bin
+of its last coefficient read and a valid flag. A pair whose bin equals the held bin leaves the
+memory's enable low, and the lane's read data register keeps the word. The register loads only
+in the cycle after a read of its memory, through a clock gate, so it never depends on the
+memory holding its output.
+
+A ring grant to the coefficient memories (section 11.3) clears the flag in every lane, a read as
+well as a write and whatever bin it addresses, because a read grant loads the read data register
+with the ring's bin, and a write changes the memory's contents. A core reset clears it too. The
+window's bubble for a grant stays, so no pair is in the address stage in a grant cycle. A held
+word therefore always holds the memory's contents of the held bin.
+
+20.5 Clock gates
+----------------
+
+Rev C adds the clock gates in the following table to rev A's 24. Each gate is the clock gate
+wrapper of section 12, with its test enable on scan_en.
+
+============================ ===== =========================================== =============================
+Registers                    Gates Enable                                      Enable comes from
+============================ ===== =========================================== =============================
+lane data stages             2     a pair in the lane or entering it           window's pair register, lane
+                                                                               valid pipeline
+lane read data               2     a read of the lane's memory last cycle      register
+resolver fibre state         16    a result for a fibre of the group, a clear, result registers, event state
+                                   a reset
+registers' access fields     1     a request taken in the idle state           request detector, state
+registers' read data         1     the access states that load it              state register
+CUT, WINDOW, ROUNDS          1     a register write, a reset                   state and address registers
+status counters              1     a write, a trailer sent, a window overflow, registers of the units
+                                   a reset
+sort's ordered results       1     a lane result                               lane result registers
+sort's kept candidates       1     an ordered result                           register
+sort's candidate word        1     the last cycle of a fibre segment           sideband register
+window's list read captures  4     a read of that bank last cycle              register
+============================ ===== =========================================== =============================
+
+Each enable is a register or a few gates after registers, so it reaches the gate's latch well
+before the clock edge, and sign-off times it as a clock gating check at the slow corner. A gate
+opens in the cycle in which its registers' data arrive, so no unit has to wake up ahead of an
+event's first word or a ring access: the writers, whose port skids take every word, and the
+register and ring logic that answers every access keep their clocks, and every other gate opens
+with the data that it clocks.
+
+A gate in front of registers with an asynchronous reset is also open during the reset, so that
+the reset reaches them in a simulation that starts in reset. In hardware the reset acts on
+these registers with the gate closed as well.
+
+20.6 Pulses between units
+-------------------------
+
+One-cycle pulses between units are registered on the free-running clock, so that a unit whose
+data registers are gated loses none. The candidate bank's credit (resolver to sort to window),
+the sort's event valid, its bank and event fields, the window's credit count, every valid flag
+and the lanes' valid pipelines are on clk. A credit returned while no lane result arrives, with
+the east port stalled, is therefore passed to the window in the next cycle.
+
+The resolver's table initialization after a core reset (256 entries in 128 cycles), its tag and
+READY run on clk, as in rev B. The resolver's fibre state is gated by group, and a clear at the
+end of an event opens every group.
+
+20.7 Scan
+---------
+
+Every gate keeps its test enable on scan_en, so shift reaches every register. In capture, a
+gate passes the capture edge only when its own enable, decoded from the shifted state, is high.
+Capture patterns for a register behind a gate therefore load a state that opens the gate, and
+patterns with the gate closed check that the register holds. The project's capture check does
+both for four of rev C's gated registers (CUT, the access address, a lane result and a sorted
+result) beside the sticky register, on rev C's routed netlist.
+
+20.8 Resolver loop
+------------------
+
+Rev C's loop is rev B's RTL, with the tie-break of section 15.2 synthesized with the rest and no
+spare cells in it. Rev C keeps the 1.0 ns of setup slack of section 16.5 in the loop as its
+reserve for a later metal-only change, the same as rev A's, because one spare MUX2 level and its
+wires to a group and back along the grid take about 0.55 ns (section 19.4), and a change larger
+than rev B's, such as a second compare, needs the rest.
