@@ -31,6 +31,9 @@ include eco/revb.mk
 include grade/sma_160.mk
 include revc/sma_revc.mk
 -include tools/revc_sim.mk
+-include tools/revc_bench.mk
+-include tools/power_sim.mk
+-include revc/power.mk
 -include tools/grade_sim.mk
 
 # ----------------------------------------------------------------

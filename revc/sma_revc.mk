@@ -104,9 +104,12 @@ revc-equiv: revc-synth
 	    EQUIV_DIR=build/equiv-revc EQUIV_SCAN=1
 
 # Four-state reset, scan shift, skew, spares, floorplan, utilization,
-# loop reserve, the sticky register's capture, clock tree nets across
-# memories and equivalence
-REVC_OWN_CHECKS := check-floorplan utilization-final checks check-loop check-capture check-clock-crossings
+# loop reserve, the captures of the sticky register and of registers
+# behind clock gates, clock tree nets across memories, the unit benches
+# of the held coefficient word and the sort's credits, the bench on
+# copies with broken gates, and equivalence
+REVC_OWN_CHECKS := check-floorplan utilization-final checks check-loop revc-check-capture check-clock-crossings \
+                   revc-check-lane revc-check-sort revc-bench-broken
 
 revc-checks: revc-synth
 	@failed=""; \
