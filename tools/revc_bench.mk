@@ -30,13 +30,16 @@ REVC_BENCH_TB     := tb/sma_tb_pkg.sv tb/sma_tb.sv tb/sma_held_check.sv
 # sorted_clk. counter: the window's credit counter on a clock that runs
 # only while an event starts or pairs are issued. ready: the resolver's
 # initialization, tag and READY on a clock that runs only while an event
-# is pending.
-REVC_BENCH_COPIES := good credit counter ready
+# is pending. holder: the fibre state's group clock opened for the
+# proposer's group alone, so that a holder in another group keeps its
+# held flag when it is displaced.
+REVC_BENCH_COPIES := good credit counter ready holder
 
 REVC_BENCH_RUNS_good    := window workload core_reset
 REVC_BENCH_RUNS_credit  := window workload
 REVC_BENCH_RUNS_counter := window workload
 REVC_BENCH_RUNS_ready   := core_reset
+REVC_BENCH_RUNS_holder  := resolver workload
 
 # A broken copy must end with BENCH FAIL, and its first error must be
 # this one. Byte 19 of a frame carries bit 0 of the read data, which is
@@ -49,6 +52,8 @@ REVC_BENCH_ERROR_credit_workload  := phase new_bins: watchdog: no progress
 REVC_BENCH_ERROR_counter_window   := $(REVC_BENCH_STALL)
 REVC_BENCH_ERROR_counter_workload := phase new_bins: watchdog: no progress
 REVC_BENCH_ERROR_ready_core_reset := $(REVC_BENCH_READY)
+REVC_BENCH_ERROR_holder_resolver  := phase back_to_back: east word [0-9]* of the phase: expected
+REVC_BENCH_ERROR_holder_workload  := phase workload: east word [0-9]* of the phase: expected
 
 # ----------------------------------------------------------------
 # Broken copies
@@ -137,6 +142,19 @@ revc-bench-copy-ready:
 	        grep -q "ready *<= 1'b1" || \
 	    { echo "revc-bench ready: the initialization was not moved in $(REVC_BENCH_RESOLVER)"; exit 1; }
 	@echo "revc-bench ready: initialization, tag and READY moved onto init_clk in $(REVC_BENCH_RESOLVER)"
+
+# Group clocks of the fibre state opened by the proposer's group alone
+REVC_BENCH_FIBRES := rtl/sma_resolver_fibres.sv
+
+revc-bench-copy-holder:
+	$(call revc_bench_copy,holder)
+	@sed 's/^\( *\)|| (holder_lost && result_holder\[6:3\] == 4.(group));$$/\1;/' \
+	    $(REVC_SRC)/$(REVC_BENCH_FIBRES) > $(REVC_BENCH_DIR)/holder/src/$(REVC_BENCH_FIBRES)
+	@diff $(REVC_SRC)/$(REVC_BENCH_FIBRES) $(REVC_BENCH_DIR)/holder/src/$(REVC_BENCH_FIBRES) \
+	    > $(REVC_BENCH_DIR)/holder/break.diff; \
+	    test `grep -c "^< *|| (holder_lost" $(REVC_BENCH_DIR)/holder/break.diff` -eq 1 || \
+	    { echo "revc-bench holder: the holder's group was not dropped in $(REVC_BENCH_FIBRES)"; exit 1; }
+	@echo "revc-bench holder: group clocks opened by the proposer's group alone in $(REVC_BENCH_FIBRES)"
 
 # The good copy is rev C's own source folder, run in place
 revc-bench-copy-good:
