@@ -398,3 +398,152 @@ The reviewer could not check from the two documents the 150 ns and 265 ns of the
 which section 8.2 derives, the synchronizers' failure rate, for which no figures are given, the
 tie cells' share of the area, and hold at the new port registers. Sign-off's hold check covers
 the port registers at both corners.
+
+6 Review of rev C
+=================
+
+Rev C's plan (specification, section 20) was reviewed by one reviewer who had no part in it,
+against the requirements alone. The reviewer worked the held coefficient word against ring
+reads, writes, core resets and bank swaps, each gate's enable against the cycle in which its
+registers' data arrive, resets, scan shift and capture, the pulses between units while a unit
+is gated, the budget's arithmetic and the loop reserve, from the section's figures alone. The
+cases found in planning (C1 to C5) and the reviewer's findings (V1 to V7) are given in the
+following table, each with its failing case, the fix and the test or run that covers it. The
+status is that of run R14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none, and the test or run that covers it
+     - Status
+   * - C1
+     - A power run named by its test alone runs the bench on the root's workload case, which is
+       rev A's: its trailers of events 110 to 112 expect the sticky bit clear and its STATUS
+       read expects 0x0001, where rev B's function gives bit 19 set and 0x0003. The run fails,
+       and it is not the run that gave rev B's 38.34 mW.
+     - high
+     - The power run is the bench's default workload run with rev C's own case file, rev B's
+       case written again by rev C's model, over its whole length, and rev C's configuration
+       sets no window on it. Windows have configurations of their own. The cases' stimulus
+       lines are rev B's (digests in run R14). Sign-off's power check on rev C: 27.84 mW.
+     - passed
+   * - C2
+     - A ring coefficient read grants every lane's memory at the ring's bin, and the read data
+       register then holds that bin's word. The workload reads bin 41 during events while the
+       lanes hold bins 0 to 30, so the next pair of the held bin, with the enable low, is
+       weighted with bin 41.
+     - high
+     - Every grant, read or write, whatever its bin, clears the held bin in every lane, and so
+       does a core reset (section 20.4). The lane's unit bench puts a ring read and a write,
+       to the bin in use and to another bin, and a core reset between two pairs of one fibre
+       segment and checks every chi-square against the formula (``make revc-check-lane``). Its
+       broken copy, which clears on writes only, fails with chi-square mismatches
+       (``make revc-check-lane-bad``). The locked bench's workload run on rev C's RTL and
+       netlists.
+     - passed
+   * - C3
+     - The candidate bank's credit returns as a one-cycle pulse through the sort into the
+       window's credit count, and the sort's event valid goes to the resolver likewise. With
+       the window and sort gated while idle, a credit returned during an east stall is lost,
+       and the next event never starts.
+     - high
+     - Pulses, valid flags and the credit count stay on the free-running clock, and only data
+       registers are gated (section 20.6). The sort's unit bench returns credits for both
+       banks while no lane result arrives (``make revc-check-sort``), and its copy with the
+       credit register on the sorted results' gated clock loses them
+       (``make revc-check-sort-bad``). The bench's window and workload runs on copies with the
+       credit register or the window's credit counter on a gated clock end with the watchdog,
+       the window run in phase bounds before its east-stall phase, and pass on rev C
+       (``make revc-bench-broken``).
+     - passed
+   * - C4
+     - After a core reset the resolver writes all 256 ownership entries in 128 cycles before
+       READY. Gated while idle, nothing wakes it, and the core_reset run's STATUS read expects
+       READY and reads 0.
+     - high
+     - The initialization, the tag and READY stay on the free-running clock (section 20.6).
+       The core_reset run passes on rev C's RTL and netlists in sign-off. On a copy with them
+       on a clock that runs only while an event is pending, the core_reset run fails its
+       STATUS read in phase ring, about 326 cycles after the reset ends
+       (``make revc-bench-broken``).
+     - passed
+   * - C5
+     - With SCE on scan_en alone, a gate passes the capture edge only when its own enable,
+       decoded from the shifted state, is high, so a capture pattern that leaves the enable low
+       sees the register hold.
+     - low
+     - Capture patterns for a gated register open its gate, and a pattern with the gate closed
+       checks the hold (section 20.7). The capture check on rev C's routed netlist covers the
+       sticky register and four registers behind rev C's gates, and checks that every gate's
+       test pin comes from scan_en (``make revc-check-capture``). With the control gate's enable
+       tied low only CUT fails, and with its test pin tied low the patterns are refused
+       (``make revc-check-capture-bad``).
+     - passed
+   * - V1
+     - A win changes two fibres, the proposer and the displaced holder. With the fibre state's
+       group gate opened for the proposer's group alone, fibre 9 (group 1) displacing fibre 2
+       (group 0) leaves fibre 2's held flag set and its pointer unchanged, so both send a match
+       for one upstream segment.
+     - high
+     - The RTL opens the holder's group as well, from the result registers, so the enable stays
+       off the loop. Section 20.5 now says so. The bench's resolver run (back_to_back, fibres 6
+       and 8 on one upstream segment) and workload run fail on a copy that opens the
+       proposer's group alone (``make revc-bench-broken``, copy holder).
+     - passed
+   * - V2
+     - The sort's kept candidates load only on an ordered result, so after a segment with three
+       candidates, a segment with none writes its word while the kept registers still hold
+       the first segment's fields, where section 6 asks for 0.
+     - medium
+     - None in the RTL: the word's fields are formed from the kept and ordered entries through
+       their valid flags, which are on the free-running clock and are cleared at every
+       segment's last cycle, so a segment with no candidates writes 0. Section 20.5 now says
+       so. The sort's unit bench has a segment with no candidates and one with some dropped by
+       the cut after full ones (``make revc-check-sort``).
+     - passed
+   * - V3
+     - A reserve of 1.0 ns does not cover a change of rev B's size: its select and tie take two
+       spare groups in the loop, at about 0.55 ns each with the wires at the 66 um pitch.
+     - medium
+     - The reserve is 1.15 ns, two spare levels and 0.05 ns of margin (section 20.8). The loop
+       check on rev C's routed layout with sign-off's parasitics.
+     - see run R15
+   * - V4
+     - K0 and K1 at 0.29 mW together do not follow from 39.4 pJ for each enabled cycle and 0.5
+       pJ for each idle one, and rev B's 4.68 mW leaves nothing for the idle cycles.
+     - low
+     - Section 20.2 gives the check's figures as measured (2.341 mW with the enable high in
+       10,943 cycles, about 39 pJ an enabled cycle with the idle ones counted in) and section
+       20.3 K1's count (510 cycles, the ring's reads included). Run R13.
+     - closed
+   * - V5
+     - The ownership table's row gave 2,010 enabled cycles against 2,189 writes, because the two
+       ports were counted as one.
+     - low
+     - Section 20.2 counts each port on a row of its own. Run R13.
+     - closed
+   * - V6
+     - The budget's figures and text disagreed by rounding, the sizing row was credited with a
+       change that rev C does not make, 85% of 38.34 mW is 32.589 mW, and the candidate banks'
+       extra reads were not counted.
+     - low
+     - Section 20.3 gives the figures to 1 uW, marks the sizing row as not made, states the
+       goal as 85% rounded to 0.1 mW, and gives the candidate banks' 3,625 extra reads (about
+       0.8 mW) with the reason they stay.
+     - closed
+   * - V7
+     - Section 20.4 cited the wrappers' section for the ring grant.
+     - low
+     - It cites section 8.3.
+     - closed
+
+The reviewer could not check from the documents which registers rev A's 24 gates cover, the
+cycle in which the fibre state is updated against the ownership write and the next round, the
+clock tree's split between idle and busy windows, whether rev C's spare flops sit on gated
+leaves, rev C's utilization, and which model gives rev C's expected responses. The expected
+responses come from rev B's model, copied with the sources, and the tree's power by window, the
+spare flops' leaves and the utilization are figures of runs R14 and R15.

@@ -1384,7 +1384,8 @@ register's five captures are simulated on the grade's routed netlist, as for rev
 Rev C, sma_revc, is a full-layer revision of the 140 MHz part at lower power. It has rev B's
 function at the ports, rev A's clocks, modes, constraints, outline (1,570.62 x 1,047.08 um), pin
 positions and pin order, and every target of this specification. Its power on the bench's
-workload run, at the typical corner in func, must be at most 32.6 mW, 85% of rev B's 38.34 mW.
+workload run, at the typical corner in func, must be at most 32.6 mW, which is 85% of rev B's
+38.34 mW (32.589 mW) rounded to 0.1 mW.
 The 11 memories and their contents are rev A's. Logic, clock gating, clock tree and layout
 settings are its own.
 
@@ -1403,19 +1404,20 @@ the following table, in mW.
 ============================ ======== ===========================================================
 Group                        Rev B    Main part
 ============================ ======== ===========================================================
-registers                    17.80    every register clocked in every cycle, 24 clock gates
-clock tree                   7.35     buffers of the tree, running whatever the core does
-memories                     9.90     K0 and K1 4.68, lists 2.50, candidate banks 2.35, O 0.38
-combinational                3.29     lanes 1.61, window 0.16
-total                        38.34    internal 31.53, switching 6.81, leakage 0.01
+registers                    17.797   every register but those behind rev A's 24 gates clocked
+                                      in every cycle
+clock tree                   7.354    buffers of the tree, running whatever the core does
+memories                     9.900    K0 and K1 4.682, lists 2.501, candidate banks 2.346, O 0.381
+combinational                3.294    lanes 1.605, window 0.159
+total                        38.344   internal 31.528, switching 6.809, leakage 0.007
 ============================ ======== ===========================================================
 
 With the core idle, in the ring's load phase before the first event, rev B draws 25.75 mW, of
 which the registers take 17.63 mW and the clock tree 7.27 mW. Over back-to-back worst-case
 events it draws 53.28 mW. The memories' accesses on the run are given in the following table,
-against the accesses that the function needs (sections 2 to 7). The counts come from the
-activity of each memory's enable and write pins, and agree with a count in simulation of the
-same run.
+against the accesses that the function needs (sections 2 to 7), with reads and writes counted
+per port. The counts come from the activity of each memory's enable and write pins, and agree
+with a count in simulation of the same run.
 
 ============ ========== ======= ======= =============== ======================================
 Memory       Enabled    Reads   Writes  Needed          Cause of the difference
@@ -1425,12 +1427,14 @@ F0, F1       5,408      2,704   2,704   2,704 and 2,704 none
 K0           10,943     10,855  88      363 and 88      a read for every pair
 K1           10,938     10,850  88      310 and 88      a read for every pair
 C0 to C3     8,088      6,736   1,352   3,111 and 1,352 each pass reads every fibre's word
-O            2,010      1,831   2,189   1,831 and 2,113 writes enabled during a core reset
+O, port A    2,010      1,831   179     1,831 and 141   writes enabled during a core reset
+O, port B    2,010      0       2,010   0 and 1,972     writes enabled during a core reset
 ============ ========== ======= ======= =============== ======================================
 
 A coefficient memory needs one read for each change of bin of its lane (310 on the run), the
-ring's writes (88) and, in lane 0, the ring's reads (53). Every enabled cycle of K0 costs 39.4 pJ,
-and a cycle with the enable low about 0.5 pJ.
+ring's writes (88) and, in lane 0, the ring's reads (53). The power check gives K0 2.341 mW with
+the enable high in 10,943 of the run's cycles, about 39 pJ for each enabled cycle with the
+cycles at enable low counted in.
 
 20.3 Power budget
 -----------------
@@ -1442,24 +1446,32 @@ and the last column is rev C's first layout (run R14).
 ================================ ====== ============================ ======= ==========
 Change                           Rev B  Figure that asks for it      Planned Rev C
 ================================ ====== ============================ ======= ==========
-coefficient word held per lane   4.68   K0 and K1 enabled for every  -4.4    0.29
+coefficient word held per lane   4.682  K0 and K1 enabled for every  -4.4    0.292
                                         pair, 30 times the need
-clock gates on data registers    17.80  17.63 of the registers'      -2.0    11.59
+clock gates on data registers    17.797 17.634 of the registers'     -2.0    11.590
                                         power with the core idle
-sizing on setup slack            3.29   +0.755 ns of setup in rev B  -1.0    3.11
-clock tree in channels           7.35   38 tree nets across memories -0.5    8.01
-other memories                   5.22   per-access enables already   0       4.84
-total                            38.34                               -7.9    27.84
+sizing on setup slack, not made  3.294  +0.755 ns of setup in rev B  -1.0    3.107
+clock tree in channels           7.354  38 tree nets across memories -0.5    8.009
+other memories, unchanged        5.218  enables per access, except   0       4.842
+                                        the candidate banks' reads
+total                            38.344                              -7.9    27.840
 ================================ ====== ============================ ======= ==========
 
-The coefficient estimate held (4.39 mW saved, with the enable high in 510 cycles against
-10,943). The clock gates saved three times the estimate (6.21 mW), because they stop registers
-during events as well as while idle. The estimate for sizing could not be confirmed, because
-rev C's settings have no step that sizes for power, and the combinational figure fell by 0.19
-mW with inputs that the gates now hold still. The tree in channels of section 19.8 costs 0.66
-mW more than rev B's, not 0.5 mW less: it draws 1.0 mW less while idle, where its gated branches
-stop, and 2.2 mW more over events. The other memories draw 0.37 mW less because the gated sort
-no longer toggles the candidate banks' data pins between writes.
+The coefficient estimate held (4.390 mW saved), with K0 and K1 each enabled in 510 cycles (369
+reads for pairs, 88 writes and the 53 ring reads, which also enable K1) against 10,943 and
+10,938. The clock gates saved three times the estimate (6.207 mW), because they stop registers
+during events as well as while idle. No step of rev C sizes for power, so the sizing estimate was
+not tried. The combinational figure fell by 0.187 mW, with inputs that the gates now hold still.
+The tree in channels of section 19.8 costs 0.655 mW more than rev B's, not 0.5 mW less: it draws
+1.0 mW less while idle, where its gated branches stop, and 2.2 mW more over events. The other
+memories draw 0.376 mW less because the gated sort no longer toggles the candidate banks' data
+pins between writes.
+
+The candidate banks are read 6,736 times against the 3,111 reads that the function needs, about
+0.8 mW at the coefficient memories' energy per access. The resolver reads every fibre
+segment's word in each pass and decides from its held flag and pointer after the read whether
+it proposes. Skipping the reads would need the fibre state ahead of the fetch, a change of the
+resolver's schedule of section 7 that rev C does not make, because the goal is met without it.
 
 20.4 Held coefficient word
 --------------------------
@@ -1471,7 +1483,7 @@ memory's enable low, and the lane's read data register keeps the word. The regis
 in the cycle after a read of its memory, through a clock gate, so it never depends on the
 memory holding its output.
 
-A ring grant to the coefficient memories (section 11.3) clears the flag in every lane, a read as
+A ring grant to the coefficient memories (section 8.3) clears the flag in every lane, a read as
 well as a write and whatever bin it addresses, because a read grant loads the read data register
 with the ring's bin, and a write changes the memory's contents. A core reset clears it too. The
 window's bubble for a grant stays, so no pair is in the address stage in a grant cycle. A held
@@ -1489,7 +1501,8 @@ Registers                    Gates Enable                                      E
 lane data stages             2     a pair in the lane or entering it           window's pair register, lane
                                                                                valid pipeline
 lane read data               2     a read of the lane's memory last cycle      register
-resolver fibre state         16    a result for a fibre of the group, a clear, result registers, event state
+resolver fibre state         16    a result for a fibre of the group, as       result registers, event state
+                                   proposer or as displaced holder, a clear,
                                    a reset
 registers' access fields     1     a request taken in the idle state           request detector, state
 registers' read data         1     the access states that load it              state register
@@ -1508,6 +1521,12 @@ opens in the cycle in which its registers' data arrive, so no unit has to wake u
 event's first word or a ring access: the writers, whose port skids take every word, and the
 register and ring logic that answers every access keep their clocks, and every other gate opens
 with the data that it clocks.
+
+The fibre state's gate of a group opens for a result whose proposer or whose displaced holder
+is in the group, because a win clears the holder's held flag and advances its pointer. The
+sort's gated registers hold stale values while no result arrives, and every use of them is
+masked by its valid flag on the free-running clock: a fibre segment with no candidates writes a
+word whose count and fields are 0, whatever the kept registers hold.
 
 A gate in front of registers with an asynchronous reset is also open during the reset, so that
 the reset reaches them in a simulation that starts in reset. In hardware the reset acts on
@@ -1540,7 +1559,9 @@ result) beside the sticky register, on rev C's routed netlist.
 ------------------
 
 Rev C's loop is rev B's RTL, with the tie-break of section 15.2 synthesized with the rest and no
-spare cells in it. Rev C keeps the 1.0 ns of setup slack of section 16.5 in the loop as its
-reserve for a later metal-only change, the same as rev A's, because one spare MUX2 level and its
-wires to a group and back along the grid take about 0.55 ns (section 19.4), and a change larger
-than rev B's, such as a second compare, needs the rest.
+spare cells in it. The loop must keep a reserve of setup slack for a later metal-only change. A
+spare group holds one MUX2, and one spare level costs 0.28 ns for the cell and up to 0.27 ns for
+its wires to a group and back along the grid at rev C's spare pitch of 66 um (section 19.4), 0.55
+ns in all. Rev B's change took two groups in the loop, the select and its tie, so rev C keeps two
+levels and 0.05 ns of margin, a reserve of 1.15 ns, which the project's loop check holds on the
+routed layout with sign-off's slow-corner parasitics.

@@ -38,7 +38,7 @@ power-groups-bad:
 
 # Each window has its own configuration, signoff/sma_REV_power_WINDOW.toml,
 # and its own output folder. The whole run is the revision's full sign-off.
-POWER_RUNS := revb-idle revb-steady revc-idle revc-steady
+POWER_RUNS := revb-idle revb-steady revc-idle revc-steady revc-fast
 
 .PHONY: $(addprefix power-,$(POWER_RUNS)) power-windows-revb power-windows-revc
 $(addprefix power-,$(POWER_RUNS)): power-%:
@@ -46,7 +46,7 @@ $(addprefix power-,$(POWER_RUNS)): power-%:
 	python3 signoff/power_groups.py build/signoff/power-$*
 
 power-windows-revb: power-revb-idle power-revb-steady
-power-windows-revc: power-revc-idle power-revc-steady
+power-windows-revc: power-revc-idle power-revc-steady power-revc-fast
 
 # Mean power at one worst-case event every 20 us, from the idle and steady
 # windows and the bench's event interval:
