@@ -34,6 +34,14 @@ PNR_RUN     := $(PNR) -exit -no_init -threads $(PNR_THREADS)
 # Stages
 # ----------------------------------------------------------------
 
+# No net of a layout that a stage writes may take an instance's name,
+# since the parasitics' name map then loses the pins of one of the two.
+# The check reads the database, and a stage that fails it leaves none
+# of its outputs.
+#   $(1) database   $(2) log   $(3) outputs to remove on a failure
+NET_NAMES_CHECK = CHECK_DB=$(1) $(PNR_RUN) signoff/net_names.tcl > $(2) 2>&1 || \
+                  { grep -h "^net_names\|^shared name" $(2); rm -f $(3); exit 1; }
+
 # stage, the file it starts from, further outputs
 #   $(1) stage   $(2) input   $(3) outputs beside the .odb and .def
 #
@@ -54,6 +62,7 @@ $(FLOW_DIR)/sma_$(1).odb $(FLOW_DIR)/sma_$(1).def $(3) &: $(FLOW_DIR)/$(1).sha25
 	@$(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || \
 	    { tail -30 $(FLOW_DIR)/$(1).log; \
 	      rm -f $(FLOW_DIR)/sma_$(1).odb $(FLOW_DIR)/sma_$(1).def $(3); exit 1; }
+	@$(call NET_NAMES_CHECK,$(FLOW_DIR)/sma_$(1).odb,$(FLOW_DIR)/$(1)_names.log,$(FLOW_DIR)/sma_$(1).odb $(FLOW_DIR)/sma_$(1).def $(3))
 	@grep -h "^stage \|^spares: \|^scan: chain\|^scan swap:\|^supplies:\|^macros:" $(FLOW_DIR)/$(1).log
 endef
 
@@ -134,6 +143,34 @@ check-floorplan-bad: $(PLACE_DEF) $(SCAN_CHAINS)
 	    > $(FLOW_DIR)/bad/check_floorplan.log 2>&1; then \
 	    echo "check_floorplan passed a turned memory"; exit 1; fi
 	@grep "^MISS macros\|^check_floorplan:" $(FLOW_DIR)/bad/check_floorplan.log
+
+# Nets named as instances, in the database of a stage or the one named:
+#   make check-net-names NAMES_DB=build/flow/sma_revb.odb
+NAMES_DB  ?= $(FLOW_DIR)/sma_final.odb
+NAMES_DIR := $(FLOW_DIR)/names
+NAMES_BAD := $(FLOW_DIR)/bad/names
+
+.PHONY: check-net-names check-net-names-bad
+check-net-names:
+	@mkdir -p $(NAMES_DIR)
+	@$(call NET_NAMES_CHECK,$(NAMES_DB),$(NAMES_DIR)/$(notdir $(basename $(NAMES_DB))).log,)
+	@grep -h "^net_names" $(NAMES_DIR)/$(notdir $(basename $(NAMES_DB))).log
+
+# A copy of the placed layout whose first net that starts on a cell
+# takes that cell's name must fail the stages' check.
+check-net-names-bad: $(PLACE_DEF)
+	@rm -rf $(NAMES_BAD) && mkdir -p $(NAMES_BAD)
+	@awk '/^NETS / { nets = 1 } \
+	    nets && !planted && $$1 == "-" && $$3 == "(" && $$4 != "PIN" { \
+	        $$0 = "    - " $$4 substr($$0, index($$0, " ( ")); planted = 1 } \
+	    { print }' $(PLACE_DEF) > $(NAMES_BAD)/sma_place.def
+	@! cmp -s $(PLACE_DEF) $(NAMES_BAD)/sma_place.def
+	@DEF_IN=$(NAMES_BAD)/sma_place.def DB_OUT=$(NAMES_BAD)/sma_place.odb $(PNR_RUN) flow/def_to_db.tcl \
+	    > $(NAMES_BAD)/def_to_db.log 2>&1 || { tail -5 $(NAMES_BAD)/def_to_db.log; exit 1; }
+	@if ( $(call NET_NAMES_CHECK,$(NAMES_BAD)/sma_place.odb,$(NAMES_BAD)/names.log,) ); then \
+	    echo "check-net-names-bad: the stages' check passed a net named as an instance"; exit 1; fi
+	@grep -q "^shared name" $(NAMES_BAD)/names.log
+	@echo "check-net-names-bad: the stages' check failed on a net named as an instance, as it must"
 
 FORCE:
 

@@ -40,6 +40,7 @@ $(FLOW_DIR)/sma_$(2).odb $(FLOW_DIR)/sma_$(2).def $(4) &: $(FLOW_DIR)/$(2).sha25
 	@$(ROUTE_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || \
 	    { tail -30 $(FLOW_DIR)/$(2).log; \
 	      rm -f $(FLOW_DIR)/sma_$(2).odb $(FLOW_DIR)/sma_$(2).def $(4); exit 1; }
+	@$(call NET_NAMES_CHECK,$(FLOW_DIR)/sma_$(2).odb,$(FLOW_DIR)/$(2)_names.log,$(FLOW_DIR)/sma_$(2).odb $(FLOW_DIR)/sma_$(2).def $(4))
 	@grep -h $(ROUTE_REPORT) $(FLOW_DIR)/$(2).log
 endef
 
@@ -97,6 +98,7 @@ $(ECO_OUTPUTS) &: $(FLOW_DIR)/$(ECO_NAME).sha256
 	@$(ROUTE_ENV) ECO_NAME=$(ECO_NAME) ECO_SCRIPT=$(ECO_SCRIPT) $(PNR_RUN) flow/eco.tcl \
 	    > $(FLOW_DIR)/$(ECO_NAME).log 2>&1 || \
 	    { tail -30 $(FLOW_DIR)/$(ECO_NAME).log; rm -f $(ECO_OUTPUTS); exit 1; }
+	@$(call NET_NAMES_CHECK,$(FLOW_DIR)/sma_$(ECO_NAME).odb,$(FLOW_DIR)/$(ECO_NAME)_names.log,$(ECO_OUTPUTS))
 	@grep -h $(ROUTE_REPORT) $(FLOW_DIR)/$(ECO_NAME).log
 
 $(eval $(call gds_stream,$(ECO_NAME)))
