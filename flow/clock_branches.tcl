@@ -12,7 +12,9 @@ set clock_port        clk
 set clock_trunk_cell  sg13g2_buf_16
 set clock_root_cell   sg13g2_buf_16
 set clock_mouth_cell  sg13g2_buf_8
-set clock_mouth_inset 10.0
+if {![info exists clock_mouth_inset]} {
+    set clock_mouth_inset 10.0
+}
 set clock_zone_length 300.0
 
 set database  [ord::get_db]
@@ -257,10 +259,23 @@ proc add_net {name} {
 
 # New cells are legalized with every other cell held, so that none of
 # the registers that the branches were planned on moves.
+#
+# With clock_cells_held set, a cell of the tree that an earlier call
+# legalized stays where it is, unless it was moved or resized since.
+# Otherwise the pads that later calls add can push the trunk's first
+# buffer out of the corner above the port, and the port's net across a
+# memory.
+if {![info exists clock_cells_held]} {
+    set clock_cells_held 0
+}
+set settled_cells {}
 proc legalize_new_cells {} {
     set held {}
     foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::own_cells $inst] < 0} {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lsearch -exact $::own_cells $inst] < 0
+            || ([dict exists $::settled_cells $inst]
+                && [dict get $::settled_cells $inst] eq [list [$inst getLocation] [[$inst getMaster] getName]])} {
             $inst setPlacementStatus FIRM
             lappend held $inst
         }
@@ -268,6 +283,11 @@ proc legalize_new_cells {} {
     detailed_placement -max_displacement $::max_displacement
     foreach inst $held {
         $inst setPlacementStatus PLACED
+    }
+    if {$::clock_cells_held} {
+        foreach inst $::own_cells {
+            dict set ::settled_cells $inst [list [$inst getLocation] [[$inst getMaster] getName]]
+        }
     }
 }
 
@@ -306,9 +326,13 @@ for {set index 0} {$index < [llength $clock_tree_options]} {incr index} {
     lappend branch_options [lindex $clock_tree_options $index]
 }
 lappend branch_options -max_skew $clock_branch_skew -no_timing
+# clock_other_options adds options of the builder for those trees alone.
+if {![info exists clock_other_options]} {
+    set clock_other_options {}
+}
 if {[llength $other_nets]} {
     estimate_parasitics -placement
-    clock_tree_synthesis {*}$branch_options -clk_nets [lmap net $other_nets { $net getName }]
+    clock_tree_synthesis {*}$branch_options {*}$clock_other_options -clk_nets [lmap net $other_nets { $net getName }]
 }
 
 # ----------------------------------------------------------------
@@ -474,12 +498,25 @@ for {set zone 0} {$zone < $zones} {incr zone} {
     [$buffer findITerm X] connect $net
     lappend zone_nets $net
 }
+
+# Where the gates' roots and the zones exceed the fanout limit, the
+# fanout pass below would split the trunk's net, which adds a level
+# and a net across the spine. The roots of the fewest gates then hang
+# on their zone instead, since their registers come earliest.
+set gate_roots [lmap name [dict keys $branch_roots] { if {![string match *_gates $name]} continue; set name }]
+set trunk_room [expr {$clock_cluster_size - $zones}]
+if {[llength $gate_roots] > $trunk_room} {
+    set gate_roots [lsort -decreasing -command {apply {{a b} {
+        expr {[llength [dict get $::branch_sinks $a]] - [llength [dict get $::branch_sinks $b]]}
+    }}} $gate_roots]
+    set gate_roots [lrange $gate_roots 0 [expr {$trunk_room - 1}]]
+}
 dict for {name root} $branch_roots {
     if {[string match corridor_foot* $name]} {
         [$root findITerm A] connect $clock_net
         continue
     }
-    if {[string match *_gates $name]} {
+    if {$name in $gate_roots} {
         [$root findITerm A] connect $trunk_net
         continue
     }
@@ -599,6 +636,274 @@ foreach net [tree_nets $clock_net] {
     }
 }
 puts "clock branches: $split_count buffers split nets over the fanout limit"
+
+# ----------------------------------------------------------------
+# Spare flops on design leaves
+# ----------------------------------------------------------------
+
+# The builder clusters spare flops into leaves of their own where no
+# register of the design is near, and such leaves switch for no
+# register. With spare_flop_leaves set to "design", the flops of such a
+# leaf join the nearest ungated leaf of their clock that clocks design
+# registers and has room under the fanout limit, within twice the spare
+# reach, and the leaf's buffers go. On clk the joined leaf's pins and
+# the flop must stay clear of every memory, as the branches do; the
+# other clocks' trees are the builder's own.
+if {![info exists spare_flop_leaves]} {
+    set spare_flop_leaves any
+}
+
+proc input_loads {net} {
+    lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc distance_to {points point} {
+    tcl::mathfunc::min {*}[lmap other $points {
+        expr {hypot([lindex $other 0] - [lindex $point 0], [lindex $other 1] - [lindex $point 1])}
+    }]
+}
+
+proc is_spare_flop {inst} {
+    expr {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $::spare_flop}
+}
+
+# Ungated leaves below a clock port, as {net registers spares}
+proc clock_leaves {port} {
+    set leaves {}
+    set nets [list [[[block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set registers 0
+        set spares 0
+        set onward 0
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+                incr onward
+            } elseif {[is_gate $inst]} {
+                incr onward
+            } elseif {[is_spare_flop $inst]} {
+                incr spares
+            } elseif {[regexp {^sg13g2_s?df} $master]} {
+                incr registers
+            }
+        }
+        if {!$onward && ![llength [$net getBTerms]] && $registers + $spares} {
+            lappend leaves [list $net $registers $spares]
+        }
+    }
+    return $leaves
+}
+
+# A full leaf near the flop is cloned: a copy of its buffer on the same
+# parent net takes the flop and up to half of the leaf's loads, the
+# nearest that keep the new net clear of the memories. Each of the two
+# leaves must keep a register of the design.
+# Both leaves keep design registers and their level in the tree.
+set cloned_leaves 0
+proc clone_leaf {net flop_iterm point} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return "NULL"
+    }
+    set buffer [$driver getInst]
+    set output [[$driver getMTerm] getName]
+    if {[lsearch -exact $::own_cells $buffer] >= 0 || [$buffer findITerm A] eq "NULL"} {
+        return "NULL"
+    }
+    set parent [[$buffer findITerm A] getNet]
+    set loads [input_loads $net]
+    if {[llength [input_loads $parent]] >= $::clock_cluster_size || [llength $loads] < 2} {
+        return "NULL"
+    }
+    set order [lsort -real -indices [lmap load $loads { distance_to [list [pin_point $load]] $point }]]
+    set moved {}
+    set moved_points [list $point]
+    set registers_moved 0
+    set registers_kept 0
+    foreach index $order {
+        set load [lindex $loads $index]
+        set register [expr {![is_spare_flop [$load getInst]] && [regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]}]
+        if {[llength $moved] >= [llength $loads] / 2
+            || ![points_clear [concat $moved_points [list [pin_point $load]]] memory_outlines]
+            || (!$register && !$registers_moved && [llength $moved] == [llength $loads] / 2 - 1)} {
+            incr registers_kept $register
+            continue
+        }
+        lappend moved $load
+        lappend moved_points [pin_point $load]
+        incr registers_moved $register
+    }
+    if {!$registers_moved || !$registers_kept} {
+        return "NULL"
+    }
+    set clone_point [mean_point $moved_points]
+    set parent_points [concat [lmap pin [$parent getITerms] { pin_point $pin }] [list $clone_point]]
+    if {![points_clear [concat $moved_points [list $clone_point]] memory_outlines]
+        || ![points_clear $parent_points memory_outlines]} {
+        return "NULL"
+    }
+    set name clock_leaf_$::cloned_leaves
+    incr ::cloned_leaves
+    set clone [add_cell [[$buffer getMaster] getName] $name $clone_point]
+    set clone_net [add_net $name]
+    [$clone findITerm A] connect $parent
+    [$clone findITerm $output] connect $clone_net
+    move_loads $moved $clone_net
+    $flop_iterm connect $clone_net
+    return $clone_net
+}
+
+# A buffer left with no loads goes, and so does the one before it if
+# that is left with none in turn.
+proc remove_idle_buffers {net} {
+    while {$net ne "NULL" && ![llength [input_loads $net]] && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        set input [[$buffer findITerm A] getNet]
+        dict for {name root} $::branch_roots {
+            if {$root eq $buffer} {
+                dict unset ::branch_roots $name
+            }
+        }
+        set ::own_cells [lsearch -all -inline -not -exact $::own_cells $buffer]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr ::idle_buffers
+        set net $input
+    }
+}
+
+# A leaf whose flops find no other leaf near takes a register of the
+# design instead, the nearest on a leaf that keeps another one.
+proc adopt_register {port spare_net} {
+    set spare_points [lmap pin [$spare_net getITerms] { pin_point $pin }]
+    set best "NULL"
+    set best_distance Inf
+    foreach leaf [clock_leaves $port] {
+        lassign $leaf net registers spares
+        if {$registers < 2 || $net eq $spare_net} continue
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            if {[is_spare_flop $inst] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+            set point [pin_point $iterm]
+            set distance [distance_to $spare_points $point]
+            if {$distance >= $best_distance} continue
+            if {$port eq $::clock_port && ![points_clear [concat $spare_points [list $point]] memory_outlines]} continue
+            set best $iterm
+            set best_distance $distance
+        }
+    }
+    if {$best ne "NULL"} {
+        move_loads [list $best] $spare_net
+    }
+    return $best_distance
+}
+
+set idle_buffers 0
+if {$spare_flop_leaves eq "design"} {
+    set moved_flops {}
+    set adopted 0
+    set adopted_farthest 0
+    set left_alone 0
+    set reach [dbu $spare_reach]
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            set port [get_name $port]
+            set leaves [clock_leaves $port]
+            set designs [lmap leaf $leaves { if {![lindex $leaf 1]} continue; lindex $leaf 0 }]
+            foreach leaf $leaves {
+                lassign $leaf spare_net registers spares
+                if {$registers} continue
+                set stranded {}
+                foreach iterm [input_loads $spare_net] {
+                    set point [pin_point $iterm]
+                    $iterm disconnect
+
+                    # Leaves by distance: one with room, else a clone of a full one,
+                    # within the spare reach, then within twice that
+                    set candidates {}
+                    foreach net $designs {
+                        set points [lmap pin [$net getITerms] { pin_point $pin }]
+                        set room [expr {[llength [input_loads $net]] < $clock_cluster_size}]
+                        lappend candidates [list $net [distance_to $points $point] $room $points]
+                    }
+                    set candidates [lsort -real -index 1 $candidates]
+                    set joined "NULL"
+                    foreach limit [list $reach [expr {2 * $reach}]] {
+                        foreach kind {join clone} {
+                            foreach candidate $candidates {
+                                lassign $candidate net distance room points
+                                if {$distance > $limit} break
+                                if {$kind eq "join"} {
+                                    if {!$room || ($port eq $clock_port
+                                        && ![points_clear [concat $points [list $point]] memory_outlines])} continue
+                                    $iterm connect $net
+                                    set joined $net
+                                } else {
+                                    set joined [clone_leaf $net $iterm $point]
+                                    if {$joined eq "NULL"} continue
+                                    lappend designs $joined
+                                }
+                                break
+                            }
+                            if {$joined ne "NULL"} break
+                        }
+                        if {$joined ne "NULL"} break
+                    }
+                    if {$joined eq "NULL"} {
+                        $iterm connect $spare_net
+                        lappend stranded $iterm
+                    } else {
+                        lappend moved_flops $iterm
+                    }
+                }
+                if {[llength $stranded]} {
+                    set distance [adopt_register $port $spare_net]
+                    if {$distance == Inf} {
+                        incr left_alone [llength $stranded]
+                        continue
+                    }
+                    incr adopted
+                    set adopted_farthest [expr {max($adopted_farthest, $distance)}]
+                    lappend designs $spare_net
+                } else {
+                    remove_idle_buffers $spare_net
+                }
+            }
+        }
+    }
+    legalize_new_cells
+    set farthest 0
+    foreach iterm $moved_flops {
+        set others [lmap pin [[$iterm getNet] getITerms] { if {$pin eq $iterm} continue; pin_point $pin }]
+        set farthest [expr {max($farthest, [distance_to $others [pin_point $iterm]])}]
+    }
+    puts [format "clock branches: %d spare flops moved to leaves of design registers, farthest %.1f um from a pin\
+        of its leaf, %d leaves cloned, %d idle buffers removed" [llength $moved_flops] [microns $farthest] \
+        $cloned_leaves $idle_buffers]
+    puts [format "clock branches: %d leaves of spare flops took a register of the design, farthest %.1f um away" \
+        $adopted [microns $adopted_farthest]]
+
+    # The spare leaf check fails on these.
+    puts "clock branches: $left_alone spare flops left on leaves of their own"
+}
 
 # ----------------------------------------------------------------
 # Balance
@@ -931,6 +1236,24 @@ foreach gate $gates {
     lappend families $family
 }
 balance_siblings mouths $families $light_pads
+
+# With clock_balance_gates set, the gates below each root of gates are
+# balanced against the latest of them, by pads behind their outputs.
+# Each such root drives gates of several units, whose own trees differ
+# in depth.
+if {[info exists clock_balance_gates] && $clock_balance_gates} {
+    set families {}
+    dict for {name root} $branch_roots {
+        if {![string match *_gates $name]} continue
+        set family {}
+        foreach gate [tree_gates [[$root findITerm X] getNet]] {
+            set output [[$gate findITerm GCLK] getNet]
+            lappend family [$gate getName] [list $gate GCLK [tree_loads $output] [centre $gate]]
+        }
+        lappend families $family
+    }
+    balance_siblings gates $families [dict keys $pad_delays]
+}
 
 
 # Branches against the latest

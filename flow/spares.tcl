@@ -71,7 +71,13 @@ foreach {name x0 y0 x1 y1} $regions {
 # ----------------------------------------------------------------
 
 # A spare flop takes the clock net (an ungated leaf of clk or ring_clk)
-# and the reset net of the nearest register that has one.
+# and the reset net of the nearest register that has one. Where spare
+# flops join leaves of design registers (spare_flop_leaves "design"),
+# gated registers count too, and lend their clock port's net, so that
+# a flop takes the clock of the registers around it.
+if {![info exists spare_flop_leaves]} {
+    set spare_flop_leaves any
+}
 set anchors {}
 foreach inst [scan_registers] {
     # The reset synchronizers' own registers take the raw reset, which
@@ -80,7 +86,11 @@ foreach inst [scan_registers] {
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL"} continue
     set root [clock_root $clock]
-    if {[llength $root] != 2 || [lindex $root 1]} continue
+    if {[llength $root] != 2} continue
+    if {[lindex $root 1]} {
+        if {$spare_flop_leaves ne "design"} continue
+        set clock [[[block] findBTerm [lindex $root 0]] getNet]
+    }
     if {[lindex $root 0] ni [dict keys $scan_chains]} continue
     lassign [centre $inst] x y
     lappend anchors [list $x $y $clock [[$inst findITerm RESET_B] getNet]]

@@ -105,11 +105,12 @@ revc-equiv: revc-synth
 
 # Four-state reset, scan shift, skew, spares, floorplan, utilization,
 # loop reserve, the captures of the sticky register and of registers
-# behind clock gates, clock tree nets across memories, the unit benches
-# of the held coefficient word and the sort's credits, the bench on
-# copies with broken gates, and equivalence
+# behind clock gates, clock tree nets across memories, spare flops on
+# leaves of their own, nets named as instances, the unit benches of the
+# held coefficient word and the sort's credits, the bench on copies
+# with broken gates, and equivalence
 REVC_OWN_CHECKS := check-floorplan utilization-final checks check-loop revc-check-capture check-clock-crossings \
-                   revc-check-lane revc-check-sort revc-bench-broken
+                   check-spare-leaves check-net-names revc-check-lane revc-check-sort revc-bench-broken
 
 revc-checks: revc-synth
 	@failed=""; \
@@ -130,4 +131,36 @@ revc-signoff: revc-layout
 # Constraints and taps on rev C's placed layout
 revc-signoff-early: revc-place
 	signoff run $(REVC_CONFIG) --early $(REVC_FLOW)/sma_place.def --out build/signoff/early-revc
+
+# ----------------------------------------------------------------
+# Spare flops on leaves of design registers
+# ----------------------------------------------------------------
+
+# The routed layout, or the one named:
+#   make check-spare-leaves SPARE_LEAVES_DEF=build/sma_revc/flow/sma_cts.def
+SPARE_LEAVES_DIR  = $(CHECK_DIR)/spare_leaves
+SPARE_LEAVES_DEF ?= $(FINAL_DEF)
+
+.PHONY: check-spare-leaves check-spare-leaves-bad
+check-spare-leaves:
+	@mkdir -p $(SPARE_LEAVES_DIR)
+	@test -f $(SPARE_LEAVES_DEF) || \
+	    { echo "spare_leaves: no layout $(SPARE_LEAVES_DEF)"; echo "spare_leaves FAIL"; exit 1; }
+	@CHECK_DEF=$(SPARE_LEAVES_DEF) $(CHECK_STA) signoff/spare_leaves.tcl > $(SPARE_LEAVES_DIR)/check.log 2>&1; \
+	    status=$$?; grep -h "^spare_leaves\|^alone" $(SPARE_LEAVES_DIR)/check.log; \
+	    [ $$status -eq 0 ] && [ "`tail -1 $(SPARE_LEAVES_DIR)/check.log`" = "spare_leaves PASS" ]
+
+# Bad input: the 160 MHz grade's routed layout, whose tree was built
+# over the spare flops and left 15 of them on leaves of their own.
+SPARE_LEAVES_BAD_DEF ?= build/sma_160/flow/sma_final.def
+
+check-spare-leaves-bad:
+	@test -f $(SPARE_LEAVES_BAD_DEF) || { echo "check-spare-leaves-bad: no layout $(SPARE_LEAVES_BAD_DEF)"; exit 1; }
+	@mkdir -p $(SPARE_LEAVES_DIR)/bad_input
+	@if $(MAKE) --no-print-directory check-spare-leaves SPARE_LEAVES_DIR=$(SPARE_LEAVES_DIR)/bad_input \
+	    SPARE_LEAVES_DEF=$(SPARE_LEAVES_BAD_DEF) > $(SPARE_LEAVES_DIR)/bad_input/make.log 2>&1; then \
+	    echo "check-spare-leaves-bad: the check passed spare flops on leaves of their own"; exit 1; fi
+	@grep -h "^spare_leaves:" $(SPARE_LEAVES_DIR)/bad_input/make.log
+	@grep -q "^alone: spare_" $(SPARE_LEAVES_DIR)/bad_input/make.log
+	@echo "check-spare-leaves-bad: the check failed on the grade's spare flops on leaves of their own, as it must"
 
