@@ -47,3 +47,19 @@ sma_revb,setup_slack_ns,0.755262
 sma_revb,synth_cells,20806
 sma_revb,timed_endpoints,20362
 sma_revb,wire_length_um,1.70524e+06
+sma_revc,bench_event_cycles,1084
+sma_revc,bench_steady_from_ns,109326
+sma_revc,bench_steady_to_ns,163491
+sma_revc,cell_area_um2,531735
+sma_revc,core_area_um2,1.5837e+06
+sma_revc,die_area_um2,1.64456e+06
+sma_revc,excepted_endpoints,2730
+sma_revc,exceptions,7
+sma_revc,hold_slack_ns,0.073472
+sma_revc,max_delays_ns,7
+sma_revc,period_ns,7.142
+sma_revc,power_mw,28.1098
+sma_revc,setup_slack_ns,0.838156
+sma_revc,synth_cells,20841
+sma_revc,timed_endpoints,20516
+sma_revc,wire_length_um,1.71323e+06
