@@ -272,8 +272,8 @@ $(eval $(call handoff_revision,final,sma_160,sma_160,reva,$(HANDOFF_GRADE_FLOW),
     $(HANDOFF_GRADE_SDCS:constraints/%.sdc=%) sma,$(HANDOFF_GRADE_SETTINGS)))
 $(foreach rev,final:reva revb:revb,$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_spef_$(HANDOFF_PARASITICS),$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(corner)))))
-$(eval $(call handoff_revision,final,sma_revc,sma_revc,reva,$(HANDOFF_REVC_FLOW),constraints,$(HANDOFF_SDCS), \
-    $(HANDOFF_REVC_SETTINGS)))
+$(eval $(call handoff_revision,final,sma_revc,sma_revc,reva,$(HANDOFF_REVC_FLOW),constraints, \
+    $(HANDOFF_SDCS),$(HANDOFF_REVC_SETTINGS)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_160,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_revc,$(corner))))
 $(foreach rev,final:reva revb:revb final:sma_160 final:sma_revc,$(foreach view,$(HANDOFF_VIEWS), \
