@@ -606,3 +606,43 @@ ring_clk   50          40           0.844 ns       0.364 ns       0.022 ns
 
 The grade's clk tree has a branch for each channel from the corridor, and no tree net crosses a
 memory, so the west ports' registers are not on a late branch as in rev A.
+
+12 Rev C
+========
+
+12.1 Differences
+----------------
+
+Rev C (sma_revc) is rev B's function at lower power. Its top module ``sma``, ports, clocks,
+modes, constraints, outline, pins and pin order are rev A's, so the chip top takes it in place of
+rev B with no change but its views, which are handed off in ``sma_revc/``. The hand-off check
+compares rev C's abstract with rev A's (section 8.4), and rev C is handed off only when every
+pin matches. The reset and crossing bound is 7.0 ns, as for rev A and rev B.
+
+12.2 Power
+----------
+
+The chip top's supply and thermal budgets take rev C's power from the following table. Every
+figure is the sign-off command's power check on rev C's final layout with the bench's workload
+run at 7.142 ns (run R15), at the typical corner unless stated. The activity comes from a
+simulation of the netlist without cell delays, so glitch power is left out.
+
+================================================ ========= =========
+Case                                             Rev B     Rev C
+================================================ ========= =========
+whole workload run (184 us)                      38.34 mW  28.11 mW
+busy, back-to-back worst-case events             53.28 mW  41.31 mW
+idle, the core waiting while the ring loads      25.75 mW  16.01 mW
+one worst-case event every 20 us                 36.41 mW  25.80 mW
+whole workload run, fast corner (estimate)       --        34.91 mW
+================================================ ========= =========
+
+One event every 20 us is the trigger's rate: the idle power, plus the busy power above it for
+the 7.74 us that an event takes (1,084 cycles), averaged over 20 us. The fast-corner figure (1.32
+V, -40 C) is an estimate made by the same power check at the fast corner, with the typical run's
+activity and the layout's parasitics extracted at that corner
+(``signoff/sma_revc_power_fast.toml``). It does not include the higher activity of glitches at
+the fast corner, and was not compared with another model.
+
+The static drop of rev C at its whole-run power, fed at the TopMetal2 crossings of section 4
+at a pitch of 100 um, is 0.24% (2.93 mV) per rail, against 0.17% for rev B and the limit of 3%.

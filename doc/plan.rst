@@ -1565,3 +1565,69 @@ its wires to a group and back along the grid at rev C's spare pitch of 66 um (se
 ns in all. Rev B's change took two groups in the loop, the select and its tie, so rev C keeps two
 levels and 0.05 ns of margin, a reserve of 1.15 ns, which the project's loop check holds on the
 routed layout with sign-off's slow-corner parasitics.
+
+20.9 Layout
+-----------
+
+The macros, the supply grid and the pins are rev A's, and rev C takes the grade's methods where
+they serve 140 MHz: the narrows and the junction held in global placement, spare groups on a 66
+um grid held once legalized, shared tie cells, and the clock tree in channels of section 19.8.
+Rev C adds the following (run R15):
+
+- The junction is held at 18% instead of 15%, and the east end of B3 beside the match pins at
+  20%, because hold repair puts buffers on the match outputs there and the pins' gcells in the
+  die margin overflowed by a track in most layouts.
+- Rev C has 55 clock gates, and a root of gates drives up to 15 of them, whose trees differ in
+  depth. The gates below each root are balanced against each other, with offsets per branch and
+  per gate measured on the maximum-RC SPEF of two layouts and averaged. The roots stand 15 um
+  inside the spine, and tree cells are held once legalized, so that no trunk net spans K1.
+- ring_clk's tree takes default wire widths and spacing. It runs up the corridor beside C0 to C2
+  and K1, where the memories' edges leave 12 tracks a gcell, and at 20 MHz it needs no margin
+  against coupling.
+- Spare flops take the clock of the registers around them, gated ones included, and once the
+  trees are built a spare flop on a leaf of its own joins a nearby leaf that clocks registers of
+  the design, or a copy of a full one. Where none is in reach, the leaf takes the nearest design
+  register instead.
+- Every stage checks the database that it wrote for nets named as instances and fails on one,
+  because such names lost 1,001 tree pins when the grade's parasitics were read (run R11).
+
+A1 to A3 and B1 route at 73.5 to 79.5%, above the aim of about 65%, for the reason of section
+19.7. Holding A1's east end at 55 to 65% moved 5 to 33 tracks of overflow into the corridor.
+
+20.10 Results
+-------------
+
+Rev C's final layout (run R15) is given in the following table against the specification's
+targets, with rev B's released figures beside it.
+
+=============================================== ================ ================ ================
+Figure                                          Target           Rev B            Rev C
+=============================================== ================ ================ ================
+power on the workload run, typical corner       at most 32.6 mW  38.344 mW        28.110 mW
+setup slack at the slow corner                  at least 0       +0.755 ns        +0.838 ns
+hold slack at the fast and slow corners         at least 0       +0.102, +0.229   +0.073, +0.250
+shift setup at the slow corner                  at least 0       +1.937 ns        +1.678 ns
+resolver loop slack                             at least 1.15 ns 1.388 ns         1.507 ns
+utilization                                     56% +- 4%        56.7%            59.0%
+static drop                                     at most 3%       0.17%            0.24%
+global-route overflow                           0                36 tracks        0 tracks
+clk tree nets across a memory                   0                38               0
+register arrival spread, maximum-RC SPEF        at most 0.20 ns  0.369 ns         0.162 ns
+spares, share and reach                         2%, 50 um        6.29%, 48.4 um   6.65%, 46.2 um
+spare flops on leaves with no design register   0                10               0
+event interval, worst-case events               at most 2,800    1,084 cycles     1,084 cycles
+=============================================== ================ ================ ================
+
+The power of rev C's final layout over the windows of section 20.2 is given in the following
+table (run R15). The whole run rose by 0.27 mW from the first layout (27.840 mW, run R14), 0.17
+mW of it in the spare flops (1.345 to 1.512 mW), which now sit on leaves that clock registers of
+the design, and the rest in the lanes' logic and the repair and hold buffers.
+
+============================== ========= =========
+Window                         Rev B     Rev C
+============================== ========= =========
+whole workload run             38.344    28.110
+core idle, ring load phase     25.753    16.009
+back-to-back worst-case events 53.277    41.308
+one event every 20 us          36.41     25.80
+============================== ========= =========
