@@ -646,3 +646,15 @@ the fast corner, and was not compared with another model.
 
 The static drop of rev C at its whole-run power, fed at the TopMetal2 crossings of section 4
 at a pitch of 100 um, is 0.24% (2.93 mV) per rail, against 0.17% for rev B and the limit of 3%.
+
+12.3 Views
+----------
+
+Rev C's views are built and checked as in section 8, from its own layout and the layout flow's
+scaled SPEF, with rev A's mode constraints, in ``sma_revc/``. Every view of run R15 passed, with
+372 figures compared in func and 374 in shift at each corner, and the largest difference between
+view and block was 3.5 ps (the late output match_data[17] at the slow corner). The abstract has
+rev A's outline and the same 192 pins and 232 shapes on Metal3, Metal4 and TopMetal1 as rev A's,
+with no difference. The worst clock-to-output time from clk is 3.236 ns at the slow corner,
+1.964 ns at the typical corner and 1.242 ns at the fast corner, and from ring_clk 2.492 ns,
+1.486 ns and 0.912 ns.

@@ -31,6 +31,9 @@ R09 release 1.0.1                  sign-off   +0.569       0        +0.050   36 
 R10 grade: plan, first layout      slack      -0.026       n/r      n/r      72        0     538,920
 R11 grade: layout trials (T9)      route      +0.052       0        +0.063   1         0     530,610
 R12 grade: sign-off, release 1.1   sign-off   +0.005       0        +0.010   0         0     535,957
+R13 rev B's power measured         sign-off   +0.569       0        +0.050   36        0     510,610
+R14 rev C: RTL, first layout       sign-off   +0.391       0        +0.055   15        0     531,821
+R15 rev C: layout targets          sign-off   +0.791       0        +0.065   0         0     531,735
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
@@ -40,7 +43,9 @@ than before for the same layout. R08's and R09's rows are rev A's. Rev B's layou
 cells, and the flow reads the same slack on it. R09 rebuilt R08's layouts unchanged. R10 to R12
 are the 160 MHz grade at 6.25 ns, whose sign-off figures are in their records. R10's TNS and hold
 were not recorded (n/r). R11's row is its trial T9, with the final holds and the tree builder's
-own tree, and R12's is the final layout, with the grade's channel tree.
+own tree, and R12's is the final layout, with the grade's channel tree. R13's row is rev B's
+released layout, signed off again and measured for power. R14 and R15 are rev C at 7.142 ns,
+whose sign-off figures and power are in their records.
 
 2 Records
 =========
@@ -49,9 +54,11 @@ Each run has a record in this folder, under its number: R01 First synthesis and 
 Trial placement, R03 First routed layout and sign-off, R04 Sign-off setup miss and repair margin,
 R05 Outline at 56% utilization, R06 Sign-off at RTL freeze, R07 Closure of rev A, R08 Rev B and
 release 1.0, R09 Release 1.0.1, R10 Planning of the 160 MHz grade, R11 Layout targets of the 160
-MHz grade, and R12 Release 1.1 and the 160 MHz grade. The picture of the routed layout of R07 and
+MHz grade, R12 Release 1.1 and the 160 MHz grade, R13 Where rev B's power goes, R14 Rev C: RTL and
+first layout, and R15 Rev C: layout targets and sign-off. The picture of the routed layout of R07 and
 R08 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map
 (``sma_congestion.png``) by ``make congestion-picture``, and the sign-off command's recorded
 figures of both revisions (``signoff.csv``) were written by its ``--record`` option in run R08, and
-the grade's in run R12. The picture of the grade's routed layout (``sma_160_layout.png``) is drawn
-by ``make g160-picture``.
+the grade's in run R12 and rev C's in run R15. The pictures of the grade's and rev C's routed
+layouts (``sma_160_layout.png``, ``sma_revc_layout.png``) are drawn by ``make g160-picture`` and
+``make revc-picture``.
