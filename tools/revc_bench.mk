@@ -32,14 +32,17 @@ REVC_BENCH_TB     := tb/sma_tb_pkg.sv tb/sma_tb.sv tb/sma_held_check.sv
 # initialization, tag and READY on a clock that runs only while an event
 # is pending. holder: the fibre state's group clock opened for the
 # proposer's group alone, so that a holder in another group keeps its
-# held flag when it is displaced.
-REVC_BENCH_COPIES := good credit counter ready holder
+# held flag when it is displaced. holder15: the same for group 15 alone,
+# whose holders only the resolver run's group holder phases displace
+# from another group.
+REVC_BENCH_COPIES := good credit counter ready holder holder15
 
-REVC_BENCH_RUNS_good    := window workload core_reset
-REVC_BENCH_RUNS_credit  := window workload
-REVC_BENCH_RUNS_counter := window workload
-REVC_BENCH_RUNS_ready   := core_reset
-REVC_BENCH_RUNS_holder  := resolver workload
+REVC_BENCH_RUNS_good     := window workload core_reset resolver
+REVC_BENCH_RUNS_credit   := window workload
+REVC_BENCH_RUNS_counter  := window workload
+REVC_BENCH_RUNS_ready    := core_reset
+REVC_BENCH_RUNS_holder   := resolver workload
+REVC_BENCH_RUNS_holder15 := resolver
 
 # A broken copy must end with BENCH FAIL, and its first error must be
 # this one. Byte 19 of a frame carries bit 0 of the read data, which is
@@ -47,13 +50,14 @@ REVC_BENCH_RUNS_holder  := resolver workload
 REVC_BENCH_STALL := phase [a-z0-9_]*: watchdog: no progress
 REVC_BENCH_READY := phase ring: ring frame [0-9]* byte 19: expected frame 1 data [0-9a-f][13579bdf] (mask [0-9a-f]*), received frame 1 data [0-9a-f][02468ace]$$
 
-REVC_BENCH_ERROR_credit_window    := $(REVC_BENCH_STALL)
-REVC_BENCH_ERROR_credit_workload  := phase new_bins: watchdog: no progress
-REVC_BENCH_ERROR_counter_window   := $(REVC_BENCH_STALL)
-REVC_BENCH_ERROR_counter_workload := phase new_bins: watchdog: no progress
-REVC_BENCH_ERROR_ready_core_reset := $(REVC_BENCH_READY)
-REVC_BENCH_ERROR_holder_resolver  := phase back_to_back: east word [0-9]* of the phase: expected
-REVC_BENCH_ERROR_holder_workload  := phase workload: east word [0-9]* of the phase: expected
+REVC_BENCH_ERROR_credit_window     := $(REVC_BENCH_STALL)
+REVC_BENCH_ERROR_credit_workload   := phase new_bins: watchdog: no progress
+REVC_BENCH_ERROR_counter_window    := $(REVC_BENCH_STALL)
+REVC_BENCH_ERROR_counter_workload  := phase new_bins: watchdog: no progress
+REVC_BENCH_ERROR_ready_core_reset  := $(REVC_BENCH_READY)
+REVC_BENCH_ERROR_holder_resolver   := phase back_to_back: east word [0-9]* of the phase: expected
+REVC_BENCH_ERROR_holder_workload   := phase workload: east word [0-9]* of the phase: expected
+REVC_BENCH_ERROR_holder15_resolver := phase group_holders_lower: east word [0-9]* of the phase: expected
 
 # ----------------------------------------------------------------
 # Broken copies
@@ -155,6 +159,20 @@ revc-bench-copy-holder:
 	    test `grep -c "^< *|| (holder_lost" $(REVC_BENCH_DIR)/holder/break.diff` -eq 1 || \
 	    { echo "revc-bench holder: the holder's group was not dropped in $(REVC_BENCH_FIBRES)"; exit 1; }
 	@echo "revc-bench holder: group clocks opened by the proposer's group alone in $(REVC_BENCH_FIBRES)"
+
+# The holder's term kept in every group's enable but group 15's
+REVC_BENCH_HOLDER_GROUP := 15
+
+revc-bench-copy-holder15:
+	$(call revc_bench_copy,holder15)
+	@sed 's/^\( *|| (holder_lost && result_holder\[6:3\] == 4.(group)\));$$/\1 \&\& group != $(REVC_BENCH_HOLDER_GROUP));/' \
+	    $(REVC_SRC)/$(REVC_BENCH_FIBRES) > $(REVC_BENCH_DIR)/holder15/src/$(REVC_BENCH_FIBRES)
+	@diff $(REVC_SRC)/$(REVC_BENCH_FIBRES) $(REVC_BENCH_DIR)/holder15/src/$(REVC_BENCH_FIBRES) \
+	    > $(REVC_BENCH_DIR)/holder15/break.diff; \
+	    test `grep -c "^< *|| (holder_lost" $(REVC_BENCH_DIR)/holder15/break.diff` -eq 1 && \
+	    test `grep -c "^> *|| (holder_lost .* && group != $(REVC_BENCH_HOLDER_GROUP));$$" $(REVC_BENCH_DIR)/holder15/break.diff` -eq 1 || \
+	    { echo "revc-bench holder15: the holder's term was not dropped from group $(REVC_BENCH_HOLDER_GROUP) in $(REVC_BENCH_FIBRES)"; exit 1; }
+	@echo "revc-bench holder15: group $(REVC_BENCH_HOLDER_GROUP)'s clock opened by its proposers alone in $(REVC_BENCH_FIBRES)"
 
 # The good copy is rev C's own source folder, run in place
 revc-bench-copy-good:
