@@ -490,9 +490,12 @@ status is that of run R14.
        for one upstream segment.
      - high
      - The RTL opens the holder's group as well, from the result registers, so the enable stays
-       off the loop. Section 20.5 now says so. The bench's resolver run (back_to_back, fibres 6
-       and 8 on one upstream segment) and workload run fail on a copy that opens the
-       proposer's group alone (``make revc-bench-broken``, copy holder).
+       off the loop. Section 20.5 now says so. Rev C's resolver case displaces a holder of each
+       of the 16 groups by a proposer of another group, in round 1 and round 2. The bench's
+       resolver and workload runs fail on a copy that opens the proposer's group alone, and the
+       resolver run on a copy in which group 15 alone loses the holder's term
+       (``make revc-bench-broken``, copies holder and holder15). The sign-off mutant check
+       catches that term stuck at 0 (run R15).
      - passed
    * - V2
      - The sort's kept candidates load only on an ordered result, so after a segment with three

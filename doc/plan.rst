@@ -1523,7 +1523,9 @@ register and ring logic that answers every access keep their clocks, and every o
 with the data that it clocks.
 
 The fibre state's gate of a group opens for a result whose proposer or whose displaced holder
-is in the group, because a win clears the holder's held flag and advances its pointer. The
+is in the group, because a win clears the holder's held flag and advances its pointer. Rev C's
+resolver case adds events in which a holder of each of the 16 groups is displaced by a proposer
+of another group, in round 1 through the bypass and in round 2 from the memory. The
 sort's gated registers hold stale values while no result arrives, and every use of them is
 masked by its valid flag on the free-running clock: a fibre segment with no candidates writes a
 word whose count and fields are 0, whatever the kept registers hold.

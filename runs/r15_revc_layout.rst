@@ -115,7 +115,22 @@ the patched RTL (EQUIVALENT).
 5 Not met or not checked
 ========================
 
-A1 to A3 and B1 stay above the density aim (``signoff/pending``). The sign-off command's mutant
-check left one of 30 mutants alive: group 15's holder term of the fibre state's gate stuck at 0,
-which no run of the bench reaches, because no fibre of 120 to 127 is displaced by a proposer of
-another group.
+A1 to A3 and B1 stay above the density aim (``signoff/pending``).
+
+The sign-off command's mutant check left one of 30 mutants alive: group 15's holder term of the
+fibre state's gate stuck at 0, which no run of the bench reached, because no fibre of 120 to 127
+was displaced by a proposer of another group. Rev C's case generator now adds three phases to the
+resolver run (group_holders_lower, group_holders_higher and group_holders_counters), in which a
+holder of each of the 16 groups is displaced by a proposer of another group, in round 1 and in
+round 2, and the generator replays the rounds to check each displacement. Only resolver.txt
+changed (SHA-256 96f89de3... to b6f6f8fa...), the workload case stayed f56f9d72..., and the RTL
+and the layout are unchanged. The mutant check alone then caught 30 of 30 mutants and 20 of 20
+control mutants, the same draw, with mutant 27 caught by the resolver run:
+
+.. code-block:: text
+
+   all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+A copy in which group 15 alone loses the holder's term fails the resolver run in the new phase
+(``make revc-bench-broken``, copy holder15).
