@@ -1516,7 +1516,10 @@ window's list read captures  4     a read of that bank last cycle              r
 ============================ ===== =========================================== =============================
 
 Each enable is a register or a few gates after registers, so it reaches the gate's latch well
-before the clock edge, and sign-off times it as a clock gating check at the slow corner. A gate
+before the clock edge, and sign-off times it as a clock gating check at the slow corner. On rev
+C's routed layout with sign-off's slow-corner parasitics the worst setup slack at a gate's
+enable is +1.617 ns, at the gate of fibre group 3 from the core reset's synchronizer, and all 55
+enables are timed (``make revc-gate-slack``, run R15). A gate
 opens in the cycle in which its registers' data arrive, so no unit has to wake up ahead of an
 event's first word or a ring access: the writers, whose port skids take every word, and the
 register and ring logic that answers every access keep their clocks, and every other gate opens

@@ -164,3 +164,22 @@ check-spare-leaves-bad:
 	@grep -q "^alone: spare_" $(SPARE_LEAVES_DIR)/bad_input/make.log
 	@echo "check-spare-leaves-bad: the check failed on the grade's spare flops on leaves of their own, as it must"
 
+# ----------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------
+
+# Setup slack at every clock gate's enable on rev C's routed layout
+# with its sign-off parasitics at the slow corner
+.PHONY: revc-gate-slack
+revc-gate-slack:
+	@mkdir -p $(RETIME_DIR)
+	@test -f build/signoff/sma_revc/parasitics/slow_1p08V_125C.spef || \
+	    { echo "revc-gate-slack: rev C's sign-off parasitics are not built (make revc-signoff)"; exit 1; }
+	@RETIME_DEF=$(REVC_DEF) RETIME_SDC=$(REVC_SDC) \
+	    RETIME_SPEF=build/signoff/sma_revc/parasitics/slow_1p08V_125C.spef \
+	    openroad -no_init -no_splash -exit -threads 4 flow/gate_slack.tcl > $(RETIME_DIR)/gates_revc.log 2>&1 || \
+	    { tail -20 $(RETIME_DIR)/gates_revc.log; exit 1; }
+	@test -n "$(CHECK_WARNINGS_KNOWN)" || { echo "revc-gate-slack: no list of known warnings"; exit 1; }
+	@if grep "^\[WARNING" $(RETIME_DIR)/gates_revc.log | grep -q -v "$(CHECK_WARNINGS_KNOWN)"; then \
+	    echo "revc-gate-slack: warnings in reading the layout or parasitics"; exit 1; fi
+	@grep "^gate" $(RETIME_DIR)/gates_revc.log

@@ -106,6 +106,11 @@ The power over the windows of run R13 on the final layout (``make power-windows-
 the whole run at the fast corner, an estimate with the typical run's activity. At one event
 every 20 us the mean is 25.80 mW (``make power-average REV=revc``).
 
+The setup slack at the enables of the 55 clock gates, on the final layout with sign-off's
+slow-corner parasitics, was +1.617 ns at worst, at u_resolver.u_fibres.g_group[3]'s gate from
+the core reset's synchronizer, and +2.375 ns for the next, a slot gate of the window
+(``make revc-gate-slack``).
+
 Rev C's own checks passed (``make revc-checks``): floorplan, utilization, four-state reset, scan
 chains and shift, skew, spares, loop reserve, the captures of the sticky register and of four
 registers behind rev C's gates, clock crossings, spare leaves, net names, the unit benches of the
