@@ -409,7 +409,7 @@ registers' data arrive, resets, scan shift and capture, the pulses between units
 is gated, the budget's arithmetic and the loop reserve, from the section's figures alone. The
 cases found in planning (C1 to C5) and the reviewer's findings (V1 to V7) are given in the
 following table, each with its failing case, the fix and the test or run that covers it. The
-status is that of run R14.
+status is that of run R15.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +513,8 @@ status is that of run R14.
        spare groups in the loop, at about 0.55 ns each with the wires at the 66 um pitch.
      - medium
      - The reserve is 1.15 ns, two spare levels and 0.05 ns of margin (section 20.8). The loop
-       check on rev C's routed layout with sign-off's parasitics.
-     - see run R15
+       check on rev C's routed layout with sign-off's parasitics: 1.507 ns (run R15).
+     - passed
    * - V4
      - K0 and K1 at 0.29 mW together do not follow from 39.4 pJ for each enabled cycle and 0.5
        pJ for each idle one, and rev B's 4.68 mW leaves nothing for the idle cycles.
