@@ -55,7 +55,7 @@ failed only the record check, because runs/signoff.csv had no row for sma_revc y
 =======
 
 The power on the workload run and on the windows of run R13, on the same layout, is given in the
-following table, in mW.
+following table, in mW. The average is taken at one worst-case event every 20 us.
 
 ==================== ======== ======= ======= ========= ===== ========== ============= ======
 Run                  Window   Rev B   Rev C   internal  clock sequential combinational macro
@@ -63,7 +63,7 @@ Run                  Window   Rev B   Rev C   internal  clock sequential combina
 sma_revc             whole    38.344  27.840  21.972    8.009 11.590     3.107         5.134
 power-revc-idle      idle     25.753  15.794  12.922    6.338 8.709      0.245         0.502
 power-revc-steady    steady   53.277  40.981  31.903    9.785 15.281     6.152         9.763
-one event every 20 us         36.41   25.54
+average              20 us    36.41   25.54
 ==================== ======== ======= ======= ========= ===== ========== ============= ======
 
 The power by unit (``make power-groups DIR=build/signoff/revc-power``) fell most in the lanes
