@@ -28,7 +28,9 @@ The sign-off verdicts are given below.
    handoff sma_160: PASS
    handoff sma_revc: PASS
 
-Rev C's figures matched those recorded in run R15, so its record check passed. The layouts that
+Rev C's figures matched those recorded in run R15, so its record check passed, and
+``signoff run signoff/sma_revc.toml --release`` on the same clone, with nothing open for rev C's
+checks, gave SIGNOFF PASS with 30 checks passed. The layouts that
 the clone built have the DEF digests given in the following table.
 
 ========= ==================== ===========================
@@ -77,7 +79,11 @@ with rev C's cases, whose workload case is rev B's byte for byte.
 ========================
 
 CI passed 18 of 18 steps on commit 40f5163 from a fresh clone with an empty HOME in 174 s,
-beside the release run.
+beside the release run. The bad inputs of the checks added for rev C were run again on the
+working build and each failed as it must: ``check-net-names-bad``, ``check-spare-leaves-bad``,
+``revc-check-lane-bad``, ``revc-check-sort-bad``, ``revc-check-capture-bad``,
+``power-groups-bad`` and ``power-sim-bad``, and ``revc-bench-broken`` ran in rev C's own checks
+of the release run.
 
 4 Not checked
 =============
