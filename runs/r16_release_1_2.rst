@@ -79,7 +79,8 @@ with rev C's cases, whose workload case is rev B's byte for byte.
 ========================
 
 CI passed 18 of 18 steps on commit 40f5163 from a fresh clone with an empty HOME in 174 s,
-beside the release run. The bad inputs of the checks added for rev C were run again on the
+beside the release run, and on commit cc36d5b, which adds a report target and documents, in
+142 s alone. The bad inputs of the checks added for rev C were run again on the
 working build and each failed as it must: ``check-net-names-bad``, ``check-spare-leaves-bad``,
 ``revc-check-lane-bad``, ``revc-check-sort-bad``, ``revc-check-capture-bad``,
 ``power-groups-bad`` and ``power-sim-bad``, and ``revc-bench-broken`` ran in rev C's own checks
