@@ -30,6 +30,7 @@ include tools/equiv.mk
 include eco/revb.mk
 include grade/sma_160.mk
 include revc/sma_revc.mk
+include revd/sma_revd.mk
 -include tools/revc_sim.mk
 -include tools/revc_bench.mk
 -include tools/power_sim.mk
@@ -211,12 +212,14 @@ checks-revb: revb-synth
 SIGNOFF_FLAGS ?=
 
 # make signoff builds and signs off every design: rev A and rev B at
-# 140 MHz, the 160 MHz grade, then rev C. Each part can run alone.
+# 140 MHz, the 160 MHz grade, rev C, then rev D on rev C's database.
+# Each part can run alone.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-140 || failed="$$failed signoff-140"; \
 	$(MAKE) --no-print-directory g160-signoff || failed="$$failed g160-signoff"; \
 	$(MAKE) --no-print-directory revc-signoff || failed="$$failed revc-signoff"; \
+	$(MAKE) --no-print-directory revd-signoff || failed="$$failed revd-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every design signed off, own checks passed"
 
@@ -236,7 +239,7 @@ signoff-140: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ----------------------------------------------------------------
 
-CI_STEPS := ci-sources ci-revb ci-g160 ci-revc place-global place g160-place revc-place ci-equiv signoff-early \
+CI_STEPS := ci-sources ci-revb ci-g160 ci-revc ci-revd place-global place g160-place revc-place ci-equiv signoff-early \
             g160-signoff-early revc-signoff-early check-floorplan check-floorplan-bad g160-check-floorplan \
             revc-check-floorplan place-global-bad sim-races-bad
 

@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------
+# sma_revd.mk: rev D, a metal-only change of rev C
+# ----------------------------------------------------------------
+
+REVD_DIR     := build/sma_revd
+REVD_SRC     := $(REVD_DIR)/src
+REVD_PATCHES := eco/revb.patch revc/sma_revc.patch revd/sma_revd.patch
+REVD_PERIOD  := $(REVC_PERIOD)
+REVD_SDC     := $(REVC_SDC)
+REVD_SYNTH   := $(REVD_DIR)/synth/sma.v
+REVD_CONFIG  := signoff/sma_revd.toml
+
+# Rev D is written beside rev C's final database, from which it starts.
+REVD_DB      := $(REVC_FLOW)/sma_revd.odb
+REVD_DEF     := $(REVC_FLOW)/sma_revd.def
+REVD_NETLIST := $(REVC_FLOW)/sma_revd.v
+REVD_GDS     := $(REVC_FLOW)/sma_revd.gds
+
+# ----------------------------------------------------------------
+# Patched copy and its cases
+# ----------------------------------------------------------------
+
+# Rev B's, rev C's and rev D's patches apply in turn to a copy of rev
+# A's sources, each exactly (no fuzz) and after a dry run.
+REVD_INPUTS = $(shell find rtl tb model tests -type f ! -name '*.pyc' | sort) \
+              design.json $(REVD_PATCHES)
+
+$(REVD_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(REVD_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVD_SRC)/stamp: $(REVD_DIR)/inputs.sha256
+	@rm -rf $(REVD_SRC) $(REVD_DIR)/design.json
+	@mkdir -p $(REVD_SRC)
+	@cp -r rtl tb model tests $(REVD_SRC)/
+	@rm -rf $(REVD_SRC)/model/__pycache__
+	@for patch in $(REVD_PATCHES); do \
+	    patch -p1 -d $(REVD_SRC) --dry-run --batch --fuzz=0 < $$patch > $(REVD_DIR)/patch.log 2>&1 || \
+	        { cat $(REVD_DIR)/patch.log; echo "revd-src: $$patch does not apply"; exit 1; }; \
+	    patch -p1 -d $(REVD_SRC) --batch --fuzz=0 --no-backup-if-mismatch < $$patch > $(REVD_DIR)/patch.log 2>&1 || \
+	        { cat $(REVD_DIR)/patch.log; exit 1; }; \
+	    echo "$$patch:"; sed -n 's/^patching file /  /p' $(REVD_DIR)/patch.log; \
+	done
+	@cd $(REVD_SRC)/model && python3 gen_cases_revd.py
+	@cp $(REVD_DIR)/inputs.sha256 $@
+
+$(REVD_DIR)/design.json: $(REVD_SRC)/stamp grade/design.py
+	@python3 grade/design.py design.json $(REVD_SRC) --period $(REVD_PERIOD) --sdc $(REVD_SDC) > $@.new
+	@mv $@.new $@
+	@echo "revd-src: $@, $$(ls $(REVD_SRC)/tests/cases | wc -l) case files"
+
+REVD_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVD_DIR)/design.json"))["files"]))')
+
+.PHONY: revd-src
+revd-src: $(REVD_DIR)/design.json
+
+# ----------------------------------------------------------------
+# Synthesis and the ECO stage
+# ----------------------------------------------------------------
+
+# The patched RTL is synthesized as rev C's is. Sign-off compares the
+# ECO netlist with this netlist, and the project's proof compares it
+# with the patched RTL.
+REVD_SYNTH_VARS = SYNTH_DIR=$(REVD_DIR)/synth SYNTH_NETLIST=$(REVD_SYNTH) RTL_FILES="$(REVD_RTL)" \
+                  SYNTH_SDC=$(REVD_SDC)
+
+.PHONY: revd-synth revd-layout
+revd-synth: $(REVD_DIR)/design.json
+	@$(MAKE) --no-print-directory synth $(REVD_SYNTH_VARS)
+
+revd-layout: revc-synth $(REVC_PINS)
+	@$(MAKE) --no-print-directory eco $(REVC_LAYOUT_VARS) ECO_NAME=revd ECO_SCRIPT=revd/revd.tcl
+
+# ----------------------------------------------------------------
+# Sign-off and rev D's own checks
+# ----------------------------------------------------------------
+
+REVD_LOOP_SPEF = $(firstword $(wildcard build/signoff/sma_revd/parasitics/slow_1p08V_125C.spef) \
+                             $(REVC_FLOW)/sma_revd_slow.spef)
+
+REVD_CHECK_VARS = $(REVC_LAYOUT_VARS) FINAL_NETLIST=$(REVD_NETLIST) FINAL_DEF=$(REVD_DEF) \
+                  SYNTH_NETLIST=$(REVD_SYNTH) CTS_DEF=$(REVC_FLOW)/sma_cts.def \
+                  SCAN_CHAINS=$(REVC_FLOW)/sma_scan_chains.tsv CHECK_DIR=build/checks-revd \
+                  CHECK_RTL="$(REVD_RTL)" SKEW_SDC=$(REVD_SDC) LOOP_SDC=$(REVD_SDC) \
+                  LOOP_DEF=$(REVD_DEF) LOOP_SPEF=$(REVD_LOOP_SPEF) CAPTURE_SOURCE=$(REVD_NETLIST) \
+                  NAMES_DB=$(REVD_DB) SPARE_LEAVES_DEF=$(REVD_DEF)
+
+# Rev D's routed netlist against its patched RTL
+.PHONY: revd-equiv revd-checks revd-signoff
+revd-equiv: revd-synth
+	@test -f $(REVD_NETLIST) || { echo "revd-equiv: $(REVD_NETLIST) is not built"; exit 1; }
+	@$(MAKE) --no-print-directory equiv NETLIST=$(REVD_NETLIST) $(REVD_SYNTH_VARS) \
+	    EQUIV_DIR=build/equiv-revd EQUIV_SCAN=1
+
+# Four-state reset, scan shift, skew, spares, loop reserve, the
+# captures of the sticky register and of registers behind clock gates,
+# spare flops on leaves of their own, nets named as instances, the XOR
+# against rev C and equivalence
+REVD_OWN_CHECKS := checks check-loop revc-check-capture check-spare-leaves check-net-names revd-check-xor
+
+revd-checks: revd-synth
+	@failed=""; \
+	for check in $(REVD_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -k $$check $(REVD_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory revd-equiv || failed="$$failed revd-equiv"; \
+	if [ -n "$$failed" ]; then echo "revd-checks: failed:$$failed"; exit 1; fi
+
+revd-signoff: revd-synth
+	@failed=""; \
+	$(MAKE) --no-print-directory revd-layout || failed="$$failed revd-build"; \
+	signoff run $(REVD_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma_revd"; \
+	$(MAKE) --no-print-directory revd-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "revd-signoff: failed:$$failed"; exit 1; fi; \
+	echo "revd-signoff: rev D signed off, own checks passed"
+
+# Rev D's bench on the patched RTL
+.PHONY: ci-revd
+ci-revd: revd-src
+	signoff run $(REVD_CONFIG) --only lock,design,bench --out build/signoff/ci-revd
+
+# ----------------------------------------------------------------
+# Layer XOR against rev C
+# ----------------------------------------------------------------
+
+# Rev D's GDS against rev C's below Metal1. The layouts are named as
+# files, not as prerequisites, so that the check never rebuilds them.
+REVD_XOR_DIR := build/checks-revd/xor
+REVD_XOR_REF := $(REVC_FLOW)/sma_final.gds
+
+.PHONY: revd-check-xor revd-check-xor-bad
+revd-check-xor:
+	@test -f $(REVD_XOR_REF) || { echo "revd-check-xor: $(REVD_XOR_REF) is not built"; exit 1; }
+	@test -f $(REVD_GDS) || { echo "revd-check-xor: $(REVD_GDS) is not built"; exit 1; }
+	@mkdir -p $(REVD_XOR_DIR)
+	@$(XOR_PYTHON) signoff/check_xor.py $(XOR_LAYERS) sma $(REVD_XOR_REF) $(REVD_GDS) > $(REVD_XOR_DIR)/xor.log 2>&1; \
+	    status=$$?; grep -v " equal$$" $(REVD_XOR_DIR)/xor.log; exit $$status
+
+# Bad input: rev D's layout with one cell moved by one site
+revd-check-xor-bad:
+	@test -f $(REVD_XOR_REF) || { echo "revd-check-xor-bad: $(REVD_XOR_REF) is not built"; exit 1; }
+	@test -f $(REVD_GDS) || { echo "revd-check-xor-bad: $(REVD_GDS) is not built"; exit 1; }
+	@mkdir -p $(REVD_XOR_DIR)
+	@$(XOR_PYTHON) signoff/check_xor.py --move-one $(XOR_LAYERS) sma $(REVD_GDS) $(REVD_XOR_DIR)/moved.gds
+	@if $(XOR_PYTHON) signoff/check_xor.py $(XOR_LAYERS) sma $(REVD_XOR_REF) $(REVD_XOR_DIR)/moved.gds \
+	    > $(REVD_XOR_DIR)/bad.log 2>&1; then echo "revd-check-xor-bad: the XOR passed a moved cell"; exit 1; fi
+	@grep "differs\|FAIL" $(REVD_XOR_DIR)/bad.log
+	@echo "revd-check-xor-bad: the XOR failed on a moved cell, as it must"
