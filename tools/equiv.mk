@@ -80,3 +80,27 @@ equiv-bad: $(SYNTH_NETLIST)
 	    EQUIV_DIR=$(EQUIV_BAD)/run > $(EQUIV_BAD)/make.log 2>&1; then \
 	    echo "equiv passed a netlist with a changed gate"; exit 1; fi
 	@grep -h "Verdict: NOT-EQUIVALENT" $(EQUIV_BAD)/run/eqcheck.out
+
+# Rev D: the proof must fail on rev D's routed netlist with the count's
+# bits 0 and 1 exchanged at the trailer's MUX2 spares of bits 11 and 12.
+REVD_EQUIV_BAD := build/equiv-revd/bad
+REVD_EQUIV_SWAP := my %count; \
+    while (/sg13g2_mux2_1\s+\S+\s*\(((?:(?!\);).)*?)\);/sg) { \
+        my $$body = $$1; next unless $$body =~ /\.X\(revd_trailer(1[12])\)/; \
+        my $$bit = $$1; $$count{$$bit} = $$1 if $$body =~ /\((spare_\d+_q)\)/; } \
+    my ($$low, $$high) = ($$count{11}, $$count{12}); \
+    s{(sg13g2_mux2_1\s+\S+\s*\((?:(?!\);).)*?\);)}{ my $$cell = $$1; \
+        $$cell =~ s/\(\Q$$low\E\)/($$high)/ if $$cell =~ /\.X\(revd_trailer11\)/; \
+        $$cell =~ s/\(\Q$$high\E\)/($$low)/ if $$cell =~ /\.X\(revd_trailer12\)/; $$cell }sge
+
+.PHONY: revd-equiv-bad
+revd-equiv-bad: revd-synth
+	@test -f $(REVD_NETLIST) || { echo "revd-equiv-bad: $(REVD_NETLIST) is not built"; exit 1; }
+	@mkdir -p $(REVD_EQUIV_BAD)
+	@perl -0pe '$(REVD_EQUIV_SWAP)' $(REVD_NETLIST) > $(REVD_EQUIV_BAD)/netlist.v
+	@test `diff $(REVD_NETLIST) $(REVD_EQUIV_BAD)/netlist.v | grep -c '^> .*(spare_[0-9]*_q)'` -eq 2 || \
+	    { echo "revd-equiv-bad: the count's bits were not exchanged at the trailer"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv NETLIST=$(REVD_EQUIV_BAD)/netlist.v $(REVD_SYNTH_VARS) EQUIV_SCAN=1 \
+	    EQUIV_DIR=$(REVD_EQUIV_BAD)/run > $(REVD_EQUIV_BAD)/make.log 2>&1; then \
+	    echo "revd-equiv-bad: the proof passed a netlist with the count's bits exchanged"; exit 1; fi
+	@grep -h "Verdict: NOT-EQUIVALENT" $(REVD_EQUIV_BAD)/run/eqcheck.out

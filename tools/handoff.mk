@@ -58,22 +58,27 @@ HANDOFF_GRADE_READ     := $(HANDOFF_DIR)/sma_160/work/constraints
 HANDOFF_REVC_FLOW     ?= build/sma_revc/flow
 HANDOFF_REVC_SETTINGS := flow/sma_revc.tcl
 
-# Layouts as HANDOFF_REV names them, views folder and sign-off name
-HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb sma_160:sma_160:sma_160 sma_revc:sma_revc:sma_revc
+# Rev D, written by the ECO stage beside rev C's final layout
+HANDOFF_REVD_DB := $(HANDOFF_REVC_FLOW)/sma_revd.odb
 
-# Rev B is handed off once the ECO stage has written its layout, and
-# the grade and rev C once their flows have. HANDOFF_REV=final,
-# HANDOFF_REV=revb, HANDOFF_REV=sma_160 or HANDOFF_REV=sma_revc asks for
-# one layout alone.
+# Layouts as HANDOFF_REV names them, views folder and sign-off name
+HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb sma_160:sma_160:sma_160 sma_revc:sma_revc:sma_revc \
+                     sma_revd:sma_revd:sma_revd
+
+# Rev B and rev D are handed off once the ECO stage has written their
+# layouts, and the grade and rev C once their flows have. HANDOFF_REV=final,
+# HANDOFF_REV=revb, HANDOFF_REV=sma_160, HANDOFF_REV=sma_revc or
+# HANDOFF_REV=sma_revd asks for one layout alone.
 HANDOFF_REV ?= final $(if $(wildcard $(FLOW_DIR)/sma_revb.odb),revb) \
                $(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),sma_160) \
-               $(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),sma_revc)
+               $(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),sma_revc) \
+               $(if $(wildcard $(HANDOFF_REVD_DB)),sma_revd)
 HANDOFF_FOLDERS := $(foreach rev,$(HANDOFF_REV),$(word 2,$(subst :, ,$(filter $(rev):%,$(HANDOFF_REVISIONS)))))
 
 # Only rev A and rev B have an extraction per corner.
-ifneq ($(HANDOFF_PARASITICS)$(filter sma_160 sma_revc,$(HANDOFF_FOLDERS)),$(HANDOFF_PARASITICS))
+ifneq ($(HANDOFF_PARASITICS)$(filter sma_160 sma_revc sma_revd,$(HANDOFF_FOLDERS)),$(HANDOFF_PARASITICS))
 ifeq ($(HANDOFF_PARASITICS),extracted)
-$(error HANDOFF_PARASITICS=extracted: the 160 MHz grade and rev C have no extraction per corner, leave them out of HANDOFF_REV)
+$(error HANDOFF_PARASITICS=extracted: the 160 MHz grade, rev C and rev D have no extraction per corner, leave them out of HANDOFF_REV)
 endif
 endif
 
@@ -276,7 +281,10 @@ $(eval $(call handoff_revision,final,sma_revc,sma_revc,reva,$(HANDOFF_REVC_FLOW)
     $(HANDOFF_SDCS),$(HANDOFF_REVC_SETTINGS)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_160,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_revc,$(corner))))
-$(foreach rev,final:reva revb:revb final:sma_160 final:sma_revc,$(foreach view,$(HANDOFF_VIEWS), \
+$(eval $(call handoff_revision,revd,sma_revd,sma_revd,reva,$(HANDOFF_REVC_FLOW),constraints, \
+    $(HANDOFF_SDCS),$(HANDOFF_REVC_SETTINGS)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,revd,sma_revd,$(corner))))
+$(foreach rev,final:reva revb:revb final:sma_160 final:sma_revc revd:sma_revd,$(foreach view,$(HANDOFF_VIEWS), \
     $(eval $(call handoff_view_rules,$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(call handoff_word,1,$(view)),$(call handoff_word,2,$(view))))))
 
 # The scripts take the mode from a file named sma_MODE.sdc and read
@@ -313,6 +321,7 @@ HANDOFF_SPEF_TEXT_extracted_fast := parasitics extracted with the PDK's alternat
 # The grade's and rev C's folders in the listing
 HANDOFF_GRADE_TEXT := sma_160/            views of the 160 MHz grade, the same files, with its mode constraints in sdc/sma_160/
 HANDOFF_REVC_TEXT  := sma_revc/           views of rev C, the same files
+HANDOFF_REVD_TEXT  := sma_revd/           views of rev D, the same files
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_FOLDERS:%=handoff-%)
@@ -336,10 +345,12 @@ handoff: $(HANDOFF_FOLDERS:%=handoff-%)
 	    "sha256.txt          checksums of the views" \
 	    $(if $(filter sma_160,$(HANDOFF_FOLDERS)),"$(HANDOFF_GRADE_TEXT)") \
 	    $(if $(filter sma_revc,$(HANDOFF_FOLDERS)),"$(HANDOFF_REVC_TEXT)") \
+	    $(if $(filter sma_revd,$(HANDOFF_FOLDERS)),"$(HANDOFF_REVD_TEXT)") \
 	    > $(HANDOFF_DIR)/views.txt
 	$(if $(filter revb,$(HANDOFF_FOLDERS)),,@echo "handoff: no rev B layout ($(FLOW_DIR)/sma_revb.odb) yet, so rev B has no views and its pins were not compared")
 	$(if $(filter sma_160,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),,@echo "handoff: no layout of the 160 MHz grade ($(HANDOFF_GRADE_FLOW)/sma_final.odb) yet, so it has no views"))
 	$(if $(filter sma_revc,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),,@echo "handoff: no layout of rev C ($(HANDOFF_REVC_FLOW)/sma_final.odb) yet, so it has no views"))
+	$(if $(filter sma_revd,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVD_DB)),,@echo "handoff: no layout of rev D ($(HANDOFF_REVD_DB)) yet, so it has no views"))
 
 handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
 
