@@ -33,6 +33,7 @@ include revc/sma_revc.mk
 include revd/sma_revd.mk
 -include tools/revc_sim.mk
 -include tools/revc_bench.mk
+-include tools/revd_bench.mk
 -include tools/power_sim.mk
 -include revc/power.mk
 -include tools/grade_sim.mk

@@ -96,8 +96,11 @@ revd-equiv: revd-synth
 # Four-state reset, scan shift, skew, spares, loop reserve, the
 # captures of the sticky register and of registers behind clock gates,
 # spare flops on leaves of their own, nets named as instances, the XOR
-# against rev C and equivalence
-REVD_OWN_CHECKS := checks check-loop revc-check-capture check-spare-leaves check-net-names revd-check-xor
+# against rev C, the bench on copies with a broken count, select or
+# tie-break, each revision's cases on the other's routed netlist, and
+# equivalence
+REVD_OWN_CHECKS := checks check-loop revc-check-capture check-spare-leaves check-net-names revd-check-xor \
+                   revd-bench-broken revd-bench-cross
 
 revd-checks: revd-synth
 	@failed=""; \
