@@ -97,10 +97,10 @@ revd-equiv: revd-synth
 # captures of the sticky register and of registers behind clock gates,
 # spare flops on leaves of their own, nets named as instances, the XOR
 # against rev C, the bench on copies with a broken count, select or
-# tie-break, each revision's cases on the other's routed netlist, and
-# equivalence
+# tie-break, each revision's cases on the other's routed netlist, the
+# slack through the spare cells, and equivalence
 REVD_OWN_CHECKS := checks check-loop revc-check-capture check-spare-leaves check-net-names revd-check-xor \
-                   revd-bench-broken revd-bench-cross
+                   revd-bench-broken revd-bench-cross revd-slack
 
 revd-checks: revd-synth
 	@failed=""; \
@@ -150,3 +150,46 @@ revd-check-xor-bad:
 	    > $(REVD_XOR_DIR)/bad.log 2>&1; then echo "revd-check-xor-bad: the XOR passed a moved cell"; exit 1; fi
 	@grep "differs\|FAIL" $(REVD_XOR_DIR)/bad.log
 	@echo "revd-check-xor-bad: the XOR failed on a moved cell, as it must"
+
+# ----------------------------------------------------------------
+# Slack of the change
+# ----------------------------------------------------------------
+
+# Setup and hold through the spare flops and the trailer muxes at the
+# slow and fast corners, on sign-off's parasitics of rev D's layout
+REVD_SLACK_DIR    := build/checks-revd/slack
+REVD_SLACK_SPEF   := build/signoff/sma_revd/parasitics
+REVD_SLACK_slow   := slow_1p08V_125C
+REVD_SLACK_fast   := fast_1p32V_m40C
+REVD_SLACK_RUN    := timeout 900 openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: revd-slack
+revd-slack:
+	@mkdir -p $(REVD_SLACK_DIR)
+	@test -f $(REVD_DEF) || { echo "revd-slack: $(REVD_DEF) is not built"; exit 1; }
+	@failed=""; for corner in slow fast; do \
+	    spef=$(REVD_SLACK_SPEF)/`test $$corner = slow && echo $(REVD_SLACK_slow) || echo $(REVD_SLACK_fast)`.spef; \
+	    test -f $$spef || { echo "revd-slack: $$spef is not built (signoff run $(REVD_CONFIG))"; exit 1; }; \
+	    CHECK_CORNER=$$corner CHECK_DEF=$(REVD_DEF) CHECK_SDC=$(REVD_SDC) CHECK_SPEF=$$spef \
+	        $(REVD_SLACK_RUN) signoff/revd_slack.tcl > $(REVD_SLACK_DIR)/$$corner.log 2>&1; \
+	    grep -h "^revd_slack" $(REVD_SLACK_DIR)/$$corner.log; \
+	    test "`tail -1 $(REVD_SLACK_DIR)/$$corner.log`" = "revd_slack $$corner PASS" || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "revd-slack: failed:$$failed"; exit 1; fi
+
+# Bad input: the same paths with clk at 6.0 ns, 1.142 ns shorter than
+# the slack through the trailer muxes at the slow corner allows
+REVD_SLACK_BAD := $(REVD_SLACK_DIR)/bad
+
+.PHONY: revd-slack-bad
+revd-slack-bad:
+	@mkdir -p $(REVD_SLACK_BAD)
+	@cp constraints/sma.sdc $(REVD_SLACK_BAD)/sma.sdc
+	@sed 's/^set clk_period      7\.142$$/set clk_period      6.0/' $(REVD_SDC) > $(REVD_SLACK_BAD)/sma_func.sdc
+	@test `diff $(REVD_SDC) $(REVD_SLACK_BAD)/sma_func.sdc | grep -c '^>'` -eq 1 || \
+	    { echo "revd-slack-bad: the period was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory revd-slack REVD_SDC=$(REVD_SLACK_BAD)/sma_func.sdc \
+	    REVD_SLACK_DIR=$(REVD_SLACK_BAD) > $(REVD_SLACK_BAD)/make.log 2>&1; then \
+	    echo "revd-slack-bad: the check passed at 6.0 ns"; exit 1; fi
+	@grep -h "^revd_slack slow setup.*: -" $(REVD_SLACK_BAD)/make.log
+	@echo "revd-slack-bad: the check failed at 6.0 ns, as it must"

@@ -63,3 +63,19 @@ sma_revc,setup_slack_ns,0.838156
 sma_revc,synth_cells,20841
 sma_revc,timed_endpoints,20516
 sma_revc,wire_length_um,1.71323e+06
+sma_revd,bench_event_cycles,1084
+sma_revd,bench_steady_from_ns,109326
+sma_revd,bench_steady_to_ns,163491
+sma_revd,cell_area_um2,531735
+sma_revd,core_area_um2,1.5837e+06
+sma_revd,die_area_um2,1.64456e+06
+sma_revd,excepted_endpoints,2748
+sma_revd,exceptions,7
+sma_revd,hold_slack_ns,0.07339
+sma_revd,max_delays_ns,7
+sma_revd,period_ns,7.142
+sma_revd,power_mw,28.1133
+sma_revd,setup_slack_ns,0.838154
+sma_revd,synth_cells,20887
+sma_revd,timed_endpoints,20554
+sma_revd,wire_length_um,1.71999e+06
