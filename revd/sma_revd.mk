@@ -99,8 +99,14 @@ revd-equiv: revd-synth
 # against rev C, the bench on copies with a broken count, select or
 # tie-break, each revision's cases on the other's routed netlist, the
 # slack through the spare cells, and equivalence
-REVD_OWN_CHECKS := checks check-loop revc-check-capture check-spare-leaves check-net-names revd-check-xor \
+REVD_OWN_CHECKS := checks check-loop revd-check-capture check-spare-leaves check-net-names revd-check-xor \
                    revd-bench-broken revd-bench-cross revd-slack
+
+# Captures of the sticky register and of registers behind clock gates,
+# with rev C's list of gated registers, on rev D's routed netlist
+.PHONY: revd-check-capture
+revd-check-capture:
+	@$(MAKE) --no-print-directory check-capture $(REVD_CHECK_VARS) CAPTURE_GATED='$(REVC_CAPTURE_GATED)'
 
 revd-checks: revd-synth
 	@failed=""; \
