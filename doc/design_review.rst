@@ -550,3 +550,93 @@ clock tree's split between idle and busy windows, whether rev C's spare flops si
 leaves, rev C's utilization, and which model gives rev C's expected responses. The expected
 responses come from rev B's model, copied with the sources, and the tree's power by window, the
 spare flops' leaves and the utilization are figures of runs R14 and R15.
+
+7 Review of rev D
+=================
+
+Rev D's plan was reviewed by one reviewer who had no part in it, against the requirements
+alone. The reviewer worked the eight output bits of match words and trailers, the count's path
+from the resolver to the output register, its clear against passes, discards, stalls and core
+resets, the proof of a netlist whose new registers are spares, the spares that remain and the
+frozen table. The findings are given in the following table, each with its failing case, the fix
+and the test or run that covers it. The status is that of run R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none, and the test or run that covers it
+     - Status
+   * - D1
+     - Trailer bits 18:11 are chi-square bits 6:0 and stations bit 1 of every match word. Rev C
+       forms the output word as one select on the trailer state with constant 0 in those bits,
+       so a count driven onto those nets, as rev B drove bit 19, leaves in match words too: a
+       match with chi-square 0x0A7 carries the count in bits 18:12.
+     - high
+     - A MUX2 behind each of the eight gates where synthesis formed the select, found by
+       structure and each exactly once (section 21.4). Every match word of every run is checked
+       at the ports by the locked bench on rev D's RTL and, in sign-off's gate-level runs from
+       four start states, on its synthesized and routed netlists. A copy that adds the count to
+       the match words fails the resolver run on its first match word
+       (``make revd-bench-broken``, copy noselect).
+     - passed
+   * - D2
+     - A count beside the resolver in A3 and the trailer register in B3: the step from 127 to
+       128 takes the decode, a crossing of about 800 um and a ripple of 17 levels, at least 6.4
+       ns against 5.8 ns.
+     - high
+     - The count is kept beside the output register, and the pulse is registered in the
+       resolver and again beside the count, so the crossing and the ripple each have a cycle
+       (section 21.3). The count is complete four cycles before the earliest trailer. Slack
+       through the spare flops and the trailer muxes on sign-off's parasitics: setup +1.895 and
+       +0.930 ns at the slow corner, hold +0.310 and +0.408 ns at the fast corner
+       (``make revd-slack``). The resolver run's early_trailer phase loads trailers as early
+       as the resolver allows, and a copy whose increment is five cycles late fails there
+       (copy late). A count one to four cycles late is not seen at the ports.
+     - passed
+   * - D3
+     - The start of an event has no signal of its own: the pass start also starts rounds 2 to
+       4, so a count cleared there reports 0 for any event that reaches round 2. Cleared only
+       from idle, a discarded event goes straight to its trailer with the last event's count.
+     - high
+     - The count clears at the release after the trailer has left, where the fibre state
+       clears, and on a core reset (section 21.3). The errors run's proposers phases send a
+       discarded event after one with 128 proposers, events with none, an event of three
+       rounds and a stall on a trailer, and the core_reset run a reset with a count of 128 in
+       the output. Copies cleared at each pass start, cleared only from idle, and without the
+       core reset fail (copies passclear, idleclear, noreset).
+     - passed
+   * - D4
+     - The count's registers have RTL names in the patched RTL and spare names in the routed
+       netlist, so a proof that pairs registers by name leaves the next state of the output
+       bits unproved.
+     - high
+     - The flops keep their spare names. The project's proof leaves registers free and is
+       complete: rev D's routed netlist against its patched RTL, EQUIVALENT with a checked
+       certificate (``make revd-equiv``). With two count bits exchanged at the trailer muxes
+       the proof does not pass (``make revd-equiv-bad``, no relation found). Sign-off's netlist
+       proof pairs all 4,033 registers with the synthesized netlist's, the spare flops
+       included, and its RTL check passes with 138 of 15,007 compare points on random cycles,
+       the lanes' extrapolation, as in earlier revisions (run R17).
+     - passed
+   * - D5
+     - The reach of the spares that remain is either not measured, because the spare check
+       counts used groups, or not met, because a used group leaves a hole of 66 um.
+     - low
+     - The free spares are given by type and region, and no reach is claimed (section 21.6).
+     - closed
+   * - D6
+     - The plan's frozen list left out TopMetal1 and TopMetal2, so the grid's straps would not
+       be held.
+     - low
+     - Rev B's frozen table, started from rev C's final DEF, TopMetal1 and TopMetal2 included.
+       Sign-off's frozen check passes (run R17).
+     - passed
+
+Two of the broken copies fail first on rev C's phases of the same run, because the bench stops
+after 20 errors: idleclear in the discarded event 11 of the errors run and the copy with rev C's
+tie-break in rev B's chain events. They do not show on their own that the proposers phases and
+the holder_ties phase catch those faults.

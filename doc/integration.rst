@@ -658,3 +658,57 @@ rev A's outline and the same 192 pins and 232 shapes on Metal3, Metal4 and TopMe
 with no difference. The worst clock-to-output time from clk is 3.236 ns at the slow corner,
 1.964 ns at the typical corner and 1.242 ns at the fast corner, and from ring_clk 2.492 ns,
 1.486 ns and 0.912 ns.
+
+13 Rev D
+========
+
+13.1 Differences
+----------------
+
+Rev D (sma_revd) is a metal-only change of rev C: spare cells of rev C's routed layout are
+rewired, and no cell is added, removed, moved or resized. Its top module ``sma``, ports, clocks,
+modes, constraints, outline, pins, pin order and every layer below Metal1 are rev C's, so the
+chip top takes it in place of rev C with no change but its views, which are handed off in
+``sma_revd/``. The changes that the chip top and data acquisition can see are given in the
+following table.
+
+======================== ============================================ ===============================================
+Item                     Rev C                                        Rev D
+======================== ============================================ ===============================================
+equal chi-square and     the lower fibre index keeps the segment      the holder keeps the segment
+equal stations
+trailer bits 18:11       0                                            PROPOSERS, the fibre segments of the event
+                                                                      with at least one candidate, 0 to 128
+match words, registers   --                                           unchanged
+ports, pins, clocks      --                                           unchanged
+======================== ============================================ ===============================================
+
+Data acquisition reads the number of fibre segments that had a candidate and ended unmatched as
+PROPOSERS minus the match count in trailer bits 38:31. A discarded event's trailer carries
+PROPOSERS 0, and so does an event with no fibre segment or none with a candidate. The trailer is
+the last word of its event and is sent after the event's match words, as before, so a receiver
+that ignored bits 18:0 of a trailer needs no change. Match words carry chi-square and stations in
+bits 23:10 as in every revision.
+
+13.2 Power
+----------
+
+Rev D's power on the bench's workload run with its own case, at the typical corner, is 28.11 mW
+by the sign-off command's power check (run R17), as rev C's (28.110 mW, run R15): the ten spare
+flops that rev D uses were clocked in rev C already. The windows of section 12.2 were not
+measured again for rev D, and rev C's figures stand for them. The static drop is 0.24% (2.94 mV)
+per rail, against 2.93 mV for rev C.
+
+13.3 Views
+----------
+
+Rev D's views are built and checked as in section 8, from its own layout and the layout flow's
+scaled SPEF, with rev A's mode constraints, in ``sma_revd/``. Every view of run R17 passed, with
+372 figures compared in func and 374 in shift at each corner, and the largest difference between
+view and block was 3.6 ps (the late output match_data[17] at the slow corner). The abstract has
+the same 192 pins and 232 shapes on Metal3, Metal4 and TopMetal1 as rev A's, with no
+difference. Against rev C's views of run R16, 71 of the 372 figures of func at the slow corner
+moved by more than 1 ps, the most match_data[19]'s late output, by 76 ps to 2.789 ns, and the
+latest output after clk by 1.4 ps to 3.402 ns. Besides the nets that rev D rewires, the router
+moved the wires of three nets, so these changes most likely come from coupling to the new wires
+in B3 beside the east outputs. A chip top built with rev C's views is timed again with rev D's.

@@ -133,7 +133,8 @@ trailer  22      FIB_OVERFLOW, more than 128 fibre segments
 trailer  21      FIB_FORMAT, a fibre format error
 trailer  20      WINDOW_OVERFLOW, a fibre segment of this event had more than 16 candidates
 trailer  19      OVERFLOW_STICKY, reserved, reads 0 in rev A
-trailer  18:0    0
+trailer  18:11   PROPOSERS in rev D, 0 in rev A to rev C (section 6)
+trailer  10:0    0
 ======== ======= ================================================================
 
 Bits 28 to 21 of a trailer report the banks that took part in it. A trailer of an event
@@ -358,3 +359,43 @@ rounds_lowered    ROUNDS lowered from 3 to 0       the same                     
 The counter_wrap run has no race, because its counters wrap in phases without ring traffic and
 are read exactly. A copy of the races case with every race frame two edges late and every write
 during events moved past its stream (races_shifted) must fail each of these checks.
+
+6 Revisions
+===========
+
+Rev B, rev C and rev D differ from rev A at the ports as given in the following table. Rev C has
+rev B's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Function
+     - Rev B and rev C
+     - Rev D
+   * - tie-break on equal chi-square
+     - more fibre stations hit keeps or takes the upstream segment, and on equal stations the
+       lower fibre index
+     - more fibre stations hit keeps or takes the upstream segment, and on equal stations the
+       holder keeps it
+   * - OVERFLOW_STICKY (STATUS bit 1, trailer bit 19)
+     - set by an event's WINDOW_OVERFLOW and carried in that event's trailer, cleared by
+       writing 1
+     - as in rev B
+   * - trailer bits 18:11
+     - 0
+     - PROPOSERS
+
+In rev A, two proposals with equal chi-square go to the lower fibre index. With rev D's rule, a
+proposal with equal chi-square and equal stations never displaces the holder, so an upstream
+segment stays with the first fibre segment that proposed to it with the lowest chi-square and,
+among those, the most stations. Rev C's and rev D's rules differ only in rounds 2 to 4, because
+in round 1 a holder always has a lower index than the proposer.
+
+PROPOSERS is the number of fibre segments of the event that had at least one candidate left
+after the cut, 0 to 128. These are the segments that proposed in round 1, and the count does not
+depend on ROUNDS. The trailer of a discarded event, and of an event with no fibre segments or
+none with a candidate, carries 0. The number of fibre segments that had a candidate and ended
+without a match is PROPOSERS minus the match count in bits 38:31. Match words carry chi-square
+bits 6:0 and stations bit 1 in bits 18:11 as before.
+

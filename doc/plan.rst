@@ -1636,3 +1636,259 @@ core idle, ring load phase     25.753    16.009
 back-to-back worst-case events 53.277    41.308
 one event every 20 us          36.41     25.80
 ============================== ========= =========
+
+21 Rev D
+========
+
+21.1 Scope
+----------
+
+Rev D, sma_revd, is the next stepping of rev C. It is rev C's routed database changed by one ECO
+script that rewires spare cells only, as rev B was made from rev A (section 15.4). No instance is
+added, removed, moved or resized, the memories are untouched, and a layer XOR against rev C is
+empty below Metal1. Rev D keeps rev C's clocks, modes, port budgets, pins and every target of
+section 20, the power goal of 32.6 mW and the loop reserve of 1.15 ns included. Its sign-off
+configuration holds the layout to rev C's final DEF with rev B's frozen table: ports, pins, pin
+order, outline, placement, base layers, clock tree, TopMetal1 and TopMetal2, and no cell added,
+removed, moved or resized.
+
+Rev D's sources are rev C's patched copy with a third patch (``revd/sma_revd.patch``) applied
+exactly. Rev A's sources do not change. Every case is written again by rev D's model, and the
+stimulus lines of rev C's cases stay as they were (run R17).
+
+21.2 Changes
+------------
+
+Rev D makes two changes, given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Change
+     - Rev B and rev C
+     - Rev D
+   * - tie-break on equal chi-square
+     - more fibre stations hit keeps or takes the segment, and on equal stations the lower
+       fibre index
+     - more fibre stations hit keeps or takes the segment, and on equal stations the holder
+       keeps it
+   * - trailer bits 18:11
+     - 0
+     - PROPOSERS, the number of fibre segments of the event with at least one candidate, 0 to
+       128. A discarded or empty event's trailer carries 0.
+
+A proposal of f with chi-square c and stations s therefore wins entry u with holder h,
+chi-square c\ :sub:`h` and stations s\ :sub:`h` when the entry is empty, when c < c\ :sub:`h`, or
+when c = c\ :sub:`h` and s > s\ :sub:`h`. The select drives the entry written and the held flags
+and pointers of the proposer and of the displaced holder, and all of them follow it. In round 1
+a holder always has a lower index than the proposer, so the new rule changes results only in
+rounds 2 to 4. Proposal order is unchanged, so results stay deterministic.
+
+No segment holds an entry at the start of an event, so PROPOSERS equals the number of proposals
+of the first round, which is the count that the resolver keeps. A ROUNDS write during an event
+changes only the last round and never PROPOSERS. Match words and the ring's registers are
+unchanged.
+
+21.3 Proposer count
+-------------------
+
+The resolver lies in the corridor beside A3, about 730 um from the east output register in B3.
+An 8-bit count with its ripple carry and that distance in one cycle would not fit the 5.8 ns of
+logic and wire of section 16.3, so the count is kept beside the output register and one
+registered pulse crosses. The registers are given in the following table.
+
+===================== ============== ============================================================
+Register              Place          Next value
+===================== ============== ============================================================
+proposer_pulse        corridor       a proposal in round 1 (proposal_valid and round_number = 0)
+proposer_pulse_east   B3             proposer_pulse
+proposers[7:0]        B3             0 when the event is released or on a core reset, else
+                                     proposers + proposer_pulse_east
+===================== ============== ============================================================
+
+A proposal in cycle t therefore sets proposer_pulse in cycle t + 1 and proposer_pulse_east in
+t + 2, and the count holds it from t + 3. The compare's result of that proposal is written in
+cycle t + 3. The resolver forms the trailer at the earliest in cycle t + 7, for one fibre segment
+and one round: the compare drains in t + 1 and t + 2, the output pass fetches from t + 4 and the
+trailer state starts in t + 7. The count is thus complete four cycles before the earliest trailer
+and four cycles after the last result of round 1. A count up to four cycles later would not be
+seen at the ports, so setup timing, not the bench, guards the pulse's crossing (section 21.8).
+
+The count clears at the event's release after its trailer has left the east port, the same
+release that clears the fibre state, and every core reset clears it. It does not clear at a pass
+start, because a pass start also starts rounds 2 to 4. A discarded event and an event with no
+segments go to their trailers with the count still 0 from the last release or reset. While the
+east port stalls, the trailer holds its count in the output register, and the next event cannot
+start before that trailer has left.
+
+The same eight output bits carry chi-square bits 6:0 and stations bit 1 in a match word. Rev C
+forms the output word as one select on the trailer state, and synthesis built each of these bits
+as one gate of the match bit and the trailer state whose output feeds both registers of the
+output buffer. Rev D adds a MUX2 behind each of these eight gates that gives the count's bit in
+the trailer state and the gate's output otherwise.
+
+21.4 ECO plan
+-------------
+
+Rev D's logic is mapped by hand onto spare cells. The script finds every net that it taps from
+kept nets and named registers by structure and stops if any is not found exactly once. The taps
+are given in the following table.
+
+===================== ============================================================================
+Tap                   Found as
+===================== ============================================================================
+index_lower           the kept net, with exactly two loads (a NAND2 and an OAI21, each with the
+                      proposer's stations bit 0)
+proposal_valid        the D input of the compare's read_valid register
+round_number[1:0]     the registers' outputs
+release               the common input of the NOR2 gates at the D inputs of bank_release[0] and
+                      [1], an inverter, whose input is the release
+trailer state         the two gates of the state decode and state[1], an AND2 (trailer) and a
+                      NAND2 (not trailer), reached through buffers and inverters
+trailer selects       for each of bits 11 to 18, the one gate nearest to both output-buffer
+                      registers in their D cones that takes the trailer state and gives 0 in it
+core reset            every net of the tree whose root drives the RESET_B of the resolver's state
+===================== ============================================================================
+
+The eight trailer selects are AND2 gates of the match bit and not-trailer, except bit 14, a NOR2
+with one inverted input, of the trailer state and the match bit. Each drives exactly the two
+output-buffer registers' logic, so eight taps were found and not sixteen. The cells are given in
+the following table, in which q\ :sub:`i` is count bit i and c\ :sub:`i` its carry in
+(c\ :sub:`0` is proposer_pulse_east).
+
+==================== ============== ========================================= =======================================
+Cell                 Spare          Inputs                                    Function
+==================== ============== ========================================= =======================================
+tie                  tie cell       index_lower's two loads                   index_lower held at 0
+first_round          NOR2           round_number[0], round_number[1]          round 1
+pulse_n              NAND2          first_round, proposal_valid               not a round-1 proposal
+pulse_next           inverter       pulse_n                                   D of proposer_pulse
+proposer_pulse       flop           pulse_next                                registered pulse
+pulse_1 to pulse_3   buffer         proposer_pulse, then each other           carry along B3
+proposer_pulse_east  flop           pulse_3                                   pulse beside the count
+clear_1 to clear_4   buffer         release, then each other                  carry along B3
+carry_n0             inverter       proposer_pulse_east                       not c0
+toggle_n i           XOR2           q\ :sub:`i`, not c\ :sub:`i`              not (q\ :sub:`i` XOR c\ :sub:`i`)
+count_next i         NOR2           clear_4, toggle_n i                       D of q\ :sub:`i`
+carry_n i+1          NAND2          c\ :sub:`i`, q\ :sub:`i`                  not c\ :sub:`i+1`
+carry i+1            inverter       carry_n i+1                               c\ :sub:`i+1`
+count i              flop           count_next i                              q\ :sub:`i`
+trailer k            MUX2           select k, q\ :sub:`k-11`, trailer state   bit k of the output word
+==================== ============== ========================================= =======================================
+
+Bit 7 needs no carry out, so the count takes eight flops, eight XOR2, eight NOR2, seven NAND2 and
+eight inverters (seven carries and carry_n0), one group a bit. The cells of the count, the
+muxes and the pulse's and clear's buffers lie in B3, and first_round, pulse_n, pulse_next and
+proposer_pulse in the corridor beside the resolver. In all, 58 spares are used (run R17): 10
+flops, 8 XOR2, 9 NOR2, 8 NAND2, 8 inverters, 8 MUX2 and 7 buffers, with the tie cell of one
+group.
+
+Every rev C spare flop takes the clock of an ungated clk or ring_clk leaf (section 20.9), and the
+ten flops used are on clk leaves, so they are clocked in every cycle and hold by their own logic.
+A spare flop takes the reset net of the nearest register, and in B3 that is often a tie-high
+tree of registers without a reset. The script moves each used flop's RESET_B onto the nearest
+net of the core reset tree that has fewer than eight loads, which took nine flops. Scan inputs
+and outputs are not touched, so the chains keep their order and length.
+
+21.5 Resolver loop
+------------------
+
+The tie-break ties the lower-index term to 0 and adds no level to the loop. Rev D keeps rev C's
+reserve of 1.15 ns for a later change, which the project's loop check holds on the routed
+layout with sign-off's slow-corner parasitics: 1.502 ns, against rev C's 1.507 ns (run R17).
+
+21.6 Spares left
+----------------
+
+The spares that remain free after rev D are given in the following table by type and region
+(run R17). Of the 243 free flops, 235 are on clk leaves and 8 on ring_clk leaves. A used group
+leaves a hole of up to about 66 um in the grid, so no reach is claimed for the free spares, and a
+later change must measure the distance from its taps to the nearest free spare of each type.
+
+======== ==== ==== ==== ======== ==== ==== ==== =====
+Type     A1   A2   A3   corridor B1   B2   B3   total
+======== ==== ==== ==== ======== ==== ==== ==== =====
+flop     20   20   30   52       90   13   18   243
+NAND2    20   20   30   52       90   13   20   245
+NOR2     20   20   30   52       90   13   19   244
+AOI21    20   20   30   53       90   13   27   253
+MUX2     20   20   30   53       90   13   19   245
+XOR2     20   20   30   53       90   13   19   245
+inverter 20   20   30   52       90   13   20   245
+buffer   20   20   30   53       90   13   20   246
+======== ==== ==== ==== ======== ==== ==== ==== =====
+
+21.7 Equivalence and test
+-------------------------
+
+Rev D's routed netlist is compared with its patched RTL in the three steps of section 18. The
+count's ten flops keep their spare names (spare_NNN_flop) in the netlist. Sign-off's netlist
+proof pairs them with the synthesized netlist's registers and proves all 4,033, and the
+project's proof leaves registers free, so it needs no pairing by name and is complete.
+
+Rev D's cases add the phases given in the following table to rev C's runs. The resolver run
+makes 35 proposals that rev C's rule decides the other way (equal chi-square and stations, the
+proposer's index below the holder's): 8 through the last bypass register, 8 through the older
+one and 19 from the memory, 16 of them in holder_ties.
+
+============ ================================ ======================================================
+Run          Phase                            Case
+============ ================================ ======================================================
+resolver     holder_ties                      ties of equal stations in round 2 from the memory and
+                                              through both bypass registers, for each stations
+                                              value, and in round 3 for all 16 pairs of stations
+resolver     chain_revd_rounds0 to 3          an 8-segment chain found under rev D's rule, which
+                                              ends differently under each ROUNDS value
+resolver     early_trailer                    ROUNDS 0 and the east port ready: one segment with
+                                              one candidate, 128 segments with only the last
+                                              proposing, 128 proposers (127 to 128 on the last)
+errors       proposers_discard                128 proposers, then a MISMATCH discard, 128, then an
+                                              UP_COUNT discard
+errors       proposers_none                   an event with a tie in round 2, events with
+                                              upstream segments only, with no candidates, and
+                                              empty
+errors       proposers_round3                 ROUNDS 2: 128 proposers, 42 of them in round 3, a
+                                              discard, 128
+errors       proposers_stall                  the east port held 400 cycles with a trailer next,
+                                              then a discard and an event
+core_reset   proposers_cut, _after_reset      a core reset of 200 ns with 128 proposers in the
+                                              output buffer, then a discard and events after it
+============ ================================ ======================================================
+
+The generator checks that each phase's trailers differ from those of a count cleared at each
+pass start, of a count cleared only from idle and of a count that a core reset does not clear,
+and that the holder_ties events give other words under rev C's rule. Rev C's stimulus lines
+stand first in every case, unchanged but for the watchdog limits of the errors, core_reset and
+resolver runs, and rev D's phases follow them. The workload case's stimulus is rev C's line for
+line (run R17).
+
+21.8 Results
+------------
+
+Rev D's final layout (run R17) is given in the following table against the specification's
+targets, with rev C's released figures beside it.
+
+=============================================== ================ ================ ================
+Figure                                          Target           Rev C            Rev D
+=============================================== ================ ================ ================
+power on the workload run, typical corner       at most 32.6 mW  28.110 mW        28.113 mW
+setup slack at the slow corner                  at least 0       +0.838 ns        +0.838 ns
+hold slack at the fast and slow corners         at least 0       +0.073, +0.250   +0.073, +0.250
+shift recovery at the slow corner               at least 0       +1.678 ns        +1.633 ns
+resolver loop slack                             at least 1.15 ns 1.507 ns         1.502 ns
+setup through the spare flops, slow corner      at least 0       --               +1.895 ns
+setup through the trailer muxes, slow corner    at least 0       --               +0.930 ns
+hold through the spare cells, fast corner       at least 0       --               +0.310 ns
+cells added, removed, moved, resized            0                --               0, 0, 0, 0
+layers below Metal1 against rev C               identical        --               identical
+static drop                                     at most 3%       0.24%            0.24%
+spare cells in use                              --               0                58, one tie
+=============================================== ================ ================ ================
+
+Rev D's worst setup endpoint is rev C's, u_window.fib_capture0[26] from the read data of
+u_fib_list0, and its worst hold endpoint too, u_ring_reset.stage1 from scan_in[7] at the fast
+corner. The slack through the spare cells comes from the project's report on sign-off's
+parasitics (``make revd-slack``). The shift recovery slack fell by 45 ps, because nine spare
+flops joined the core reset tree.
+

@@ -35,6 +35,7 @@ R13 rev B's power measured         sign-off   +0.569       0        +0.050   36 
 R14 rev C: RTL, first layout       sign-off   +0.391       0        +0.055   15        0     531,821
 R15 rev C: layout targets          sign-off   +0.791       0        +0.065   0         0     531,735
 R16 release 1.2                    sign-off   +0.791       0        +0.065   0         0     531,735
+R17 rev D ECO                      sign-off   +0.787       0        +0.065   --        0     531,735
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
@@ -47,7 +48,8 @@ were not recorded (n/r). R11's row is its trial T9, with the final holds and the
 own tree, and R12's is the final layout, with the grade's channel tree. R13's row is rev B's
 released layout, signed off again and measured for power. R14 and R15 are rev C at 7.142 ns,
 whose sign-off figures and power are in their records, and R16's row is rev C's layout as the
-release run rebuilt it.
+release run rebuilt it. R17's row is rev D, cut into rev C's routed layout by the ECO stage,
+whose incremental route has no overflow figure of its own.
 
 2 Records
 =========
@@ -57,10 +59,11 @@ Trial placement, R03 First routed layout and sign-off, R04 Sign-off setup miss a
 R05 Outline at 56% utilization, R06 Sign-off at RTL freeze, R07 Closure of rev A, R08 Rev B and
 release 1.0, R09 Release 1.0.1, R10 Planning of the 160 MHz grade, R11 Layout targets of the 160
 MHz grade, R12 Release 1.1 and the 160 MHz grade, R13 Where rev B's power goes, R14 Rev C: RTL and
-first layout, R15 Rev C: layout targets and sign-off, and R16 Release 1.2. The picture of the routed layout of R07 and
+first layout, R15 Rev C: layout targets and sign-off, R16 Release 1.2, and R17 Rev D: ECO and
+sign-off. The picture of the routed layout of R07 and
 R08 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map
 (``sma_congestion.png``) by ``make congestion-picture``, and the sign-off command's recorded
 figures of both revisions (``signoff.csv``) were written by its ``--record`` option in run R08, and
-the grade's in run R12 and rev C's in run R15. The pictures of the grade's and rev C's routed
+the grade's in run R12, rev C's in run R15 and rev D's in run R17. The pictures of the grade's and rev C's routed
 layouts (``sma_160_layout.png``, ``sma_revc_layout.png``) are drawn by ``make g160-picture`` and
 ``make revc-picture``.
