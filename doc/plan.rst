@@ -1880,6 +1880,7 @@ resolver loop slack                             at least 1.15 ns 1.507 ns       
 setup through the spare flops, slow corner      at least 0       --               +1.895 ns
 setup through the trailer muxes, slow corner    at least 0       --               +0.930 ns
 hold through the spare cells, fast corner       at least 0       --               +0.310 ns
+clock gate enables timed, worst setup slack     every one        55, +1.617 ns    55, +1.568 ns
 cells added, removed, moved, resized            0                --               0, 0, 0, 0
 layers below Metal1 against rev C               identical        --               identical
 static drop                                     at most 3%       0.24%            0.24%
@@ -1889,6 +1890,8 @@ spare cells in use                              --               0              
 Rev D's worst setup endpoint is rev C's, u_window.fib_capture0[26] from the read data of
 u_fib_list0, and its worst hold endpoint too, u_ring_reset.stage1 from scan_in[7] at the fast
 corner. The slack through the spare cells comes from the project's report on sign-off's
-parasitics (``make revd-slack``). The shift recovery slack fell by 45 ps, because nine spare
-flops joined the core reset tree.
+parasitics (``make revd-slack``) and the enables' from the project's report on the same
+parasitics (``make revd-gate-slack``). The shift recovery slack fell by 45 ps and the worst
+enable's by 49 ps, at a gate that the core reset opens, because nine spare flops joined the core
+reset tree.
 

@@ -199,3 +199,18 @@ revd-slack-bad:
 	    echo "revd-slack-bad: the check passed at 6.0 ns"; exit 1; fi
 	@grep -h "^revd_slack slow setup.*: -" $(REVD_SLACK_BAD)/make.log
 	@echo "revd-slack-bad: the check failed at 6.0 ns, as it must"
+
+# Setup slack at every clock gate's enable on rev D's routed layout
+# with its sign-off parasitics at the slow corner
+.PHONY: revd-gate-slack
+revd-gate-slack:
+	@mkdir -p $(RETIME_DIR)
+	@test -f $(REVD_SLACK_SPEF)/$(REVD_SLACK_slow).spef || \
+	    { echo "revd-gate-slack: rev D's sign-off parasitics are not built (signoff run $(REVD_CONFIG))"; exit 1; }
+	@RETIME_DEF=$(REVD_DEF) RETIME_SDC=$(REVD_SDC) RETIME_SPEF=$(REVD_SLACK_SPEF)/$(REVD_SLACK_slow).spef \
+	    openroad -no_init -no_splash -exit -threads 4 flow/gate_slack.tcl > $(RETIME_DIR)/gates_revd.log 2>&1 || \
+	    { tail -20 $(RETIME_DIR)/gates_revd.log; exit 1; }
+	@test -n "$(CHECK_WARNINGS_KNOWN)" || { echo "revd-gate-slack: no list of known warnings"; exit 1; }
+	@if grep "^\[WARNING" $(RETIME_DIR)/gates_revd.log | grep -q -v "$(CHECK_WARNINGS_KNOWN)"; then \
+	    echo "revd-gate-slack: warnings in reading the layout or parasitics"; exit 1; fi
+	@grep "^gate" $(RETIME_DIR)/gates_revd.log

@@ -106,6 +106,8 @@ crossed netlists            rev D's cases fail on rev C's routed netlist and rev
 slack of the spare cells    setup +1.895 ns into the flops, +0.930 ns through the muxes (slow),
                             hold +0.310 and +0.408 ns (fast)
 proof, routed to RTL        EQUIVALENT, checked certificate, registers free
+clock gate enables          55 timed, worst setup +1.568 ns (``make revd-gate-slack``, a
+                            report outside ``revd-checks``)
 =========================== ==================================================================
 
 The bad inputs of the new checks were run: the XOR of a layout with one cell moved by one site
@@ -128,6 +130,7 @@ setup, slow                     +0.838 ns    +0.838 ns
 hold, fast and slow             +0.073, +0.250 +0.073, +0.250
 shift recovery, slow            +1.678 ns    +1.633 ns
 loop slack                      1.507 ns     1.502 ns
+clock gate enables, worst       +1.617 ns    +1.568 ns
 static drop                     0.24%        0.24%
 signal nets                     28,387       28,435
 spare cells in use              0            58 and a tie cell
