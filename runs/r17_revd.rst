@@ -117,7 +117,9 @@ muxes ends with no relation between the registers (exit 2) after 5 minutes; and 
 on its own netlist in place of rev C's are refused by the crossed check. Coverage on rev D's
 RTL is 99.5% of lines and 98.5% of branches, and 30 of 30 mutants and 20 of 20 control mutants
 were caught. ``make handoff HANDOFF_REV=sma_revd`` built and checked rev D's views: 372 and 374
-figures per corner within 3.6 ps of the block, and 192 pins identical to rev A's.
+figures per corner within 3.6 ps of the block, and 192 pins identical to rev A's. ``make ci``
+through ``.ci/run``, on a fresh clone of commit 612d290 with an empty HOME, passed its 19 steps,
+rev D's bench among them, in 177 s.
 
 5 Before and after
 ==================
