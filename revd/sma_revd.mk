@@ -214,3 +214,31 @@ revd-gate-slack:
 	@if grep "^\[WARNING" $(RETIME_DIR)/gates_revd.log | grep -q -v "$(CHECK_WARNINGS_KNOWN)"; then \
 	    echo "revd-gate-slack: warnings in reading the layout or parasitics"; exit 1; fi
 	@grep "^gate" $(RETIME_DIR)/gates_revd.log
+
+# ----------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------
+
+# Rev D's layout with the spare cells of the change and their wires.
+# The DEF is named as a file, so that the picture never rebuilds it.
+REVD_PICTURE     := runs/sma_revd_layout.png
+REVD_PICTURE_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                    $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
+REVD_PICTURE_RUN := QT_QPA_PLATFORM=offscreen $(or $(PYTHON_EXE),python3) revd/picture.py
+
+.PHONY: revd-picture revd-picture-bad
+revd-picture:
+	@test -f $(REVD_DEF) || { echo "revd-picture: $(REVD_DEF) is not built"; exit 1; }
+	@mkdir -p $(REVD_DIR)
+	@$(REVD_PICTURE_RUN) $(REVD_DEF) $(REVD_PICTURE) $(REVD_PICTURE_LEF) > $(REVD_DIR)/picture.log 2>&1 || \
+	    { cat $(REVD_DIR)/picture.log; exit 1; }
+	@tail -1 $(REVD_DIR)/picture.log
+
+# Bad input: rev C's layout, which has no revd_* net
+revd-picture-bad:
+	@test -f $(REVC_FLOW)/sma_final.def || { echo "revd-picture-bad: $(REVC_FLOW)/sma_final.def is not built"; exit 1; }
+	@mkdir -p $(REVD_DIR)/picture-bad
+	@if $(REVD_PICTURE_RUN) $(REVC_FLOW)/sma_final.def $(REVD_DIR)/picture-bad/sma_final.png $(REVD_PICTURE_LEF) \
+	    > $(REVD_DIR)/picture-bad/picture.log 2>&1; then echo "revd-picture-bad: rev C's layout was drawn"; exit 1; fi
+	@grep "^picture: no spare cell" $(REVD_DIR)/picture-bad/picture.log
+	@echo "revd-picture-bad: the picture stopped on rev C's layout, as it must"
