@@ -18,6 +18,14 @@ patched RTL (``revd/sma_revd.patch``).
 2 ECO
 =====
 
+.. image:: sma_revd_layout.png
+   :alt: rev D's spare cells and their wires on the routed layout
+   :width: 480
+
+The picture shows the 58 spare cells and the tie cell that rev D uses, and their wires: the
+pulse from the corridor beside the resolver to B3, the clear, the count and the eight trailer
+muxes in B3 (``make revd-picture``).
+
 The script found every tap exactly once on rev C's database. Its log gives the taps as follows
 (gate names are the ones synthesis gave, found by structure).
 

@@ -66,4 +66,5 @@ R08 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map
 figures of both revisions (``signoff.csv``) were written by its ``--record`` option in run R08, and
 the grade's in run R12, rev C's in run R15 and rev D's in run R17. The pictures of the grade's and rev C's routed
 layouts (``sma_160_layout.png``, ``sma_revc_layout.png``) are drawn by ``make g160-picture`` and
-``make revc-picture``.
+``make revc-picture``, and the picture of rev D's change, its spare cells and their wires on the
+routed layout (``sma_revd_layout.png``), by ``make revd-picture``.
