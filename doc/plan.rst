@@ -1589,8 +1589,8 @@ Rev C adds the following (run R15):
 - ring_clk's tree takes default wire widths and spacing. It runs up the corridor beside C0 to C2
   and K1, where the memories' edges leave 12 tracks a gcell, and at 20 MHz it needs no margin
   against coupling.
-- Spare flops take the clock of the registers around them, gated ones included, and once the
-  trees are built a spare flop on a leaf of its own joins a nearby leaf that clocks registers of
+- Spare flops take the clock of the registers around them, and a register behind a clock gate
+  lends the ungated net ahead of its gate, so no spare flop is gated. Once the trees are built a spare flop on a leaf of its own joins a nearby leaf that clocks registers of
   the design, or a copy of a full one. Where none is in reach, the leaf takes the nearest design
   register instead.
 - Every stage checks the database that it wrote for nets named as instances and fails on one,
@@ -1653,8 +1653,8 @@ order, outline, placement, base layers, clock tree, TopMetal1 and TopMetal2, and
 removed, moved or resized.
 
 Rev D's sources are rev C's patched copy with a third patch (``revd/sma_revd.patch``) applied
-exactly. Rev A's sources do not change. Every case is written again by rev D's model, and the
-stimulus lines of rev C's cases stay as they were (run R17).
+exactly. Rev A's sources do not change. Every case is written again by rev D's model, with rev
+C's stimulus lines first and rev D's phases after them (section 21.7).
 
 21.2 Changes
 ------------
@@ -1693,10 +1693,13 @@ unchanged.
 21.3 Proposer count
 -------------------
 
-The resolver lies in the corridor beside A3, about 730 um from the east output register in B3.
-An 8-bit count with its ripple carry and that distance in one cycle would not fit the 5.8 ns of
-logic and wire of section 16.3, so the count is kept beside the output register and one
-registered pulse crosses. The registers are given in the following table.
+The resolver's control registers and the compare lie in A3 and the corridor beside it, about
+730 um from the east output register in B3. A count beside the resolver would need its eight
+bits carried that far to the output register, each by a chain of spare buffers, where a count
+beside the output register needs one pulse and the clear to cross. An increment, the ripple of
+17 levels and the crossing in one cycle would not fit the 5.8 ns of logic and wire of section
+16.3, so the pulse is registered at both ends and the crossing and the ripple each have a cycle.
+The registers are given in the following table.
 
 ===================== ============== ============================================================
 Register              Place          Next value
@@ -1707,13 +1710,15 @@ proposers[7:0]        B3             0 when the event is released or on a core r
                                      proposers + proposer_pulse_east
 ===================== ============== ============================================================
 
-A proposal in cycle t therefore sets proposer_pulse in cycle t + 1 and proposer_pulse_east in
-t + 2, and the count holds it from t + 3. The compare's result of that proposal is written in
-cycle t + 3. The resolver forms the trailer at the earliest in cycle t + 7, for one fibre segment
-and one round: the compare drains in t + 1 and t + 2, the output pass fetches from t + 4 and the
-trailer state starts in t + 7. The count is thus complete four cycles before the earliest trailer
-and four cycles after the last result of round 1. A count up to four cycles later would not be
-seen at the ports, so setup timing, not the bench, guards the pulse's crossing (section 21.8).
+Here a cycle is named by the clock edge that starts it. A proposal stands in the word stage in
+cycle t, where proposal_valid is high, and the edge that ends t loads the compare's read_valid
+and proposer_pulse together. proposer_pulse_east is high in t + 2, and the count holds the
+proposal from t + 3, the cycle in which the compare's result of the proposal is registered. The
+resolver forms the trailer at the earliest in cycle t + 7, for one fibre segment and one round:
+read_valid and compare_valid hold the pass open in t + 1 and t + 2, the output pass fetches from
+t + 4, and the trailer state starts in t + 7. The count is thus complete four cycles before the
+earliest trailer. A count up to four cycles later would not be seen at the ports, so setup
+timing, not the bench, guards the pulse's crossing (section 21.8).
 
 The count clears at the event's release after its trailer has left the east port, the same
 release that clears the fibre state, and every core reset clears it. It does not clear at a pass
@@ -1742,8 +1747,9 @@ index_lower           the kept net, with exactly two loads (a NAND2 and an OAI21
                       proposer's stations bit 0)
 proposal_valid        the D input of the compare's read_valid register
 round_number[1:0]     the registers' outputs
-release               the common input of the NOR2 gates at the D inputs of bank_release[0] and
-                      [1], an inverter, whose input is the release
+release               the common input of the NOR2 gates at the D inputs of the resolver's
+                      bank_release[0] and [1] (u_resolver.bank_release, the credit to the
+                      sort), an inverter, whose input is the release
 trailer state         the two gates of the state decode and state[1], an AND2 (trailer) and a
                       NAND2 (not trailer), reached through buffers and inverters
 trailer selects       for each of bits 11 to 18, the one gate nearest to both output-buffer
@@ -1774,18 +1780,25 @@ count_next i         NOR2           clear_4, toggle_n i                       D 
 carry_n i+1          NAND2          c\ :sub:`i`, q\ :sub:`i`                  not c\ :sub:`i+1`
 carry i+1            inverter       carry_n i+1                               c\ :sub:`i+1`
 count i              flop           count_next i                              q\ :sub:`i`
-trailer k            MUX2           select k, q\ :sub:`k-11`, trailer state   bit k of the output word
+trailer k            MUX2           S = trailer state of select k,            bit k of the output word
+                                    select k, q\ :sub:`k-11`
 ==================== ============== ========================================= =======================================
 
-Bit 7 needs no carry out, so the count takes eight flops, eight XOR2, eight NOR2, seven NAND2 and
-eight inverters (seven carries and carry_n0), one group a bit. The cells of the count, the
+Bit 7 needs no carry out, and c\ :sub:`7` has no load besides bit 7's XOR2, which takes carry_n7,
+so the count takes eight flops, eight XOR2, eight NOR2, seven NAND2 and seven inverters (carry_n0
+and c\ :sub:`1` to c\ :sub:`6`), mostly one group a bit. Each MUX2 takes the trailer state
+as it reaches its select gate, with the count on the data input that the trailer state
+selects: A0 where the select gate takes not-trailer (seven bits) and A1 at bit 14, whose gate
+takes the trailer state itself. The cells of the count, the
 muxes and the pulse's and clear's buffers lie in B3, and first_round, pulse_n, pulse_next and
 proposer_pulse in the corridor beside the resolver. In all, 58 spares are used (run R17): 10
 flops, 8 XOR2, 9 NOR2, 8 NAND2, 8 inverters, 8 MUX2 and 7 buffers, with the tie cell of one
 group.
 
-Every rev C spare flop takes the clock of an ungated clk or ring_clk leaf (section 20.9), and the
-ten flops used are on clk leaves, so they are clocked in every cycle and hold by their own logic.
+No spare flop of rev C is behind a clock gate (section 20.9): 245 are on clk and 8 on ring_clk.
+The ECO script takes only flops whose clock traces to the clk port through buffers and
+inverters alone, so the ten it used are clocked in every cycle and hold by their own logic.
+Sign-off's netlist proof compares their clocks with the synthesized netlist's as well.
 A spare flop takes the reset net of the nearest register, and in B3 that is often a tie-high
 tree of registers without a reset. The script moves each used flop's RESET_B onto the nearest
 net of the core reset tree that has fewer than eight loads, which took nine flops. Scan inputs
@@ -1801,31 +1814,36 @@ layout with sign-off's slow-corner parasitics: 1.502 ns, against rev C's 1.507 n
 21.6 Spares left
 ----------------
 
-The spares that remain free after rev D are given in the following table by type and region
-(run R17). Of the 243 free flops, 235 are on clk leaves and 8 on ring_clk leaves. A used group
-leaves a hole of up to about 66 um in the grid, so no reach is claimed for the free spares, and a
-later change must measure the distance from its taps to the nearest free spare of each type.
+The spares that remain free after rev D are given in the following table by type and region,
+with the farthest row point from a free spare of each type (run R17, ``make
+revd-spare-reach``). Of the 243 free flops, 235 are on clk leaves and 8 on ring_clk leaves. The
+used groups lie side by side in B3, so the free spares there leave holes of up to 183 um, and
+no reach is claimed for them. A later change must measure the distance from its taps to the
+nearest free spare of each type. Over every group, used ones included, the spare check still
+gives 46.2 um.
 
-======== ==== ==== ==== ======== ==== ==== ==== =====
-Type     A1   A2   A3   corridor B1   B2   B3   total
-======== ==== ==== ==== ======== ==== ==== ==== =====
-flop     20   20   30   52       90   13   18   243
-NAND2    20   20   30   52       90   13   20   245
-NOR2     20   20   30   52       90   13   19   244
-AOI21    20   20   30   53       90   13   27   253
-MUX2     20   20   30   53       90   13   19   245
-XOR2     20   20   30   53       90   13   19   245
-inverter 20   20   30   52       90   13   20   245
-buffer   20   20   30   53       90   13   20   246
-======== ==== ==== ==== ======== ==== ==== ==== =====
+======== ==== ==== ==== ======== ==== ==== ==== ===== ========
+Type     A1   A2   A3   corridor B1   B2   B3   total reach
+======== ==== ==== ==== ======== ==== ==== ==== ===== ========
+flop     20   20   30   52       90   13   18   243   183 um
+NAND2    20   20   30   52       90   13   20   245   154 um
+NOR2     20   20   30   52       90   13   19   244   160 um
+AOI21    20   20   30   53       90   13   27   253   53 um
+MUX2     20   20   30   53       90   13   19   245   132 um
+XOR2     20   20   30   53       90   13   19   245   161 um
+inverter 20   20   30   52       90   13   20   245   156 um
+buffer   20   20   30   53       90   13   20   246   88 um
+======== ==== ==== ==== ======== ==== ==== ==== ===== ========
 
 21.7 Equivalence and test
 -------------------------
 
 Rev D's routed netlist is compared with its patched RTL in the three steps of section 18. The
 count's ten flops keep their spare names (spare_NNN_flop) in the netlist. Sign-off's netlist
-proof pairs them with the synthesized netlist's registers and proves all 4,033, and the
-project's proof leaves registers free, so it needs no pairing by name and is complete.
+proof pairs them with the synthesized netlist's registers and proves all 4,033 and 60 of 60
+outputs. Its RTL step is not a full proof, as in every revision: 138 of 15,007 compare points,
+the lanes' extrapolation, rest on random runs of 20,000 cycles. The project's proof leaves
+registers free, so it needs no pairing by name, and it is complete (run R17).
 
 Rev D's cases add the phases given in the following table to rev C's runs. The resolver run
 makes 35 proposals that rev C's rule decides the other way (equal chi-square and stations, the
@@ -1856,9 +1874,10 @@ core_reset   proposers_cut, _after_reset      a core reset of 200 ns with 128 pr
                                               output buffer, then a discard and events after it
 ============ ================================ ======================================================
 
-The generator checks that each phase's trailers differ from those of a count cleared at each
-pass start, of a count cleared only from idle and of a count that a core reset does not clear,
-and that the holder_ties events give other words under rev C's rule. Rev C's stimulus lines
+The generator checks that each broken count is caught by the phases named for it: a count
+cleared at each pass start and one cleared only from idle by each of the four proposers phases
+of the errors run, and one that a core reset does not clear by proposers_after_reset. It also
+checks that the holder_ties events give other words under rev C's rule. Rev C's stimulus lines
 stand first in every case, unchanged but for the watchdog limits of the errors, core_reset and
 resolver runs, and rev D's phases follow them. The workload case's stimulus is rev C's line for
 line (run R17).
@@ -1875,7 +1894,8 @@ Figure                                          Target           Rev C          
 power on the workload run, typical corner       at most 32.6 mW  28.110 mW        28.113 mW
 setup slack at the slow corner                  at least 0       +0.838 ns        +0.838 ns
 hold slack at the fast and slow corners         at least 0       +0.073, +0.250   +0.073, +0.250
-shift recovery at the slow corner               at least 0       +1.678 ns        +1.633 ns
+shift mode, worst check (recovery at rst_n)     at least 0       +1.678 ns        +1.633 ns
+reset recovery, slow, and removal, fast (func)  at least 0       +1.823, +0.228   +1.777, +0.228
 resolver loop slack                             at least 1.15 ns 1.507 ns         1.502 ns
 setup through the spare flops, slow corner      at least 0       --               +1.895 ns
 setup through the trailer muxes, slow corner    at least 0       --               +0.930 ns
@@ -1884,6 +1904,13 @@ clock gate enables timed, worst setup slack     every one        55, +1.617 ns  
 cells added, removed, moved, resized            0                --               0, 0, 0, 0
 layers below Metal1 against rev C               identical        --               identical
 static drop                                     at most 3%       0.24%            0.24%
+utilization                                     56% +- 4%        59.0%            59.0%
+global-route overflow                           0                0 tracks         rev C's routes
+register arrival spread, maximum-RC SPEF        at most 0.20 ns  0.162 ns         0.162 ns
+spares, share and reach of the groups           2%, 50 um        6.65%, 46.2 um   6.65%, 46.2 um
+spare flops on leaves with no design register   0                0                0
+used spare flops on ungated clk leaves          every one        --               10 of 10
+event interval, worst-case events               at most 2,800    1,084 cycles     1,084 cycles
 spare cells in use                              --               0                58, one tie
 =============================================== ================ ================ ================
 
@@ -1891,7 +1918,8 @@ Rev D's worst setup endpoint is rev C's, u_window.fib_capture0[26] from the read
 u_fib_list0, and its worst hold endpoint too, u_ring_reset.stage1 from scan_in[7] at the fast
 corner. The slack through the spare cells comes from the project's report on sign-off's
 parasitics (``make revd-slack``) and the enables' from the project's report on the same
-parasitics (``make revd-gate-slack``). The shift recovery slack fell by 45 ps and the worst
-enable's by 49 ps, at a gate that the core reset opens, because nine spare flops joined the core
-reset tree.
+parasitics (``make revd-gate-slack``). The recovery slack at rst_n fell by 45 ps in shift and 46
+ps in func, and the worst enable's by 49 ps, at a gate that the core reset opens, because nine
+spare flops joined the core reset tree. The spare share and the groups' reach count used groups
+too (section 21.6).
 

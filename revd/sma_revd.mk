@@ -242,3 +242,14 @@ revd-picture-bad:
 	    > $(REVD_DIR)/picture-bad/picture.log 2>&1; then echo "revd-picture-bad: rev C's layout was drawn"; exit 1; fi
 	@grep "^picture: no spare cell" $(REVD_DIR)/picture-bad/picture.log
 	@echo "revd-picture-bad: the picture stopped on rev C's layout, as it must"
+
+# ----------------------------------------------------------------
+# Spares left
+# ----------------------------------------------------------------
+
+# Reach of the free spares of each type on rev D's layout, a report
+# for a later change
+.PHONY: revd-spare-reach
+revd-spare-reach:
+	@test -f $(REVD_DEF) -a -f $(REVD_NETLIST) || { echo "revd-spare-reach: rev D's layout is not built"; exit 1; }
+	python3 revd/spare_reach.py $(REVD_DEF) $(REVD_NETLIST)
