@@ -558,8 +558,10 @@ Rev D's plan was reviewed by one reviewer who had no part in it, against the req
 alone. The reviewer worked the eight output bits of match words and trailers, the count's path
 from the resolver to the output register, its clear against passes, discards, stalls and core
 resets, the proof of a netlist whose new registers are spares, the spares that remain and the
-frozen table. The findings are given in the following table, each with its failing case, the fix
-and the test or run that covers it. The status is that of run R17.
+frozen table (D1 to D6). Section 21 as written was then reviewed against the requirements alone
+by a second reviewer who had no part in it, by hand from the section's figures (W1 to W11). The
+findings are given in the following table, each with its failing case, the fix and the test or
+run that covers it. The status is that of run R17.
 
 .. list-table::
    :header-rows: 1
@@ -635,6 +637,90 @@ and the test or run that covers it. The status is that of run R17.
      - Rev B's frozen table, started from rev C's final DEF, TopMetal1 and TopMetal2 included.
        Sign-off's frozen check passes (run R17).
      - passed
+   * - W1
+     - Section 21.4 said that every spare flop of rev C is on an ungated leaf, while section 20.9
+       said that spare flops take the clock of the registers around them, gated ones included.
+       A count flop on a gated leaf would lose an increment while its gate is closed.
+     - high
+     - No spare flop of rev C is gated: the spare script lends a gated register's ungated net
+       ahead of its gate, and a trace of all 253 flops' clocks in rev D's netlist finds 245 on
+       clk and 8 on ring_clk, none behind a gate. The ECO script takes only flops whose clock
+       traces to clk through buffers and inverters. Sections 20.9 and 21.4 say so, and 21.8
+       gives 10 of 10 used flops on ungated clk leaves. Sign-off's netlist proof compares the
+       registers' clocks.
+     - closed
+   * - W2
+     - Rev D changes the D input of ten scan flops and the reset of nine, and no check captures
+       them in scan: with q = 0111_1111 and proposer_pulse_east = 1 shifted in, one capture
+       edge gives 1000_0000 in rev D and 0 in rev C.
+     - medium
+     - The capture check loads the count, the pulses and the state around them by shift and
+       checks one capture edge against the routed netlist's logic in 15 cases: the full
+       ripple (7f to 80), each carry from 00 to 3f, a hold, the release's clear, a proposal in
+       rounds 1 to 4 and the pulse's crossing, 32 captures and 787 checks in all with rev C's
+       (``make revd-check-capture``). On rev C's netlist the same patterns fail 51 checks, all
+       on the ten flops where a 1 is expected (``make revd-check-capture-bad``). The core
+       reset's clear is not captured, because the bench holds rst_n released in scan mode.
+     - passed
+   * - W3
+     - Section 21.1 keeps every target of section 20, but 21.8 left out the spares' share and
+       reach, overflow, the arrival spread, the spare flops' leaves and the event interval, and
+       21.6's hole of 66 um holds only for a group alone. The count's groups lie side by side
+       in B3.
+     - medium
+     - Section 21.8 gives every figure of section 20.10, and 21.6 the reach of the free spares of
+       each type, up to 183 um for flops in B3 (``make revd-spare-reach``).
+     - closed
+   * - W4
+     - The count was said to take eight inverters, but c\ :sub:`7` has no load, so seven are
+       used, and the MUX2 rows gave no pins.
+     - low
+     - Section 21.4 gives seven inverters and each MUX2's select and data pins.
+     - closed
+   * - W5
+     - Section 21.3 put the count's last increment and the last result in the same cycle and
+       still called them four cycles apart, and did not say at which edge read_valid loads.
+     - low
+     - Section 21.3 names the edges: proposer_pulse and read_valid load at the same edge, the
+       count holds a proposal from t + 3 and the earliest trailer is formed in t + 7. A copy with
+       the increment five cycles late fails the bench, and four cycles late passes (R17).
+     - closed
+   * - W6
+     - The reason given for keeping the count beside the output register did not hold, since a
+       count beside the resolver with a registered output would also meet timing, and the
+       resolver's place disagreed with section 13.2.
+     - low
+     - Section 21.3 gives the reason (one pulse and the clear cross instead of eight bits, each
+       a chain of buffers) and the place of the resolver's registers.
+     - closed
+   * - W7
+     - A check that every phase's trailers differ from a count that a core reset does not clear
+       cannot pass, because that fault shows only after a reset.
+     - low
+     - Section 21.7 gives the generator's check as written in it: each broken count against the
+       phases named for it.
+     - closed
+   * - W8
+     - The results table named rev C's shift setup figure as shift recovery, and did not give
+       the recovery and removal of the resets that rev D moves.
+     - low
+     - Section 21.8 names the check as sign-off gives it and adds func recovery and removal.
+     - closed
+   * - W9
+     - Sections 21.1 and 21.7 disagreed on whether the stimulus lines are rev C's.
+     - low
+     - Section 21.1 defers to 21.7: rev C's lines first, unchanged but for three watchdog limits.
+     - closed
+   * - W10
+     - The release tap's name bank_release is also the window's.
+     - low
+     - Section 21.4 names the resolver's register. The script searches below u_resolver.
+     - closed
+   * - W11
+     - Section 21.7 named three proof steps and gave two results.
+     - low
+     - It gives sign-off's RTL step too (138 of 15,007 points on random cycles).
+     - closed
 
 Two of the broken copies fail first on rev C's phases of the same run, because the bench stops
 after 20 errors: idleclear in the discarded event 11 of the errors run and the copy with rev C's

@@ -1798,7 +1798,10 @@ group.
 No spare flop of rev C is behind a clock gate (section 20.9): 245 are on clk and 8 on ring_clk.
 The ECO script takes only flops whose clock traces to the clk port through buffers and
 inverters alone, so the ten it used are clocked in every cycle and hold by their own logic.
-Sign-off's netlist proof compares their clocks with the synthesized netlist's as well.
+Sign-off's netlist proof compares their clocks with the synthesized netlist's as well. The
+project's capture check loads the count and the pulses by shift and checks one capture edge in
+15 cases (section 21.7).
+
 A spare flop takes the reset net of the nearest register, and in B3 that is often a tie-high
 tree of registers without a reset. The script moves each used flop's RESET_B onto the nearest
 net of the core reset tree that has fewer than eight loads, which took nine flops. Scan inputs
@@ -1844,6 +1847,13 @@ proof pairs them with the synthesized netlist's registers and proves all 4,033 a
 outputs. Its RTL step is not a full proof, as in every revision: 138 of 15,007 compare points,
 the lanes' extrapolation, rest on random runs of 20,000 cycles. The project's proof leaves
 registers free, so it needs no pairing by name, and it is complete (run R17).
+
+Scan shift through every chain passes on rev D's routed netlist with rev C's chain report. The
+capture check loads the count, the pulses and the state around them by shift, pulses one
+capture edge and compares the ten flops and their neighbours with the routed netlist's logic in
+15 cases: the full ripple from 7f to 80, each carry from 00 to 3f, a hold, the release's clear,
+a proposal in each of rounds 1 to 4, and the pulse's crossing. The core reset's clear is not
+captured, because the capture bench holds rst_n released.
 
 Rev D's cases add the phases given in the following table to rev C's runs. The resolver run
 makes 35 proposals that rev C's rule decides the other way (equal chi-square and stations, the

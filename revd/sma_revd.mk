@@ -94,7 +94,8 @@ revd-equiv: revd-synth
 	    EQUIV_DIR=build/equiv-revd EQUIV_SCAN=1
 
 # Four-state reset, scan shift, skew, spares, loop reserve, the
-# captures of the sticky register and of registers behind clock gates,
+# captures of the sticky register, of registers behind clock gates and
+# of rev D's count flops,
 # spare flops on leaves of their own, nets named as instances, the XOR
 # against rev C, the bench on copies with a broken count, select or
 # tie-break, each revision's cases on the other's routed netlist, the
@@ -102,11 +103,34 @@ revd-equiv: revd-synth
 REVD_OWN_CHECKS := checks check-loop revd-check-capture check-spare-leaves check-net-names revd-check-xor \
                    revd-bench-broken revd-bench-cross revd-slack
 
-# Captures of the sticky register and of registers behind clock gates,
-# with rev C's list of gated registers, on rev D's routed netlist
+# Captures of the sticky register, of registers behind clock gates with
+# rev C's list of gated registers, and of the change's spare flops, on
+# rev D's routed netlist. The count is bit 0 first. The compare's
+# read_valid takes proposal_valid as its D, and revd_clear_4 is the
+# release as the count's bits take it. Round 1 is round_number 0.
+REVD_CAPTURE_PLAIN := \
+    --register count=spare_237_flop,spare_236_flop,spare_235_flop,spare_248_flop,spare_249_flop,spare_247_flop,spare_234_flop,spare_246_flop \
+    --register pulse=spare_088_flop --register pulse_east=spare_250_flop \
+    --case 'ripple: count=0x7f pulse_east=1 revd_clear_4=0 -> count=0x80' \
+    --case 'from_zero: count=0x00 pulse_east=1 revd_clear_4=0 -> count=0x01' \
+    --case 'carry_1: count=0x01 pulse_east=1 revd_clear_4=0 -> count=0x02' \
+    --case 'carry_2: count=0x03 pulse_east=1 revd_clear_4=0 -> count=0x04' \
+    --case 'carry_3: count=0x07 pulse_east=1 revd_clear_4=0 -> count=0x08' \
+    --case 'carry_4: count=0x0f pulse_east=1 revd_clear_4=0 -> count=0x10' \
+    --case 'carry_5: count=0x1f pulse_east=1 revd_clear_4=0 -> count=0x20' \
+    --case 'carry_6: count=0x3f pulse_east=1 revd_clear_4=0 -> count=0x40' \
+    --case 'hold: count=0xff pulse_east=0 revd_clear_4=0 -> count=0xff' \
+    --case 'release: count=0xff pulse_east=1 revd_clear_4=1 -> count=0x00' \
+    --case 'round_1: pulse=0 u_resolver.u_compare.read_valid/D=1 u_resolver.round_number[1]=0 u_resolver.round_number[0]=0 -> pulse=1' \
+    --case 'round_2: pulse=1 u_resolver.u_compare.read_valid/D=1 u_resolver.round_number[1]=0 u_resolver.round_number[0]=1 -> pulse=0' \
+    --case 'round_3: pulse=1 u_resolver.u_compare.read_valid/D=1 u_resolver.round_number[1]=1 u_resolver.round_number[0]=0 -> pulse=0' \
+    --case 'round_4: pulse=1 u_resolver.u_compare.read_valid/D=1 u_resolver.round_number[1]=1 u_resolver.round_number[0]=1 -> pulse=0' \
+    --case 'east: pulse=1 pulse_east=0 -> pulse_east=1'
+
 .PHONY: revd-check-capture
 revd-check-capture:
-	@$(MAKE) --no-print-directory check-capture $(REVD_CHECK_VARS) CAPTURE_GATED='$(REVC_CAPTURE_GATED)'
+	@$(MAKE) --no-print-directory check-capture $(REVD_CHECK_VARS) CAPTURE_GATED='$(REVC_CAPTURE_GATED)' \
+	    CAPTURE_PLAIN="$(REVD_CAPTURE_PLAIN)"
 
 revd-checks: revd-synth
 	@failed=""; \

@@ -103,7 +103,8 @@ scan shift                  4,276 of 4,276 scan registers on 8 chains, order and
                             rev C's chain report
 spares                      rev C's 253 groups, 48 spare gates in use
 loop reserve                1.502 ns against 1.15 ns, on sign-off's slow-corner parasitics
-captures                    17 captures, 37 of 37 checks, on rev D's routed netlist
+captures                    32 captures, 787 of 787 checks, on rev D's routed netlist, 15 of
+                            them on the count, its carries, clear and pulses
 spare flops on leaves       253 on 133 nets, none on a net without a register of the design
 nets named as instances     0 of 28,437
 XOR below Metal1            87 layers, 14,606,121 shapes, 0 layers differ

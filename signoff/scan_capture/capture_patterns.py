@@ -641,6 +641,248 @@ def gated_cases(logic, register, layout, rng, seed):
 
 
 # ----------------------------------------------------------------
+# Plain registers and their cases
+# ----------------------------------------------------------------
+
+CASE_NAME = re.compile(r"\w{1,15}")
+LABEL = re.compile(r"[A-Za-z_]\w*")
+
+
+def instance_named(design, name):
+    return find_register(design, re.escape(name) + r"(\$.*)?")
+
+
+def plain_groups(design, cells, specs):
+    """Plain registers by label, bit 0 first, from [LABEL=]NAME[,NAME...]."""
+    groups = {}
+    for spec in specs:
+        label, _, names = spec.rpartition("=")
+        names = names.split(",")
+        if not label:
+            if len(names) != 1:
+                raise NetlistError(f"--register {spec}: a group of registers needs a label")
+            label = names[0]
+        elif not LABEL.fullmatch(label):
+            raise NetlistError(f"--register {spec}: the label {label} is not a name")
+        if label in groups:
+            raise NetlistError(f"--register {spec}: {label} is given twice")
+        registers = [instance_named(design, name) for name in names]
+        for register in registers:
+            cell = cells.get(design.master(register))
+            if cell is None or cell.register is None:
+                raise NetlistError(f"--register {spec}: {plain_name(register)} ({design.master(register)}) "
+                                   f"is not a register")
+        groups[label] = registers
+    listed = [register for registers in groups.values() for register in registers]
+    twice = sorted({plain_name(register) for register in listed if listed.count(register) > 1})
+    if twice:
+        raise NetlistError(f"--register: {', '.join(twice)} in more than one group")
+    return groups
+
+
+def net_named(design, name):
+    net = design.find(name)
+    if net not in design.drivers and net not in design.loads and net not in design.port_of:
+        raise NetlistError(f"no register or net {name}")
+    return net
+
+
+def parse_case(text, design, cells, groups):
+    """A case from 'NAME: SIGNAL=VALUE ... [-> LABEL=VALUE ...]'.
+
+    A SIGNAL is a label of --register, whose registers are loaded with
+    the value's bits, a register, loaded with a bit, or a net, given by
+    name or as INSTANCE/PIN, that the search must drive to a bit. The
+    values after the arrow are the captures that the case states.
+    """
+    head, colon, body = text.partition(":")
+    name = head.strip()
+    if not colon or not CASE_NAME.fullmatch(name):
+        raise NetlistError(f"--case {text}: no case name of 1 to 15 letters, digits or _ before a colon")
+    given, _, stated = body.partition("->")
+    case = {"name": name, "text": " ".join(text.split()), "fixed": {}, "nets": [], "stated": {}}
+
+    def term_value(term):
+        signal, equal, value = term.partition("=")
+        if not equal or not signal:
+            raise NetlistError(f"--case {name}: {term} is not SIGNAL=VALUE")
+        return signal, int(value, 0)
+
+    for term in given.split():
+        signal, value = term_value(term)
+        if signal in groups:
+            registers = groups[signal]
+            if not 0 <= value < 1 << len(registers):
+                raise NetlistError(f"--case {name}: {value} does not fit the {len(registers)} bits of {signal}")
+            case["fixed"].update({register: value >> bit & 1 for bit, register in enumerate(registers)})
+            continue
+        if value not in (0, 1):
+            raise NetlistError(f"--case {name}: {signal} takes a bit, not {value}")
+        instance, slash, pin = signal.partition("/")
+        if slash:
+            net = design.net(instance_named(design, instance), pin)
+            if net is None:
+                raise NetlistError(f"--case {name}: {signal} is not connected")
+            case["nets"].append((signal, net, value))
+            continue
+        pattern = re.escape(signal) + r"(\$.*)?"
+        found = [other for other in design.instances if re.fullmatch(pattern, plain_name(other))]
+        if len(found) == 1 and cells.get(design.master(found[0])) and cells[design.master(found[0])].register:
+            case["fixed"][found[0]] = value
+        else:
+            case["nets"].append((signal, net_named(design, signal), value))
+    for term in stated.split():
+        signal, value = term_value(term)
+        if signal not in groups:
+            raise NetlistError(f"--case {name}: {signal} after the arrow is no label of --register")
+        case["stated"][signal] = value
+    return case
+
+
+def group_value(registers, values):
+    if any(values.get(register) is None for register in registers):
+        return None
+    return sum(values[register] << bit for bit, register in enumerate(registers))
+
+
+def group_text(registers, value):
+    if value is None:
+        return "x" * ((len(registers) + 3) // 4)
+    if len(registers) == 1:
+        return str(value)
+    return f"{value:0{(len(registers) + 3) // 4}x}"
+
+
+def plain_cases(logic, groups, specs, layout, rng, seed):
+    """Patterns that load each case's state into the plain registers.
+
+    The search sets the registers behind the plain registers' D, reset
+    and the case's nets until every plain register's capture is known
+    with its reset inactive. The fill is chosen so that the most window
+    bits are known and the registers beside each plain register differ
+    from it. A register beside one is checked only where its capture is
+    known without the plain registers' states, so that a netlist whose
+    plain registers take other logic fails on them alone.
+    """
+    design = logic.design
+    listed = [register for registers in groups.values() for register in registers]
+    places = {member: (index, position) for index, chain in layout.items()
+              for position, member in enumerate(chain["members"])}
+    nets = []
+    for label, registers in groups.items():
+        for bit, register in enumerate(registers):
+            port, gates = logic.clock_path(register)
+            if port != CAPTURE_CLOCK or gates:
+                raise NetlistError(f"{plain_name(register)} is clocked from {port} through {len(gates)} gates, "
+                                   f"not from {CAPTURE_CLOCK} alone")
+            if register not in places:
+                raise NetlistError(f"{plain_name(register)} is on no chain")
+            model = logic.cell(register).register
+            pins = function_pins(model["next"]) - {scan_chains.SCAN_DATA_PIN}
+            for pin in ("clear", "preset"):
+                if model[pin]:
+                    pins |= function_pins(model[pin])
+            nets += [design.net(register, pin) for pin in sorted(pins)]
+            d_net = design.net(register, "D")
+            driver = driver_of(design, d_net)
+            chain, position = places[register]
+            print(f"plain     {label + (f'[{bit}]' if len(registers) > 1 else ''):<14} {plain_name(register)}, "
+                  f"chain {chain} position {position}, D {plain_name(str(d_net))}"
+                  + (f" from {plain_name(driver)} ({design.master(driver)})" if driver else ""))
+    for spec in specs:
+        nets += [net for _, net, _ in spec["nets"]]
+    order, ends = logic.cone(nets)
+    print(f"cone      {len(order)} registers behind D and RESET_B of the plain registers and the cases' nets"
+          + (f", other ends: {', '.join(ends)}" if ends else ""))
+
+    window = []
+    for register in listed:
+        chain, position = places[register]
+        length = len(layout[chain]["members"])
+        window += [(chain, place) for place in range(position - NEIGHBOURS, position + NEIGHBOURS + 1)
+                   if 0 <= place < length and (chain, place) not in window]
+
+    registers = [name for name in design.instances if logic.cell(name) and logic.cell(name).register]
+    unset = dict.fromkeys(listed)
+    cases = []
+    failed = False
+    for number, spec in enumerate(specs):
+        objectives = []
+        for register in listed:
+            model = logic.cell(register).register
+            value = lambda pin, register=register: logic.pin_value(register, pin)  # noqa: E731
+            for pin in ("clear", "preset"):
+                if model[pin]:
+                    objectives.append((f"{pin} {plain_name(register)}",
+                                       lambda function=model[pin], value=value: evaluate(function, value), 0))
+            objectives.append((f"capture {plain_name(register)}",
+                               lambda register=register: None if logic.captured(register) is None else 1, 1))
+        for signal, net, bit in spec["nets"]:
+            objectives.append((signal, lambda net=net: logic.net_value(net), bit))
+        assignment, steps = justify(logic, objectives, order, spec["fixed"], rng)
+        if assignment is None:
+            raise NetlistError(f"case {spec['name']}: no register values give the case")
+
+        best = None
+        for attempt in range(FILL_SEEDS):
+            fill = random.Random(seed * 1000003 + attempt * 101 + number + 104729)
+            state = {other: fill.randint(0, 1) for other in registers}
+            state.update(assignment)
+            logic.load(state)
+            captured = {register: logic.captured(register) for register in listed}
+            logic.load({**state, **unset})
+            expected = {(chain, place): logic.captured(layout[chain]["members"][place]) for chain, place in window}
+            expected.update({places[register]: value for register, value in captured.items()})
+            differing = 0
+            for register in listed:
+                chain, position = places[register]
+                differing += sum(expected.get((chain, position + offset)) not in (None, expected[(chain, position)])
+                                 for offset in (-1, 1))
+            score = (sum(value is not None for value in expected.values()), differing)
+            if best is None or score > best[0]:
+                best = (score, attempt, state, expected)
+        (known, differing), attempt, state, expected = best
+        captured = {register: expected[places[register]] for register in listed}
+        if None in captured.values():
+            raise NetlistError(f"case {spec['name']}: a plain register's capture is unknown")
+        disagree = [label for label, value in spec["stated"].items() if group_value(groups[label], captured) != value]
+        failed |= bool(disagree)
+        cases.append({"name": spec["name"], "assignment": assignment, "steps": steps, "state": state,
+                      "watch": [place for place in window if expected[place] is not None],
+                      "values": {place: value for place, value in expected.items() if value is not None},
+                      "row": (spec, attempt, known, differing, captured, disagree)})
+
+    print(f"fill      {len(window)} window bits a case, {len(window) - len(listed)} beside the plain registers "
+          f"checked where their capture is known without them, differing from them "
+          f"in {sum(case['row'][3] for case in cases)} of {2 * len(listed) * len(cases)} places")
+    for case in cases:
+        print(f"case      {case['row'][0]['text']}")
+    print(f"{'case':<15} {'steps':>6} {'fill':>4} {'known':>7}  "
+          + " ".join(f"{label:>{max(len(label), 2 * len(group_text(registers, 0)) + 1)}}"
+                     for label, registers in groups.items()) + "  (loaded>captured)")
+    for case in cases:
+        spec, attempt, known, differing, captured, disagree = case["row"]
+        values = []
+        for label, registers in groups.items():
+            text = (f"{group_text(registers, group_value(registers, case['state']))}>"
+                    f"{group_text(registers, group_value(registers, captured))}")
+            values.append(f"{text:>{max(len(label), len(text))}}")
+        print(f"{case['name']:<15} {case['steps']:>6} {attempt:>4} {known:>3}/{len(window):<3}  " + " ".join(values)
+              + (f"  netlist and case DISAGREE on {', '.join(disagree)}" if disagree else ""))
+    if failed:
+        raise NetlistError("the netlist's captures differ from those that the cases state")
+
+    print(f"{'cone register':<56} " + " ".join(f"{case['name']:>15}" for case in cases))
+    for other in order:
+        values = []
+        for case in cases:
+            bit = str(case["state"][other])
+            values.append(f"{bit if other in case['assignment'] else bit + ' (fill)':>15}")
+        print(f"{plain_name(other):<56} " + " ".join(values))
+    return cases
+
+
+# ----------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------
 
@@ -685,6 +927,10 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the vectors, checks and plusargs")
     parser.add_argument("--gated", action="append", default=[], metavar="REGISTER",
                         help="register behind a clock gate, by RTL name, captured with the gate open and closed")
+    parser.add_argument("--register", action="append", default=[], metavar="[LABEL=]NAME[,NAME...]",
+                        help="plain register by instance name, or a labelled group of them, bit 0 first")
+    parser.add_argument("--case", action="append", default=[], metavar="'NAME: SIGNAL=VALUE ... [-> LABEL=VALUE ...]'",
+                        help="state loaded for one capture of the plain registers, and the captures it states")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     sys.setrecursionlimit(50000)
@@ -705,6 +951,7 @@ def main():
                 _, faults = gate_test_faults(simulated, cells)
                 if faults:
                     raise NetlistError(f"{arguments.simulated}: " + "; ".join(faults[:4]))
+            plain_groups(simulated, cells, arguments.register)
             print(f"capture: {arguments.simulated} has the same chains")
 
         ports = dict(CAPTURE_PORTS)
@@ -719,6 +966,10 @@ def main():
             if faults or not gates:
                 raise NetlistError(f"{arguments.netlist}: " + ("; ".join(faults[:4]) or "no clock gate"))
             print(f"gates     {len(gates)} clock gates, each with its test pin on port scan_en")
+        groups = plain_groups(design, cells, arguments.register)
+        if bool(groups) != bool(arguments.case):
+            raise NetlistError("--register and --case go together")
+        specs = [parse_case(text, design, cells, groups) for text in arguments.case]
     except (NetlistError, OSError, KeyError, IndexError, ValueError) as problem:
         print(f"capture: {problem}")
         print("capture patterns FAIL")
@@ -854,6 +1105,14 @@ def main():
     for register in gated:
         try:
             cases += gated_cases(logic, register, layout, rng, arguments.seed)
+        except NetlistError as problem:
+            print(f"capture: {problem}")
+            print("capture patterns FAIL")
+            return 1
+
+    if groups:
+        try:
+            cases += plain_cases(logic, groups, specs, layout, rng, arguments.seed)
         except NetlistError as problem:
             print(f"capture: {problem}")
             print("capture patterns FAIL")

@@ -7,7 +7,7 @@
 module sma_capture_tb;
 
   localparam real PERIOD_NS  = 40.0;
-  localparam int  MAX_SLOTS  = 16384;
+  localparam int  MAX_SLOTS  = 32768;
   localparam int  MAX_CHECKS = 1024;
 
   // ----------------------------------------------------------------
