@@ -331,12 +331,15 @@ check-spares-bad:
 # netlist unless named), so that another netlist is judged against that
 # logic. Registers named in CAPTURE_GATED, each behind a clock gate, are
 # captured in three more pulses, twice with the gate open and once with
-# it closed.
+# it closed. CAPTURE_PLAIN passes --register and --case options to the
+# pattern generator as written, for plain registers loaded with a state
+# of each case's choosing.
 CAPTURE_DIR      := $(CHECK_DIR)/capture
 CAPTURE_SOURCE   ?= build/flow/sma_revb.v
 CAPTURE_NETLIST  ?= $(CAPTURE_SOURCE)
 CAPTURE_REGISTER := u_resolver.overflow_sticky_register
 CAPTURE_GATED    ?=
+CAPTURE_PLAIN    ?=
 CAPTURE_BENCH    := signoff/scan_capture/sma_capture_tb.sv
 CAPTURE_LIBERTY  := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CAPTURE_CPUS     ?= 10-11
@@ -345,7 +348,7 @@ CAPTURE_PIN      := taskset -c $(CAPTURE_CPUS)
 CAPTURE_SIM      := $(CAPTURE_PIN) timeout $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(CAPTURE_THREADS)
 CAPTURE_PATTERNS := $(CAPTURE_PIN) timeout $(CHECK_TIMEOUT) python3 signoff/scan_capture/capture_patterns.py \
                     --report $(SCAN_CHAINS) --liberty $(CAPTURE_LIBERTY) \
-                    $(foreach register,$(CAPTURE_GATED),--gated '$(register)') --models $(CHECK_CELLS) \
+                    $(foreach register,$(CAPTURE_GATED),--gated '$(register)') $(CAPTURE_PLAIN) --models $(CHECK_CELLS) \
                     $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v)
 
 # The Q-delayed cell copy of the shift check, written into this folder

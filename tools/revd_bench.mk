@@ -330,3 +330,42 @@ revd-bench-cross-bad: revd-src
 	    { cat $(REVD_CROSS_BAD)/check.log; echo "revd-bench-cross-bad: the bench did not run to a pass"; exit 1; }
 	@grep "^revd-bench-cross" $(REVD_CROSS_BAD)/check.log
 	@echo "revd-bench-cross-bad: the crossed check failed with rev D's cases on rev D's netlist, as it must"
+
+# ----------------------------------------------------------------
+# Scan capture of the change's spare flops on rev C
+# ----------------------------------------------------------------
+
+# Bad input: rev C's routed netlist, whose spare flops keep D on their
+# group's tie, run with the patterns of rev D's netlist. Exactly the
+# checks on the change's flops that expect a 1 must fail, and no other.
+REVD_CAPTURE_BAD     := build/checks-revd/capture-bad
+REVD_CAPTURE_REVC    := $(REVC_FLOW)/sma_final.v
+REVD_CAPTURE_BAD_RUN  = $(REVD_CAPTURE_BAD)/$(call run_tag,$(REVD_CAPTURE_REVC))
+
+.PHONY: revd-check-capture-bad
+revd-check-capture-bad:
+	@rm -rf $(REVD_CAPTURE_BAD) && mkdir -p $(REVD_CAPTURE_BAD)
+	@test -f $(REVD_CAPTURE_REVC) || { echo "revd-check-capture-bad: no netlist $(REVD_CAPTURE_REVC)"; exit 1; }
+	@if $(MAKE) --no-print-directory check-capture $(REVD_CHECK_VARS) CAPTURE_GATED='$(REVC_CAPTURE_GATED)' \
+	    CAPTURE_PLAIN="$(REVD_CAPTURE_PLAIN)" CAPTURE_DIR=$(REVD_CAPTURE_BAD) CAPTURE_NETLIST=$(REVD_CAPTURE_REVC) \
+	    > $(REVD_CAPTURE_BAD)/check.log 2>&1; then \
+	    echo "check-capture passed rev C, whose spare flops keep D tied low"; exit 1; fi
+	@test -f $(REVD_CAPTURE_BAD_RUN)/sim.status && test `cat $(REVD_CAPTURE_BAD_RUN)/sim.status` -eq 1 || \
+	    { echo "revd-check-capture-bad: the simulation did not run to a verdict"; tail -20 $(REVD_CAPTURE_BAD)/check.log; exit 1; }
+	@echo "$(REVD_CAPTURE_PLAIN)" | grep -o "spare_[0-9]*_flop" | sort > $(REVD_CAPTURE_BAD)/registers.txt
+	@sed -n 's/^plain  *[^ ]*  *\([^ ,]*\), chain .*/\1/p' $(REVD_CAPTURE_BAD_RUN)/patterns.log | sort | \
+	    cmp -s - $(REVD_CAPTURE_BAD)/registers.txt && test -s $(REVD_CAPTURE_BAD)/registers.txt || \
+	    { echo "revd-check-capture-bad: the patterns do not list the spare flops of REVD_CAPTURE_PLAIN"; exit 1; }
+	@grep "^capture [a-z_0-9]*: .* captured .*, expected " $(REVD_CAPTURE_BAD)/check.log > $(REVD_CAPTURE_BAD)/failed.txt; \
+	    cat $(REVD_CAPTURE_BAD)/failed.txt; \
+	    awk 'NR == FNR { listed[$$1] = 1; next } ($$7 in listed) && $$4 == 1 { print $$6, $$7 }' \
+	        $(REVD_CAPTURE_BAD)/registers.txt $(REVD_CAPTURE_BAD_RUN)/checks.txt | sort > $(REVD_CAPTURE_BAD)/expected.txt; \
+	    sed -n 's/^capture \([a-z_0-9]*\): \([^ ]*\) (chain [0-9]* position [0-9]*) captured 0, expected 1$$/\1 \2/p' \
+	        $(REVD_CAPTURE_BAD)/failed.txt | sort > $(REVD_CAPTURE_BAD)/observed.txt; \
+	    test `wc -l < $(REVD_CAPTURE_BAD)/observed.txt` -eq `wc -l < $(REVD_CAPTURE_BAD)/failed.txt` || \
+	        { echo "revd-check-capture-bad: a check failed other than by capturing 0 for an expected 1"; exit 1; }; \
+	    test -s $(REVD_CAPTURE_BAD)/expected.txt && cmp -s $(REVD_CAPTURE_BAD)/expected.txt $(REVD_CAPTURE_BAD)/observed.txt || \
+	        { echo "revd-check-capture-bad: the failed checks differ from the spare flops' checks that expect a 1"; \
+	          diff $(REVD_CAPTURE_BAD)/expected.txt $(REVD_CAPTURE_BAD)/observed.txt; exit 1; }; \
+	    echo "revd-check-capture-bad: `wc -l < $(REVD_CAPTURE_BAD)/observed.txt` of `grep -c . $(REVD_CAPTURE_BAD_RUN)/checks.txt` checks failed, each on a spare flop of the change that expects a 1"
+	@echo "revd-check-capture-bad: the capture check failed on rev C's tied spare flops, as it must"
