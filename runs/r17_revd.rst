@@ -133,19 +133,19 @@ rev D's bench among them, in 177 s.
 5 Before and after
 ==================
 
-=============================== ============ ============
-Figure                          Rev C (R15)  Rev D (R17)
-=============================== ============ ============
-power, workload run             28.110 mW    28.113 mW
-setup, slow                     +0.838 ns    +0.838 ns
-hold, fast and slow             +0.073, +0.250 +0.073, +0.250
-shift recovery, slow            +1.678 ns    +1.633 ns
-loop slack                      1.507 ns     1.502 ns
-clock gate enables, worst       +1.617 ns    +1.568 ns
-static drop                     0.24%        0.24%
-signal nets                     28,387       28,435
-spare cells in use              0            58 and a tie cell
-=============================== ============ ============
+=============================== ================ ==================
+Figure                          Rev C (R15)      Rev D (R17)
+=============================== ================ ==================
+power, workload run             28.110 mW        28.113 mW
+setup, slow                     +0.838 ns        +0.838 ns
+hold, fast and slow             +0.073, +0.250   +0.073, +0.250
+shift, recovery at rst_n, slow  +1.678 ns        +1.633 ns
+loop slack                      1.507 ns         1.502 ns
+clock gate enables, worst       +1.617 ns        +1.568 ns
+static drop                     0.24%            0.24%
+signal nets                     28,387           28,435
+spare cells in use              0                58 and a tie cell
+=============================== ================ ==================
 
 6 Not checked
 =============
