@@ -36,6 +36,7 @@ R14 rev C: RTL, first layout       sign-off   +0.391       0        +0.055   15 
 R15 rev C: layout targets          sign-off   +0.791       0        +0.065   0         0     531,735
 R16 release 1.2                    sign-off   +0.791       0        +0.065   0         0     531,735
 R17 rev D ECO                      sign-off   +0.787       0        +0.065   --        0     531,735
+R18 release 1.3                    sign-off   +0.787       0        +0.065   --        0     531,735
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
@@ -49,7 +50,8 @@ own tree, and R12's is the final layout, with the grade's channel tree. R13's ro
 released layout, signed off again and measured for power. R14 and R15 are rev C at 7.142 ns,
 whose sign-off figures and power are in their records, and R16's row is rev C's layout as the
 release run rebuilt it. R17's row is rev D, cut into rev C's routed layout by the ECO stage,
-whose incremental route has no overflow figure of its own.
+whose incremental route has no overflow figure of its own, and R18's row is rev D's layout as
+the release run rebuilt it.
 
 2 Records
 =========
@@ -59,8 +61,8 @@ Trial placement, R03 First routed layout and sign-off, R04 Sign-off setup miss a
 R05 Outline at 56% utilization, R06 Sign-off at RTL freeze, R07 Closure of rev A, R08 Rev B and
 release 1.0, R09 Release 1.0.1, R10 Planning of the 160 MHz grade, R11 Layout targets of the 160
 MHz grade, R12 Release 1.1 and the 160 MHz grade, R13 Where rev B's power goes, R14 Rev C: RTL and
-first layout, R15 Rev C: layout targets and sign-off, R16 Release 1.2, and R17 Rev D: ECO and
-sign-off. The picture of the routed layout of R07 and
+first layout, R15 Rev C: layout targets and sign-off, R16 Release 1.2, R17 Rev D: ECO and
+sign-off, and R18 Release 1.3. The picture of the routed layout of R07 and
 R08 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map
 (``sma_congestion.png``) by ``make congestion-picture``, and the sign-off command's recorded
 figures of both revisions (``signoff.csv``) were written by its ``--record`` option in run R08, and
