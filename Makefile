@@ -31,6 +31,7 @@ include eco/revb.mk
 include grade/sma_160.mk
 include revc/sma_revc.mk
 include revd/sma_revd.mk
+include onelane/sma_1lane.mk
 -include tools/revc_sim.mk
 -include tools/revc_bench.mk
 -include tools/revd_bench.mk

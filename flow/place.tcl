@@ -15,7 +15,7 @@ file mkdir $reports
 # ----------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 detailed_placement -max_displacement $max_displacement
 
 estimate_parasitics -placement

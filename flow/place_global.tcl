@@ -68,6 +68,10 @@ foreach {name limit} $region_density_limits {
     lappend blockages $blockage
 }
 
+# A design may steer whole units into channels of its own by the hook
+# place_start, whose regions are removed again with the blockages.
+run_hook place_start
+
 set options [list -density $place_density -random_seed $place_seed]
 if {$timing_driven} {
     lappend options -timing_driven
@@ -76,6 +80,7 @@ global_placement {*}$options
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }
+run_hook place_end
 
 report_region_density
 save_stage place_global

@@ -66,7 +66,7 @@ report_corners "global route"
 # Repair on global routes
 # ----------------------------------------------------------------
 
-repair_design
+repair_design {*}$repair_design_options
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental

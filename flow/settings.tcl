@@ -218,6 +218,8 @@ set spare_gates {
 set spare_flop     sg13g2_sdfrbpq_1
 set spare_tie_low  {sg13g2_tielo L_LO}
 set spare_channels {A1 A2 A3 corridor B1 B2 B3}
+# Registers whose clock and reset no spare flop may copy
+set spare_anchor_skip {u_*_reset.stage*}
 set spare_least_share 0.02
 
 # ----------------------------------------------------------------
@@ -232,6 +234,7 @@ set spare_least_share 0.02
 # the pessimistic one.
 set setup_margin    0.0
 set hold_margin     0.0
+set repair_design_options {}
 
 # The resolver loop ends at the ownership memory's write port; rev B
 # needs 1.0 ns of its slack.

@@ -82,7 +82,13 @@ set anchors {}
 foreach inst [scan_registers] {
     # The reset synchronizers' own registers take the raw reset, which
     # must reach no other register, so they provide no reset net.
-    if {[string match {u_*_reset.stage*} [$inst getName]]} continue
+    set skipped 0
+    foreach pattern $spare_anchor_skip {
+        if {[string match $pattern [$inst getName]]} {
+            set skipped 1
+        }
+    }
+    if {$skipped} continue
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL"} continue
     set root [clock_root $clock]

@@ -38,15 +38,16 @@ power-groups-bad:
 
 # Each window has its own configuration, signoff/sma_REV_power_WINDOW.toml,
 # and its own output folder. The whole run is the revision's full sign-off.
-POWER_RUNS := revb-idle revb-steady revc-idle revc-steady revc-fast
+POWER_RUNS := revb-idle revb-steady revc-idle revc-steady revc-fast 1lane-idle 1lane-steady
 
-.PHONY: $(addprefix power-,$(POWER_RUNS)) power-windows-revb power-windows-revc
+.PHONY: $(addprefix power-,$(POWER_RUNS)) power-windows-revb power-windows-revc power-windows-1lane
 $(addprefix power-,$(POWER_RUNS)): power-%:
 	signoff run signoff/sma_$(subst -,_power_,$*).toml --only power -j $(POWER_CORES) --out build/signoff/power-$*
 	python3 signoff/power_groups.py build/signoff/power-$*
 
 power-windows-revb: power-revb-idle power-revb-steady
 power-windows-revc: power-revc-idle power-revc-steady power-revc-fast
+power-windows-1lane: power-1lane-idle power-1lane-steady
 
 # Mean power at one worst-case event every 20 us, from the idle and steady
 # windows and the bench's event interval:
