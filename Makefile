@@ -32,6 +32,7 @@ include grade/sma_160.mk
 include revc/sma_revc.mk
 include revd/sma_revd.mk
 include onelane/sma_1lane.mk
+-include onelane/checks.mk
 -include tools/revc_sim.mk
 -include tools/revc_bench.mk
 -include tools/revd_bench.mk
@@ -214,14 +215,15 @@ checks-revb: revb-synth
 SIGNOFF_FLAGS ?=
 
 # make signoff builds and signs off every design: rev A and rev B at
-# 140 MHz, the 160 MHz grade, rev C, then rev D on rev C's database.
-# Each part can run alone.
+# 140 MHz, the 160 MHz grade, rev C, rev D on rev C's database, and the
+# one-lane derivative. Each part can run alone.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-140 || failed="$$failed signoff-140"; \
 	$(MAKE) --no-print-directory g160-signoff || failed="$$failed g160-signoff"; \
 	$(MAKE) --no-print-directory revc-signoff || failed="$$failed revc-signoff"; \
 	$(MAKE) --no-print-directory revd-signoff || failed="$$failed revd-signoff"; \
+	$(MAKE) --no-print-directory l1-signoff || failed="$$failed l1-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every design signed off, own checks passed"
 
@@ -241,9 +243,10 @@ signoff-140: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ----------------------------------------------------------------
 
-CI_STEPS := ci-sources ci-revb ci-g160 ci-revc ci-revd place-global place g160-place revc-place ci-equiv signoff-early \
-            g160-signoff-early revc-signoff-early check-floorplan check-floorplan-bad g160-check-floorplan \
-            revc-check-floorplan place-global-bad sim-races-bad
+CI_STEPS := ci-sources ci-revb ci-g160 ci-revc ci-revd ci-l1 place-global place g160-place revc-place l1-place \
+            ci-equiv signoff-early g160-signoff-early revc-signoff-early l1-signoff-early check-floorplan \
+            check-floorplan-bad g160-check-floorplan revc-check-floorplan l1-eco l1-check-floorplan l1-check-floorplan-bad \
+            place-global-bad sim-races-bad
 
 .PHONY: ci ci-sources ci-equiv
 ci:
@@ -268,15 +271,15 @@ ci-sources:
 ci-revb: $(REVB_DIR)/design.json
 	signoff run signoff/sma_revb.toml --only lock,design,bench --out build/signoff/ci-revb
 
-# The three proofs of the placed netlists run side by side, each with a
+# The four proofs of the placed netlists run side by side, each with a
 # budget of 20 minutes, so that CI stays near its aim when a proof runs
 # long. A proof that runs out of time fails.
 CI_EQUIV_WALL    := 1200
-CI_EQUIV_THREADS := 4
+CI_EQUIV_THREADS := 3
 
 .PHONY: ci-equiv-reva ci-equiv-g160 ci-equiv-revc
 ci-equiv: $(PLACE_NETLIST)
-	@$(MAKE) --no-print-directory -j3 ci-equiv-reva ci-equiv-g160 ci-equiv-revc
+	@$(MAKE) --no-print-directory -j4 ci-equiv-reva ci-equiv-g160 ci-equiv-revc ci-equiv-l1
 
 ci-equiv-reva:
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST) EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)

@@ -46,6 +46,9 @@ proc read_constraints {} {
     foreach port $::free_ports {
         unset_case_analysis [get_ports $port]
     }
+    if {$::loop_repair_uncertainty ne ""} {
+        set_clock_uncertainty -setup $::loop_repair_uncertainty [get_pins -hierarchical $::loop_clock_pins]
+    }
     set_corner_rc
 }
 

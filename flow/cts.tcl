@@ -30,6 +30,7 @@ set clock_tree_options [list -sink_clustering_size $clock_cluster_size]
 if {[info exists ::env(FLOW_CTS_OPTIONS)]} {
     lappend clock_tree_options {*}$::env(FLOW_CTS_OPTIONS)
 }
+lappend clock_tree_options {*}$clock_tree_extra_options
 
 estimate_parasitics -placement
 if {[has_hook clock_tree]} {

@@ -218,8 +218,13 @@ set spare_gates {
 set spare_flop     sg13g2_sdfrbpq_1
 set spare_tie_low  {sg13g2_tielo L_LO}
 set spare_channels {A1 A2 A3 corridor B1 B2 B3}
-# Registers whose clock and reset no spare flop may copy
+# Registers whose clock and reset no spare flop may copy, and the reach
+# in um from a group to a register on a free-running clock that its flop
+# needs (empty: any)
 set spare_anchor_skip {u_*_reset.stage*}
+set spare_flop_reach  {}
+# Registers whose reset pin is tied lend no clock and reset, when set
+set spare_tied_reset_skip 0
 set spare_least_share 0.02
 
 # ----------------------------------------------------------------
@@ -240,12 +245,25 @@ set repair_design_options {}
 # needs 1.0 ns of its slack.
 set loop_endpoints  {u_owner_ram*/B_*}
 set loop_reserve    1.0
+
+# With a setup uncertainty set here, the flow times the loop's end at
+# the memory's write clock pin with it, so that repair keeps the reserve
+# (empty: the constraints' own).
+set loop_clock_pins          {u_owner_ram*/B_CLK}
+set loop_repair_uncertainty  {}
 set max_utilization 80
 set max_displacement 100
 
 # Congestion is judged with the router's own layer adjustments, which
 # keep Metal2 free for pin access.
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+
+# Options of the tree builder beyond the flow's own
+set clock_tree_extra_options {}
 
 # ----------------------------------------------------------------
 # Floorplan targets

@@ -39,8 +39,8 @@ set core_height  [expr {$core_rows * $row_height}]
 #   instance               master                            x     y        orient
 set macro_placement {
     u_fib_list0            RM_IHPSG13_1P_256x48_c2_bm_bist   west  top      R0
-    u_fib_list1            RM_IHPSG13_1P_256x48_c2_bm_bist   west  688.90   MX
-    u_up_list0             RM_IHPSG13_1P_256x48_c2_bm_bist   west  560.12   R0
+    u_fib_list1            RM_IHPSG13_1P_256x48_c2_bm_bist   west  678.90   MX
+    u_up_list0             RM_IHPSG13_1P_256x48_c2_bm_bist   west  550.12   R0
     u_up_list1             RM_IHPSG13_1P_256x48_c2_bm_bist   west  118.19   MX
     g_lane[0].u_coef_ram   RM_IHPSG13_1P_64x64_c2_bm_bist    east  top      R0
     u_cand_ram0            RM_IHPSG13_1P_64x64_c2_bm_bist    strip 540.05   R0
@@ -60,8 +60,8 @@ set east_strip 40.32
 # candidate banks, and the foot is the rows west of O.
 #   region     x0       y0        x1        y1
 set regions {
-    A1         0.00     812.68    596.48    847.68
-    A2         0.00     241.97    596.48    555.12
+    A1         0.00     802.68    596.48    847.68
+    A2         0.00     241.97    596.48    545.12
     A3         0.00     0.00      596.48    113.19
     corridor   596.48   0.00      675.20    971.46
     B1         675.20   609.41    1459.68   902.10
@@ -98,12 +98,21 @@ set pin_sides {
 # timing-driven mode moved the sort, the output register and the
 # resolver's fibre state across the candidate banks, and its global
 # routes overflowed by 2,700 to 4,900 tracks or did not finish, against
-# 1,400 to 2,400 without it over four starts. Timing keeps more than
-# 0.2 ns of setup slack either way.
+# 1,300 to 2,200 without it. Timing keeps setup slack either way. Of
+# four starts, the flow's default start is the one whose clock tree has
+# no net across a memory.
 set timing_driven 0
-set place_seed    1
-set soft_blockages {}
-set region_density_limits {}
+
+# A lane along the middle of the corridor's spine is kept free of logic
+# in global placement, since the clock trunk, the channels' roots and
+# their mouths stand there. Without it the spine filled to 80% and
+# legalization pushed eight tree cells beside a memory. A1 holds the
+# fibre lists' read registers and is held at 60%, since it filled to
+# 84% and more.
+set soft_blockages {
+    608.00   0.00     624.00    971.46
+}
+set region_density_limits {A1 60}
 
 # ----------------------------------------------------------------
 # Placement and repair
@@ -114,6 +123,12 @@ set region_density_limits {}
 # and 0.05 ns.
 set loop_reserve 1.15
 
+# The tag and entry registers that drive the ownership table's write
+# port were placed as wire length alone decides, and the loop kept
+# 0.77 to 1.19 ns, so repair times the write port with the reserve
+# added to the constraints' 0.215 ns of setup uncertainty.
+set loop_repair_uncertainty 1.365
+
 # Sign-off's extraction read the sort's write bus, which runs to all
 # four candidate memories, 1% over the capacitance limit that repair had
 # met on the flow's estimate, so repair keeps 5% of the limit in hand.
@@ -123,7 +138,6 @@ set repair_design_options {-cap_margin 5}
 # Spares
 # ----------------------------------------------------------------
 
-set spare_pitch 66.0
 set spare_channels {A1 A2 A3 corridor B1 BK0 BK1 B3 foot}
 set spare_flop_leaves design
 
@@ -131,6 +145,23 @@ set spare_flop_leaves design
 # and the core reset, a crossing that sign-off rejects, so no register
 # of a synchronizer lends its clock and reset.
 set spare_anchor_skip {u_*_reset.stage* *_sync.*}
+
+# Rev C's clock gates leave whole stretches of A3 and B1 with no
+# register on the free-running clock. A spare flop there could join no
+# leaf of design registers: 20 in A3 stayed on leaves of their own, and
+# others took a register up to 500 um away, whose leaf broke the clock
+# slew limit. Only groups within twice the spare reach of such a
+# register, the distance over which the tree hangs a spare flop on a
+# design leaf, get a flop.
+set spare_flop_reach 100.0
+
+# Registers without a reset have their reset pin on a tie cell beside
+# them, which a spare flop that copied it would share, so only
+# registers with a reset lend theirs. The grid is drawn tighter than
+# rev C's, since sign-off's reach check found eight row points at the
+# east end of B1 52 um from a group at a pitch of 66 um.
+set spare_tied_reset_skip 1
+set spare_pitch 62.0
 
 # Stage hooks: the pins are moved from rev A's floorplan, the register
 # pins that synthesis ties to one cell get tie cells beside them after

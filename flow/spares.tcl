@@ -78,7 +78,21 @@ foreach {name x0 y0 x1 y1} $regions {
 if {![info exists spare_flop_leaves]} {
     set spare_flop_leaves any
 }
+# A net that a tie cell drives
+proc tied_net {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set anchors {}
+set free_points {}
 foreach inst [scan_registers] {
     # The reset synchronizers' own registers take the raw reset, which
     # must reach no other register, so they provide no reset net.
@@ -98,12 +112,34 @@ foreach inst [scan_registers] {
         set clock [[[block] findBTerm [lindex $root 0]] getNet]
     }
     if {[lindex $root 0] ni [dict keys $scan_chains]} continue
+    if {$spare_tied_reset_skip && [tied_net [[$inst findITerm RESET_B] getNet]]} continue
     lassign [centre $inst] x y
     lappend anchors [list $x $y $clock [[$inst findITerm RESET_B] getNet]]
+    if {![lindex $root 1]} {
+        lappend free_points [list $x $y]
+    }
 }
 if {![llength $anchors]} {
     error "spares: no register on an ungated clock"
 }
+
+# With spare_flop_reach set, a group gets a flop only if a register on
+# a free-running clock lies that close, since the tree can hang the flop
+# on no other leaf of design registers.
+proc flop_wanted {x y} {
+    if {$::spare_flop_reach eq ""} {
+        return 1
+    }
+    set reach [dbu $::spare_flop_reach]
+    foreach point $::free_points {
+        if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+            return 1
+        }
+    }
+    incr ::flopless
+    return 0
+}
+set flopless 0
 
 proc nearest_anchor {x y} {
     set best {}
@@ -166,18 +202,20 @@ foreach point $points {
     }
     lappend spare_gates_made $tie
 
-    lassign [nearest_anchor $x $y] anchor_x anchor_y clock reset
-    set flop [odb::dbInst_create [block] $flop_cell ${prefix}_flop]
-    set output [odb::dbNet_create [block] ${prefix}_q]
-    [$flop findITerm Q] connect $output
-    [$flop findITerm D] connect $tie_net
-    [$flop findITerm $scan_data_pin] connect $output
-    [$flop findITerm $scan_enable_pin] connect $enable
-    [$flop findITerm CLK] connect $clock
-    if {$reset ne "NULL"} {
-        [$flop findITerm RESET_B] connect $reset
+    if {[flop_wanted $x $y]} {
+        lassign [nearest_anchor $x $y] anchor_x anchor_y clock reset
+        set flop [odb::dbInst_create [block] $flop_cell ${prefix}_flop]
+        set output [odb::dbNet_create [block] ${prefix}_q]
+        [$flop findITerm Q] connect $output
+        [$flop findITerm D] connect $tie_net
+        [$flop findITerm $scan_data_pin] connect $output
+        [$flop findITerm $scan_enable_pin] connect $enable
+        [$flop findITerm CLK] connect $clock
+        if {$reset ne "NULL"} {
+            [$flop findITerm RESET_B] connect $reset
+        }
+        lappend made $flop
     }
-    lappend made $flop
 
     foreach inst $made {
         $inst setLocation $cursor $y
@@ -207,6 +245,9 @@ foreach inst [[block] getInsts] {
 set share [expr {$spare_area / $cell_area}]
 puts [format "spares: %d groups, %d cells, %.0f um2, %.1f%% of %.0f um2 of cells" \
     $group $spare_cells $spare_area [expr {100.0 * $share}] $cell_area]
+if {$flopless} {
+    puts "spares: $flopless groups without a flop, no register on a free-running clock within $spare_flop_reach um"
+}
 if {$share < $spare_least_share} {
     error "spares: under [expr {100.0 * $spare_least_share}]% of the cell area"
 }

@@ -15,7 +15,7 @@ L1_SDC     := $(REVC_SDC)
 L1_GRADE   := flow/sma_1lane.tcl
 L1_FLOW    ?= $(L1_DIR)/flow
 L1_SYNTH   := $(L1_DIR)/synth/sma.v
-L1_DEF     := $(L1_FLOW)/sma_final.def
+L1_DEF     := $(L1_FLOW)/sma_closure.def
 L1_CONFIG  := signoff/sma_1lane.toml
 L1_TRIAL   ?=
 
@@ -97,5 +97,76 @@ l1-global-route: l1-cts
 
 # Supply feed points of the derivative's layout
 .PHONY: l1-feed-points
-l1-feed-points: $(L1_DEF)
+l1-feed-points: l1-eco
 	python3 signoff/feed_points.py $(L1_DEF) $(FEED_PITCH) signoff/sma_1lane_feed.toml
+
+# The last violations are repaired on the routed database, with the
+# extracted routes, by the flow's ECO stage; its layout is the one signed off.
+
+.PHONY: l1-eco
+l1-eco: l1-layout
+	@$(MAKE) --no-print-directory eco $(L1_LAYOUT_VARS) ECO_NAME=closure
+
+# ----------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------
+
+# The derivative's pins keep rev A's edges and order: each edge lists
+# the same pins in the same order, on the same layers, at other places.
+L1_PINS_DIR := build/checks-1lane/pins
+L1_PINS_CUT  = awk '$$2 ~ /^[0-9]+$$/ { print $$1, $$2, $$3, $$4, $$5 }'
+
+.PHONY: l1-check-pins l1-check-pins-bad
+l1-check-pins: l1-eco
+	@mkdir -p $(L1_PINS_DIR)
+	@python3 flow/pin_order.py $(L1_PINS) $(L1_PINS_DIR)/reva.txt > /dev/null
+	@python3 flow/pin_order.py $(L1_DEF) $(L1_PINS_DIR)/sma_1lane.txt
+	@$(L1_PINS_CUT) $(L1_PINS_DIR)/reva.txt > $(L1_PINS_DIR)/reva.order
+	@$(L1_PINS_CUT) $(L1_PINS_DIR)/sma_1lane.txt > $(L1_PINS_DIR)/sma_1lane.order
+	@test -s $(L1_PINS_DIR)/reva.order || { echo "l1-check-pins: no pins read from $(L1_PINS)"; exit 1; }
+	@if cmp -s $(L1_PINS_DIR)/reva.order $(L1_PINS_DIR)/sma_1lane.order; then \
+	    echo "l1-check-pins: $$(wc -l < $(L1_PINS_DIR)/reva.order) pins on rev A's edges in rev A's order: PASS"; \
+	else diff $(L1_PINS_DIR)/reva.order $(L1_PINS_DIR)/sma_1lane.order | head -6; \
+	    echo "l1-check-pins: FAIL"; exit 1; fi
+
+# Bad input: the derivative's layout with the places of up_data[0] and
+# up_data[1] exchanged must fail.
+l1-check-pins-bad: l1-eco
+	@mkdir -p $(L1_PINS_DIR)/bad
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    find = lambda name: re.search(r"- " + re.escape(name) + r" \+ NET.*?\+ PLACED (\( -?\d+ -?\d+ \))", text, re.S); \
+	    first, second = find("up_data[0]"), find("up_data[1]"); \
+	    text = text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1) + text[second.end(1):] \
+	        if first.start(1) < second.start(1) else sys.exit("l1-check-pins-bad: pins out of order in the DEF"); \
+	    open(sys.argv[2], "w").write(text)' $(L1_DEF) $(L1_PINS_DIR)/bad/swapped.def
+	@if $(MAKE) --no-print-directory l1-check-pins L1_DEF=$(L1_PINS_DIR)/bad/swapped.def \
+	    L1_PINS_DIR=$(L1_PINS_DIR)/bad > $(L1_PINS_DIR)/bad/check.log 2>&1; then \
+	    echo "l1-check-pins-bad: the check passed two exchanged pins"; exit 1; fi
+	@grep "FAIL" $(L1_PINS_DIR)/bad/check.log
+	@echo "l1-check-pins-bad: the check failed on two exchanged pins, as it must"
+
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+
+.PHONY: l1-signoff l1-signoff-early ci-l1 ci-equiv-l1
+l1-signoff: l1-eco
+	@failed=""; \
+	$(MAKE) --no-print-directory l1-feed-points || failed="$$failed feed-points"; \
+	signoff run $(L1_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma_1lane"; \
+	$(MAKE) --no-print-directory l1-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "l1-signoff: failed:$$failed"; exit 1; fi; \
+	echo "l1-signoff: the derivative signed off, own checks passed"
+
+# Constraints and taps on the derivative's placed layout
+l1-signoff-early: l1-place
+	signoff run $(L1_CONFIG) --early $(L1_FLOW)/sma_place.def --out build/signoff/early-1lane
+
+# The derivative's bench on its one-lane RTL
+ci-l1: l1-src
+	signoff run $(L1_CONFIG) --only lock,design,bench --out build/signoff/ci-1lane
+
+# Proof of the placed netlist against the one-lane RTL
+ci-equiv-l1: l1-place
+	$(MAKE) --no-print-directory equiv NETLIST=$(L1_FLOW)/sma_place.v $(L1_SYNTH_VARS) \
+	    EQUIV_DIR=build/equiv-1lane-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)

@@ -83,6 +83,46 @@ foreach inst [$layout getInsts] {
 }
 
 # ----------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------
+
+# Only settings with fewer lanes than the RTL's default set lanes. No
+# cell or memory of a lane at or above that count may be left, and the
+# memories found must be exactly the planned list.
+if {[info exists lanes]} {
+    set planned [expr {[llength $macro_placement] / 5}]
+    set found 0
+    set lane_cells [dict create $lanes 0]
+    set lane_memories {}
+    foreach inst [$layout getInsts] {
+        set is_memory [[$inst getMaster] isBlock]
+        incr found $is_memory
+        set name [string map {\\ "" / .} [$inst getName]]
+        if {[regexp {^g_lane\[([0-9]+)\]} $name -> lane] && $lane >= $lanes} {
+            dict incr lane_cells $lane
+            if {$is_memory} {
+                dict lappend lane_memories $lane $name
+            }
+        }
+    }
+    foreach lane [lsort -integer [dict keys $lane_cells]] {
+        set count [dict get $lane_cells $lane]
+        puts "lanes: $lanes planned, instances of g_lane\[$lane\]: $count"
+        if {$count} {
+            set text "g_lane\[$lane\] has $count instances"
+            if {[dict exists $lane_memories $lane]} {
+                append text ", memories [join [dict get $lane_memories $lane] {, }]"
+            }
+            miss lanes $text
+        }
+    }
+    puts "memories: $found found, $planned planned"
+    if {$found != $planned} {
+        miss memories "$found found, $planned planned"
+    }
+}
+
+# ----------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------
 
@@ -251,7 +291,7 @@ foreach {clock indexes} $scan_chains {
         set from "NULL"
         for {set step 0} {$step < 100000} {incr step} {
             lassign [next_on_chain $net $from] kind found inversions
-            if {$inversions % 2} {
+            if {$inversions ne "" && $inversions % 2} {
                 miss scan "chain $index inverts after [llength $traced] registers"
             }
             if {$kind eq "port"} {

@@ -6,7 +6,8 @@
 # sources with the patches of rev B, rev C, rev D and its own, on an
 # outline of its own. The power run is the bench's workload run over
 # its whole length, with the derivative's own case file (rev D's
-# stimulus), and no window is set.
+# stimulus), and no window is set. The layout is the routed database
+# after the ECO stage that repairs its last violations.
 include = ["signoff/sma_1lane.limits.toml", "signoff/sma_1lane_feed.toml", "signoff/sma_modes.toml",
            "signoff/sma_common.toml"]
 design  = "build/sma_1lane/design.json"
@@ -20,5 +21,5 @@ flow = "build/sma_1lane/flow"
 
 [files]
 synth = "build/sma_1lane/synth/sma.v"
-def   = "$flow/sma_final.def"
-gds   = "$flow/sma_final.gds"
+def   = "$flow/sma_closure.def"
+gds   = "$flow/sma_closure.gds"

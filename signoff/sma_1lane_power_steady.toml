@@ -18,8 +18,8 @@ flow = "build/sma_1lane/flow"
 
 [files]
 synth = "build/sma_1lane/synth/sma.v"
-def   = "$flow/sma_final.def"
-gds   = "$flow/sma_final.gds"
+def   = "$flow/sma_closure.def"
+gds   = "$flow/sma_closure.gds"
 
 # ----------------------------------------------------------------
 # Power run
