@@ -158,10 +158,11 @@ set spare_flop_reach 100.0
 # Registers without a reset have their reset pin on a tie cell beside
 # them, which a spare flop that copied it would share, so only
 # registers with a reset lend theirs. The grid is drawn tighter than
-# rev C's, since sign-off's reach check found eight row points at the
-# east end of B1 52 um from a group at a pitch of 66 um.
+# rev C's, since the spare check found row points at the east end of
+# B1 52 um from a group at a pitch of 66 um and 50.1 um at 62 um, after
+# legalization had moved the groups there.
 set spare_tied_reset_skip 1
-set spare_pitch 62.0
+set spare_pitch 60.0
 
 # Stage hooks: the pins are moved from rev A's floorplan, the register
 # pins that synthesis ties to one cell get tie cells beside them after

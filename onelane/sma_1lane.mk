@@ -170,3 +170,26 @@ ci-l1: l1-src
 ci-equiv-l1: l1-place
 	$(MAKE) --no-print-directory equiv NETLIST=$(L1_FLOW)/sma_place.v $(L1_SYNTH_VARS) \
 	    EQUIV_DIR=build/equiv-1lane-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
+
+# ----------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------
+
+# The signed-off layout, and the congestion map of a global route of the
+# clocked layout, for the run records
+L1_PICTURE_RUN = QT_QPA_PLATFORM=offscreen FLOW_GRADE=$(L1_GRADE) \
+                 $(PICTURE) -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+.PHONY: l1-picture l1-congestion-picture
+l1-picture: l1-eco
+	@PICTURE_DEF=$(L1_DEF) PICTURE_PNG=$(L1_FLOW)/sma_closure.png $(L1_PICTURE_RUN) flow/picture.tcl \
+	    > $(L1_FLOW)/picture_closure.log 2>&1 || { tail -20 $(L1_FLOW)/picture_closure.log; exit 1; }
+	@test -s $(L1_FLOW)/sma_closure.png
+	convert $(L1_FLOW)/sma_closure.png -resize 480x -colors 32 PNG8:runs/sma_1lane_layout.png
+
+l1-congestion-picture: l1-cts
+	@PICTURE_DEF=$(L1_FLOW)/sma_cts.def PICTURE_PNG=$(L1_FLOW)/sma_congestion.png $(L1_PICTURE_RUN) \
+	    flow/congestion_picture.tcl > $(L1_FLOW)/congestion_picture.log 2>&1 || \
+	    { tail -20 $(L1_FLOW)/congestion_picture.log; exit 1; }
+	@test -s $(L1_FLOW)/sma_congestion.png
+	convert $(L1_FLOW)/sma_congestion.png -resize 480x -colors 32 PNG8:runs/sma_1lane_congestion.png

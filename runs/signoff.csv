@@ -31,6 +31,22 @@ sma_160,setup_slack_ns,0.038324
 sma_160,synth_cells,21544
 sma_160,timed_endpoints,21204
 sma_160,wire_length_um,1.63781e+06
+sma_1lane,bench_event_cycles,2078
+sma_1lane,bench_steady_from_ns,130724
+sma_1lane,bench_steady_to_ns,234590
+sma_1lane,cell_area_um2,461545
+sma_1lane,core_area_um2,1.41802e+06
+sma_1lane,die_area_um2,1.48003e+06
+sma_1lane,excepted_endpoints,2918
+sma_1lane,exceptions,7
+sma_1lane,hold_slack_ns,0.092663
+sma_1lane,max_delays_ns,7
+sma_1lane,period_ns,7.142
+sma_1lane,power_mw,23.3515
+sma_1lane,setup_slack_ns,0.442779
+sma_1lane,synth_cells,16296
+sma_1lane,timed_endpoints,18836
+sma_1lane,wire_length_um,1.52534e+06
 sma_revb,bench_event_cycles,1084
 sma_revb,bench_steady_from_ns,109326
 sma_revb,bench_steady_to_ns,163491
