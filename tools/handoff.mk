@@ -61,24 +61,32 @@ HANDOFF_REVC_SETTINGS := flow/sma_revc.tcl
 # Rev D, written by the ECO stage beside rev C's final layout
 HANDOFF_REVD_DB := $(HANDOFF_REVC_FLOW)/sma_revd.odb
 
+# The one-lane derivative, laid out by onelane/sma_1lane.mk on an outline
+# of its own and closed by its ECO stage (sma_closure), with rev A's mode constraints and its own layout settings.
+# Its pins keep rev A's edges and order at other places, so its abstract
+# is not compared with rev A's.
+HANDOFF_L1_FLOW     ?= build/sma_1lane/flow
+HANDOFF_L1_SETTINGS := flow/sma_1lane.tcl
+
 # Layouts as HANDOFF_REV names them, views folder and sign-off name
 HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb sma_160:sma_160:sma_160 sma_revc:sma_revc:sma_revc \
-                     sma_revd:sma_revd:sma_revd
+                     sma_revd:sma_revd:sma_revd sma_1lane:sma_1lane:sma_1lane
 
 # Rev B and rev D are handed off once the ECO stage has written their
-# layouts, and the grade and rev C once their flows have. HANDOFF_REV=final,
-# HANDOFF_REV=revb, HANDOFF_REV=sma_160, HANDOFF_REV=sma_revc or
-# HANDOFF_REV=sma_revd asks for one layout alone.
+# layouts, and the grade, rev C and the derivative once their flows have.
+# HANDOFF_REV=final, revb, sma_160, sma_revc, sma_revd or sma_1lane asks
+# for one layout alone.
 HANDOFF_REV ?= final $(if $(wildcard $(FLOW_DIR)/sma_revb.odb),revb) \
                $(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),sma_160) \
                $(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),sma_revc) \
-               $(if $(wildcard $(HANDOFF_REVD_DB)),sma_revd)
+               $(if $(wildcard $(HANDOFF_REVD_DB)),sma_revd) \
+               $(if $(wildcard $(HANDOFF_L1_FLOW)/sma_closure.odb),sma_1lane)
 HANDOFF_FOLDERS := $(foreach rev,$(HANDOFF_REV),$(word 2,$(subst :, ,$(filter $(rev):%,$(HANDOFF_REVISIONS)))))
 
 # Only rev A and rev B have an extraction per corner.
-ifneq ($(HANDOFF_PARASITICS)$(filter sma_160 sma_revc sma_revd,$(HANDOFF_FOLDERS)),$(HANDOFF_PARASITICS))
+ifneq ($(HANDOFF_PARASITICS)$(filter sma_160 sma_revc sma_revd sma_1lane,$(HANDOFF_FOLDERS)),$(HANDOFF_PARASITICS))
 ifeq ($(HANDOFF_PARASITICS),extracted)
-$(error HANDOFF_PARASITICS=extracted: the 160 MHz grade, rev C and rev D have no extraction per corner, leave them out of HANDOFF_REV)
+$(error HANDOFF_PARASITICS=extracted: the 160 MHz grade, rev C, rev D and the derivative have no extraction per corner, leave them out of HANDOFF_REV)
 endif
 endif
 
@@ -284,7 +292,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_
 $(eval $(call handoff_revision,revd,sma_revd,sma_revd,reva,$(HANDOFF_REVC_FLOW),constraints, \
     $(HANDOFF_SDCS),$(HANDOFF_REVC_SETTINGS)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,revd,sma_revd,$(corner))))
-$(foreach rev,final:reva revb:revb final:sma_160 final:sma_revc revd:sma_revd,$(foreach view,$(HANDOFF_VIEWS), \
+$(eval $(call handoff_revision,closure,sma_1lane,sma_1lane,,$(HANDOFF_L1_FLOW),constraints, \
+    $(HANDOFF_SDCS),$(HANDOFF_L1_SETTINGS)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,closure,sma_1lane,$(corner))))
+$(foreach rev,final:reva revb:revb final:sma_160 final:sma_revc revd:sma_revd closure:sma_1lane,$(foreach view,$(HANDOFF_VIEWS), \
     $(eval $(call handoff_view_rules,$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(call handoff_word,1,$(view)),$(call handoff_word,2,$(view))))))
 
 # The scripts take the mode from a file named sma_MODE.sdc and read
@@ -322,6 +333,7 @@ HANDOFF_SPEF_TEXT_extracted_fast := parasitics extracted with the PDK's alternat
 HANDOFF_GRADE_TEXT := sma_160/            views of the 160 MHz grade, the same files, with its mode constraints in sdc/sma_160/
 HANDOFF_REVC_TEXT  := sma_revc/           views of rev C, the same files
 HANDOFF_REVD_TEXT  := sma_revd/           views of rev D, the same files
+HANDOFF_L1_TEXT    := sma_1lane/          views of the one-lane derivative, the same files, on its own outline
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_FOLDERS:%=handoff-%)
@@ -346,11 +358,13 @@ handoff: $(HANDOFF_FOLDERS:%=handoff-%)
 	    $(if $(filter sma_160,$(HANDOFF_FOLDERS)),"$(HANDOFF_GRADE_TEXT)") \
 	    $(if $(filter sma_revc,$(HANDOFF_FOLDERS)),"$(HANDOFF_REVC_TEXT)") \
 	    $(if $(filter sma_revd,$(HANDOFF_FOLDERS)),"$(HANDOFF_REVD_TEXT)") \
+	    $(if $(filter sma_1lane,$(HANDOFF_FOLDERS)),"$(HANDOFF_L1_TEXT)") \
 	    > $(HANDOFF_DIR)/views.txt
 	$(if $(filter revb,$(HANDOFF_FOLDERS)),,@echo "handoff: no rev B layout ($(FLOW_DIR)/sma_revb.odb) yet, so rev B has no views and its pins were not compared")
 	$(if $(filter sma_160,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),,@echo "handoff: no layout of the 160 MHz grade ($(HANDOFF_GRADE_FLOW)/sma_final.odb) yet, so it has no views"))
 	$(if $(filter sma_revc,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),,@echo "handoff: no layout of rev C ($(HANDOFF_REVC_FLOW)/sma_final.odb) yet, so it has no views"))
 	$(if $(filter sma_revd,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVD_DB)),,@echo "handoff: no layout of rev D ($(HANDOFF_REVD_DB)) yet, so it has no views"))
+	$(if $(filter sma_1lane,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_L1_FLOW)/sma_closure.odb),,@echo "handoff: no layout of the derivative ($(HANDOFF_L1_FLOW)/sma_closure.odb) yet, so it has no views"))
 
 handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
 
