@@ -55,7 +55,7 @@ L1_BAD_TRIAL := $(L1_BAD_LANES)/two_lanes.tcl
 L1_BAD_STAGE  = FLOW_NETLIST=$(REVD_SYNTH) FLOW_SDC=$(L1_SDC) FLOW_CORNER_RC=$(FLOW_CORNER_RC) \
                 FLOW_GRADE=$(L1_GRADE) FLOW_PINS=$(L1_PINS)
 
-l1-check-floorplan-bad:
+l1-check-floorplan-bad: revd-synth $(L1_PINS) $(FLOW_CORNER_RC)
 	@for file in $(REVD_SYNTH) $(L1_PINS) $(FLOW_CORNER_RC); do \
 	    test -f $$file || { echo "l1-check-floorplan-bad: no file $$file"; exit 1; }; done
 	@rm -rf $(L1_BAD_LANES) && mkdir -p $(L1_BAD_LANES)/plain
