@@ -726,3 +726,67 @@ Two of the broken copies fail first on rev C's phases of the same run, because t
 after 20 errors: idleclear in the discarded event 11 of the errors run and the copy with rev C's
 tie-break in rev B's chain events. They do not show on their own that the proposers phases and
 the holder_ties phase catch those faults.
+
+8 Review of the one-lane derivative
+===================================
+
+The derivative's plan was reviewed by one reviewer who had no part in it, against the
+requirements alone. The findings (L1 to L5) cover the nets that must pass each memory band, the
+way LANES reaches the bench, synthesis and the proofs, the width beside the memory columns, the
+cell limit and the binding column. They are given in the following table, each with its failing
+case, the fix and the test or run that covers it. The status is that of run R21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none, and the test or run that covers it
+     - Status
+   * - L1
+     - The nets that must pass a memory band outnumber the vertical tracks beside it. From the
+       synthesized netlist, 436 nets cross the C0-C3 band at C1 and C2, against 328 tracks on
+       Metal2 and Metal4 (196 after the router's reductions) in the 78.72 um left beside the
+       columns (run R19).
+     - high
+     - The nets are counted at each cross-section before the outline is fixed. The strip beside
+       C0 to C3 has no rows, the corridor and strip are sized for at most about 60% of the
+       vertical tracks, and the memory bands of the two columns lie at different heights
+       (section 22.3). The cross-section count in netlist and placed modes (runs R19 and R21) finds every
+       band within 60% of its tracks except the 54 um where U0 and C0 share a height (211 nets,
+       108% of the adjusted tracks). The global route before detailed routing overflows by
+       1,327 tracks there, and detailed routing is clean (run R21).
+     - open (overflow, shared height)
+   * - L2
+     - With LANES = 1 given only to the build, the top's default of two lanes stays in the bench
+       and in sign-off's RTL check, which then verify two lanes while the layout holds one.
+     - high
+     - The top's default is patched to 1, and synthesis and the project's proof are given
+       LANES = 1. The floorplan check finds ten memories and no second lane
+       (``make l1-check-floorplan``), and fails on rev D's two-lane netlist with "g_lane[1] has
+       3,898 instances" and "11 found, 10 planned" (``make l1-check-floorplan-bad``). The bench
+       gives 2,078 cycles an event on the one-lane RTL and on its netlists in sign-off's
+       gate-level runs (run R21).
+     - passed
+   * - L3
+     - The width left beside the columns is 78.8 um, not about 85 um.
+     - low
+     - Section 22.2 gives 78.72 um (run R19).
+     - closed
+   * - L4
+     - The limit of 49,000 cells does not tell one lane from two.
+     - low
+     - None in the limit. L2's floorplan check is the guard.
+     - passed
+   * - L5
+     - The east is the binding column, and a region above the aim of about 65% was given
+       without its cause.
+     - low
+     - The ring interface, registers and pair issue were planned in the west, and every region
+       above the aim is listed with its cause (section 22.6, ``make l1-check-density``). The
+       placer put the registers and ring interface in B1, beside K0 and the lane, because A1
+       has only 35 to 45 um of rows between F0 and F1. A2 ended at 70.8%, above the aim of about
+       65% (run R21).
+     - open (A2's density)

@@ -712,3 +712,77 @@ moved by more than 1 ps, the most match_data[19]'s late output, by 76 ps to 2.78
 latest output after clk by 1.4 ps to 3.402 ns. Besides the nets that rev D rewires, the router
 moved the wires of three nets, so these changes most likely come from coupling to the new wires
 in B3 beside the east outputs. A chip top built with rev C's views is timed again with rev D's.
+
+14 One-lane derivative
+======================
+
+14.1 Differences
+----------------
+
+The one-lane derivative (sma_1lane) has rev D's function at the ports with one chi-square lane,
+on a smaller die with ten memories. Its top module ``sma``, ports, clocks, modes, port budgets
+and layers are those of the other revisions, so the chip top takes it with its own outline, pin
+positions and views, which are handed off in ``sma_1lane/``. The outline is given in the
+following table (run R21).
+
+========================= =========================
+Item                      Value
+========================= =========================
+die                       1,489.98 x 993.32 um
+die area                  1.480 mm2
+core                      1,459.68 x 971.46 um
+core origin in the die    (15.36, 11.34) um
+macros                    10 SRAMs, 632,112 um2
+========================= =========================
+
+14.2 Pins
+---------
+
+Each edge carries rev A's pins in rev A's order and spacing, moved as a group along the edge.
+The north and east pins also follow their edges, which lie 53.76 um lower and 80.64 um further
+west than rev A's, so the east pins sit on the east edge at x = 1,489.98. The moves and the
+spans of the pin centres in die coordinates are given in the following table.
+
+========== ================================ ========================= ========================= ====
+Edge       Interface                        Move along the edge (um)  Span in the die (um)      Pins
+========== ================================ ========================= ========================= ====
+west       upstream segments (up_*)         y -94.50                  y 371.28 to 448.56        50
+north      fibre segments (fib_*)           x +9.60                   x 627.36 to 674.40        50
+east       matches and trailers (match_*)   y +36.54                  y 168.84 to 227.64        50
+south      ring, clocks, resets, scan       x -103.68                 x 619.68 to 661.92        40
+========== ================================ ========================= ========================= ====
+
+The pins are checked against rev A's by edge, order, name, direction and layer, and the outside
+delays of section 2 hold unchanged. clk reaches the registers between 1.270 and 1.575 ns at the
+slow corner on sign-off's maximum-RC parasitics, a spread of 0.305 ns, and the spread at the fast
+corner is 0.115 ns (run R21).
+
+14.3 Event interval and power
+-----------------------------
+
+On back-to-back worst-case events the derivative sends a trailer every 2,078 cycles (14.84 us),
+against 1,084 cycles for rev D and the limit of 2,800 cycles (20 us). Its power by the sign-off
+command's power check on the final layout with the bench's workload run, at the typical corner
+(run R21), is given in the following table. The activity comes from a simulation of the netlist
+without cell delays, so the figures are estimates.
+
+================================================ ========= =========
+Case                                             Rev C     sma_1lane
+================================================ ========= =========
+whole workload run                               28.11 mW  23.35 mW
+busy, back-to-back worst-case events             41.31 mW  28.53 mW
+idle, the core waiting while the ring loads      16.01 mW  14.24 mW
+one worst-case event every 20 us                 25.80 mW  24.84 mW
+================================================ ========= =========
+
+At one event every 20 us the busy power above idle is counted for the 14.84 us that an event
+takes. The supply straps and pins are as in section 4, and the static drop with a feed point at
+each crossing, at a pitch of 100 um, is 0.115% (1.38 mV).
+
+14.4 Views
+----------
+
+The derivative's views are built and checked as in section 8 from its own layout, with the same
+files as the other revisions: GDS, LEF, Liberty of func and shift at the slow, typical and fast
+corners, netlist, scaled SPEF of the three corners and SDC. Every view was checked against the
+block in both modes at every corner and passed (run R21).

@@ -363,28 +363,37 @@ during events moved past its stream (races_shifted) must fail each of these chec
 6 Revisions
 ===========
 
-Rev B, rev C and rev D differ from rev A at the ports as given in the following table. Rev C has
-rev B's function.
+Rev B, rev C, rev D and the one-lane derivative sma_1lane differ from rev A at the ports as
+given in the following table. Rev C has rev B's function, and sma_1lane has rev D's function
+with one chi-square lane.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 22 30 30 18
 
    * - Function
      - Rev B and rev C
      - Rev D
+     - sma_1lane
    * - tie-break on equal chi-square
      - more fibre stations hit keeps or takes the upstream segment, and on equal stations the
        lower fibre index
      - more fibre stations hit keeps or takes the upstream segment, and on equal stations the
        holder keeps it
+     - as in rev D
    * - OVERFLOW_STICKY (STATUS bit 1, trailer bit 19)
      - set by an event's WINDOW_OVERFLOW and carried in that event's trailer, cleared by
        writing 1
      - as in rev B
+     - as in rev B
    * - trailer bits 18:11
      - 0
      - PROPOSERS
+     - PROPOSERS
+   * - event interval, back-to-back worst-case events
+     - 1,084 cycles
+     - 1,084 cycles
+     - 2,078 cycles
 
 In rev A, two proposals with equal chi-square go to the lower fibre index. With rev D's rule, a
 proposal with equal chi-square and equal stations never displaces the holder, so an upstream
@@ -398,4 +407,9 @@ depend on ROUNDS. The trailer of a discarded event, and of an event with no fibr
 none with a candidate, carries 0. The number of fibre segments that had a candidate and ended
 without a match is PROPOSERS minus the match count in bits 38:31. Match words carry chi-square
 bits 6:0 and stations bit 1 in bits 18:11 as before.
+
+sma_1lane issues the pairs of an event through one lane instead of two, so its worst-case event
+interval is 2,078 cycles instead of 1,084, within the limit of 2,800. Its words, registers and
+ring frames are rev D's, and the ring map is unchanged. A coefficient write updates the one
+lane's copy, and a read returns it.
 

@@ -1933,3 +1933,246 @@ ps in func, and the worst enable's by 49 ps, at a gate that the core reset opens
 spare flops joined the core reset tree. The spare share and the groups' reach count used groups
 too (section 21.6).
 
+22 One-lane derivative
+======================
+
+22.1 Scope
+----------
+
+The one-lane derivative, level sma_1lane, is rev D's function at the ports with one chi-square
+lane (LANES = 1) on a smaller die. Its configuration, ``signoff/sma_1lane.toml``, keeps sma's
+clocks, modes, port budgets and layers, and its locked limits allow at most 49,000 cells, 2,800
+cycles an event on worst-case events, a die of 1,480,100 um2 and 32.6 mW on rev C's power run
+(func, typical corner, the whole workload run).
+
+The sources are rev A's with the patches of rev B, rev C and rev D and a fourth patch
+(``onelane/sma_1lane.patch``) applied in turn. The fourth patch changes only the top's default
+LANES from 2 to 1, so that the bench and sign-off's RTL check see one lane too, and synthesis
+and the project's proof are given LANES = 1. The cases and the workload stimulus are rev D's.
+No other RTL change was needed, since one lane exposed no fault in the bench, in coverage (99.5% of
+lines, 98.5% of branches), in the mutants, in sign-off's RTL check or in the proof. The ring map
+is unchanged. With one lane a coefficient write updates the one coefficient memory, and a read
+returns it.
+
+22.2 Size and outline
+---------------------
+
+Synthesis at one lane gives 16,296 cells, 295,954 um2 and 3,638 registers, against 20,841 cells
+and 355,257 um2 for rev C at two lanes (run R19). The units are given in the following table.
+
+======================== ============= ==========
+Unit                     Cells         Area (um2)
+======================== ============= ==========
+lane g_lane[0]           4,222         54,390
+resolver                 4,307         86,518
+window                   3,810         84,645
+sort                     635           14,689
+registers                648           13,617
+ring interface           524           9,895
+fibre writer             731           13,483
+upstream writer          702           12,841
+memory wrappers          about 44 each
+top                      287           2,420
+total                    16,296        295,954
+======================== ============= ==========
+
+The routed layout holds 25,003 cells and 461,545 um2 (run R21), which corrects the earlier
+estimate of about 24,500 placed cells and about 420,000 um2. A trial placement before the clock
+tree held about 400,000 um2, and the tree, hold repair and the repairs on global routes add
+about 13% from placement to routing.
+
+The outline was derived from a routed cell area of about 460,000 um2. Rev C's ratio of routed
+to synthesized area, 1.50, gives about 443,000 um2, and the layout measured 461,545 um2. At 56%
+that area needs about 790,000 um2 of core less the memories, a core of about 1,420,000 um2 with
+the ten memories. That is the ceiling, so the
+die is the largest 3:2 rectangle under 1,480,100 um2 (90.0% of rev A's), with rev A's west,
+south and east margins (run R19). Its routed utilization is 58.7%, inside 52% to 60%. The
+outline is given in the following table.
+
+=============================== ========================== ============
+Item                            Size (um)                  Area (um2)
+=============================== ========================== ============
+die                             1,489.98 x 993.32          1,480,027
+core                            1,459.68 x 971.46          1,418,021
+core, in sites and rows         3,041 sites x 257 rows
+core origin in the die          (15.36, 11.34)
+margins west, east              15.36, 14.94
+margins south, north            11.34, 10.52
+memories (10)                                              632,112
+core less memories                                         785,909
+=============================== ========================== ============
+
+The west column of list memories (256x48) is 596.48 um wide and the east column of 64x64
+memories 784.48 um, which leaves 78.72 um for the corridor and the east strip.
+
+22.3 Floorplan
+--------------
+
+The regions are listed from north to south in the following table, in um from the core's
+south-west corner. K0 and O are flush with the east core edge, and C0 to C3 stand 40.32 um from
+it, which leaves an east strip without rows (84 tracks on each vertical layer). F1 and U0, and C1
+and C2, stand back to back 10 um apart.
+
+========= ==================== ================ =========================================================
+Region    x                    y                Contents
+========= ==================== ================ =========================================================
+F0, R0    0 to 596.48          852.68 to 971.46 u_fib_list0
+A1        0 to 596.48          802.68 to 847.68 fibre lists' read registers
+F1, MX    0 to 596.48          678.90 to 797.68 u_fib_list1
+U0, R0    0 to 596.48          550.12 to 668.90 u_up_list0
+A2        0 to 596.48          241.97 to 545.12 window, upstream writer, west pins
+U1, MX    0 to 596.48          118.19 to 236.97 u_up_list1
+A3        0 to 596.48          0 to 113.19      resolver's fibre state, all behind clock gates
+corridor  596.48 to 675.20     0 to 971.46      north pins and fibre writer at the head, clock trunk
+                                                on the spine, south pins and reset synchronizers below
+K0, R0    675.20 to 1,459.68   907.10 to 971.46 g_lane[0].u_coef_ram
+B1        675.20 to 1,459.68   609.41 to 902.10 lane, sort, registers, ring interface
+C0, R0    634.88 to 1,419.36   540.05 to 604.41 u_cand_ram0
+BK0       675.20 to 1,459.68   495.05 to 535.05 bank 0 ports and read registers
+C1, MX    634.88 to 1,419.36   425.69 to 490.05 u_cand_ram1
+C2, R0    634.88 to 1,419.36   351.33 to 415.69 u_cand_ram2
+BK1       675.20 to 1,459.68   306.33 to 346.33 bank 1 ports and read registers
+C3, MX    634.88 to 1,419.36   236.97 to 301.33 u_cand_ram3
+B3        675.20 to 1,459.68   141.97 to 231.97 ownership loop, output register, east pins
+O, MX     756.85 to 1,459.68   0 to 136.97      u_owner_ram
+foot      675.20 to 756.85     0 to 136.97      rows west of O
+strip     1,419.36 to 1,459.68 236.97 to 604.41 routing only
+========= ==================== ================ =========================================================
+
+The memory bands of the two columns are staggered. C1, C2 and C3 face A2, and U1 faces B3, so
+wires that pass a memory use the other column's channel. Only U0's lower 54 um and C0's upper
+part share a height (550.12 to 604.41), because B3 and the banks' channels below C0 cannot be
+lower. F0 and K0 share the top and U1 and O the bottom, where no net crosses. Each channel was
+sized from the cell areas of its units (section 22.2). B1 holds the lane, sort, registers and
+ring interface, 92,591 um2 synthesized, and A2 the window and upstream writer, 97,486 um2.
+
+The pins keep rev A's edges, order and spacing. Each edge's pins move as a group from rev A's
+floorplan, as given in the following table. ``make l1-check-pins`` compares edge, order, name,
+direction and layer with rev A's, and fails on two exchanged pins.
+
+===== ==== ===================================== ================
+Edge  Pins Move from rev A (um)                  Faces
+===== ==== ===================================== ================
+west  50   dy -94.50                             A2
+north 50   dx +9.60, dy -53.76 (die height)      corridor's head
+east  50   dx -80.64 (die width), dy +36.54      B3
+south 40   dx -103.68                            corridor's foot
+===== ==== ===================================== ================
+
+The layout takes the following methods (run R21):
+
+- Global placement is driven by wire length, not timing.
+- A soft blockage along the corridor's spine (x 608 to 624) in global placement keeps room for
+  the clock trunk, its roots and mouths, and A1 is held at 60%.
+- The register pins that synthesis ties to one tie cell (2,587 loads) get local tie cells,
+  because the placer's repair built a buffer tree on that net whose slew reached 3.3 ns in
+  sign-off.
+- Spare flops go only into groups within 100 um of a register on the free-running clock, and
+  never copy a synchronizer's or a tied reset. The other 93 groups hold gates only. The spare
+  pitch is 60 um.
+- Repair keeps 5% margin on capacitance, because sign-off read the sort's write bus to the four
+  candidate memories 1% over the limit.
+- The ownership table's write port is timed with the loop reserve added to the setup
+  uncertainty (1.365 ns), so that repair keeps the reserve.
+- An ECO stage repairs the last violations on the extracted routes, with 15 cells added, 2
+  resized and 32 nets routed again.
+
+22.4 Cross-sections
+-------------------
+
+The nets that must pass each memory band were counted from the synthesized netlist before the
+outline was fixed, with the units where the plan first put them: the window's core in A1, the
+sort in B1, the resolver in B3 and the read registers in the banks' channels (run R19). The
+counts are given in the following table, also with the trunks of clk (1,225 pins), ring_clk
+(135), the core reset (1,042), the ring reset and scan_en.
+
+======================= ====== ============
+Section                 Nets   With trunks
+======================= ====== ============
+C0-C3 band at C0        296    301
+C0-C3 band at C1, C2    436    441
+C0-C3 band at C3        343    348
+F1-U0 band              153    158
+registers to lane, K0   118    --
+======================= ====== ============
+
+At C1 and C2 the largest groups are bank 0's read registers to the resolver (130), the window's
+core to its upstream side (108), the sort to the far bank (71) and the window's core to the
+upstream writer (42). The F1-U0 band carries those 108 and 42 nets.
+
+On the final placed layout (run R21) a net counts for a memory when it has a pin above and a pin
+below it in its column or the corridor. The tracks are those of Metal2 and Metal4 at 0.48 um
+beside the memory's narrowest height, and the adjusted ones remain after the router's reductions
+of 65% on Metal2 and 15% on Metal4. C0 has 211 nets against 328 tracks (196 adjusted) where U0
+is beside it, which is 64% of the tracks and 108% of the adjusted ones. C1, C2 and C3, with A2
+beside them, have 217, 211 and 160 nets against 2,812 tracks (1,687 adjusted), 8% or less.
+U0 has 71 nets against 196 adjusted tracks (36%) and U1 71 against 399 (18%), and 20 nets span
+the whole C0-C3 band. The corridor and the strip at the C band are therefore within 60% of the
+tracks, except over the 54 um where U0 and C0 share a height, which is where the global route's
+overflow of 1,327 tracks remains (open, run R21). Detailed routing leaves no violation.
+
+22.5 Event interval and latency
+-------------------------------
+
+On back-to-back worst-case events the bench measures 2,078 cycles (14,841 ns) an event on the
+one-lane RTL and, in sign-off's gate-level runs, on its netlists (run R21), against the limit of
+2,800 and an estimate of about 2,108. Rev D takes 1,084 cycles. One lane takes the 2,048 pairs
+of a worst-case event (section 7.4) at one a cycle, so the window sets the interval, and the
+resolver's rounds and output, at most 664 cycles, run while the window issues the next event's
+pairs. An event's latency grows by the window's extra 1,024 cycles, which is an estimate from
+section 7.4.
+
+22.6 Results
+------------
+
+The derivative's final layout (run R21) is given in the following table against its targets,
+with rev C's released figures beside it.
+
+=============================================== ===================== ================ ========================
+Figure                                          Target                Rev C            sma_1lane
+=============================================== ===================== ================ ========================
+die area                                        at most 1,480,100 um2 1,644,565 um2    1,480,027 um2
+cells                                           at most 49,000        29,435           25,003
+utilization                                     56% +- 4%             59.0%            58.7%
+routed density by region                        about 65%             73.5 to 79.5%    A2 70.8%, open (R21)
+setup slack at the slow corner                  at least 0            +0.838 ns        +0.443 ns
+hold slack at the fast and slow corners         at least 0            +0.073, +0.250   +0.093, +0.304
+shift setup at the slow corner                  at least 0            +1.678 ns        +1.353 ns
+resolver loop slack                             at least 1.15 ns      1.507 ns         1.989 ns
+clock gate enables timed, worst setup slack     every one             55, +1.617 ns    53, +1.728 ns
+register arrival spread, maximum-RC SPEF        at most 0.20 ns       0.162 ns         0.305 ns, open (R21)
+clk tree nets across a memory                   0                     0                0
+static drop                                     at most 3%            0.24%            0.115%
+spares, share and reach of the groups           2%, 50 um             6.65%, 46.2 um   7.9%, 48.6 um
+spare flops on leaves with no design register   0                     0                0
+power on the workload run, typical corner       at most 32.6 mW       28.110 mW        23.35 mW
+power, core idle (ring load phase)              --                    16.009 mW        14.24 mW
+power, back-to-back worst-case events           --                    41.308 mW        28.53 mW
+power, one worst-case event every 20 us         --                    25.80 mW         24.84 mW
+event interval, worst-case events               at most 2,800         1,084 cycles     2,078 cycles
+global-route overflow                           0                     0 tracks         1,327 tracks, open (R21)
+=============================================== ===================== ================ ========================
+
+The worst setup endpoint is u_resolver.g_candidate[2].captured_word[38], a read of u_cand_ram2,
+and the worst hold endpoint u_resolver.u_fibres.held[27] from u_resolver.u_fibres.snapshot[90]
+at the fast corner. The loop's worst path runs from u_resolver.tag[6] to the ownership table's
+B_DIN[24], on sign-off's slow-corner parasitics. The registers of clk arrive from 1.270 to 1.575
+ns at the slow corner, B1 alone from 1.270 to 1.542 ns, and the fibre state's groups in A3 last,
+while the fast corner gives a spread of 0.115 ns. The static drop is 1.38 mV with feed points at
+a pitch of 100 um. The spares are 261 groups of 2,256 cells (30,558 um2, 7.9% of the cell area
+at the spares stage) with 167 flops, none on a leaf of its own. The power figures are
+estimates in that they rest on activity from a simulation without cell delays.
+
+The routed density is A1 50.3%, A2 70.8%, A3 55.0%, corridor 67.2%, B1 65.8%, BK0 75.4%, BK1
+85.3%, B3 66.5% and foot 73.6% (rev C's figure is that of A1 to A3 and B1). BK0 and BK1 hold
+the banks' read registers and write drivers along 784 um of pins in 40 um of rows, B3 the loop
+and the output register beside O, and the corridor the trunk, pins and fibre writer. A2 holds
+the window, which reads all four lists, and the upstream writer. Limits of 56% to 66% on A2 in
+global placement pushed B1, B3 and the banks' channels to 75% to 99%, and full routes with A2
+held at 60% or 64% stopped in global routing (run R20).
+
+DRC, LVS and the antenna check are clean. Sign-off's netlist proof passes, and its RTL check
+leaves 66 of 13,514 compare points to random cycles, so it is not a full proof. The project's
+proof of the routed netlist against the one-lane RTL at LANES = 1 is complete. The floorplan
+check finds 10 memories and no instance of g_lane[1], and every check of the project passes,
+with A2 named as an open target in the density check.
