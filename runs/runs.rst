@@ -37,6 +37,10 @@ R15 rev C: layout targets          sign-off   +0.791       0        +0.065   0  
 R16 release 1.2                    sign-off   +0.791       0        +0.065   0         0     531,735
 R17 rev D ECO                      sign-off   +0.787       0        +0.065   --        0     531,735
 R18 release 1.3                    sign-off   +0.787       0        +0.065   --        0     531,735
+R19 one lane: synthesis, outline   synthesis  -0.581 (est) n/r      n/a      n/a       n/a   295,954
+R20 one lane: floorplan trials     route      +0.236       0        +0.043   8,210     --    459,773
+R21 one lane: layout, sign-off     sign-off   +0.383       0        +0.076   1,327     0     461,545
+R22 release 1.4                    sign-off   +0.383       0        +0.076   1,327     0     461,545
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
@@ -51,7 +55,10 @@ released layout, signed off again and measured for power. R14 and R15 are rev C 
 whose sign-off figures and power are in their records, and R16's row is rev C's layout as the
 release run rebuilt it. R17's row is rev D, cut into rev C's routed layout by the ECO stage,
 whose incremental route has no overflow figure of its own, and R18's row is rev D's layout as
-the release run rebuilt it.
+the release run rebuilt it. R19 to R22 are the one-lane derivative: R19's setup figure is the
+synthesis estimate, R20's row is the trial of the plan's first floorplan, timed after the clock
+tree, R21's is the layout after its ECO stage, and R22's is that layout as the release run
+rebuilt it.
 
 2 Records
 =========
@@ -62,11 +69,16 @@ R05 Outline at 56% utilization, R06 Sign-off at RTL freeze, R07 Closure of rev A
 release 1.0, R09 Release 1.0.1, R10 Planning of the 160 MHz grade, R11 Layout targets of the 160
 MHz grade, R12 Release 1.1 and the 160 MHz grade, R13 Where rev B's power goes, R14 Rev C: RTL and
 first layout, R15 Rev C: layout targets and sign-off, R16 Release 1.2, R17 Rev D: ECO and
-sign-off, and R18 Release 1.3. The picture of the routed layout of R07 and
+sign-off, R18 Release 1.3, R19 One-lane derivative: synthesis and outline, R20 One-lane
+derivative: floorplan trials, R21 One-lane derivative: layout and sign-off, and R22 Release 1.4.
+The picture of the routed layout of R07 and
 R08 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map
 (``sma_congestion.png``) by ``make congestion-picture``, and the sign-off command's recorded
 figures of both revisions (``signoff.csv``) were written by its ``--record`` option in run R08, and
 the grade's in run R12, rev C's in run R15 and rev D's in run R17. The pictures of the grade's and rev C's routed
 layouts (``sma_160_layout.png``, ``sma_revc_layout.png``) are drawn by ``make g160-picture`` and
 ``make revc-picture``, and the picture of rev D's change, its spare cells and their wires on the
-routed layout (``sma_revd_layout.png``), by ``make revd-picture``.
+routed layout (``sma_revd_layout.png``), by ``make revd-picture``. The derivative's routed layout
+(``sma_1lane_layout.png``) and its congestion map (``sma_1lane_congestion.png``) are drawn by
+``make l1-picture`` and ``make l1-congestion-picture``, and its recorded figures were written in
+run R21.
