@@ -2,9 +2,9 @@
 .. r19_1lane_outline.rst: run R19, the derivative's synthesis and outline
 .. ----------------------------------------------------------------
 
-==========================================
+==============================================
 R19 One-lane derivative: synthesis and outline
-==========================================
+==============================================
 
 1 Synthesis
 ===========

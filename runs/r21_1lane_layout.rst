@@ -2,9 +2,9 @@
 .. r21_1lane_layout.rst: run R21, the derivative's layout and sign-off
 .. ----------------------------------------------------------------
 
-==========================================
+============================================
 R21 One-lane derivative: layout and sign-off
-==========================================
+============================================
 
 1 Layout
 ========
