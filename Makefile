@@ -273,22 +273,30 @@ ci-revb: $(REVB_DIR)/design.json
 
 # The four proofs of the placed netlists run side by side, each with a
 # budget of 20 minutes, so that CI stays near its aim when a proof runs
-# long. A proof that runs out of time fails.
+# long. A proof that runs out of time fails. The four placements are
+# brought up to date first, one after the other: the derivative's, the
+# grade's and rev C's layouts read rev A's floorplan for their pins, and
+# two makes checking rev A's stage stamps at once raced on the same file.
+# The proofs side by side then have no layout prerequisite.
 CI_EQUIV_WALL    := 1200
 CI_EQUIV_THREADS := 3
 
 .PHONY: ci-equiv-reva ci-equiv-g160 ci-equiv-revc
-ci-equiv: $(PLACE_NETLIST)
+ci-equiv:
+	@$(MAKE) --no-print-directory place
+	@$(MAKE) --no-print-directory g160-place
+	@$(MAKE) --no-print-directory revc-place
+	@$(MAKE) --no-print-directory l1-place
 	@$(MAKE) --no-print-directory -j4 ci-equiv-reva ci-equiv-g160 ci-equiv-revc ci-equiv-l1
 
 ci-equiv-reva:
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST) EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
 
-ci-equiv-g160: g160-place
+ci-equiv-g160:
 	$(MAKE) --no-print-directory equiv NETLIST=$(G160_FLOW)/sma_place.v $(G160_SYNTH_VARS) \
 	    EQUIV_DIR=build/equiv-160-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
 
-ci-equiv-revc: revc-place
+ci-equiv-revc:
 	$(MAKE) --no-print-directory equiv NETLIST=$(REVC_FLOW)/sma_place.v $(REVC_SYNTH_VARS) \
 	    EQUIV_DIR=build/equiv-revc-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
 
