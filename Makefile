@@ -277,7 +277,8 @@ ci-revb: $(REVB_DIR)/design.json
 # brought up to date first, one after the other: the derivative's, the
 # grade's and rev C's layouts read rev A's floorplan for their pins, and
 # two makes checking rev A's stage stamps at once raced on the same file.
-# The proofs side by side then have no layout prerequisite.
+# The proofs side by side then have no layout prerequisite
+# (CI_EQUIV_PLACED); called alone, each brings its placement up to date.
 CI_EQUIV_WALL    := 1200
 CI_EQUIV_THREADS := 3
 
@@ -287,16 +288,16 @@ ci-equiv:
 	@$(MAKE) --no-print-directory g160-place
 	@$(MAKE) --no-print-directory revc-place
 	@$(MAKE) --no-print-directory l1-place
-	@$(MAKE) --no-print-directory -j4 ci-equiv-reva ci-equiv-g160 ci-equiv-revc ci-equiv-l1
+	@$(MAKE) --no-print-directory -j4 CI_EQUIV_PLACED=1 ci-equiv-reva ci-equiv-g160 ci-equiv-revc ci-equiv-l1
 
-ci-equiv-reva:
+ci-equiv-reva: $(if $(CI_EQUIV_PLACED),,place)
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST) EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
 
-ci-equiv-g160:
+ci-equiv-g160: $(if $(CI_EQUIV_PLACED),,g160-place)
 	$(MAKE) --no-print-directory equiv NETLIST=$(G160_FLOW)/sma_place.v $(G160_SYNTH_VARS) \
 	    EQUIV_DIR=build/equiv-160-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
 
-ci-equiv-revc:
+ci-equiv-revc: $(if $(CI_EQUIV_PLACED),,revc-place)
 	$(MAKE) --no-print-directory equiv NETLIST=$(REVC_FLOW)/sma_place.v $(REVC_SYNTH_VARS) \
 	    EQUIV_DIR=build/equiv-revc-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
 

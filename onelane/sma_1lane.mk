@@ -167,7 +167,7 @@ ci-l1: l1-src
 	signoff run $(L1_CONFIG) --only lock,design,bench --out build/signoff/ci-1lane
 
 # Proof of the placed netlist against the one-lane RTL
-ci-equiv-l1:
+ci-equiv-l1: $(if $(CI_EQUIV_PLACED),,l1-place)
 	$(MAKE) --no-print-directory equiv NETLIST=$(L1_FLOW)/sma_place.v $(L1_SYNTH_VARS) \
 	    EQUIV_DIR=build/equiv-1lane-place EQUIV_WALL=$(CI_EQUIV_WALL) THREADS=$(CI_EQUIV_THREADS)
 
