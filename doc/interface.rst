@@ -133,8 +133,9 @@ trailer  22      FIB_OVERFLOW, more than 128 fibre segments
 trailer  21      FIB_FORMAT, a fibre format error
 trailer  20      WINDOW_OVERFLOW, a fibre segment of this event had more than 16 candidates
 trailer  19      OVERFLOW_STICKY, reserved, reads 0 in rev A
-trailer  18:11   PROPOSERS in rev D, 0 in rev A to rev C (section 6)
-trailer  10:0    0
+trailer  18:11   PROPOSERS in rev D and sma_1lane, 0 in rev A to rev C (section 6)
+trailer  10      ROUND_LIMIT in sma_1lane_revb, 0 in rev A to rev D and sma_1lane (section 6)
+trailer  9:0     0
 ======== ======= ================================================================
 
 Bits 28 to 21 of a trailer report the banks that took part in it. A trailer of an event
@@ -211,6 +212,7 @@ Address Name       Bits    Reset  Function
 0x00    STATUS     3       0      COUNT_ERROR, sticky, write 1 to clear
 0x00    STATUS     4       0      FORMAT_ERROR, sticky, write 1 to clear
 0x00    STATUS     5       0      LIST_OVERFLOW, sticky, write 1 to clear
+0x00    STATUS     6       0      ROUND_LIMIT, sticky, write 1 to clear; reads 0 but in sma_1lane_revb
 0x01    CUT        11:0    0xFFF  chi-square cut; a pair is kept when its chi-square is at most CUT
 0x02    WINDOW     11:0    0x010  window half-width in key units
 0x03    ROUNDS     1:0     3      resolver rounds minus one (1 to 4 rounds)
@@ -221,8 +223,9 @@ Address Name       Bits    Reset  Function
 
 The sticky STATUS bits are set when a trailer with the matching flag leaves the east port:
 ORDER_ERROR from UP_ORDER or FIB_ORDER, COUNT_ERROR from UP_COUNT or FIB_COUNT, FORMAT_ERROR
-from UP_FORMAT or FIB_FORMAT, LIST_OVERFLOW from UP_OVERFLOW or FIB_OVERFLOW. A set in the same
-cycle as a clear leaves the bit set.
+from UP_FORMAT or FIB_FORMAT, LIST_OVERFLOW from UP_OVERFLOW or FIB_OVERFLOW, and in
+sma_1lane_revb ROUND_LIMIT from ROUND_LIMIT. A set in the same cycle as a clear leaves the bit
+set.
 
 A frame with CMD bit 6 high accesses the coefficients of slope bin CMD[5:0], with data bits
 47:36 as coefficient a, 35:24 as b, 23:12 as c and 11:0 as d. A write updates every lane's copy.
@@ -363,36 +366,46 @@ during events moved past its stream (races_shifted) must fail each of these chec
 6 Revisions
 ===========
 
-Rev B, rev C, rev D and the one-lane derivative sma_1lane differ from rev A at the ports as
-given in the following table. Rev C has rev B's function, and sma_1lane has rev D's function
-with one chi-square lane.
+Rev B, rev C, rev D, the one-lane derivative sma_1lane and its rev B, sma_1lane_revb, differ
+from rev A at the ports as given in the following table. Rev C has rev B's function, sma_1lane
+has rev D's function with one chi-square lane, and sma_1lane_revb adds ROUND_LIMIT to it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 30 18
+   :widths: 20 24 16 16 24
 
    * - Function
      - Rev B and rev C
      - Rev D
      - sma_1lane
+     - sma_1lane_revb
    * - tie-break on equal chi-square
      - more fibre stations hit keeps or takes the upstream segment, and on equal stations the
        lower fibre index
      - more fibre stations hit keeps or takes the upstream segment, and on equal stations the
        holder keeps it
      - as in rev D
+     - as in rev D
    * - OVERFLOW_STICKY (STATUS bit 1, trailer bit 19)
      - set by an event's WINDOW_OVERFLOW and carried in that event's trailer, cleared by
        writing 1
+     - as in rev B
      - as in rev B
      - as in rev B
    * - trailer bits 18:11
      - 0
      - PROPOSERS
      - PROPOSERS
+     - PROPOSERS
+   * - trailer bit 10 and STATUS bit 6
+     - 0
+     - 0
+     - 0
+     - ROUND_LIMIT
    * - event interval, back-to-back worst-case events
      - 1,084 cycles
      - 1,084 cycles
+     - 2,078 cycles
      - 2,078 cycles
 
 In rev A, two proposals with equal chi-square go to the lower fibre index. With rev D's rule, a
@@ -413,3 +426,13 @@ interval is 2,078 cycles instead of 1,084, within the limit of 2,800. Its words,
 ring frames are rev D's, and the ring map is unchanged. A coefficient write updates the one
 lane's copy, and a read returns it.
 
+ROUND_LIMIT in trailer bit 10 is 1 when the pass that ended the event's rounds made at least one
+proposal, so that the rounds ended because their number reached ROUNDS + 1 and not on a pass
+without a proposal. It is 0 for an event whose rounds ended on a pass without a proposal, and
+for a discarded event or one with no fibre segments, which never enter the rounds. ROUNDS is
+read at the end of each pass, so a ROUNDS write during an event acts on the flag only through
+the pass at which the rounds end. The flag says how the rounds ended, not that another round
+would have changed a match: a last pass whose proposals all took free upstream segments also
+sets it. STATUS bit 6, ROUND_LIMIT, is set when a trailer with the flag leaves the east port, by
+the rule of the other sticky bits, and a core reset clears it. Match words, the other trailer
+bits, the other registers and the ring frames are sma_1lane's.

@@ -2074,8 +2074,9 @@ The layout takes the following methods (run R21):
   candidate memories 1% over the limit.
 - The ownership table's write port is timed with the loop reserve added to the setup
   uncertainty (1.365 ns), so that repair keeps the reserve.
-- An ECO stage repairs the last violations on the extracted routes, with 15 cells added, 2
-  resized and 32 nets routed again.
+- An ECO stage repairs the last violations on the extracted routes, with 57 cells added (56
+  hold buffers and one capacitance buffer), none resized, and 109 nets routed again (section
+  23.1).
 
 22.4 Cross-sections
 -------------------
@@ -2176,3 +2177,346 @@ leaves 66 of 13,514 compare points to random cycles, so it is not a full proof. 
 proof of the routed netlist against the one-lane RTL at LANES = 1 is complete. The floorplan
 check finds 10 memories and no instance of g_lane[1], and every check of the project passes,
 with A2 named as an open target in the density check.
+
+23 Rev B of the one-lane derivative
+===================================
+
+23.1 Scope
+----------
+
+Rev B of the derivative, sma_1lane_revb, is the derivative's signed-off routed database changed
+by one ECO script that rewires spare cells only, as rev B and rev D were made. No instance is
+added, removed, moved or resized, the memories are untouched, and a layer XOR against the
+derivative is empty below Metal1. The derivative's signed-off layout is the one that its
+closure stage writes (``sma_closure``), which holds 57 cells more than the route stage's final
+layout (56 hold buffers and one capacitance buffer, none resized). The script, the frozen table's
+start and the XOR therefore all start from the closure layout's database, DEF and GDS, and the
+flow's ECO stage takes its input layout as a setting (ECO_INPUT). Section 22 and run R21 gave
+the closure stage as 15 cells added and 2 resized, which was the log of an earlier trial; the
+layout signed off in runs R21 and R22 is the one described here.
+
+Rev B keeps the derivative's clocks, modes, port budgets, pins and every target of section 22,
+and is judged by the derivative's locked limits: the die ceiling, 2,800 cycles a worst-case
+event and 32.6 mW on the workload run. Its configuration holds the layout to the closure DEF
+with rev D's frozen table: ports, pins, pin order, outline, placement, base layers, clock tree,
+TopMetal1 and TopMetal2, and no cell added, removed, moved or resized. Its sources are the
+derivative's patched copy with a fifth patch (``eco/sma_1lane_revb.patch``) applied exactly, and
+synthesis, sign-off's synthesized netlist and the project's proof are built with LANES = 1.
+
+23.2 Change
+-----------
+
+One change is made: a flag for events whose resolution was stopped by the round limit. The
+fields are given in the following table. Match words, the other trailer bits, the other
+registers and the ring frames are unchanged, and the derivative and rev A to rev D read 0 in
+both bits.
+
+=================== =========================================================================
+Field               Function
+=================== =========================================================================
+trailer bit 10      ROUND_LIMIT: the pass that ended the event's rounds made at least one
+                    proposal. 0 for an event whose rounds ended on a pass without a proposal,
+                    and for a discarded event or one with no fibre segments.
+STATUS bit 6        ROUND_LIMIT, sticky, write 1 to clear. It is set when a trailer with the
+                    flag leaves the east port, with the rule of bits 2 to 5, and a set in the
+                    cycle of a clear leaves it set. A core reset clears it.
+=================== =========================================================================
+
+The flag has one definition: it is the proposal flag of the pass that ends the rounds. A pass
+ends the rounds when it made no proposal or when its round number has reached ROUNDS, which is
+read at the end of the pass. ROUNDS written during an event therefore acts on the flag only
+through the pass at which the rounds end. The flag says how the rounds ended and not that a
+further round would have changed a match, since a last pass whose proposals all took free
+upstream segments also sets it.
+
+23.3 Flag
+---------
+
+The resolver already holds both terms. In STATE_ROUND, the cycle in which the pass has drained
+(pass_drained) and the last round is reached (last_round, no proposal in the pass or
+round_number at or over ROUNDS) starts the table sweep (start_sweep) and ends the rounds. In
+that cycle round_proposed still holds the flag of the pass that drained. At the edge that ends
+it, round_number steps on, wrapping from 3 to 0, and round_proposed clears. The flag register is
+therefore loaded from round_proposed in the cycle of start_sweep and from nothing later, and
+neither round_number nor ROUNDS enters it. start_sweep also fires in STATE_IDLE for an event
+with no fibre segments, which is also how a discarded event reaches its trailer, and there it
+loads 0, because every exit from the rounds clears round_proposed and nothing sets it outside
+them. The registers are given in the following table.
+
+=================== ========== ===========================================================
+Register            Place      Next value
+=================== ========== ===========================================================
+round_limit         B3         0 on a core reset or when the event is released, else
+                               round_proposed where start_sweep is high, else held
+round_limit_sticky  B1         0 on a core reset, else (trailer_sent and round_limit) or
+                               (held and not a STATUS write with data bit 6)
+=================== ========== ===========================================================
+
+A cycle is named by the clock edge that starts it. The flag's timing is given in the following
+table, for an event whose rounds end in cycle t\ :sub:`e` and whose trailer leaves the east port
+in cycle t\ :sub:`s`, the cycle with match_valid, match_ready and bit 47.
+
+======================== =====================================================================
+Cycle                    Flag and STATUS bit 6
+======================== =====================================================================
+pass cycles before       round_limit holds the value loaded at the last release or reset (0)
+t\ :sub:`e`              start_sweep, round_proposed holds the ending pass's flag
+t\ :sub:`e` + 1 on       round_limit holds it through the output pass and the trailer state
+trailer state            skid input bit 10 is round_limit; in match words it is stations bit 0
+t\ :sub:`s`              the trailer leaves the east port with bit 10 as loaded
+t\ :sub:`s` + 1          trailer_sent is high, the event is released; set of STATUS bit 6
+t\ :sub:`s` + 2 on       round_limit is 0, STATUS bit 6 is set if the flag was 1
+======================== =====================================================================
+
+While the east port stalls, the trailer waits in the output buffer and the resolver stays in
+STATE_SENDING, so the flag holds until the trailer has left. The next event leaves STATE_IDLE
+only after the release, so back-to-back events each load their own flag. An event with no
+fibre segments or a discarded event goes from STATE_IDLE to its trailer and carries 0. A core
+reset clears both registers at once, whatever the state.
+
+The flag's value for each ROUNDS setting is given in the following table, where pass p runs
+with round_number p - 1. With every pass proposing, the flag is 1 when the rounds end on their
+number, and an empty pass before that ends them with 0.
+
+======= ===================================== ===================================================
+ROUNDS  Rounds end after                      ROUND_LIMIT
+======= ===================================== ===================================================
+0       pass 1                                1 if pass 1 proposed (any event with a candidate)
+1       pass 2, or pass 1 if it is empty      1 if passes 1 and 2 proposed
+2       pass 3, or the first empty pass       1 if passes 1 to 3 proposed
+3       pass 4, or the first empty pass       1 if passes 1 to 4 proposed
+======= ===================================== ===================================================
+
+A ROUNDS write during an event is read at the end of each pass that follows it. Raised from 0
+to 3 during pass 1, before pass 1 drains, it lets the rounds run on, and if pass 2 has no
+proposal they end there with 0, where the old setting gave 1. Lowered from 3 to 1 during pass 3,
+it ends the rounds after pass 3 with pass 3's flag. The outcomes for each pass at which the
+write can take effect are those that the model lists for the event.
+
+STATUS bit 6 is set at the edge that ends t\ :sub:`s` + 1, the edge at which bits 2 to 5 are set
+from the same trailer and EVENTS counts it. A STATUS read whose register cycle is t\ :sub:`s` + 1
+returns the value from before that edge, with the bit clear. A STATUS write with data bit 6 in
+cycle t\ :sub:`s` + 1 leaves the bit set.
+
+23.4 Trailer select
+-------------------
+
+Trailer bit 10 is stations bit 0 in a match word. The resolver forms the skid buffer's input as
+one select on the trailer state, whose trailer side was 0 in bit 10, and synthesis built the
+bit as one NOR2 with an inverted input (NOR2B) of the trailer state and stations bit 0, whose
+output feeds both registers of the skid buffer. Rev B adds a MUX2 behind it that gives the flag
+in the trailer state and the gate's output otherwise.
+
+23.5 ECO plan
+-------------
+
+The change is mapped by hand onto spare cells. The script finds every term by its function over
+the registers that it comes from, evaluated through the cells of its cone, and stops if a term
+is not found exactly once. The taps in the derivative's closure netlist are given in the
+following table.
+
+==================== =================================================================================
+Tap                  Found as
+==================== =================================================================================
+start_sweep          the D input of u_resolver.table_sweep (an A21O), whose cone holds round_proposed
+                     and the state
+round_proposed       the register's output
+release_event        the net common to the D cones of bank_release[0] and [1] whose function over
+                     state[2:0] and trailer_sent is STATE_SENDING and trailer_sent (an inverter's
+                     output, net4639)
+trailer state        nets whose function over state[2:0] is state 3 or its complement
+trailer select       in the D cones of out_data[10] and skid_data[10], the one two-input gate nearest
+                     to each that takes the trailer state and gives 0 in it (a NOR2B, one gate for
+                     both registers)
+write_status         the net in LIST_OVERFLOW's D cone whose function over the register unit's state,
+                     access_address and access_write is a STATUS write in STATE_REGISTER (an AND2)
+STATUS select        the net in core_read_data[5]'s D cone whose function is STATE_REGISTER with
+                     address 0, the select of LIST_OVERFLOW's read term (an AND3)
+access_data[6]       the register's output
+trailer_sent         the copy nearest to the sticky flop, through buffers and inverters
+==================== =================================================================================
+
+The cells are given in the following table, with the distance of each flop from the registers
+that it serves (run R23).
+
+==================== ================== ============================================== ===================================
+Cell                 Spare              Inputs                                         Function
+==================== ================== ============================================== ===================================
+load                 spare_245 MUX2     S start_sweep, A0 round_limit, A1 round_proposed load at the end of the rounds
+load_n               spare_245 INV      load                                           inverted
+next                 spare_245 NOR2     release_event, load_n                          D of round_limit
+round_limit          spare_245 flop     next                                           the flag, 25.7 um from the event control
+trailer10            spare_251 MUX2     S trailer state, A0 the select, A1 round_limit trailer bit 10 at both skid registers
+flag_1 to flag_5     5 buffers          round_limit, then each other                   the crossing, 1,258 um of wire
+clear_n              spare_159 NAND2    write_status, access_data[6]                   not a clear of bit 6
+hold_n               spare_160 NAND2    round_limit_sticky, clear_n                    not held
+set_n                spare_145 NAND2    trailer_sent, flag_5                           not set
+sticky_next          spare_174 NAND2    hold_n, set_n                                  D of round_limit_sticky
+round_limit_sticky   spare_159 flop     sticky_next                                    STATUS bit 6, 17.4 um from LIST_OVERFLOW
+read6_n              spare_160 AOI21    STATUS select, round_limit_sticky, old D       not the read bit
+read6                spare_160 INV      read6_n                                        D of core_read_data[6]
+==================== ================== ============================================== ===================================
+
+In all, 17 spares are used: 2 flops, 5 buffers, 4 NAND2, 1 NOR2, 2 inverters, 2 MUX2 and one
+AOI21. Both flops are on ungated clk leaves: the script takes only flops whose clock traces to
+the clk port through buffers and inverters alone, and the nearest such flops lay 25.7 um and
+17.4 um from the registers that they serve. A spare flop copies the clock and reset of the
+nearest register, so beside the ring interface it can be on ring_clk with the ring reset. The
+script moves a used flop's RESET_B onto the core reset tree where it is not there already. Both
+flops chosen were on the core reset tree already, so no reset moved, and the script reports it.
+Scan inputs and outputs are not touched, so the chains keep their order and length.
+
+23.6 Crossing
+-------------
+
+The resolver's event control lies in B3, and the register unit with the ring interface at the
+height of B1, where the landed floorplan put them (section 22.3), with the candidate banks' band
+between them. The memories C0 to C3 block Metal1 to Metal4, so the one net that crosses climbs
+the corridor beside them. It carries the flag, a register's output, and trailer_sent, which
+already reaches the register unit, meets it there. Five spare buffers stand at most 250 um
+apart: one in B3, three in the corridor and one in B1. The chain crosses the band where U0 and
+C0 share a height (550.12 to 604.41 um), where the derivative's global route overflowed, in the
+corridor on Metal2 to Metal5, beside 98 other nets that cross the band there against 79 tracks
+of a vertical layer (run R23, ``make l1b-crossing-route``). The path from the flag to the
+sticky flop has a setup slack of 2.890 ns at the slow corner and a hold slack of 0.954 ns at the
+fast corner, on sign-off's parasitics.
+
+23.7 Resolver loop
+------------------
+
+The change stays outside the one-cycle loop: it loads the flag from registers and start_sweep,
+taps the output select behind the loop, and adds loads to none of the loop's nets. The loop
+check gives 1.989 ns before and after the change on sign-off's slow-corner parasitics, against
+the reserve of 1.15 ns, so the derivative's reserve is kept.
+
+23.8 Spares left
+----------------
+
+The spares that remain free after the change are given in the following table by type and
+region (run R23). Of the 166 free flops, 165 are on clk leaves and one on ring_clk, and 93 of the
+261 groups carry no flop (section 22). No reach is claimed for the free spares, and a later
+change must measure the distance from its taps to the nearest free spare of each type.
+
+======== ==== ==== ==== ======== ==== ==== ==== ==== ==== =====
+Type     A1   A2   A3   corridor B1   BK0  BK1  B3   foot total
+======== ==== ==== ==== ======== ==== ==== ==== ==== ==== =====
+flop     1    44   0    30       42   11   10   27   1    166
+NAND2    10   55   22   43       66   14   14   28   5    257
+NOR2     10   55   22   43       70   14   14   27   5    260
+AOI21    10   55   22   43       69   14   14   28   5    260
+MUX2     10   55   22   43       70   14   14   26   5    259
+XOR2     10   55   22   43       70   14   14   28   5    261
+inverter 10   55   22   43       69   14   14   27   5    259
+buffer   10   55   22   40       69   14   14   27   5    256
+======== ==== ==== ==== ======== ==== ==== ==== ==== ==== =====
+
+23.9 Equivalence and test
+-------------------------
+
+Rev B's routed netlist is compared with its patched RTL in the three steps of section 18, all at
+LANES = 1. The change's two flops keep their spare names (spare_245_flop, spare_159_flop) in the
+netlist. Sign-off's netlist proof pairs them with the synthesized netlist's round_limit and
+round_limit_sticky and proves all 3,630 registers and 60 of 60 outputs. Its RTL step is not a
+full proof, as in the derivative: 66 of 3,630 registers' next states, the lane's extrapolation,
+rest on random runs. The project's proof of the routed netlist against the patched RTL leaves
+registers free, so it needs no pairing by name, and it is complete. The floorplan check finds
+ten memories and no second lane in rev B's layout.
+
+The capture check loads the two flops and the state around them by shift, pulses one capture
+edge and compares them with the routed netlist's logic in 11 cases: the flag loaded with 1 and
+with 0 as the rounds end (STATE_ROUND, pass drained, round_number 3), held at 1 and at 0, and
+cleared at release; the sticky bit set, not set without the flag, kept, cleared by a STATUS
+write with data bit 6, kept by a STATUS write without it, and set over a clear in one cycle.
+The core reset's clear is not captured, because the capture bench holds rst_n released, and is
+covered by the core_reset run.
+
+Rev B's cases add the phases given in the following table to the derivative's runs, whose
+trailers now carry the flag. The model writes them, and its generator checks that each broken
+copy of the following table gives other words or reads in at least one of them.
+
+============ ================================= =====================================================
+Run          Phase                             Case
+============ ================================= =====================================================
+resolver     limit_rounds0 to 3                for each ROUNDS value, a long chain (1), a chain that
+                                               proposes in its last pass (1), events that end on an
+                                               empty pass (0), an empty and a discarded event (0)
+resolver     limit_exit, limit_release         one segment of one candidate with ROUNDS 0 (1), a
+                                               flagged event followed by empty, discarded and
+                                               no-candidate events (0)
+resolver     limit_back_to_back, _slow         flags 1 and 0 alternating, east port at 100% and 35%
+resolver     limit_stall                       a flagged trailer held 400 cycles at the east port,
+                                               with a flag-0 and a discarded event behind it
+races        limit_clear_race, _companion      a STATUS write of bit 6 in the cycle of its set, and
+                                               one edge after it (race 7)
+races        limit_status_race                 a STATUS read at the edge where bit 6 sets, and an
+                                               EVENTS read one edge earlier (race 8)
+races        limit_raise                       four events of 128 segments whose passes propose
+                                               128, 1 and 0, with ROUNDS raised from 0 to 3 during
+                                               pass 1 of the first
+races        limit_lower                       16 short events with ROUNDS lowered from 3 to 1
+core_reset   limit_reset_set, _cut, _after     bit 6 set, a core reset while a flagged trailer
+                                               stalls, then STATUS and further events
+============ ================================= =====================================================
+
+The broken copies, each made from rev B's sources by one edit and run by ``make
+l1b-bench-broken``, are given in the following table with the run that fails and its first
+error. Rev B's own copy passes the resolver, races and core_reset runs.
+
+============ ======================================================== ================================================
+Copy         Edit                                                     First error
+============ ======================================================== ================================================
+late         the flag loaded where table_sweep is high, one cycle     resolver, chain_rounds0: a trailer that differs
+             after the rounds end                                     in bit 10 alone
+midpass      the flag set by a proposal while round_number is at or   races, limit_raise: the event's words match
+             over ROUNDS, in the middle of a pass                     none of its outcomes
+noselect     the flag ORed into bit 10 of every word offered          resolver, chain_rounds0: a match word with
+                                                                      bit 10 set
+clearfirst   a STATUS clear that wins over a set in the same cycle    races: race 7 finds the access an edge early
+ringclk      the sticky flop clocked by ring_clk                      resolver, counters: STATUS reads 03 for 43
+ringreset    the sticky flop reset by the ring reset                  core_reset, limit_reset_after: STATUS reads 41
+                                                                      for 01
+============ ======================================================== ================================================
+
+The midpass copy differs from rev B only when a ROUNDS write lands in a pass after its
+proposals, which the ring's timing decides. In limit_raise the write reaches the resolver about
+62 cycles after the first proposal of a 130-cycle pass, so ring gaps of 213 to 230 ring cycles
+catch the copy and 212 or 231 do not. The catch rests on the bench's timing as it stands, and a
+change of the port timing can move it out of the window.
+
+23.10 Results
+-------------
+
+Rev B's layout (run R23) is given in the following table against the derivative's targets, with
+the derivative's figures on the same sign-off beside it.
+
+=============================================== ===================== ========================= =========================
+Figure                                          Target                sma_1lane                 sma_1lane_revb
+=============================================== ===================== ========================= =========================
+setup slack at the slow corner                  at least 0            +0.443 ns                 +0.443 ns
+hold slack at the fast and slow corners         at least 0            +0.093, +0.304            +0.093, +0.304
+shift mode, worst check (recovery at rst_n)     at least 0            +1.353 ns                 +1.345 ns
+resolver loop slack                             at least 1.15 ns      1.989 ns                  1.989 ns
+clock gate enables timed, worst setup slack     every one             53, +1.728 ns             53, +1.728 ns
+crossing of the flag, setup slow, hold fast     at least 0            --                        +2.890, +0.954 ns
+setup through the trailer select, slow corner   at least 0            --                        +1.603 ns
+setup through the read select, slow corner      at least 0            --                        +3.806 ns
+hold through the spare cells, fast corner       at least 0            --                        +0.166 ns
+cells added, removed, moved, resized            0                     --                        0, 0, 0, 0
+layers below Metal1 against the closure layout  identical             --                        identical (87 layers)
+power on the workload run, typical corner       at most 32.6 mW       23.352 mW                 23.351 mW
+event interval, worst-case events               at most 2,800         2,078 cycles              2,078 cycles
+static drop                                     at most 3%            0.115%                    0.115%
+coverage of lines and branches                  at least 90%          99.5%, 98.5%              99.5%, 98.5%
+mutants caught                                  85% and 70%           30 of 30, 20 of 20        30 of 30, 20 of 20
+spare cells in use                              --                    0                         17
+=============================================== ===================== ========================= =========================
+
+The worst setup endpoint stays u_resolver.g_candidate[2].captured_word[38], a read of
+u_cand_ram2, and the worst hold endpoint u_resolver.u_fibres.held[27] from
+u_resolver.u_fibres.snapshot[90] at the fast corner. The worst shift check is the recovery of
+u_resolver.trailer_flags[2] from rst_n, 8 ps lower than the derivative's, since 38 nets were
+routed again beside the reset tree and no reset net gained a load. The slack through the spare
+cells comes from the project's report on sign-off's parasitics (``make l1b-slack``). The ECO
+stage routed 38 nets again with 0 violations and 0 antenna violations. Sign-off's crossing check
+passes with the flag's flop on clk and the core reset, and the core_reset run shows that a core
+reset alone clears STATUS bit 6.

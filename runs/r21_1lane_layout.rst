@@ -31,6 +31,11 @@ l1-congestion-picture``). The ECO stage's log is given below.
     timing after closure, slow: setup WNS 0.383 TNS 0.000, hold WNS 0.262 TNS 0.000 ns
     timing after closure, fast: setup WNS 2.032 TNS 0.000, hold WNS 0.076 TNS 0.000 ns
 
+The excerpt above is the log of an earlier trial of the closure stage. The closure stage of the
+layout signed off here added 57 cells (56 hold buffers and one capacitance buffer), resized none
+and routed 109 nets again, with the same slacks at the slow corner and 2.065 ns setup and 0.068
+ns hold at the fast corner (its log, read again for run R23).
+
 The placed layout's cross-sections (``onelane/cross_sections.py placed``) are given below. A
 net counts for a memory if it has a pin above it and a pin below it and one in its column or
 the corridor, and the tracks are those of Metal2 and Metal4 beside its narrowest height, before
