@@ -68,23 +68,29 @@ HANDOFF_REVD_DB := $(HANDOFF_REVC_FLOW)/sma_revd.odb
 HANDOFF_L1_FLOW     ?= build/sma_1lane/flow
 HANDOFF_L1_SETTINGS := flow/sma_1lane.tcl
 
+# The derivative's rev B, written by the ECO stage beside the
+# derivative's closure layout. Its pins are the derivative's.
+HANDOFF_L1B_DB := $(HANDOFF_L1_FLOW)/sma_1lane_revb.odb
+
 # Layouts as HANDOFF_REV names them, views folder and sign-off name
 HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb sma_160:sma_160:sma_160 sma_revc:sma_revc:sma_revc \
-                     sma_revd:sma_revd:sma_revd sma_1lane:sma_1lane:sma_1lane
+                     sma_revd:sma_revd:sma_revd sma_1lane:sma_1lane:sma_1lane \
+                     sma_1lane_revb:sma_1lane_revb:sma_1lane_revb
 
 # Rev B and rev D are handed off once the ECO stage has written their
 # layouts, and the grade, rev C and the derivative once their flows have.
-# HANDOFF_REV=final, revb, sma_160, sma_revc, sma_revd or sma_1lane asks
-# for one layout alone.
+# HANDOFF_REV=final, revb, sma_160, sma_revc, sma_revd, sma_1lane or
+# sma_1lane_revb asks for one layout alone.
 HANDOFF_REV ?= final $(if $(wildcard $(FLOW_DIR)/sma_revb.odb),revb) \
                $(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),sma_160) \
                $(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),sma_revc) \
                $(if $(wildcard $(HANDOFF_REVD_DB)),sma_revd) \
-               $(if $(wildcard $(HANDOFF_L1_FLOW)/sma_closure.odb),sma_1lane)
+               $(if $(wildcard $(HANDOFF_L1_FLOW)/sma_closure.odb),sma_1lane) \
+               $(if $(wildcard $(HANDOFF_L1B_DB)),sma_1lane_revb)
 HANDOFF_FOLDERS := $(foreach rev,$(HANDOFF_REV),$(word 2,$(subst :, ,$(filter $(rev):%,$(HANDOFF_REVISIONS)))))
 
 # Only rev A and rev B have an extraction per corner.
-ifneq ($(HANDOFF_PARASITICS)$(filter sma_160 sma_revc sma_revd sma_1lane,$(HANDOFF_FOLDERS)),$(HANDOFF_PARASITICS))
+ifneq ($(HANDOFF_PARASITICS)$(filter sma_160 sma_revc sma_revd sma_1lane sma_1lane_revb,$(HANDOFF_FOLDERS)),$(HANDOFF_PARASITICS))
 ifeq ($(HANDOFF_PARASITICS),extracted)
 $(error HANDOFF_PARASITICS=extracted: the 160 MHz grade, rev C, rev D and the derivative have no extraction per corner, leave them out of HANDOFF_REV)
 endif
@@ -295,7 +301,11 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,revd,sma_r
 $(eval $(call handoff_revision,closure,sma_1lane,sma_1lane,,$(HANDOFF_L1_FLOW),constraints, \
     $(HANDOFF_SDCS),$(HANDOFF_L1_SETTINGS)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,closure,sma_1lane,$(corner))))
-$(foreach rev,final:reva revb:revb final:sma_160 final:sma_revc revd:sma_revd closure:sma_1lane,$(foreach view,$(HANDOFF_VIEWS), \
+$(eval $(call handoff_revision,1lane_revb,sma_1lane_revb,sma_1lane_revb,sma_1lane,$(HANDOFF_L1_FLOW),constraints, \
+    $(HANDOFF_SDCS),$(HANDOFF_L1_SETTINGS)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,1lane_revb,sma_1lane_revb,$(corner))))
+$(foreach rev,final:reva revb:revb final:sma_160 final:sma_revc revd:sma_revd closure:sma_1lane 1lane_revb:sma_1lane_revb, \
+    $(foreach view,$(HANDOFF_VIEWS), \
     $(eval $(call handoff_view_rules,$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(call handoff_word,1,$(view)),$(call handoff_word,2,$(view))))))
 
 # The scripts take the mode from a file named sma_MODE.sdc and read
@@ -334,6 +344,7 @@ HANDOFF_GRADE_TEXT := sma_160/            views of the 160 MHz grade, the same f
 HANDOFF_REVC_TEXT  := sma_revc/           views of rev C, the same files
 HANDOFF_REVD_TEXT  := sma_revd/           views of rev D, the same files
 HANDOFF_L1_TEXT    := sma_1lane/          views of the one-lane derivative, the same files, on its own outline
+HANDOFF_L1B_TEXT   := sma_1lane_revb/     views of the derivative's rev B, the same files, on the derivative's outline
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_FOLDERS:%=handoff-%)
@@ -359,12 +370,14 @@ handoff: $(HANDOFF_FOLDERS:%=handoff-%)
 	    $(if $(filter sma_revc,$(HANDOFF_FOLDERS)),"$(HANDOFF_REVC_TEXT)") \
 	    $(if $(filter sma_revd,$(HANDOFF_FOLDERS)),"$(HANDOFF_REVD_TEXT)") \
 	    $(if $(filter sma_1lane,$(HANDOFF_FOLDERS)),"$(HANDOFF_L1_TEXT)") \
+	    $(if $(filter sma_1lane_revb,$(HANDOFF_FOLDERS)),"$(HANDOFF_L1B_TEXT)") \
 	    > $(HANDOFF_DIR)/views.txt
 	$(if $(filter revb,$(HANDOFF_FOLDERS)),,@echo "handoff: no rev B layout ($(FLOW_DIR)/sma_revb.odb) yet, so rev B has no views and its pins were not compared")
 	$(if $(filter sma_160,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),,@echo "handoff: no layout of the 160 MHz grade ($(HANDOFF_GRADE_FLOW)/sma_final.odb) yet, so it has no views"))
 	$(if $(filter sma_revc,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),,@echo "handoff: no layout of rev C ($(HANDOFF_REVC_FLOW)/sma_final.odb) yet, so it has no views"))
 	$(if $(filter sma_revd,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVD_DB)),,@echo "handoff: no layout of rev D ($(HANDOFF_REVD_DB)) yet, so it has no views"))
 	$(if $(filter sma_1lane,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_L1_FLOW)/sma_closure.odb),,@echo "handoff: no layout of the derivative ($(HANDOFF_L1_FLOW)/sma_closure.odb) yet, so it has no views"))
+	$(if $(filter sma_1lane_revb,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_L1B_DB)),,@echo "handoff: no layout of the derivative's rev B ($(HANDOFF_L1B_DB)) yet, so it has no views"))
 
 handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
 

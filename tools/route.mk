@@ -74,19 +74,21 @@ $(eval $(call gds_stream,final))
 # ECO
 # ----------------------------------------------------------------
 
-# make eco ECO_NAME=NAME ECO_SCRIPT=eco/FILE.tcl edits the final
-# database and writes sma_NAME.odb, .def, .v and .gds beside it. Without
-# ECO_SCRIPT the stage repairs timing on the extracted routes.
+# make eco ECO_NAME=NAME ECO_SCRIPT=eco/FILE.tcl edits the database of
+# the stage ECO_INPUT (the final one unless set) and writes sma_NAME.odb,
+# .def, .v and .gds beside it. Without ECO_SCRIPT the stage repairs
+# timing on the extracted routes.
 ECO_NAME   ?= eco
 ECO_SCRIPT ?=
+ECO_INPUT  ?= final
 ifneq ($(filter place cts route final,$(ECO_NAME)),)
 $(error ECO_NAME=$(ECO_NAME) would overwrite a stage of the flow)
 endif
 
-$(FLOW_DIR)/$(ECO_NAME).sha256: $(FLOW_DIR)/sma_final.odb $(ECO_SCRIPT) $(FLOW_CORNER_RC) FORCE
-	@{ sha256sum $(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/sma_final.odb $(ECO_SCRIPT); \
+$(FLOW_DIR)/$(ECO_NAME).sha256: $(FLOW_DIR)/sma_$(ECO_INPUT).odb $(ECO_SCRIPT) $(FLOW_CORNER_RC) FORCE
+	@{ sha256sum $(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/sma_$(ECO_INPUT).odb $(ECO_SCRIPT); \
 	   echo "sdc $(FLOW_SDC)"; \
-	   echo "eco $(ECO_NAME) $(ECO_SCRIPT)"; \
+	   echo "eco $(ECO_NAME) $(ECO_SCRIPT)$(if $(filter-out final,$(ECO_INPUT)), from $(ECO_INPUT))"; \
 	   $(PNR) -version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -95,7 +97,7 @@ ECO_OUTPUTS := $(addprefix $(FLOW_DIR)/sma_$(ECO_NAME),.odb .def .v)
 $(ECO_OUTPUTS) &: $(FLOW_DIR)/$(ECO_NAME).sha256
 	@echo "layout eco $(ECO_NAME)"
 	@rm -f $(ECO_OUTPUTS)
-	@$(ROUTE_ENV) ECO_NAME=$(ECO_NAME) ECO_SCRIPT=$(ECO_SCRIPT) $(PNR_RUN) flow/eco.tcl \
+	@$(ROUTE_ENV) ECO_NAME=$(ECO_NAME) ECO_SCRIPT=$(ECO_SCRIPT) ECO_INPUT=$(ECO_INPUT) $(PNR_RUN) flow/eco.tcl \
 	    > $(FLOW_DIR)/$(ECO_NAME).log 2>&1 || \
 	    { tail -30 $(FLOW_DIR)/$(ECO_NAME).log; rm -f $(ECO_OUTPUTS); exit 1; }
 	@$(call NET_NAMES_CHECK,$(FLOW_DIR)/sma_$(ECO_NAME).odb,$(FLOW_DIR)/$(ECO_NAME)_names.log,$(ECO_OUTPUTS))
