@@ -32,10 +32,12 @@ include grade/sma_160.mk
 include revc/sma_revc.mk
 include revd/sma_revd.mk
 include onelane/sma_1lane.mk
+include eco/sma_1lane_revb.mk
 -include onelane/checks.mk
 -include tools/revc_sim.mk
 -include tools/revc_bench.mk
 -include tools/revd_bench.mk
+-include tools/l1b_bench.mk
 -include tools/power_sim.mk
 -include revc/power.mk
 -include tools/grade_sim.mk
@@ -215,8 +217,9 @@ checks-revb: revb-synth
 SIGNOFF_FLAGS ?=
 
 # make signoff builds and signs off every design: rev A and rev B at
-# 140 MHz, the 160 MHz grade, rev C, rev D on rev C's database, and the
-# one-lane derivative. Each part can run alone.
+# 140 MHz, the 160 MHz grade, rev C, rev D on rev C's database, the
+# one-lane derivative and its rev B on the derivative's database. Each
+# part can run alone.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-140 || failed="$$failed signoff-140"; \
@@ -224,6 +227,7 @@ signoff:
 	$(MAKE) --no-print-directory revc-signoff || failed="$$failed revc-signoff"; \
 	$(MAKE) --no-print-directory revd-signoff || failed="$$failed revd-signoff"; \
 	$(MAKE) --no-print-directory l1-signoff || failed="$$failed l1-signoff"; \
+	$(MAKE) --no-print-directory l1b-signoff || failed="$$failed l1b-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every design signed off, own checks passed"
 
@@ -243,10 +247,10 @@ signoff-140: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ----------------------------------------------------------------
 
-CI_STEPS := ci-sources ci-revb ci-g160 ci-revc ci-revd ci-l1 place-global place g160-place revc-place l1-place \
+CI_STEPS := ci-sources ci-revb ci-g160 ci-revc ci-revd ci-l1 ci-l1b place-global place g160-place revc-place l1-place \
             ci-equiv signoff-early g160-signoff-early revc-signoff-early l1-signoff-early check-floorplan \
             check-floorplan-bad g160-check-floorplan revc-check-floorplan l1-eco l1-check-floorplan l1-check-floorplan-bad \
-            place-global-bad sim-races-bad
+            l1b-layout l1b-check-xor l1b-layout-from-final l1b-check-xor-bad place-global-bad sim-races-bad
 
 .PHONY: ci ci-sources ci-equiv
 ci:

@@ -6,15 +6,18 @@ source [file join [file dirname [info script]] common.tcl]
 
 # The change is named by ECO_NAME, and its edits come from the Tcl file
 # ECO_SCRIPT. Without a script the stage repairs timing and limits on
-# the extracted routes instead. The final database is only read: the
-# result is written as sma_<name>.odb, .def and .v.
+# the extracted routes instead. The input database (ECO_INPUT, the final
+# one unless set) is only read: the result is written as
+# sma_<name>.odb, .def and .v.
 set eco_name   $::env(ECO_NAME)
 set eco_script [expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : ""}]
-if {$eco_name in {place cts route final}} {
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne "" ? $::env(ECO_INPUT) : "final"}]
+if {$eco_name in {place cts route final} || $eco_name eq $eco_input} {
     error "eco: the name $eco_name would overwrite a stage of the flow"
 }
 
-load_stage final
+puts "eco $eco_name: input sma_$eco_input.odb"
+load_stage $eco_input
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
