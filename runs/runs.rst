@@ -39,8 +39,9 @@ R17 rev D ECO                      sign-off   +0.787       0        +0.065   -- 
 R18 release 1.3                    sign-off   +0.787       0        +0.065   --        0     531,735
 R19 one lane: synthesis, outline   synthesis  -0.581 (est) n/r      n/a      n/a       n/a   295,954
 R20 one lane: floorplan trials     route      +0.236       0        +0.043   8,210     --    459,773
-R21 one lane: layout, sign-off     sign-off   +0.383       0        +0.076   1,327     0     461,545
-R22 release 1.4                    sign-off   +0.383       0        +0.076   1,327     0     461,545
+R21 one lane: layout, sign-off     sign-off   +0.383       0        +0.068   1,327     0     461,545
+R22 release 1.4                    sign-off   +0.383       0        +0.068   1,327     0     461,545
+R23 one lane rev B: ECO            sign-off   +0.383       0        +0.068   --        0     461,545
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
@@ -58,7 +59,9 @@ whose incremental route has no overflow figure of its own, and R18's row is rev 
 the release run rebuilt it. R19 to R22 are the one-lane derivative: R19's setup figure is the
 synthesis estimate, R20's row is the trial of the plan's first floorplan, timed after the clock
 tree, R21's is the layout after its ECO stage, and R22's is that layout as the release run
-rebuilt it.
+rebuilt it. The hold figure of R21 and R22 is the closure stage's of the layout signed off
+(+0.068 ns); it read +0.076 ns before, from an earlier trial's log. R23's row is rev B of the
+derivative, cut into the derivative's closure layout by the ECO stage.
 
 2 Records
 =========
@@ -70,7 +73,8 @@ release 1.0, R09 Release 1.0.1, R10 Planning of the 160 MHz grade, R11 Layout ta
 MHz grade, R12 Release 1.1 and the 160 MHz grade, R13 Where rev B's power goes, R14 Rev C: RTL and
 first layout, R15 Rev C: layout targets and sign-off, R16 Release 1.2, R17 Rev D: ECO and
 sign-off, R18 Release 1.3, R19 One-lane derivative: synthesis and outline, R20 One-lane
-derivative: floorplan trials, R21 One-lane derivative: layout and sign-off, and R22 Release 1.4.
+derivative: floorplan trials, R21 One-lane derivative: layout and sign-off, R22 Release 1.4, and
+R23 Rev B of the one-lane derivative: ECO and sign-off.
 The picture of the routed layout of R07 and
 R08 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map
 (``sma_congestion.png``) by ``make congestion-picture``, and the sign-off command's recorded
@@ -81,4 +85,6 @@ layouts (``sma_160_layout.png``, ``sma_revc_layout.png``) are drawn by ``make g1
 routed layout (``sma_revd_layout.png``), by ``make revd-picture``. The derivative's routed layout
 (``sma_1lane_layout.png``) and its congestion map (``sma_1lane_congestion.png``) are drawn by
 ``make l1-picture`` and ``make l1-congestion-picture``, and its recorded figures were written in
-run R21.
+run R21. The picture of the change of rev B of the derivative, its spare cells and their wires
+(``sma_1lane_revb_layout.png``), is drawn by ``make l1b-picture``, and its recorded figures were
+written in run R23.

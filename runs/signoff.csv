@@ -47,6 +47,22 @@ sma_1lane,setup_slack_ns,0.442779
 sma_1lane,synth_cells,16296
 sma_1lane,timed_endpoints,18836
 sma_1lane,wire_length_um,1.52534e+06
+sma_1lane_revb,bench_event_cycles,2078
+sma_1lane_revb,bench_steady_from_ns,130724
+sma_1lane_revb,bench_steady_to_ns,234590
+sma_1lane_revb,cell_area_um2,461545
+sma_1lane_revb,core_area_um2,1.41802e+06
+sma_1lane_revb,die_area_um2,1.48003e+06
+sma_1lane_revb,excepted_endpoints,2918
+sma_1lane_revb,exceptions,7
+sma_1lane_revb,hold_slack_ns,0.092664
+sma_1lane_revb,max_delays_ns,7
+sma_1lane_revb,period_ns,7.142
+sma_1lane_revb,power_mw,23.3512
+sma_1lane_revb,setup_slack_ns,0.44288
+sma_1lane_revb,synth_cells,16308
+sma_1lane_revb,timed_endpoints,18840
+sma_1lane_revb,wire_length_um,1.52784e+06
 sma_revb,bench_event_cycles,1084
 sma_revb,bench_steady_from_ns,109326
 sma_revb,bench_steady_to_ns,163491
