@@ -790,3 +790,108 @@ case, the fix and the test or run that covers it. The status is that of run R21.
        has only 35 to 45 um of rows between F0 and F1. A2 ended at 70.8%, above the aim of about
        65% (run R21).
      - open (A2's density)
+
+9 Review of rev B of the one-lane derivative
+============================================
+
+Rev B of the derivative was planned for release 1.5, and its plan was worked through on
+concrete cases by one reviewer. The findings (E1 to E6) cover the layout that the ECO stage
+starts from, the cycle in which the flag is loaded, the place of the register unit, the clock and
+reset of the spare flops, the flag's definition and the lane count. They are given in the
+following table, each with its failing case, the fix and the test or run that covers it. The
+status is that of run R23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none, and the test or run that covers it
+     - Status
+   * - E1
+     - The plan's ECO stage loaded the derivative's final layout, the route stage's output. The
+       signed-off layout is the one that the closure stage writes, with 57 cells more (56 hold
+       buffers and one capacitance buffer, run R23), so rev B built on the final layout lacks
+       them, and a frozen table and an XOR started from that same layout do not show it.
+     - high
+     - The script, the frozen table's start and the XOR take the closure layout, and the flow's
+       ECO stage takes its input layout as a setting (ECO_INPUT, section 23.1). Sign-off's frozen
+       check passes 9 of 9 with 0 cells added, removed, moved or resized against the closure
+       DEF, and the XOR against the closure GDS is empty below Metal1 (``make l1b-check-xor``).
+       On a copy started from the final layout the XOR fails on Activ, GatPoly, Cont and further
+       layers, the closure stage's 57 cells (``make l1b-check-xor-bad``), and sign-off's frozen
+       check of the configuration fails too (``make l1b-frozen-from-final``, run R23).
+     - passed
+   * - E2
+     - A flag formed from round_number, round_proposed and ROUNDS is wrong. Loaded one cycle
+       after the rounds end, where table_sweep is high, it finds round_proposed cleared, so an
+       event whose last pass proposed carries 0. Set by a proposal while round_number is at or
+       over ROUNDS, it sets in the middle of a pass, so an event whose ROUNDS is raised during
+       pass 1 and whose rounds then end on an empty pass carries 1 where the definition gives 0.
+     - high
+     - The flag is loaded from round_proposed in the cycle of start_sweep, the exit from the
+       rounds, and from nothing later, and neither round_number nor ROUNDS enters it (section
+       23.3). The resolver run's phases limit_rounds0 to limit_rounds3 and limit_exit and the
+       races run's limit_raise and limit_lower pass. The copy loaded one cycle late fails the
+       resolver run with a trailer of chain_rounds0 that differs in bit 10 alone, and the copy set
+       in the middle of a pass fails the races run in limit_raise with words that match none of
+       the event's outcomes (``make l1b-bench-broken``, copies late and midpass, run R23).
+     - passed
+   * - E3
+     - The plan put the register unit in A1. The landed floorplan puts it with the ring
+       interface at the height of B1 (section 22.3), with the candidate banks' band between it
+       and the event control in B3, so the flag must cross about 1,300 um to the sticky flop.
+     - low
+     - The spares are chosen from the landed layout, and the one net that crosses is reported
+       (section 23.6). The sticky flop lies 17.4 um from LIST_OVERFLOW, the crossing route report
+       gives the chain in the corridor on Metal2 to Metal5 (``make l1b-crossing-route``), and
+       the crossing has a setup slack of +2.890 ns at the slow corner and a hold slack of +0.954
+       ns at the fast corner (run R23).
+     - passed
+   * - E4
+     - A spare flop copies the clock and reset of the nearest register, so a spare beside the
+       ring interface can be on ring_clk with the ring reset. A sticky flop there would take
+       the set from the clk domain unsynchronized and keep its value over a core reset.
+     - low
+     - The script takes only flops whose clock traces to the clk port, and moves a used flop's
+       reset onto the core reset tree where it is not there already (no reset moved). Sign-off's
+       crossing check passes, the capture check of the two flops passes in 11 cases, and the
+       core_reset run reads STATUS 01 after a core reset (limit_reset_after). The copy with the
+       sticky flop on ring_clk fails the resolver run's counters phase with STATUS 03 for 43, and
+       the copy on the ring reset fails limit_reset_after with STATUS 41 for 01 (copies ringclk
+       and ringreset, run R23).
+     - passed
+   * - E5
+     - Two sentences of the plan defined the flag differently, so the value for an event whose
+       rounds end on a pass without a proposal after ROUNDS was lowered was left open.
+     - low
+     - One definition, the proposal flag of the pass that ends the rounds (section 23.2). The
+       races run's limit_lower phase lowers ROUNDS from 3 to 1 during events, where a last pass
+       without a proposal gives 0 (run R23), and the model's unit tests cover the definition.
+     - passed
+   * - E6
+     - The plan did not restate that rev B's synthesis, sign-off's netlist and the project's
+       proof are built with LANES = 1, as finding L2 requires for the derivative.
+     - low
+     - Section 23.1 states LANES = 1 for all three. The floorplan check finds ten memories and
+       no second lane in rev B's layout, the proof's stamp records one lane, and the bench gives
+       2,078 cycles a worst-case event (run R23).
+     - passed
+
+The reviewer worked the following cases without finding a fault. An empty or a discarded event
+never enters the rounds, so its flag is 0. Back-to-back events and a trailer stalled at the east
+port keep the flag until the event is released. STATUS bit 6, set from the trailer as it leaves
+and from the held flag, agrees with the trailer's bit 10. A set wins over a clear in the same
+cycle, and a read at the setting edge returns the bit clear. The derivative has spare gates and
+flops of every type that the change needs. A crossing of about 1,300 um fits one cycle of 7.142
+ns with spare buffers, and the chain built measures 1,258 um with a setup slack of +2.890 ns
+(run R23). The change stays outside the one-cycle loop, whose check gives 1.989 ns before and
+after it (run R23).
+
+One weakness of the tests remains. The midpass copy differs from rev B only when a ROUNDS write
+lands in a pass after its proposals, and limit_raise catches it only because its ROUNDS write
+lands inside pass 1 after the proposals. Ring gaps of 213 to 230 ring cycles catch the copy and
+gaps of 212 or 231 do not (run R23), so a change of the port timing can move the write out of
+that window and leave the fault unseen.

@@ -786,3 +786,109 @@ The derivative's views are built and checked as in section 8 from its own layout
 files as the other revisions: GDS, LEF, Liberty of func and shift at the slow, typical and fast
 corners, netlist, scaled SPEF of the three corners and SDC. Every view was checked against the
 block in both modes at every corner and passed (run R21).
+
+15 Rev B of the one-lane derivative
+===================================
+
+15.1 Differences
+----------------
+
+Rev B of the derivative (sma_1lane_revb) is a metal-only change of the derivative: spare cells
+of the derivative's signed-off routed layout, the one that its closure stage writes, are
+rewired, and no cell is added, removed, moved or resized. Its top module ``sma``, ports, clocks,
+modes, port budgets, outline, pins, pin order and every layer below Metal1 are the derivative's,
+so the chip top takes it in place of the derivative with no change but its views, which are
+handed off in ``sma_1lane_revb/``. The changes that the chip top and data acquisition can see
+are given in the following table.
+
+======================== ============================================ ===============================================
+Item                     sma_1lane                                    sma_1lane_revb
+======================== ============================================ ===============================================
+trailer bit 10           0                                            ROUND_LIMIT, the pass that ended the event's
+                                                                      rounds made at least one proposal
+STATUS bit 6             reads 0                                      ROUND_LIMIT, sticky, set by a trailer with the
+                                                                      flag, write 1 to clear
+match words, ring frames --                                           unchanged
+other bits and registers --                                           unchanged
+ports, pins, outline     --                                           unchanged
+clocks, supply straps    --                                           unchanged
+======================== ============================================ ===============================================
+
+Rev A to rev D and the derivative read 0 in trailer bit 10 and STATUS bit 6 (the interface
+specification, section 6), so a receiver that decodes ROUND_LIMIT can take every revision and
+sees the flag set from rev B of the derivative alone. The hand-off checks that rev B's abstract
+has the derivative's pins and outline (section 15.4), and the power and timing figures are given
+in section 15.3.
+
+15.2 Data acquisition
+---------------------
+
+Trailer bit 10 is ROUND_LIMIT only in a trailer, the word with bit 47 high. In a match word bit
+10 is stations bit 0, as in every revision, so a receiver must read the flag only from words
+with bit 47 set. The flag is 1 when the pass that ended the event's rounds still made a
+proposal, so that the rounds ended because their number reached ROUNDS + 1 and not on a pass
+without a proposal. It is 0 for an event whose rounds ended on a pass without a proposal, and
+for a discarded event or one with no fibre segments, which never enter the rounds. With ROUNDS
+at 0 (one round), every event with a candidate carries the flag. ROUNDS is read at the end of
+each pass, so a ROUNDS write during an event acts on the flag only through the pass at which the
+rounds end (the specification, section 23.3).
+
+The block does not count flagged events. Data acquisition that needs their number counts the
+trailers with bit 10 set, against the trailers that EVENTS counts over the same interval.
+
+STATUS bit 6 is set at the clk edge after the one that transfers a flagged trailer on the east
+port, together with the sticky bits 2 to 5 and the EVENTS count of that trailer (the interface
+specification, section 5.1). The bit is therefore never set before its trailer has left the
+block, and while the east port stalls on that trailer it keeps its old value. A STATUS read whose
+access falls at the setting edge returns the bit clear. Seen from the ports, a flagged trailer
+transferred before the request edge of a read frame is seen by that read, and one transferred up
+to six clk cycles after that edge may fall on either side.
+
+The bit is cleared by a STATUS write with data bit 6 set. Bits 2 to 5 are cleared by their own
+data bits, so a write of 0x0040 clears ROUND_LIMIT alone. A set in the same cycle as the clear
+leaves the bit set, so after a clear the bit is set exactly when a flagged trailer has left
+after it. A core reset also clears it.
+
+Note that the flag is a statement about how the rounds ended. It does not show that a further
+round would have changed a match, because a last pass whose proposals all took free upstream
+segments also sets it.
+
+15.3 Power and timing
+---------------------
+
+Rev B's figures from the sign-off command on its layout (run R23) are given in the following
+table against the derivative's from the same checks (run R21). Power is that of the bench's
+workload run at the typical corner. The activity comes from a simulation of the netlist without
+cell delays, so the power figures are estimates.
+
+============================================== ================= =================
+Figure                                         sma_1lane         sma_1lane_revb
+============================================== ================= =================
+power, whole workload run                      23.352 mW         23.351 mW
+static drop                                    0.115%            0.115%
+event interval, back-to-back worst-case events 2,078 cycles      2,078 cycles
+setup slack, slow corner                       +0.443 ns         +0.443 ns
+hold slack, fast and slow corners              +0.093, +0.304 ns +0.093, +0.304 ns
+shift mode, worst check (recovery at rst_n)    +1.353 ns         +1.345 ns
+============================================== ================= =================
+
+The two spare flops that rev B uses were clocked in the derivative already. The windows of
+section 14.3 were not measured again for rev B, and the derivative's figures stand for them. The
+supply straps and pins are those of section 4. The worst setup and hold endpoints are the
+derivative's, and the shift check lies 8 ps lower because 38 nets were routed again beside the
+reset tree. The clock tree and the port budgets of section 2 are unchanged. The wires of the 38
+nets can still move the timing at the ports, so a chip top built with the derivative's views is
+timed again with rev B's.
+
+15.4 Views
+----------
+
+``make handoff`` builds rev B's views in ``sma_1lane_revb/``, a folder of its own, from the
+layout that the ECO stage writes beside the derivative's closure layout. They are the same files
+as the derivative's (section 14.4), built with its mode constraints and layout settings and
+checked as in section 8.4. The pins check compares rev B's abstract with the derivative's in
+``sma_1lane/`` by pin name, direction, layer and shape and by outline, and rev B is handed off
+only when every pin matches. The figures of the views at each corner will come from the release
+run.
+
+Figures of the views: run R24.
