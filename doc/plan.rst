@@ -2339,23 +2339,23 @@ trailer_sent         the copy nearest to the sticky flop, through buffers and in
 The cells are given in the following table, with the distance of each flop from the registers
 that it serves (run R23).
 
-==================== ================== ============================================== ===================================
-Cell                 Spare              Inputs                                         Function
-==================== ================== ============================================== ===================================
-load                 spare_245 MUX2     S start_sweep, A0 round_limit, A1 round_proposed load at the end of the rounds
-load_n               spare_245 INV      load                                           inverted
-next                 spare_245 NOR2     release_event, load_n                          D of round_limit
-round_limit          spare_245 flop     next                                           the flag, 25.7 um from the event control
-trailer10            spare_251 MUX2     S trailer state, A0 the select, A1 round_limit trailer bit 10 at both skid registers
-flag_1 to flag_5     5 buffers          round_limit, then each other                   the crossing, 1,258 um of wire
-clear_n              spare_159 NAND2    write_status, access_data[6]                   not a clear of bit 6
-hold_n               spare_160 NAND2    round_limit_sticky, clear_n                    not held
-set_n                spare_145 NAND2    trailer_sent, flag_5                           not set
-sticky_next          spare_174 NAND2    hold_n, set_n                                  D of round_limit_sticky
-round_limit_sticky   spare_159 flop     sticky_next                                    STATUS bit 6, 17.4 um from LIST_OVERFLOW
-read6_n              spare_160 AOI21    STATUS select, round_limit_sticky, old D       not the read bit
-read6                spare_160 INV      read6_n                                        D of core_read_data[6]
-==================== ================== ============================================== ===================================
+================== =============== ================================================= ========================================
+Cell               Spare           Inputs                                            Function
+================== =============== ================================================= ========================================
+load               spare_245 MUX2  S start_sweep, A0 round_limit, A1 round_proposed  load at the end of the rounds
+load_n             spare_245 INV   load                                              inverted
+next               spare_245 NOR2  release_event, load_n                             D of round_limit
+round_limit        spare_245 flop  next                                              the flag, 25.7 um from the event control
+trailer10          spare_251 MUX2  S trailer state, A0 the select, A1 round_limit    trailer bit 10 at both skid registers
+flag_1 to flag_5   5 buffers       round_limit, then each other                      the crossing, 1,258 um of wire
+clear_n            spare_159 NAND2 write_status, access_data[6]                      not a clear of bit 6
+hold_n             spare_160 NAND2 round_limit_sticky, clear_n                       not held
+set_n              spare_145 NAND2 trailer_sent, flag_5                              not set
+sticky_next        spare_174 NAND2 hold_n, set_n                                     D of round_limit_sticky
+round_limit_sticky spare_159 flop  sticky_next                                       STATUS bit 6, 17.4 um from LIST_OVERFLOW
+read6_n            spare_160 AOI21 STATUS select, round_limit_sticky, old D          not the read bit
+read6              spare_160 INV   read6_n                                           D of core_read_data[6]
+================== =============== ================================================= ========================================
 
 In all, 17 spares are used: 2 flops, 5 buffers, 4 NAND2, 1 NOR2, 2 inverters, 2 MUX2 and one
 AOI21. Both flops are on ungated clk leaves: the script takes only flops whose clock traces to

@@ -27,7 +27,7 @@ Release Added                                              Sign-off run Release 
 1.2     rev C (sma_revc)                                   R15          R16         40f5163
 1.3     rev D (sma_revd)                                   R17          R18         3e5fd3a
 1.4     one-lane derivative (sma_1lane)                    R21          R22         d3efbcf
-1.5     rev B of the one-lane derivative (sma_1lane_revb)  R23          R24         XXXXXXX
+1.5     rev B of the one-lane derivative (sma_1lane_revb)  R23          R24         b23745e
 ======= ================================================== ============ =========== =======
 
 Every figure names the run that made it. The power figures are estimates, because they come
@@ -1168,8 +1168,8 @@ sign-off's parasitics.
 =============================================== ================= =================
 Path                                            Setup, slow       Hold, fast
 =============================================== ================= =================
-into the two flops                              +2.416 ns         --
-through the trailer select                      +1.603 ns         --
+into the two flops                              +2.416 ns         +0.302 ns
+through the trailer select                      +1.603 ns         +0.454 ns
 through the read select                         +3.806 ns         +0.166 ns
 crossing of the flag                            +2.890 ns         +0.954 ns
 =============================================== ================= =================
@@ -1323,7 +1323,7 @@ construction, because it changes metal alone, the run column says so.
      - R23
    * - hand-off views against the block, both modes, every corner
      - within 20 ps
-     - Release run R24: figure to follow.
+     - within 2.9 ps, pins equal to the derivative's
      - R24
    * - bound of the resets and of the paths between clk and ring_clk
      - below the shorter period: 7.0 ns, the grade 6.0 ns
@@ -1348,15 +1348,22 @@ construction, because it changes metal alone, the run column says so.
 Run R24 builds a fresh clone with ``make signoff``, which now signs off all seven designs, and
 ``make handoff``, which builds and checks the views of all seven.
 
-Release run R24: commit to follow.
+The clone was made from commit b23745e. Sign-off took 5,733 s and the hand-off 585 s, and both
+exited 0. Every design gave SIGNOFF PASS (sma 30 checks passed, sma_revb 31, sma_160 30,
+sma_revc 30, sma_revd 31, sma_1lane 30, sma_1lane_revb 31 with its record compared), and every
+own check passed. ``signoff run signoff/sma_1lane_revb.toml --release`` on the same clone gave
+SIGNOFF PASS.
 
-Release run R24: sign-off verdicts and run time to follow.
+The DEFs of rev A (33bb60d8...), rev B (f63d3a71...), the grade (7c9d37a5...), rev C
+(f8d45d6f...), rev D (1d964018...) and the derivative (b27e150e...) are identical to release
+1.4's, and rev B of the derivative's (753beb25...) to run R23's.
 
-Release run R24: DEF digests against release 1.4 to follow.
+Rev B's views agree with the block within 2.9 ps in both modes at every corner, the
+derivative's within 3.0 ps, and rev B's abstract has the derivative's 192 pins and 231 shapes
+with 0 differences.
 
-Release run R24: largest difference of rev B's views against the block to follow.
-
-Release run R24: CI steps and run time to follow.
+``make ci`` through ``.ci/run``, on a fresh clone of the same commit with an empty HOME, passed
+its 30 steps in 8 min 12 s.
 
 8.8 Open items
 --------------

@@ -2,9 +2,9 @@
 .. r23_1lane_revb.rst: run R23, the derivative's rev B, ECO and sign-off
 .. ----------------------------------------------------------------
 
-==========================================
+======================================================
 R23 Rev B of the one-lane derivative: ECO and sign-off
-==========================================
+======================================================
 
 1 Cause
 =======
