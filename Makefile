@@ -33,6 +33,7 @@ include revc/sma_revc.mk
 include revd/sma_revd.mk
 include onelane/sma_1lane.mk
 include eco/sma_1lane_revb.mk
+include eco/coef_reset.mk
 -include onelane/checks.mk
 -include tools/revc_sim.mk
 -include tools/revc_bench.mk
