@@ -42,6 +42,7 @@ include eco/coef_reset.mk
 -include tools/power_sim.mk
 -include revc/power.mk
 -include tools/grade_sim.mk
+-include tools/coef_reset_sim.mk
 
 # ----------------------------------------------------------------
 # Wire values by corner
