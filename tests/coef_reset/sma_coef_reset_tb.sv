@@ -22,6 +22,7 @@ module sma_coef_reset_watch #(
   logic [6*LANES-1:0] address;
   logic [LANES-1:0]   pair_valid;
   logic [LANES-1:0]   grant;
+  logic [LANES-1:0]   lane_reset_n;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pins
     assign enable[lane]           = g_lane[lane].u_coef_ram.enable;
@@ -29,7 +30,34 @@ module sma_coef_reset_watch #(
     assign address[6*lane +: 6]   = g_lane[lane].u_coef_ram.address;
     assign pair_valid[lane]       = g_lane[lane].u_lane.pair_valid;
     assign grant[lane]            = g_lane[lane].u_lane.coef_grant;
+    assign lane_reset_n[lane]     = g_lane[lane].u_lane.rst_n;
   end
+
+  // Held word at the pins
+  //
+  // A read that no grant and no reset has followed since leaves its bin
+  // in the read-data register. A pair of that bin with the memory
+  // disabled is on the held word, which is taken from the pins alone
+  // because the rev A lane has no held flag to look at.
+  logic [LANES-1:0]   held_seen;
+  logic [6*LANES-1:0] held_bin_seen;
+  int unsigned        disabled_pairs = 0;
+
+  always @(posedge clk)
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pair_valid[lane] === 1'b1 && grant[lane] === 1'b0 && enable[lane] === 1'b0) disabled_pairs++;
+      if (lane_reset_n[lane] !== 1'b1 || grant[lane] !== 1'b0) begin
+        held_seen[lane] <= 1'b0;
+      end else if (enable[lane] === 1'b1 && write[lane] === 1'b0) begin
+        held_seen[lane]            <= 1'b1;
+        held_bin_seen[6*lane +: 6] <= address[6*lane +: 6];
+      end
+    end
+
+  function automatic bit on_held_word(int lane);
+    return pair_valid[lane] === 1'b1 && grant[lane] === 1'b0 && enable[lane] === 1'b0
+           && held_seen[lane] === 1'b1 && address[6*lane +: 6] === held_bin_seen[6*lane +: 6];
+  endfunction
 
   // Reference values and changes off the rising clk edges
   logic [LANES-1:0]   enable_held;
@@ -178,15 +206,16 @@ module sma_coef_reset_tb;
 
   int passed = 0;
   int failed = 0;
+  int not_applicable = 0;
 
   task automatic finish_run();
-    $display("sma_coef_reset_tb: %0d passed, %0d failed", passed, failed);
-    if (failed == 0 && passed == 2 * FALLS) begin
+    $display("sma_coef_reset_tb: %0d passed, %0d failed, %0d not applicable", passed, failed, not_applicable);
+    if (failed == 0 && passed + not_applicable == 3 * FALLS) begin
       $display("sma_coef_reset_tb PASS");
       $finish;
     end else begin
       $display("sma_coef_reset_tb FAIL");
-      $fatal(1, "sma_coef_reset_tb: %0d of %0d runs failed", failed, passed + failed);
+      $fatal(1, "sma_coef_reset_tb: %0d of %0d runs failed", failed, passed + failed + not_applicable);
     end
   endtask
 
@@ -273,7 +302,8 @@ module sma_coef_reset_tb;
   // Two fibre segments in FIRST_BIN, with one and two upstream
   // candidates, then one segment with three in each further bin. Where
   // the lanes hold the last word read, the second segment gives lane 0
-  // a held word while lane 1 reads.
+  // a held word while lane 1 reads. A wide event gives the next bin four
+  // candidates, so that two lanes both issue a held pair.
   logic [47:0] west_words [$];
   logic [47:0] north_words [$];
 
@@ -284,13 +314,13 @@ module sma_coef_reset_tb;
     north_words.push_back({2'b01, 12'd0, 12'd0, 22'd0});
   endfunction
 
-  function automatic void build_event(logic [7:0] number);
+  function automatic void build_event(logic [7:0] number, bit wide = 0);
     west_words.delete();
     north_words.delete();
     add_segment(12'(FIRST_BIN * 64 + 16), 1);
     add_segment(12'(FIRST_BIN * 64 + 48), 2);
     for (int bin = FIRST_BIN + 1; bin < FIRST_BIN + BINS; bin++)
-      add_segment(12'(bin * 64 + 32), 3);
+      add_segment(12'(bin * 64 + 32), wide && bin == FIRST_BIN + 1 ? 4 : 3);
     west_words.push_back({2'b10, number, 9'(west_words.size()), 29'd0});
     north_words.push_back({2'b10, number, 8'(north_words.size() / 2), 30'd0});
   endfunction
@@ -576,6 +606,79 @@ module sma_coef_reset_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Case 3: pair on a held word
+  // ----------------------------------------------------------------
+
+  // Fall points take the lanes in turn, the fall coming in the first
+  // cycle in which that lane issues a pair on its held word. Clearing the
+  // held flag between edges would enable the memory there. A rev A lane
+  // never issues a pair with its memory disabled, so where no earlier run
+  // saw one either, the case does not apply. +held_word makes that a
+  // failure, for the trees that must hold the word.
+  task automatic case_held(int fall_index);
+    string name;
+    int    lane;
+    bit    done;
+    bit    found;
+    bit    good;
+    string kind;
+    string detail;
+    int    held_cycles;
+    int    held_lanes;
+    int    held_bin;
+    int    cycles;
+
+    lane = fall_index % dut.u_coef_reset_watch.lanes;
+    name = $sformatf("case 3 fall %0.3f ns", FALL_NS[fall_index]);
+    reset_all();
+    build_event(event_number, 1);
+    event_number++;
+    done        = 0;
+    found       = 0;
+    held_cycles = 0;
+
+    fork
+      begin
+        send_event();
+        wait (done);
+      end
+      begin
+        cycles = 0;
+        while (!found && cycles < TRIGGER_CYCLES) begin
+          @(posedge clk);
+          #(FALL_NS[fall_index]);
+          cycles++;
+          held_lanes = held_pair_lanes();
+          if (held_lanes > 0) held_cycles++;
+          if (dut.u_coef_reset_watch.on_held_word(lane)) begin
+            found    = 1;
+            held_bin = dut.u_coef_reset_watch.address[6*lane +: 6];
+            fall_and_check(good, kind, detail);
+          end
+        end
+        done = 1;
+      end
+    join
+    up_valid  = 1'b0;
+    fib_valid = 1'b0;
+
+    if (!found && dut.u_coef_reset_watch.disabled_pairs == 0 && !$test$plusargs("held_word")) begin
+      not_applicable++;
+      $display("sma_coef_reset_tb %s not applicable: no held word, no pair in any run left its lane's memory disabled",
+               name);
+      return;
+    end
+    if (!found) begin
+      report(0, name, "vacuous", $sformatf("no pair of lane %0d on a held word within %0d cycles; %0d cycles with one in any lane, %0d disabled pairs in all runs",
+                                           lane, TRIGGER_CYCLES, held_cycles, dut.u_coef_reset_watch.disabled_pairs));
+      return;
+    end
+    if (good) detail = $sformatf("%s; lane %0d on its held word of bin %0d, lanes on a held word %0d",
+                                 detail, lane, held_bin, held_lanes);
+    report(good, name, kind, detail);
+  endtask
+
+  // ----------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------
 
@@ -612,6 +715,8 @@ module sma_coef_reset_tb;
       case_write(fall_index);
     for (int fall_index = 0; fall_index < FALLS; fall_index++)
       case_pairs(fall_index);
+    for (int fall_index = 0; fall_index < FALLS; fall_index++)
+      case_held(fall_index);
     finish_run();
   end
 
