@@ -10,8 +10,10 @@ SIGNOFF_CONFIG := signoff/sma.toml
 FLOW_DIR      ?= build/flow
 PLACE_DEF     ?= $(FLOW_DIR)/sma_place.def
 PLACE_NETLIST ?= $(FLOW_DIR)/sma_place.v
-FINAL_DEF     ?= build/flow/sma_final.def
-FINAL_GDS     ?= build/flow/sma_final.gds
+# The signed-off layout: the flow's final one with the coefficient-reset ECO
+FINAL_DEF     ?= build/flow/sma_final_coef.def
+FINAL_GDS     ?= build/flow/sma_final_coef.gds
+FINAL_NETLIST ?= build/flow/sma_final_coef.v
 FLOW_CORNER_RC := $(FLOW_DIR)/corner_rc.tcl
 
 .DEFAULT_GOAL := all
@@ -128,13 +130,15 @@ feed-points: $(FINAL_DEF)
 EARLY ?= $(PLACE_DEF)
 
 .PHONY: signoff-early signoff
-signoff-early: $(EARLY)
+signoff-early: $(EARLY) coef-src-reva
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY) --out build/signoff/early
 
 # Rev A's routed netlist against its RTL
 .PHONY: reva-equiv
-reva-equiv: $(FINAL_DEF)
-	@$(MAKE) --no-print-directory equiv NETLIST=$(FINAL_DEF:.def=.v) EQUIV_DIR=build/equiv-reva EQUIV_SCAN=1
+reva-equiv: coef-synth-reva
+	@test -f $(FINAL_NETLIST) || { echo "reva-equiv: $(FINAL_NETLIST) is not built"; exit 1; }
+	@$(MAKE) --no-print-directory equiv NETLIST=$(FINAL_NETLIST) SYNTH_DIR=$(COEF_DIR)/reva/synth \
+	    SYNTH_NETLIST=$(COEF_DIR)/reva/synth/sma.v RTL_FILES="$(call coef_rtl,reva)" EQUIV_DIR=build/equiv-reva EQUIV_SCAN=1
 
 # The project's own checks that the sign-off command does not make
 SIGNOFF_CHECKS += check-floorplan utilization-final checks check-revb check-loop reva-equiv
@@ -162,12 +166,12 @@ clock-sinks: $(FINAL_DEF)
 # Rev B
 # ----------------------------------------------------------------
 
-REVB_DEF := $(FLOW_DIR)/sma_revb.def
-REVB_GDS := $(FLOW_DIR)/sma_revb.gds
+REVB_DEF := $(FLOW_DIR)/sma_revb_coef.def
+REVB_GDS := $(FLOW_DIR)/sma_revb_coef.gds
 
 # The ECO stage on rev A's final database
 .PHONY: revb-layout
-revb-layout: $(FINAL_DEF)
+revb-layout: $(FLOW_DIR)/sma_final.odb
 	@$(MAKE) --no-print-directory eco ECO_NAME=revb ECO_SCRIPT=eco/revb.tcl
 
 # Layer XOR of rev A and rev B below Metal1, and its check on a rev B
@@ -194,18 +198,18 @@ check-xor-bad: $(FINAL_GDS)
 # Rev B's own checks: scan shift, the four-state reset run, spares,
 # the loop reserve on sign-off's parasitics, the XOR, the sticky
 # register's scan capture and equivalence
-REVB_CHECK_VARS = FINAL_NETLIST=$(FLOW_DIR)/sma_revb.v FINAL_DEF=$(REVB_DEF) CHECK_DIR=build/checks-revb \
-                  SYNTH_NETLIST=$(REVB_SYNTH) CHECK_RTL="$(REVB_RTL)"
+REVB_CHECK_VARS = FINAL_NETLIST=$(REVB_DEF:.def=.v) FINAL_DEF=$(REVB_DEF) CHECK_DIR=build/checks-revb \
+                  SYNTH_NETLIST=$(COEF_DIR)/revb/synth/sma.v CHECK_RTL="$(call coef_rtl,revb)"
 
 .PHONY: checks-revb
-checks-revb: revb-synth
+checks-revb: coef-synth-revb
 	@failed=""; \
 	$(MAKE) --no-print-directory -k checks $(REVB_CHECK_VARS) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-loop LOOP_DEF=$(REVB_DEF) \
 	    LOOP_SPEF=$(firstword $(wildcard build/signoff/sma_revb/parasitics/slow_1p08V_125C.spef) $(REVB_DEF:.def=_slow.spef)) \
 	    || failed="$$failed check-loop"; \
 	$(MAKE) --no-print-directory check-xor || failed="$$failed check-xor"; \
-	$(MAKE) --no-print-directory check-capture || failed="$$failed check-capture"; \
+	$(MAKE) --no-print-directory check-capture CAPTURE_SOURCE=$(REVB_DEF:.def=.v) || failed="$$failed check-capture"; \
 	$(MAKE) --no-print-directory revb-equiv || failed="$$failed revb-equiv"; \
 	if [ -n "$$failed" ]; then echo "checks-revb: failed:$$failed"; exit 1; fi
 
@@ -234,12 +238,13 @@ signoff:
 	echo "signoff: every design signed off, own checks passed"
 
 .PHONY: signoff-140
-signoff-140: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff-140: $(SYNTH_NETLIST)
 	@failed=""; \
+	$(MAKE) --no-print-directory layout coef-synth-reva coef-layout-reva || failed="$$failed reva-build"; \
 	$(MAKE) --no-print-directory feed-points || failed="$$failed feed-points"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma"; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || failed="$$failed own-checks-a"; \
-	$(MAKE) --no-print-directory revb-src revb-synth revb-layout || failed="$$failed revb-build"; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CHECK_RTL="$(call coef_rtl,reva)" || failed="$$failed own-checks-a"; \
+	$(MAKE) --no-print-directory revb-src revb-synth revb-layout coef-synth-revb coef-layout-revb || failed="$$failed revb-build"; \
 	signoff run signoff/sma_revb.toml $(SIGNOFF_FLAGS) || failed="$$failed sma_revb"; \
 	$(MAKE) --no-print-directory checks-revb || failed="$$failed own-checks-b"; \
 	if [ -n "$$failed" ]; then echo "signoff-140: failed:$$failed"; exit 1; fi; \
@@ -251,8 +256,9 @@ signoff-140: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 
 CI_STEPS := ci-sources ci-revb ci-g160 ci-revc ci-revd ci-l1 ci-l1b place-global place g160-place revc-place l1-place \
             ci-equiv signoff-early g160-signoff-early revc-signoff-early l1-signoff-early check-floorplan \
-            check-floorplan-bad g160-check-floorplan revc-check-floorplan l1-eco l1-check-floorplan l1-check-floorplan-bad \
-            l1b-layout l1b-check-xor l1b-layout-from-final l1b-check-xor-bad place-global-bad sim-races-bad
+            check-floorplan-bad g160-check-floorplan revc-check-floorplan l1-eco coef-layout-l1 l1-check-floorplan \
+            l1-check-floorplan-bad l1b-layout coef-layout-l1b l1b-check-xor l1b-layout-from-final l1b-check-xor-bad \
+            place-global-bad sim-races-bad coef-tests coef-tests-bad coef-cone-l1 coef-cone-l1b coef-cone-bad
 
 .PHONY: ci ci-sources ci-equiv
 ci:
@@ -269,12 +275,12 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-sources:
+ci-sources: coef-src-reva
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Rev B's bench on the patched RTL
 .PHONY: ci-revb
-ci-revb: $(REVB_DIR)/design.json
+ci-revb: coef-src-revb
 	signoff run signoff/sma_revb.toml --only lock,design,bench --out build/signoff/ci-revb
 
 # The four proofs of the placed netlists run side by side, each with a
@@ -309,7 +315,7 @@ ci-equiv-revc: $(if $(CI_EQUIV_PLACED),,revc-place)
 
 # Rev C's bench, and its floorplan and scan targets on its placed layout
 .PHONY: ci-revc revc-check-floorplan
-ci-revc: revc-src
+ci-revc: coef-src-revc
 	signoff run $(REVC_CONFIG) --only lock,design,bench --out build/signoff/ci-revc
 
 revc-check-floorplan: revc-place
@@ -317,7 +323,7 @@ revc-check-floorplan: revc-place
 
 # The grade's bench, and its floorplan and scan targets on its placed layout
 .PHONY: ci-g160 g160-check-floorplan
-ci-g160: g160-src
+ci-g160: coef-src-g160
 	signoff run $(G160_CONFIG) --only lock,design,bench --out build/signoff/ci-160
 
 g160-check-floorplan: g160-place

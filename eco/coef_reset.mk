@@ -143,6 +143,11 @@ $(COEF_DIR)/$(1)/design.json: $(COEF_DIR)/$(1)/inputs.sha256
 endef
 $(foreach design,$(COEF_DESIGNS),$(eval $(call coef_sources,$(design))))
 
+# Synthesis variables of the changed sources, appended after a design's
+# own so that they take its place in the proof
+coef_synth_vars = SYNTH_DIR=$(COEF_DIR)/$(1)/synth SYNTH_NETLIST=$(COEF_DIR)/$(1)/synth/sma.v \
+                  RTL_FILES="$(call coef_rtl,$(1))"
+
 coef_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COEF_DIR)/$(1)/design.json"))["files"]))')
 
 # ----------------------------------------------------------------
@@ -177,15 +182,38 @@ COEF_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(foreach master,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
                 RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
 
-# Every design's changed layout passes, and the layout it started from
-# must fail.
+# Every design's changed layout passes, and the derivative's and its
+# rev B's layouts before the change must fail.
 .PHONY: coef-cone coef-cone-bad
 coef-cone: $(addprefix coef-cone-,$(COEF_DESIGNS))
 
 coef-cone-bad:
-	@for layout in $(FLOW_DIR)/sma_final $(L1_FLOW)/sma_$(L1B_NAME); do \
+	@for layout in $(L1_FLOW)/sma_closure $(L1_FLOW)/sma_$(L1B_NAME); do \
 	    test -f $$layout.v || { echo "coef-cone-bad: $$layout.v is not built"; exit 1; }; \
 	    if python3 signoff/coef_cone.py $$layout.v $(COEF_LEF) > $(COEF_DIR)/cone_bad.log 2>&1; then \
 	        echo "coef-cone-bad: the check passed $$layout.v"; exit 1; fi; \
 	    grep "FAIL" $(COEF_DIR)/cone_bad.log; \
 	done
+
+# ----------------------------------------------------------------
+# Bench of the memory controls at a core reset
+# ----------------------------------------------------------------
+
+# The bench passes on every design's changed sources, with the held-word
+# case required from rev C on, and fails on rev A's released RTL and on
+# the derivative's sources before the change.
+.PHONY: coef-tests coef-tests-bad
+coef-tests: $(addprefix $(COEF_DIR)/,$(addsuffix /design.json,$(COEF_DESIGNS)))
+	@failed=""; \
+	for design in $(COEF_DESIGNS); do \
+	    echo "coef-tests $$design:"; \
+	    held=; case $$design in revc|revd|l1|l1b) held=COEF_TEST_HELD_WORD=1;; esac; \
+	    $(MAKE) --no-print-directory coef-reset-test COEF_TEST_DIR=$(COEF_DIR)/$$design/test $$held \
+	        COEF_TEST_RTL="`python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	            $(COEF_DIR)/$$design/design.json`" || failed="$$failed $$design"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "coef-tests: failed:$$failed"; exit 1; fi
+
+coef-tests-bad: $(L1_DIR)/design.json
+	@$(MAKE) --no-print-directory coef-reset-test-bad COEF_BAD_DIR=$(COEF_DIR)/bad-reva
+	@$(MAKE) --no-print-directory coef-reset-test-bad COEF_BAD_DIR=$(COEF_DIR)/bad-l1 COEF_BAD_RTL="$(L1_RTL)"

@@ -91,13 +91,13 @@ FORCE:
 # equivalence step compares it with the patched RTL.
 REVB_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVB_DIR)/design.json"))["files"]))')
 REVB_SYNTH   := $(REVB_DIR)/synth/sma.v
-REVB_ECO_NETLIST ?= $(FLOW_DIR)/sma_revb.v
+REVB_ECO_NETLIST ?= $(FLOW_DIR)/sma_revb_coef.v
 
 .PHONY: revb-synth revb-equiv
 revb-synth: $(REVB_DIR)/design.json
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVB_DIR)/synth RTL_FILES="$(REVB_RTL)"
 
-revb-equiv: revb-synth
+revb-equiv: coef-synth-revb
 	@test -f $(REVB_ECO_NETLIST) || { echo "revb-equiv: $(REVB_ECO_NETLIST) is not built"; exit 1; }
-	@$(MAKE) --no-print-directory equiv NETLIST=$(REVB_ECO_NETLIST) SYNTH_DIR=$(REVB_DIR)/synth \
-	    SYNTH_NETLIST=$(REVB_SYNTH) RTL_FILES="$(REVB_RTL)" EQUIV_DIR=build/equiv-revb EQUIV_SCAN=1
+	@$(MAKE) --no-print-directory equiv NETLIST=$(REVB_ECO_NETLIST) SYNTH_DIR=$(COEF_DIR)/revb/synth \
+	    SYNTH_NETLIST=$(COEF_DIR)/revb/synth/sma.v RTL_FILES="$(call coef_rtl,revb)" EQUIV_DIR=build/equiv-revb EQUIV_SCAN=1

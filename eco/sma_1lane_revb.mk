@@ -13,10 +13,10 @@ L1B_SCRIPT  := eco/sma_1lane_revb.tcl
 # its closure stage writes, and is written beside it.
 L1B_INPUT   := closure
 L1B_NAME    := 1lane_revb
-L1B_DB      := $(L1_FLOW)/sma_$(L1B_NAME).odb
-L1B_DEF     := $(L1_FLOW)/sma_$(L1B_NAME).def
-L1B_NETLIST := $(L1_FLOW)/sma_$(L1B_NAME).v
-L1B_GDS     := $(L1_FLOW)/sma_$(L1B_NAME).gds
+L1B_DB      := $(L1_FLOW)/sma_$(L1B_NAME)_coef.odb
+L1B_DEF     := $(L1_FLOW)/sma_$(L1B_NAME)_coef.def
+L1B_NETLIST := $(L1_FLOW)/sma_$(L1B_NAME)_coef.v
+L1B_GDS     := $(L1_FLOW)/sma_$(L1B_NAME)_coef.gds
 
 # ----------------------------------------------------------------
 # Patched copy and its cases
@@ -95,6 +95,7 @@ l1b-layout-from-final: l1-eco
 L1B_CHECK_DIR    := build/checks-1lane-revb
 L1B_SIGNOFF_SPEF := build/signoff/sma_1lane_revb/parasitics/slow_1p08V_125C.spef
 L1B_AS_L1         = L1_DEF=$(L1B_DEF) L1_SYNTH=$(L1B_SYNTH) L1_RTL="$(L1B_RTL)" L1_CHECK_DIR=$(L1B_CHECK_DIR) \
+                    L1_CHECK_RTL="$(call coef_rtl,l1b)" \
                     L1_SIGNOFF_SPEF=$(L1B_SIGNOFF_SPEF) L1_CONFIG=$(L1B_CONFIG)
 
 # Floorplan on rev B's netlist (ten memories, no second lane),
@@ -120,7 +121,7 @@ l1b-shared-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "l1b-shared-checks: failed:$$failed"; exit 1; fi
 
-l1b-checks: l1b-synth
+l1b-checks: l1b-synth coef-synth-l1b
 	@failed=""; \
 	$(MAKE) --no-print-directory l1b-shared-checks $(L1B_AS_L1) || failed="$$failed l1b-shared-checks"; \
 	for check in $(L1B_OWN_CHECKS); do \
@@ -133,9 +134,9 @@ l1b-checks: l1b-synth
 # rev B's synthesis stages as the proof's hints
 L1B_EQUIV_DIR := $(L1B_DIR)/equiv
 
-l1b-equiv: l1b-synth
+l1b-equiv: coef-synth-l1b
 	@test -f $(L1B_NETLIST) || { echo "l1b-equiv: $(L1B_NETLIST) is not built"; exit 1; }
-	@$(MAKE) --no-print-directory equiv NETLIST=$(L1B_NETLIST) $(L1B_SYNTH_VARS) \
+	@$(MAKE) --no-print-directory equiv NETLIST=$(L1B_NETLIST) $(L1B_SYNTH_VARS) $(call coef_synth_vars,l1b) \
 	    EQUIV_DIR=$(L1B_EQUIV_DIR) EQUIV_SCAN=1 $(L1_HELD)
 	@grep -q "^netlist $(L1B_NETLIST) scan 1 lanes $(L1_LANES)$$" $(L1B_EQUIV_DIR)/inputs.sha256 || \
 	    { echo "l1b-equiv: the proof's stamp does not record LANES = $(L1_LANES)"; exit 1; }
@@ -336,7 +337,7 @@ l1b-checks-bad:
 
 l1b-signoff: l1b-synth
 	@failed=""; \
-	$(MAKE) --no-print-directory l1b-layout || failed="$$failed l1b-build"; \
+	$(MAKE) --no-print-directory l1b-layout coef-synth-l1b coef-layout-l1b || failed="$$failed l1b-build"; \
 	$(MAKE) --no-print-directory l1b-layout-from-final || failed="$$failed l1b-build-from-final"; \
 	signoff run $(L1B_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma_1lane_revb"; \
 	$(MAKE) --no-print-directory l1b-checks || failed="$$failed own-checks"; \
@@ -345,5 +346,5 @@ l1b-signoff: l1b-synth
 	echo "l1b-signoff: the derivative's rev B signed off, own checks passed"
 
 # Rev B's bench on its patched RTL
-ci-l1b: l1b-src
+ci-l1b: coef-src-l1b
 	signoff run $(L1B_CONFIG) --only lock,design,bench --out build/signoff/ci-1lane-revb

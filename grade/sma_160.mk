@@ -11,7 +11,7 @@ G160_SHIFT   := constraints/sma_160/sma_160_shift.sdc
 G160_GRADE   := flow/sma_160.tcl
 G160_FLOW    ?= $(G160_DIR)/flow
 G160_SYNTH   := $(G160_DIR)/synth/sma.v
-G160_DEF     := $(G160_FLOW)/sma_final.def
+G160_DEF     := $(G160_FLOW)/sma_final_coef.def
 G160_CONFIG  := signoff/sma_160.toml
 
 # ----------------------------------------------------------------
@@ -63,7 +63,7 @@ G160_SYNTH_VARS  = SYNTH_DIR=$(G160_DIR)/synth SYNTH_NETLIST=$(G160_SYNTH) RTL_F
 G160_LAYOUT_VARS = $(G160_SYNTH_VARS) FLOW_DIR=$(G160_FLOW) FLOW_SDC=$(G160_SDC) FLOW_PINS=$(G160_PINS) \
                    FLOW_GRADE=$(G160_GRADE) PLACE_DEF=$(G160_FLOW)/sma_place.def \
                    PLACE_NETLIST=$(G160_FLOW)/sma_place.v FINAL_DEF=$(G160_DEF) \
-                   FINAL_GDS=$(G160_FLOW)/sma_final.gds
+                   FINAL_GDS=$(G160_FLOW)/sma_final_coef.gds
 
 .PHONY: g160-synth g160-place-global g160-place g160-layout
 g160-synth: $(G160_DIR)/design.json
@@ -89,19 +89,19 @@ g160-feed-points: $(G160_DEF)
 # Sign-off and the grade's own checks
 # ----------------------------------------------------------------
 
-G160_CHECK_VARS = $(G160_LAYOUT_VARS) FINAL_NETLIST=$(G160_FLOW)/sma_final.v CTS_DEF=$(G160_FLOW)/sma_cts.def \
+G160_CHECK_VARS = $(G160_LAYOUT_VARS) FINAL_NETLIST=$(G160_DEF:.def=.v) CTS_DEF=$(G160_FLOW)/sma_cts.def \
                   SCAN_CHAINS=$(G160_FLOW)/sma_scan_chains.tsv CHECK_DIR=build/checks-160 \
-                  CHECK_RTL="$(G160_RTL)" SKEW_SDC=$(G160_SDC) LOOP_SDC=$(G160_SDC) \
-                  LOOP_DEF=$(G160_DEF) LOOP_SPEF=$(G160_LOOP_SPEF) CAPTURE_SOURCE=$(G160_FLOW)/sma_final.v
+                  CHECK_RTL="$(call coef_rtl,g160)" SKEW_SDC=$(G160_SDC) LOOP_SDC=$(G160_SDC) \
+                  LOOP_DEF=$(G160_DEF) LOOP_SPEF=$(G160_LOOP_SPEF) CAPTURE_SOURCE=$(G160_DEF:.def=.v)
 
 G160_LOOP_SPEF = $(firstword $(wildcard build/signoff/sma_160/parasitics/slow_1p08V_125C.spef) \
                              $(G160_FLOW)/sma_final_slow.spef)
 
 # The grade's routed netlist against its RTL
 .PHONY: g160-equiv g160-checks g160-signoff g160-signoff-early
-g160-equiv: g160-synth
-	@test -f $(G160_FLOW)/sma_final.v || { echo "g160-equiv: $(G160_FLOW)/sma_final.v is not built"; exit 1; }
-	@$(MAKE) --no-print-directory equiv NETLIST=$(G160_FLOW)/sma_final.v $(G160_SYNTH_VARS) \
+g160-equiv: coef-synth-g160
+	@test -f $(G160_DEF:.def=.v) || { echo "g160-equiv: $(G160_DEF:.def=.v) is not built"; exit 1; }
+	@$(MAKE) --no-print-directory equiv NETLIST=$(G160_DEF:.def=.v) $(G160_SYNTH_VARS) $(call coef_synth_vars,g160) \
 	    EQUIV_DIR=build/equiv-160 EQUIV_SCAN=1
 
 # Four-state reset, scan shift, skew, spares, floorplan, utilization,
@@ -109,7 +109,7 @@ g160-equiv: g160-synth
 # memories and equivalence
 G160_OWN_CHECKS := check-floorplan utilization-final checks check-loop check-capture check-skid check-clock-crossings
 
-g160-checks: g160-synth
+g160-checks: g160-synth coef-synth-g160
 	@failed=""; \
 	for check in $(G160_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -k $$check $(G160_CHECK_VARS) || failed="$$failed $$check"; \
@@ -119,6 +119,7 @@ g160-checks: g160-synth
 
 g160-signoff: g160-layout
 	@failed=""; \
+	$(MAKE) --no-print-directory coef-synth-g160 coef-layout-g160 || failed="$$failed g160-build"; \
 	$(MAKE) --no-print-directory g160-feed-points || failed="$$failed feed-points"; \
 	signoff run $(G160_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma_160"; \
 	$(MAKE) --no-print-directory g160-checks || failed="$$failed own-checks"; \
@@ -126,7 +127,7 @@ g160-signoff: g160-layout
 	echo "g160-signoff: the 160 MHz grade signed off, own checks passed"
 
 # Constraints and taps on the grade's placed layout
-g160-signoff-early: g160-place
+g160-signoff-early: g160-place coef-src-g160
 	signoff run $(G160_CONFIG) --early $(G160_FLOW)/sma_place.def --out build/signoff/early-160
 
 # ----------------------------------------------------------------

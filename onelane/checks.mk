@@ -8,6 +8,7 @@ L1_MEMORIES   := 10
 
 # The layout signed off, with its netlist and database
 L1_NETLIST     = $(L1_DEF:.def=.v)
+L1_CHECK_RTL   = $(call coef_rtl,l1)
 L1_DB          = $(L1_DEF:.def=.odb)
 
 # Sign-off's slow-corner parasitics are used where a sign-off run of
@@ -20,7 +21,7 @@ L1_LOOP_SPEF     = $(strip $(or $(shell test $(L1_SIGNOFF_SPEF) -nt $(L1_DEF) &&
 
 L1_CHECK_VARS = $(L1_LAYOUT_VARS) FINAL_NETLIST=$(L1_NETLIST) CTS_DEF=$(L1_FLOW)/sma_cts.def \
                 SCAN_CHAINS=$(L1_FLOW)/sma_scan_chains.tsv CHECK_DIR=$(L1_CHECK_DIR) \
-                CHECK_RTL="$(L1_RTL)" SKEW_SDC=$(L1_SDC) LOOP_SDC=$(L1_SDC) \
+                CHECK_RTL="$(L1_CHECK_RTL)" SKEW_SDC=$(L1_SDC) LOOP_SDC=$(L1_SDC) \
                 LOOP_DEF=$(L1_DEF) LOOP_SPEF=$(L1_LOOP_SPEF) CAPTURE_SOURCE=$(L1_NETLIST) NAMES_DB=$(L1_DB)
 
 # The checks read the layout as the flow last wrote it and never start
@@ -172,9 +173,9 @@ l1-check-capture-list-bad:
 # The signed-off netlist against the derivative's RTL at LANES = 1,
 # which the proof's stamp records.
 .PHONY: l1-equiv
-l1-equiv: l1-synth
+l1-equiv: coef-synth-l1
 	@test -f $(L1_NETLIST) || { echo "l1-equiv: $(L1_NETLIST) is not built"; exit 1; }
-	@$(MAKE) --no-print-directory equiv NETLIST=$(L1_NETLIST) $(L1_SYNTH_VARS) \
+	@$(MAKE) --no-print-directory equiv NETLIST=$(L1_NETLIST) $(L1_SYNTH_VARS) $(call coef_synth_vars,l1) \
 	    EQUIV_DIR=$(L1_EQUIV_DIR) EQUIV_SCAN=1 $(L1_HELD)
 	@grep -q "^netlist $(L1_NETLIST) scan 1 lanes $(L1_LANES)$$" $(L1_EQUIV_DIR)/inputs.sha256 || \
 	    { echo "l1-equiv: the proof's stamp does not record LANES = $(L1_LANES)"; exit 1; }
@@ -193,7 +194,7 @@ L1_OWN_CHECKS := l1-check-floorplan l1-utilization-final checks check-loop l1-ch
                  check-spare-leaves check-net-names l1-check-density l1-check-pins l1-gate-slack
 
 .PHONY: l1-checks
-l1-checks: l1-synth
+l1-checks: l1-synth coef-synth-l1
 	@failed=""; \
 	for check in $(L1_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -k $$check $(L1_CHECK_VARS) $(L1_HELD) || failed="$$failed $$check"; \

@@ -15,7 +15,7 @@ L1_SDC     := $(REVC_SDC)
 L1_GRADE   := flow/sma_1lane.tcl
 L1_FLOW    ?= $(L1_DIR)/flow
 L1_SYNTH   := $(L1_DIR)/synth/sma.v
-L1_DEF     := $(L1_FLOW)/sma_closure.def
+L1_DEF     := $(L1_FLOW)/sma_closure_coef.def
 L1_CONFIG  := signoff/sma_1lane.toml
 L1_TRIAL   ?=
 
@@ -152,6 +152,7 @@ l1-check-pins-bad: l1-eco
 .PHONY: l1-signoff l1-signoff-early ci-l1 ci-equiv-l1
 l1-signoff: l1-eco
 	@failed=""; \
+	$(MAKE) --no-print-directory coef-synth-l1 coef-layout-l1 || failed="$$failed l1-build"; \
 	$(MAKE) --no-print-directory l1-feed-points || failed="$$failed feed-points"; \
 	signoff run $(L1_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma_1lane"; \
 	$(MAKE) --no-print-directory l1-checks || failed="$$failed own-checks"; \
@@ -159,11 +160,11 @@ l1-signoff: l1-eco
 	echo "l1-signoff: the derivative signed off, own checks passed"
 
 # Constraints and taps on the derivative's placed layout
-l1-signoff-early: l1-place
+l1-signoff-early: l1-place coef-src-l1
 	signoff run $(L1_CONFIG) --early $(L1_FLOW)/sma_place.def --out build/signoff/early-1lane
 
 # The derivative's bench on its one-lane RTL
-ci-l1: l1-src
+ci-l1: coef-src-l1
 	signoff run $(L1_CONFIG) --only lock,design,bench --out build/signoff/ci-1lane
 
 # Proof of the placed netlist against the one-lane RTL

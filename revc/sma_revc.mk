@@ -11,7 +11,7 @@ REVC_SHIFT   := constraints/sma_shift.sdc
 REVC_GRADE   := flow/sma_revc.tcl
 REVC_FLOW    ?= $(REVC_DIR)/flow
 REVC_SYNTH   := $(REVC_DIR)/synth/sma.v
-REVC_DEF     := $(REVC_FLOW)/sma_final.def
+REVC_DEF     := $(REVC_FLOW)/sma_final_coef.def
 REVC_CONFIG  := signoff/sma_revc.toml
 
 # ----------------------------------------------------------------
@@ -62,7 +62,7 @@ REVC_SYNTH_VARS  = SYNTH_DIR=$(REVC_DIR)/synth SYNTH_NETLIST=$(REVC_SYNTH) RTL_F
 REVC_LAYOUT_VARS = $(REVC_SYNTH_VARS) FLOW_DIR=$(REVC_FLOW) FLOW_SDC=$(REVC_SDC) FLOW_PINS=$(REVC_PINS) \
                    FLOW_GRADE=$(REVC_GRADE) PLACE_DEF=$(REVC_FLOW)/sma_place.def \
                    PLACE_NETLIST=$(REVC_FLOW)/sma_place.v FINAL_DEF=$(REVC_DEF) \
-                   FINAL_GDS=$(REVC_FLOW)/sma_final.gds
+                   FINAL_GDS=$(REVC_FLOW)/sma_final_coef.gds
 
 .PHONY: revc-synth revc-place-global revc-place revc-layout
 revc-synth: $(REVC_DIR)/design.json
@@ -88,19 +88,19 @@ revc-feed-points: $(REVC_DEF)
 # Sign-off and rev C's own checks
 # ----------------------------------------------------------------
 
-REVC_CHECK_VARS = $(REVC_LAYOUT_VARS) FINAL_NETLIST=$(REVC_FLOW)/sma_final.v CTS_DEF=$(REVC_FLOW)/sma_cts.def \
+REVC_CHECK_VARS = $(REVC_LAYOUT_VARS) FINAL_NETLIST=$(REVC_DEF:.def=.v) CTS_DEF=$(REVC_FLOW)/sma_cts.def \
                   SCAN_CHAINS=$(REVC_FLOW)/sma_scan_chains.tsv CHECK_DIR=build/checks-revc \
-                  CHECK_RTL="$(REVC_RTL)" SKEW_SDC=$(REVC_SDC) LOOP_SDC=$(REVC_SDC) \
-                  LOOP_DEF=$(REVC_DEF) LOOP_SPEF=$(REVC_LOOP_SPEF) CAPTURE_SOURCE=$(REVC_FLOW)/sma_final.v
+                  CHECK_RTL="$(call coef_rtl,revc)" SKEW_SDC=$(REVC_SDC) LOOP_SDC=$(REVC_SDC) \
+                  LOOP_DEF=$(REVC_DEF) LOOP_SPEF=$(REVC_LOOP_SPEF) CAPTURE_SOURCE=$(REVC_DEF:.def=.v)
 
 REVC_LOOP_SPEF = $(firstword $(wildcard build/signoff/sma_revc/parasitics/slow_1p08V_125C.spef) \
                              $(REVC_FLOW)/sma_final_slow.spef)
 
 # Rev C's routed netlist against its RTL
 .PHONY: revc-equiv revc-checks revc-signoff revc-signoff-early
-revc-equiv: revc-synth
-	@test -f $(REVC_FLOW)/sma_final.v || { echo "revc-equiv: $(REVC_FLOW)/sma_final.v is not built"; exit 1; }
-	@$(MAKE) --no-print-directory equiv NETLIST=$(REVC_FLOW)/sma_final.v $(REVC_SYNTH_VARS) \
+revc-equiv: coef-synth-revc
+	@test -f $(REVC_DEF:.def=.v) || { echo "revc-equiv: $(REVC_DEF:.def=.v) is not built"; exit 1; }
+	@$(MAKE) --no-print-directory equiv NETLIST=$(REVC_DEF:.def=.v) $(REVC_SYNTH_VARS) $(call coef_synth_vars,revc) \
 	    EQUIV_DIR=build/equiv-revc EQUIV_SCAN=1
 
 # Four-state reset, scan shift, skew, spares, floorplan, utilization,
@@ -112,7 +112,7 @@ revc-equiv: revc-synth
 REVC_OWN_CHECKS := check-floorplan utilization-final checks check-loop revc-check-capture check-clock-crossings \
                    check-spare-leaves check-net-names revc-check-lane revc-check-sort revc-bench-broken
 
-revc-checks: revc-synth
+revc-checks: revc-synth coef-synth-revc
 	@failed=""; \
 	for check in $(REVC_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -k $$check $(REVC_CHECK_VARS) || failed="$$failed $$check"; \
@@ -122,6 +122,7 @@ revc-checks: revc-synth
 
 revc-signoff: revc-layout
 	@failed=""; \
+	$(MAKE) --no-print-directory coef-synth-revc coef-layout-revc || failed="$$failed revc-build"; \
 	$(MAKE) --no-print-directory revc-feed-points || failed="$$failed feed-points"; \
 	signoff run $(REVC_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma_revc"; \
 	$(MAKE) --no-print-directory revc-checks || failed="$$failed own-checks"; \
@@ -129,7 +130,7 @@ revc-signoff: revc-layout
 	echo "revc-signoff: rev C signed off, own checks passed"
 
 # Constraints and taps on rev C's placed layout
-revc-signoff-early: revc-place
+revc-signoff-early: revc-place coef-src-revc
 	signoff run $(REVC_CONFIG) --early $(REVC_FLOW)/sma_place.def --out build/signoff/early-revc
 
 # ----------------------------------------------------------------

@@ -11,10 +11,10 @@ REVD_SYNTH   := $(REVD_DIR)/synth/sma.v
 REVD_CONFIG  := signoff/sma_revd.toml
 
 # Rev D is written beside rev C's final database, from which it starts.
-REVD_DB      := $(REVC_FLOW)/sma_revd.odb
-REVD_DEF     := $(REVC_FLOW)/sma_revd.def
-REVD_NETLIST := $(REVC_FLOW)/sma_revd.v
-REVD_GDS     := $(REVC_FLOW)/sma_revd.gds
+REVD_DB      := $(REVC_FLOW)/sma_revd_coef.odb
+REVD_DEF     := $(REVC_FLOW)/sma_revd_coef.def
+REVD_NETLIST := $(REVC_FLOW)/sma_revd_coef.v
+REVD_GDS     := $(REVC_FLOW)/sma_revd_coef.gds
 
 # ----------------------------------------------------------------
 # Patched copy and its cases
@@ -80,17 +80,17 @@ REVD_LOOP_SPEF = $(firstword $(wildcard build/signoff/sma_revd/parasitics/slow_1
                              $(REVC_FLOW)/sma_revd_slow.spef)
 
 REVD_CHECK_VARS = $(REVC_LAYOUT_VARS) FINAL_NETLIST=$(REVD_NETLIST) FINAL_DEF=$(REVD_DEF) \
-                  SYNTH_NETLIST=$(REVD_SYNTH) CTS_DEF=$(REVC_FLOW)/sma_cts.def \
+                  SYNTH_NETLIST=$(COEF_DIR)/revd/synth/sma.v CTS_DEF=$(REVC_FLOW)/sma_cts.def \
                   SCAN_CHAINS=$(REVC_FLOW)/sma_scan_chains.tsv CHECK_DIR=build/checks-revd \
-                  CHECK_RTL="$(REVD_RTL)" SKEW_SDC=$(REVD_SDC) LOOP_SDC=$(REVD_SDC) \
+                  CHECK_RTL="$(call coef_rtl,revd)" SKEW_SDC=$(REVD_SDC) LOOP_SDC=$(REVD_SDC) \
                   LOOP_DEF=$(REVD_DEF) LOOP_SPEF=$(REVD_LOOP_SPEF) CAPTURE_SOURCE=$(REVD_NETLIST) \
                   NAMES_DB=$(REVD_DB) SPARE_LEAVES_DEF=$(REVD_DEF)
 
 # Rev D's routed netlist against its patched RTL
 .PHONY: revd-equiv revd-checks revd-signoff
-revd-equiv: revd-synth
+revd-equiv: coef-synth-revd
 	@test -f $(REVD_NETLIST) || { echo "revd-equiv: $(REVD_NETLIST) is not built"; exit 1; }
-	@$(MAKE) --no-print-directory equiv NETLIST=$(REVD_NETLIST) $(REVD_SYNTH_VARS) \
+	@$(MAKE) --no-print-directory equiv NETLIST=$(REVD_NETLIST) $(REVD_SYNTH_VARS) $(call coef_synth_vars,revd) \
 	    EQUIV_DIR=build/equiv-revd EQUIV_SCAN=1
 
 # Four-state reset, scan shift, skew, spares, loop reserve, the
@@ -132,7 +132,7 @@ revd-check-capture:
 	@$(MAKE) --no-print-directory check-capture $(REVD_CHECK_VARS) CAPTURE_GATED='$(REVC_CAPTURE_GATED)' \
 	    CAPTURE_PLAIN="$(REVD_CAPTURE_PLAIN)"
 
-revd-checks: revd-synth
+revd-checks: revd-synth coef-synth-revd
 	@failed=""; \
 	for check in $(REVD_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -k $$check $(REVD_CHECK_VARS) || failed="$$failed $$check"; \
@@ -142,7 +142,7 @@ revd-checks: revd-synth
 
 revd-signoff: revd-synth
 	@failed=""; \
-	$(MAKE) --no-print-directory revd-layout || failed="$$failed revd-build"; \
+	$(MAKE) --no-print-directory revd-layout coef-synth-revd coef-layout-revd || failed="$$failed revd-build"; \
 	signoff run $(REVD_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma_revd"; \
 	$(MAKE) --no-print-directory revd-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "revd-signoff: failed:$$failed"; exit 1; fi; \
@@ -150,7 +150,7 @@ revd-signoff: revd-synth
 
 # Rev D's bench on the patched RTL
 .PHONY: ci-revd
-ci-revd: revd-src
+ci-revd: coef-src-revd
 	signoff run $(REVD_CONFIG) --only lock,design,bench --out build/signoff/ci-revd
 
 # ----------------------------------------------------------------

@@ -6,9 +6,11 @@
 # limits, on its patched RTL and on the database that the ECO stage
 # writes from the derivative's closure layout, the one signed off. The
 # power run is the bench's workload run over its whole length.
+# The coefficient-reset change (eco/coef_reset.tcl) is cut into the
+# layout by metal alone, and the sources carry its patch.
 include = ["signoff/sma_1lane.limits.toml", "signoff/sma_1lane_feed.toml", "signoff/sma_modes.toml",
            "signoff/sma_common.toml"]
-design  = "build/sma_1lane_revb/design.json"
+design  = "build/coef/l1b/design.json"
 
 # ----------------------------------------------------------------
 # Files
@@ -16,10 +18,10 @@ design  = "build/sma_1lane_revb/design.json"
 
 [vars]
 flow   = "build/sma_1lane/flow"
-layout = "sma_1lane_revb"
+layout = "sma_1lane_revb_coef"
 
 [files]
-synth = "build/sma_1lane_revb/synth/sma.v"
+synth = "build/coef/l1b/synth/sma.v"
 def   = "$flow/$layout.def"
 gds   = "$flow/$layout.gds"
 

@@ -4,9 +4,11 @@
 
 # Rev B is judged by rev A's limits, on the patched RTL and on the
 # database that the ECO stage writes from rev A's final one.
+# The coefficient-reset change (eco/coef_reset.tcl) is cut into the
+# layout by metal alone, and the sources carry its patch.
 include = ["signoff/sma.limits.toml", "signoff/sma_feed.toml", "signoff/sma_modes.toml",
            "signoff/sma_common.toml"]
-design  = "build/revb/design.json"
+design  = "build/coef/revb/design.json"
 
 # ----------------------------------------------------------------
 # Files
@@ -16,9 +18,9 @@ design  = "build/revb/design.json"
 flow = "build/flow"
 
 [files]
-synth = "build/revb/synth/sma.v"
-def   = "$flow/sma_revb.def"
-gds   = "$flow/sma_revb.gds"
+synth = "build/coef/revb/synth/sma.v"
+def   = "$flow/sma_revb_coef.def"
+gds   = "$flow/sma_revb_coef.gds"
 
 # ----------------------------------------------------------------
 # Metal-only change

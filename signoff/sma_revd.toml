@@ -5,9 +5,11 @@
 # Rev D is judged by rev C's limits, on the patched RTL and on the
 # database that the ECO stage writes from rev C's final one. The power
 # run is the bench's workload run over its whole length.
+# The coefficient-reset change (eco/coef_reset.tcl) is cut into the
+# layout by metal alone, and the sources carry its patch.
 include = ["signoff/sma_revc.limits.toml", "signoff/sma_revc_feed.toml", "signoff/sma_modes.toml",
            "signoff/sma_common.toml"]
-design  = "build/sma_revd/design.json"
+design  = "build/coef/revd/design.json"
 
 # ----------------------------------------------------------------
 # Files
@@ -17,9 +19,9 @@ design  = "build/sma_revd/design.json"
 flow = "build/sma_revc/flow"
 
 [files]
-synth = "build/sma_revd/synth/sma.v"
-def   = "$flow/sma_revd.def"
-gds   = "$flow/sma_revd.gds"
+synth = "build/coef/revd/synth/sma.v"
+def   = "$flow/sma_revd_coef.def"
+gds   = "$flow/sma_revd_coef.gds"
 
 # ----------------------------------------------------------------
 # Metal-only change
