@@ -72,6 +72,23 @@ congestion-table: $(FLOW_DIR)/sma_route.odb
 cases:
 	python3 model/gen_cases.py
 
+# The summary of the document runs must fail on rev A's logs with an
+# error trial turned into done and an interval run cut before its verdict.
+DOC_BAD_DIR := build/doc_runs/bad
+
+.PHONY: doc-runs-bad
+doc-runs-bad: doc-runs-rtl
+	@rm -rf $(DOC_BAD_DIR) && cp -r build/doc_runs/rtl $(DOC_BAD_DIR)
+	@sed -i '0,/^\(DOC frame [0-9]* length 21 rdata [0-9a-f]*\) status 03$$/s//\1 status 01/' \
+	    $(DOC_BAD_DIR)/logs/reset_after.log
+	@sed -i '/^BENCH PASS$$/d' $(DOC_BAD_DIR)/logs/interval_skip_240.log
+	@if python3 tests/doc_runs/doc_summary.py bad $(DOC_BAD_DIR)/logs $(DOC_BAD_DIR)/cases \
+	    > $(DOC_BAD_DIR)/summary.txt; then \
+	    echo "doc-runs-bad: the summary passed broken logs"; exit 1; fi
+	@grep "^FAIL" $(DOC_BAD_DIR)/summary.txt
+	@grep -q "interval_skip_240.log: no verdict" $(DOC_BAD_DIR)/summary.txt && \
+	    grep -q "reset_after: status 01 with CUT fff" $(DOC_BAD_DIR)/summary.txt
+
 # ----------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------
@@ -414,3 +431,4 @@ density-unfilled:
 	@test -f $(FINAL_GDS) || { echo "density-unfilled: $(FINAL_GDS) is not built"; exit 1; }
 	@mkdir -p $(FILL_DIR)
 	@$(call DENSITY_RUN,$(FILL_CONFIG_reva),so-unfilled,-D gds=$(FINAL_GDS)); exit $$status
+-include tools/doc_runs.mk
