@@ -43,6 +43,7 @@ R21 one lane: layout, sign-off     sign-off   +0.383       0        +0.068   1,3
 R22 release 1.4                    sign-off   +0.383       0        +0.068   1,327     0     461,545
 R23 one lane rev B: ECO            sign-off   +0.383       0        +0.068   --        0     461,545
 R24 release 1.5                    sign-off   +0.383       0        +0.068   --        0     461,545
+R25 document runs: intervals, ring simulation n/a          n/a      n/a      n/a       n/a   n/a
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
@@ -63,7 +64,8 @@ tree, R21's is the layout after its ECO stage, and R22's is that layout as the r
 rebuilt it. The hold figure of R21 and R22 is the closure stage's of the layout signed off
 (+0.068 ns); it read +0.076 ns before, from an earlier trial's log. R23's row is rev B of the
 derivative, cut into the derivative's closure layout by the ECO stage, and R24's is that layout
-as the release run rebuilt it.
+as the release run rebuilt it. R25 is a simulation of the RTL of every design, with no
+layout.
 
 2 Records
 =========
@@ -76,7 +78,8 @@ MHz grade, R12 Release 1.1 and the 160 MHz grade, R13 Where rev B's power goes, 
 first layout, R15 Rev C: layout targets and sign-off, R16 Release 1.2, R17 Rev D: ECO and
 sign-off, R18 Release 1.3, R19 One-lane derivative: synthesis and outline, R20 One-lane
 derivative: floorplan trials, R21 One-lane derivative: layout and sign-off, R22 Release 1.4,
-R23 Rev B of the one-lane derivative: ECO and sign-off, and R24 Release 1.5.
+R23 Rev B of the one-lane derivative: ECO and sign-off, R24 Release 1.5, and R25 Document runs:
+event intervals and ring outcomes.
 The picture of the routed layout of R07 and
 R08 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map
 (``sma_congestion.png``) by ``make congestion-picture``, and the sign-off command's recorded
