@@ -631,18 +631,19 @@ simulation of the netlist without cell delays, so glitch power is left out.
 Case                                             Rev B     Rev C
 ================================================ ========= =========
 whole workload run (184 us)                      38.34 mW  28.11 mW
-busy, back-to-back worst-case events             53.28 mW  41.31 mW
+busy, back-to-back events of the workload run    53.28 mW  41.31 mW
 idle, the core waiting while the ring loads      25.75 mW  16.01 mW
-one worst-case event every 20 us                 36.41 mW  25.80 mW
+one workload event every 20 us                   36.41 mW  25.80 mW
 whole workload run, fast corner (estimate)       --        34.91 mW
 ================================================ ========= =========
 
-One event every 20 us is the trigger's rate: the idle power, plus the busy power above it for
-the 7.74 us that an event takes (1,084 cycles), averaged over 20 us. The fast-corner figure (1.32
-V, -40 C) is an estimate made by the same power check at the fast corner, with the typical run's
-activity and the layout's parasitics extracted at that corner
-(``signoff/sma_revc_power_fast.toml``). It does not include the higher activity of glitches at
-the fast corner, and was not compared with another model.
+One event every 20 us is the trigger's rate: the idle power, plus the busy power above it for the
+7.74 us that an event of the workload run takes (1,084 cycles, the bench's figure
+bench_event_cycles), averaged over 20 us. The workload's events are not the worst case, which
+takes up to 1,287 cycles (9.19 us, run R25). The fast-corner figure (1.32 V, -40 C) is an estimate
+made by the same power check at the fast corner, with the typical run's activity and the layout's
+parasitics extracted at that corner (``signoff/sma_revc_power_fast.toml``). It does not include
+the higher activity of glitches at the fast corner, and was not compared with another model.
 
 The static drop of rev C at its whole-run power, fed at the TopMetal2 crossings of section 4
 at a pitch of 100 um, is 0.24% (2.93 mV) per rail, against 0.17% for rev B and the limit of 3%.
@@ -760,24 +761,25 @@ corner is 0.115 ns (run R21).
 14.3 Event interval and power
 -----------------------------
 
-On back-to-back worst-case events the derivative sends a trailer every 2,078 cycles (14.84 us),
-against 1,084 cycles for rev D and the limit of 2,800 cycles (20 us). Its power by the sign-off
-command's power check on the final layout with the bench's workload run, at the typical corner
-(run R21), is given in the following table. The activity comes from a simulation of the netlist
-without cell delays, so the figures are estimates.
+On back-to-back worst-case events the derivative sends a trailer every 2,311 cycles (16.51 us) at
+most, against 1,287 cycles for rev D and the limit of 2,800 cycles, which is 20 us (run R25). On
+the bench's workload run (figure bench_event_cycles) it takes 2,078 cycles (14.84 us) and rev D
+1,084. Its power by the sign-off command's power check on the final layout with the bench's
+workload run, at the typical corner (run R21), is given in the following table. The activity comes
+from a simulation of the netlist without cell delays, so the figures are estimates.
 
 ================================================ ========= =========
 Case                                             Rev C     sma_1lane
 ================================================ ========= =========
 whole workload run                               28.11 mW  23.35 mW
-busy, back-to-back worst-case events             41.31 mW  28.53 mW
+busy, back-to-back events of the workload run    41.31 mW  28.53 mW
 idle, the core waiting while the ring loads      16.01 mW  14.24 mW
-one worst-case event every 20 us                 25.80 mW  24.84 mW
+one workload event every 20 us                   25.80 mW  24.84 mW
 ================================================ ========= =========
 
-At one event every 20 us the busy power above idle is counted for the 14.84 us that an event
-takes. The supply straps and pins are as in section 4, and the static drop with a feed point at
-each crossing, at a pitch of 100 um, is 0.115% (1.38 mV).
+At one event every 20 us the busy power above idle is counted for the 14.84 us that an event of
+the workload run takes. The supply straps and pins are as in section 4, and the static drop with a
+feed point at each crossing, at a pitch of 100 um, is 0.115% (1.38 mV).
 
 14.4 Views
 ----------
@@ -866,7 +868,7 @@ Figure                                         sma_1lane         sma_1lane_revb
 ============================================== ================= =================
 power, whole workload run                      23.352 mW         23.351 mW
 static drop                                    0.115%            0.115%
-event interval, back-to-back worst-case events 2,078 cycles      2,078 cycles
+event interval, bench's workload run           2,078 cycles      2,078 cycles
 setup slack, slow corner                       +0.443 ns         +0.443 ns
 hold slack, fast and slow corners              +0.093, +0.304 ns +0.093, +0.304 ns
 shift mode, worst check (recovery at rst_n)    +1.353 ns         +1.345 ns

@@ -402,11 +402,11 @@ has rev D's function with one chi-square lane, and sma_1lane_revb adds ROUND_LIM
      - 0
      - 0
      - ROUND_LIMIT
-   * - event interval, back-to-back worst-case events
-     - 1,084 cycles
-     - 1,084 cycles
-     - 2,078 cycles
-     - 2,078 cycles
+   * - event interval, back-to-back worst-case events (run R25)
+     - 1,287 cycles
+     - 1,287 cycles
+     - 2,311 cycles
+     - 2,311 cycles
 
 In rev A, two proposals with equal chi-square go to the lower fibre index. With rev D's rule, a
 proposal with equal chi-square and equal stations never displaces the holder, so an upstream
@@ -422,7 +422,7 @@ without a match is PROPOSERS minus the match count in bits 38:31. Match words ca
 bits 6:0 and stations bit 1 in bits 18:11 as before.
 
 sma_1lane issues the pairs of an event through one lane instead of two, so its worst-case event
-interval is 2,078 cycles instead of 1,084, within the limit of 2,800. Its words, registers and
+interval is 2,311 cycles instead of 1,287 (run R25), within the limit of 2,800. Its words, registers and
 ring frames are rev D's, and the ring map is unchanged. A coefficient write updates the one
 lane's copy, and a read returns it.
 

@@ -126,8 +126,10 @@ WINDOW_OVERFLOW in its trailer.
 The window issues the candidates of one fibre segment in increasing upstream index, LANES pairs
 a cycle (candidate n goes to lane n modulo LANES), then moves to the next fibre segment. A fibre
 segment with no candidates still passes to the sort, which writes a candidate word with count 0
-for it. The window starts an event only when a candidate bank is free, and never stalls the
-lanes within an event, apart from the bubbles of section 8.3.
+for it. The window starts an event only when a candidate bank is free. It stalls the lanes for a
+cycle for each upstream segment that it reads and drops, and for about 12 cycles with two lanes (4
+with one) each time it refills its 16 upstream slots (run R25), besides the bubbles of section
+8.3.
 
 5 Chi-square lanes
 ==================
@@ -234,11 +236,14 @@ event tag starts at 0. STATUS.READY is set when this is done.
 --------------
 
 A worst-case event has 128 fibre segments with 16 candidates each, 2,048 pairs. The window
-issues them in about 2,048 / LANES cycles, and the resolver and output take at most
-4 x (128 + 5) + 128 = 660 cycles, plus four cycles for the output pipeline, the trailer and the
-bank's release after the trailer has been accepted. The figure of merit is the mean interval between trailers over
-back-to-back worst-case events in steady state, which must be at most 2,800 cycles (20 us at
-140 MHz).
+issues them in about 2,048 / LANES cycles plus its stalls (section 4.2), and the resolver and
+output take at most 4 x (128 + 5) + 128 = 660 cycles, plus four cycles for the output pipeline,
+the trailer and the bank's release after the trailer has been accepted. The figure of merit is
+the mean interval between trailers over back-to-back worst-case events in steady state, which
+must be at most 2,800 cycles (20 us at 140 MHz). At most 240 upstream segments can lie below
+the windows, so the worst-case interval is 1,287 cycles with two lanes and 2,311 with one (run
+R25). The bench's workload run, with upstream keys every 8 at WINDOW 63, takes 1,084 and 2,078
+cycles (figure bench_event_cycles, runs R09 and R21) and is not the worst case.
 
 8 Registers and ring
 ====================
@@ -1372,7 +1377,7 @@ run R12 the netlist-to-netlist step and the project's proof passed in full, and 
 RTL-to-netlist step proved every output and left 130 of 15,505 compare points, the lanes'
 extrapolation again, to random runs of 20,000 cycles with no difference. The grade's bench runs
 at 6.25 ns with the races cases generated for that period, and its event interval on the
-worst-case workload is 1,084 cycles as at 140 MHz. The scan chains are flushed, and the sticky
+workload run is 1,084 cycles as at 140 MHz. The scan chains are flushed, and the sticky
 register's five captures are simulated on the grade's routed netlist, as for rev B.
 
 20 Rev C
@@ -1620,7 +1625,7 @@ clk tree nets across a memory                   0                38             
 register arrival spread, maximum-RC SPEF        at most 0.20 ns  0.369 ns         0.162 ns
 spares, share and reach                         2%, 50 um        6.29%, 48.4 um   6.65%, 46.2 um
 spare flops on leaves with no design register   0                10               0
-event interval, worst-case events               at most 2,800    1,084 cycles     1,084 cycles
+event interval, bench's workload run            at most 2,800    1,084 cycles     1,084 cycles
 =============================================== ================ ================ ================
 
 The power of rev C's final layout over the windows of section 20.2 is given in the following
@@ -1920,7 +1925,7 @@ register arrival spread, maximum-RC SPEF        at most 0.20 ns  0.162 ns       
 spares, share and reach of the groups           2%, 50 um        6.65%, 46.2 um   6.65%, 46.2 um
 spare flops on leaves with no design register   0                0                0
 used spare flops on ungated clk leaves          every one        --               10 of 10
-event interval, worst-case events               at most 2,800    1,084 cycles     1,084 cycles
+event interval, bench's workload run            at most 2,800    1,084 cycles     1,084 cycles
 spare cells in use                              --               0                58, one tie
 =============================================== ================ ================ ================
 
@@ -2115,9 +2120,10 @@ overflow of 1,327 tracks remains (open, run R21). Detailed routing leaves no vio
 22.5 Event interval and latency
 -------------------------------
 
-On back-to-back worst-case events the bench measures 2,078 cycles (14,841 ns) an event on the
-one-lane RTL and, in sign-off's gate-level runs, on its netlists (run R21), against the limit of
-2,800 and an estimate of about 2,108. Rev D takes 1,084 cycles. One lane takes the 2,048 pairs
+On back-to-back worst-case events the interval is at most 2,311 cycles (16,505 ns), against
+rev D's 1,287 and the limit of 2,800 (run R25). On the bench's workload run it is 2,078 cycles
+(14,841 ns) on the one-lane RTL and, in sign-off's gate-level runs, on its netlists (run R21),
+against an estimate of about 2,108, and rev D's is 1,084. One lane takes the 2,048 pairs
 of a worst-case event (section 7.4) at one a cycle, so the window sets the interval, and the
 resolver's rounds and output, at most 664 cycles, run while the window issues the next event's
 pairs. An event's latency grows by the window's extra 1,024 cycles, which is an estimate from
@@ -2150,7 +2156,7 @@ power on the workload run, typical corner       at most 32.6 mW       28.110 mW 
 power, core idle (ring load phase)              --                    16.009 mW        14.24 mW
 power, back-to-back worst-case events           --                    41.308 mW        28.53 mW
 power, one worst-case event every 20 us         --                    25.80 mW         24.84 mW
-event interval, worst-case events               at most 2,800         1,084 cycles     2,078 cycles
+event interval, bench's workload run            at most 2,800         1,084 cycles     2,078 cycles
 global-route overflow                           0                     0 tracks         1,327 tracks, open (R21)
 =============================================== ===================== ================ ========================
 
@@ -2504,7 +2510,7 @@ hold through the spare cells, fast corner       at least 0            --        
 cells added, removed, moved, resized            0                     --                        0, 0, 0, 0
 layers below Metal1 against the closure layout  identical             --                        identical (87 layers)
 power on the workload run, typical corner       at most 32.6 mW       23.352 mW                 23.351 mW
-event interval, worst-case events               at most 2,800         2,078 cycles              2,078 cycles
+event interval, bench's workload run            at most 2,800         2,078 cycles              2,078 cycles
 static drop                                     at most 3%            0.115%                    0.115%
 coverage of lines and branches                  at least 90%          99.5%, 98.5%              99.5%, 98.5%
 mutants caught                                  85% and 70%           30 of 30, 20 of 20        30 of 30, 20 of 20

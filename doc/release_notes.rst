@@ -174,9 +174,9 @@ another run is named.
      - R09
    * - throughput, worst-case events
      - at most 2,800 cycles
-     - 1,084 cycles
-     - 1,084 cycles
-     - R09
+     - 1,287 cycles
+     - 1,287 cycles
+     - R25
    * - power on the bench's workload run, typical corner
      - rev C and the derivative at most 32.6 mW (85% of rev B)
      - 38.34 mW
@@ -409,8 +409,8 @@ come from run R12 except where another run is named.
      - R12
    * - throughput, worst-case events
      - at most 2,800 cycles
-     - 1,084 cycles
-     - R12
+     - 1,287 cycles
+     - R25
    * - power on the bench's workload run, typical corner
      - rev C and the derivative at most 32.6 mW (85% of rev B)
      - 45.41 mW
@@ -588,8 +588,8 @@ come from run R15 except where another run is named.
      - R15
    * - throughput, worst-case events
      - at most 2,800 cycles
-     - 1,084 cycles
-     - R15
+     - 1,287 cycles
+     - R25
    * - power on the bench's workload run, typical corner
      - rev C and the derivative at most 32.6 mW (85% of rev B)
      - 28.11 mW
@@ -772,8 +772,8 @@ come from run R17 except where another run is named.
      - R17
    * - throughput, worst-case events
      - at most 2,800 cycles
-     - 1,084 cycles
-     - R17
+     - 1,287 cycles
+     - R25
    * - power on the bench's workload run, typical corner
      - rev C and the derivative at most 32.6 mW (85% of rev B)
      - 28.11 mW
@@ -885,17 +885,17 @@ specification, section 22.3.
 -------------------------
 
 The derivative signed off against its locked limits in run R21 with 25,003 cells at 58.7%
-utilization, setup +0.443 ns, hold +0.093 ns, 2,078 cycles a worst-case event against 2,800, and
-23.35 mW on the workload run against 32.6 mW. ``make ci`` passed all 25 steps from a fresh clone
-with an empty HOME in about 6.5 minutes (run R21). In run R22 ``make signoff`` gave SIGNOFF PASS
-for sma, sma_revb, sma_160, sma_revc, sma_revd and sma_1lane from a fresh clone of commit
-d3efbcf and passed every own check, with the DEFs of rev A to rev D identical to release 1.3's,
-and ``make handoff`` built and checked the views of all six and exited 0. Sign-off took 4,880 s
-and the hand-off 627 s. ``signoff run --release`` gave SIGNOFF PASS for the derivative with 30
-checks passed. Its views agree with the block within 3.0 ps in both modes at every corner, and
-rev D's within 3.6 ps. Sign-off's RTL check of the derivative left 69 of 13,514 compare points to
-random cycles in run R22, against 66 in run R21 on the same layout, so that figure varies from
-run to run.
+utilization, setup +0.443 ns, hold +0.093 ns, 2,078 cycles an event and 23.35 mW on the workload
+run against 2,800 cycles and 32.6 mW. ``make ci`` passed all 25 steps from a fresh clone with an
+empty HOME in about 6.5 minutes (run R21). In run R22 ``make signoff`` gave SIGNOFF PASS for sma,
+sma_revb, sma_160, sma_revc, sma_revd and sma_1lane from a fresh clone of commit d3efbcf and
+passed every own check, with the DEFs of rev A to rev D identical to release 1.3's, and ``make
+handoff`` built and checked the views of all six and exited 0. Sign-off took 4,880 s and the
+hand-off 627 s. ``signoff run --release`` gave SIGNOFF PASS for the derivative with 30 checks
+passed. Its views agree with the block within 3.0 ps in both modes at every corner, and rev D's
+within 3.6 ps. Sign-off's RTL check of the derivative left 69 of 13,514 compare points to random
+cycles in run R22, against 66 in run R21 on the same layout, so that figure varies from run to
+run.
 
 7.3 Results
 -----------
@@ -949,8 +949,8 @@ They come from run R21 except where another run is named.
      - R21
    * - throughput, worst-case events
      - at most 2,800 cycles
-     - 2,078 cycles
-     - R21
+     - 2,311 cycles
+     - R25
    * - power on the bench's workload run, typical corner
      - rev C and the derivative at most 32.6 mW (85% of rev B)
      - 23.35 mW
@@ -1140,7 +1140,7 @@ shift mode, worst check (recovery at rst_n)     +1.353 ns                 +1.345
 resolver loop slack (reserve 1.15 ns)           1.989 ns                  1.989 ns
 clock gate enables timed, worst setup slack     53, +1.728 ns             53, +1.728 ns
 power on the workload run, typical corner       23.352 mW                 23.351 mW
-event interval, worst-case events               2,078 cycles              2,078 cycles
+event interval, bench's workload run            2,078 cycles              2,078 cycles
 static drop                                     0.115%                    0.115%
 coverage of lines and branches                  99.5%, 98.5%              99.5%, 98.5%
 mutants caught, all and control                 30 of 30, 20 of 20        30 of 30, 20 of 20
@@ -1275,8 +1275,8 @@ construction, because it changes metal alone, the run column says so.
      - R23
    * - throughput, worst-case events
      - at most 2,800 cycles
-     - 2,078 cycles
-     - R23
+     - 2,311 cycles
+     - R25
    * - power on the bench's workload run, typical corner
      - rev C and the derivative at most 32.6 mW (85% of rev B)
      - 23.35 mW
