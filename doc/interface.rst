@@ -256,29 +256,54 @@ resource. Where the ports cannot show the order of two requests, the outcome of 
 allowed. A coefficient write that the core has completed before a core reset stays in the
 memory even when the frame then reports error, because memories are never reset.
 
-============================================================= ====================================================================================
-Case                                                          Outcome
-============================================================= ====================================================================================
-proposals to one upstream segment in consecutive cycles       each proposal is compared with the entry that includes every earlier proposal's result
-a proposal whose entry is being swept                         cannot happen: sweep writes lie between the last write of one event and the next read
-ring coefficient write during pair processing                 takes effect at one pair boundary in issue order (section 5.3)
-ring coefficient read during pair processing                  returns lane 0's copy; pairs in flight are unaffected
-ring write of CUT during an event                             takes effect at one pair boundary in issue order (section 5.3)
-ring write of WINDOW during an event                          takes effect from the next event that the window takes
-ring write of ROUNDS during an event                          takes effect at the end of the round in progress (section 5.3)
-ring read of a counter while it counts                        returns the count at the edge of the access (section 5.1)
-ring read of STATUS in the cycle that a trailer sets a bit    returns the bit clear
-counter at 65535 when it counts                               goes to 0; the counters wrap and never saturate
-counter clear in the cycle of an increment                    the counter reads 0 afterwards, the increment is lost
-sticky bit clear in the cycle of a set                        the bit stays set
-ring access while the core is in reset                        reports error and has no effect
-core reset from byte 7 of a frame until its STATUS is sent    reports error; a register access has no effect, however short the pulse
-ring access in the first ring_clk cycle after a core reset    reports error, because the synchronized core-reset flag is still set
-ring access six or more ring_clk cycles after a core reset    done, the flag is clear
-ring reset during a ring access                               the access may or may not take effect; no other register changes
-transfer offered in the first clk cycle after a core reset    accepted as soon as ready is high; ready is low during reset
-frame arriving during a ring reset                            dropped; after release, forwarding restarts with the first cycle of frame low
-============================================================= ====================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - proposals to one upstream segment in consecutive cycles
+     - each proposal is compared with the entry that includes every earlier proposal's result
+   * - a proposal whose entry is being swept
+     - cannot happen: sweep writes lie between the last write of one event and the next read
+   * - ring coefficient write during pair processing
+     - takes effect at one pair boundary in issue order (section 5.3)
+   * - ring coefficient read during pair processing
+     - returns lane 0's copy; pairs in flight are unaffected
+   * - ring write of CUT during an event
+     - takes effect at one pair boundary in issue order (section 5.3)
+   * - ring write of WINDOW during an event
+     - takes effect from the next event that the window takes
+   * - ring write of ROUNDS during an event
+     - takes effect at the end of the round in progress (section 5.3)
+   * - ring read of a counter while it counts
+     - returns the count at the edge of the access (section 5.1)
+   * - ring read of STATUS in the cycle that a trailer sets a bit
+     - returns the bit clear
+   * - counter at 65535 when it counts
+     - goes to 0; the counters wrap and never saturate
+   * - counter clear in the cycle of an increment
+     - the counter reads 0 afterwards, the increment is lost
+   * - sticky bit clear in the cycle of a set
+     - the bit stays set
+   * - frame for this block that starts while the handshake of an earlier access is active (only
+       after a short frame that requested its access, within twice the turnaround of section 3.2
+       after its byte 7)
+     - reports error and has no effect (run R25)
+   * - ring access while the core is in reset
+     - reports error and has no effect
+   * - core reset from byte 7 of a frame until its STATUS is sent
+     - reports error; a register access has no effect, however short the pulse
+   * - ring access in the first ring_clk cycle after a core reset
+     - reports error, because the synchronized core-reset flag is still set
+   * - ring access six or more ring_clk cycles after a core reset
+     - done, the flag is clear
+   * - ring reset during a ring access
+     - the access may or may not take effect; no other register changes
+   * - transfer offered in the first clk cycle after a core reset
+     - accepted as soon as ready is high; ready is low during reset
+   * - frame arriving during a ring reset
+     - dropped; after release, forwarding restarts with the first cycle of frame low
 
 A counter clear thus takes effect between two trailers that leave around its access. Every
 trailer before it is lost, and every one after it is counted. A sticky bit clear leaves the bit
