@@ -292,8 +292,11 @@ memory even when the frame then reports error, because memories are never reset.
      - reports error and has no effect (run R25)
    * - ring access while the core is in reset
      - reports error and has no effect
-   * - core reset from byte 7 of a frame until its STATUS is sent
-     - reports error; a register access has no effect, however short the pulse
+   * - core reset that starts from byte 7 until two ring_clk cycles before the edge that takes
+       byte 20 (STATUS)
+     - reports error; a register access has no effect, however short the pulse (run R25)
+   * - core reset that starts later in the frame
+     - done or error; done means that the access took effect before the reset
    * - ring access in the first ring_clk cycle after a core reset
      - reports error, because the synchronized core-reset flag is still set
    * - ring access six or more ring_clk cycles after a core reset
