@@ -160,14 +160,15 @@ Byte  Name       Content and handling
 1     CMD        bit 7 write, bit 6 coefficient, bits 5:0 register address or slope bin
 2-7   WDATA      write data, bits 47:0, most significant byte first
 8-13  TURN       turnaround, forwarded unchanged
-14-19 RDATA      for this block: read data (read) or 0 (write or error); otherwise unchanged
+14-19 RDATA      for this block: read data bits 47:0, most significant byte first (read), or 0 (write or error); otherwise unchanged
 20    STATUS     for this block: 8'h01 done, 8'h03 error; otherwise unchanged
 ===== ========== ================================================================================
 
 A frame for this block requests its access to the core at the ring_clk edge that takes byte 7.
-A frame whose strobe falls before byte 20 is forwarded as received. If its access was already
-requested, the access may complete in the core, and nothing reports it. Bytes after byte 20 of
-a longer frame are forwarded unchanged.
+A frame whose strobe falls before byte 20 is handled as a full frame up to its last byte. If its
+access was already requested, the access may complete in the core, and nothing reports it.
+Bytes after byte 20 of a longer frame are forwarded unchanged. ring_out_data has no meaning while
+ring_out_frame is low.
 
 3.2 Turnaround
 --------------
@@ -206,7 +207,7 @@ following table.
 ======= ========== ======= ====== =====================================================================
 Address Name       Bits    Reset  Function
 ======= ========== ======= ====== =====================================================================
-0x00    STATUS     0       0      READY, read only: the ownership table is initialized after the last core reset
+0x00    STATUS     0       0      READY, read only: the ownership table is initialized after the last core reset; set at the 130th clk edge after rst_n rises (run R25)
 0x00    STATUS     1       0      OVERFLOW_STICKY, reserved, reads 0 in rev A
 0x00    STATUS     2       0      ORDER_ERROR, sticky, write 1 to clear
 0x00    STATUS     3       0      COUNT_ERROR, sticky, write 1 to clear
@@ -242,7 +243,9 @@ The registers execute a ring access at one clk edge, at most six clk cycles afte
 edge that takes byte 7 of its frame. A read returns the values from before that edge, and a
 write changes them at that edge. A trailer is counted, and sets its STATUS bits, at the clk edge
 after its transfer on the east port. A window overflow is counted when the window starts the
-fibre segment, before the event's trailer leaves.
+fibre segment. OVERFLOWS counts and OVERFLOW_STICKY is set after the event's last end-of-event
+word is accepted and no later than the clk edge at which its trailer first stands on the east
+port.
 
 Seen from the ports, a trailer transferred before the request edge of a frame is therefore
 earlier than the frame's access, and one transferred more than six clk cycles after that edge is
@@ -299,6 +302,8 @@ memory even when the frame then reports error, because memories are never reset.
      - done or error; done means that the access took effect before the reset
    * - ring access in the first ring_clk cycle after a core reset
      - reports error, because the synchronized core-reset flag is still set
+   * - ring access two to five ring_clk cycles after a core reset
+     - done or error; an error has no effect (run R25)
    * - ring access six or more ring_clk cycles after a core reset
      - done, the flag is clear
    * - ring reset during a ring access

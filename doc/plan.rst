@@ -71,7 +71,8 @@ UP_COUNT     the number of segments received differs from the end-of-event word'
 ============ ================================================================================
 
 A bank with any of these flags is bad. The received count saturates at 257 for the comparison,
-so an overflowing bank always has UP_COUNT or UP_OVERFLOW set.
+so an overflowing bank always has UP_COUNT or UP_OVERFLOW set. The order check compares every
+segment of the event with the one before it, also past the 256th.
 
 2.3 Fibre writer
 ----------------
@@ -80,7 +81,9 @@ The fibre writer accepts one beat a cycle. The first beat of fibre segment i is 
 address 2i and the second at address 2i + 1, as received, for i up to 127. A segment counts as
 received when its second beat arrives. The flags FIB_ORDER, FIB_OVERFLOW (more than 128
 segments), FIB_FORMAT (section 2.2 of the interface specification) and FIB_COUNT are set as for
-the upstream writer. The received count saturates at 129 for the comparison.
+the upstream writer. The received count saturates at 129 for the comparison. The order check
+compares every completed segment of the event with the one before it, also past the 128th. A
+fibre segment is completed by its second beat, and any other beat after a first beat drops it.
 
 3 Pairing and discard
 =====================
