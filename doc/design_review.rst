@@ -895,3 +895,74 @@ lands in a pass after its proposals, and limit_raise catches it only because its
 lands inside pass 1 after the proposals. Ring gaps of 213 to 230 ring cycles catch the copy and
 gaps of 212 or 231 do not (run R23), so a change of the port timing can move the write out of
 that window and leave the fault unseen.
+
+10 Review of the coefficient-reset change
+=========================================
+
+The registers that drive the coefficient memories' controls were found to be cleared
+asynchronously by the core reset, and the change of specification section 24 was worked through
+on concrete cases by one reviewer, cycle by cycle, for every design family. The finding and the
+review's results (C1 to C6) are given in the following table, each with its failing case, the
+fix and the test or run that covers it. The status is that of run R26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none, and the test or run that covers it
+     - Status
+   * - C1
+     - rst_n falls so that the core reset tree reaches coef_grant and coef_write near the clk
+       edge that ends a coefficient write's grant cycle, while the lanes read bin 5 for a pair.
+       Enable, write and the address select change together inside the memory's setup or hold
+       window, so bin 42's word may be written into bin 5 or into a mix of the two addresses, in
+       one lane's copy and not the other's. The frame reports error, bin 42 is written again,
+       and bin 5 stays wrong. From rev C on, each lane's held flag gates the enable in the same
+       way.
+     - high
+     - The registers with a reset in the cone of the memories' controls are cleared at a clk
+       edge (section 24), in every design by a metal-only ECO. The reset bench
+       (``make coef-tests``) passes on all seven changed sources and fails on the sources before
+       the change (``make coef-tests-bad``), and the cone check passes on every changed routed
+       netlist and fails on the layouts before it (``make coef-cone``, ``make coef-cone-bad``).
+     - passed
+   * - C2
+     - A coefficient write whose grant cycle the reset falls in now completes at the edge that
+       ends the cycle, while the acknowledge is cleared asynchronously, so the frame reports
+       error (STATUS 0x03) and bin 42 then reads the new word. Section 8.2 said that an access
+       that reports error never takes effect.
+     - medium
+     - Sections 8.2, 9 and 24.2 and the interface specification, section 5.2, give the outcome.
+       The reviewer's copy of the bench printed STATUS 0x03 and the new word at all five fall
+       points on rev C's changed sources.
+     - passed
+   * - C3
+     - Section 24.1 gave 0.2 to 0.3 ns of setup and hold for every control pin. The typical
+       view gives the address pins up to 0.64 ns of hold.
+     - low
+     - Section 24.1 gives the enable and write pins and the address pins apart.
+     - passed
+   * - C4
+     - Section 9 said that every other core register is cleared asynchronously, but the
+       address registers of the cone and the data registers have no reset.
+     - low
+     - Section 9 names the registers with a reset.
+     - passed
+   * - C5
+     - The held-word case of the bench was never seen to fail: on the sources before the change
+       the reset also clears the pair valid between edges, so the enable stays 0.
+     - low
+     - ``make coef-tests-bad`` adds rev C's changed sources with the held flag cleared
+       asynchronously again, which must fail the held-word case.
+     - passed
+   * - C6
+     - The ECO script and the cone check accept a tie-high net through any number of inverters,
+       and the script does not check that the one reset net it finds is the core reset.
+     - low
+     - None: in every design the one reset net is driven by the core reset synchronizer's
+       scan-bypass MUX2, and every tie net used traces to a tie-high cell through an even number
+       of inverters, 0 to 12 (run R26). Listed as a weakness of the two scripts.
+     - open

@@ -65,7 +65,8 @@ rst_n, ring_rst_n                                in        none      asynchronou
 ================================================ ========= ========= ==================
 
 Every data port is registered inside the block. rst_n and ring_rst_n may be asserted and released
-at any time, and the block synchronizes their release.
+at any time, and the block synchronizes their release. A core reset leaves the coefficient
+memories as they are, so the coefficients need to be written only after power-up.
 
 3 Clocks
 ========

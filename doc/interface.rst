@@ -256,8 +256,9 @@ later. A trailer transferred in between may fall on either side.
 
 The following table gives the outcome wherever two requests can meet on one address or
 resource. Where the ports cannot show the order of two requests, the outcome of either order is
-allowed. A coefficient write that the core has completed before a core reset stays in the
-memory even when the frame then reports error, because memories are never reset.
+allowed. A coefficient write that the core has completed before a core reset, or whose grant
+cycle the core reset falls in, stays in the memory even when the frame then reports error,
+because memories are never reset, and a core reset changes no other coefficient word.
 
 .. list-table::
    :header-rows: 1

@@ -272,8 +272,9 @@ A request that rises in the first 31 clk cycles after a core reset ends is ignor
 until it falls. The ring can raise a request up to 172 ns (24 clk cycles) after a short core
 reset has started, before its synchronized core-reset flag shows the reset, and it then aborts
 that request and reports error. Its next request reaches the core at the earliest 265 ns (37
-clk cycles) after the reset ends. The window lies between the two, so an access that reports
-error never takes effect. The bound holds for a ring_clk period of 50 ns and a clk period of
+clk cycles) after the reset ends. The window lies between the two, so a request that a short
+reset aborts never takes effect. A coefficient write that a core reset meets in its grant
+cycle or later still takes effect, although its frame reports error (section 24). The bound holds for a ring_clk period of 50 ns and a clk period of
 7.142 ns, and must be derived again if either changes.
 
 8.3 Coefficient access
@@ -311,6 +312,14 @@ A ring reset clears the flag and its synchronizer.
 A ring reset clears the ring interface. While it lasts, ring_out_frame is low and frames are
 dropped, and after it forwarding restarts with the first cycle in which ring_in_frame is low. A
 ring reset during an access may or may not complete that access, and changes no other register.
+
+The registers with a reset whose outputs reach a coefficient memory's enable, write or address
+(the window's grant and lane valids, the registers' write flag and, from rev C on, each lane's
+held flag) are cleared at the first clk edge of a core reset and not asynchronously. The
+address registers of that cone have no reset. The memories' control pins therefore change only
+at clk edges and a core reset changes no coefficient word, and a write whose grant cycle the
+reset falls in completes at the edge that ends that cycle (section 24). Every other core
+register with a reset is cleared asynchronously.
 
 After power-up the coefficient memories hold random data and must be written over the ring
 before the first event.
@@ -566,7 +575,8 @@ rst_n resets the core through u_core_reset, and ring_rst_n resets the ring inter
 u_ring_reset. Each is an instance of sma_reset_sync on its own clock, which asserts
 asynchronously and releases on the second rising clock edge after its pin rises. When scan_mode
 is 1 both synchronizers are bypassed, so the tester drives every register's reset directly from
-the pins. Section 9 gives what a reset of one domain alone does.
+the pins. The registers that drive the coefficient memories' controls take the core reset at
+their D input instead (section 24). Section 9 gives what a reset of one domain alone does.
 
 12.4 Clock gates
 ----------------
@@ -2529,3 +2539,112 @@ cells comes from the project's report on sign-off's parasitics (``make l1b-slack
 stage routed 38 nets again with 0 violations and 0 antenna violations. Sign-off's crossing check
 passes with the flag's flop on clk and the core reset, and the core_reset run shows that a core
 reset alone clears STATUS bit 6.
+
+24 Coefficient memory controls at a core reset
+==============================================
+
+24.1 Scope
+----------
+
+Every design, from rev A to rev B of the derivative, carries one change to its reset: the
+registers that drive a coefficient memory's enable, write or address are cleared by the core
+reset at a clk edge and not asynchronously. Memories are never reset, rst_n may be asserted at
+any time (integration notes, section 2), and a coefficient word that the core holds must survive
+a core reset (interface specification, section 5.2). The memory samples its controls at the
+rising clk edge. In the kit's typical view the enable and write pins need about 0.2 ns of setup
+and 0.25 ns of hold, and the address pins up to 0.64 ns of hold (section 11.4 gives the slow
+corner), and a control pin that moves inside that window leaves the operation at that edge
+undefined: a write of the granted word to another bin, to a mix of the two addresses, or in part.
+A register cleared asynchronously moves its output whenever the reset tree falls, so a reset
+that falls near the edge ending a coefficient write's grant cycle, or near any edge of a pair's
+read, could change a word that the lanes use until the table is written again.
+
+The change is cut into each design's signed-off routed database by one ECO script that rewires
+spare cells (``eco/coef_reset.tcl``), as rev B and rev D were made, and each design's sources
+take a patch (``eco/coef_reset.patch`` for rev A, rev B and the grade, and
+``eco/coef_reset_revc.patch`` for rev C, rev D, the derivative and its rev B). No cell is
+added, removed, moved or resized, and each design keeps its targets, limits, pins and clock
+tree. Each sign-off configuration holds the layout to the one it starts from with a frozen
+table: rev A, the grade and rev C to their final layouts, rev B to rev A's, rev D to rev C's,
+and the derivative and its rev B to the derivative's closure layout.
+
+24.2 Registers
+--------------
+
+The registers in the cone of each coefficient memory's enable, write, read and address pins are
+given in the following table. Data and mask pins are left out, since a write cut short can only
+spoil the word being written.
+
+=========================== ================== ============================================
+Register                    Unit               Reset
+=========================== ================== ============================================
+coef_grant                  window             cleared at the first clk edge of a reset
+lane_valid[l]               window             cleared at the first clk edge of a reset
+coef_write                  registers          cleared at the first clk edge of a reset
+held_valid (rev C on)       each lane          cleared at the first clk edge of a reset
+access_address (coef_bin)   registers          none
+lane_bin                    window             none, on the gated fibre clock
+held_bin (rev C on)         each lane          none
+=========================== ================== ============================================
+
+Each cleared register takes the synchronized core reset at its D input (D is its next value
+and core_rst_n), and its reset pin is tied high. The registers without a reset change only at
+clk edges already, and lane_bin's clock gate opens only while clk is low. A clear therefore
+reaches the memories at the first clk edge after the reset tree falls, after the memory has
+sampled that edge, and a write whose grant cycle the reset falls in completes at the edge that
+ends the cycle. The acknowledge is cleared asynchronously as before, so that frame reports error
+although its word was written (interface specification, section 5.2). The reset tree falls at any moment of the cycle, so the D input of a cleared
+register can change inside its own setup window. Such a register may then resolve late, which
+only moves its output later after the edge: the memory's hold is met by the register's delay as
+on every edge, and its setup at the next edge has the rest of the cycle. The path from the core
+reset synchronizer through the reset tree to the D inputs is timed as every clk path. In scan
+mode core_rst_n follows rst_n, which the tester holds high while it shifts and captures.
+
+24.3 ECO plan
+-------------
+
+The script traces each coefficient memory's control pins back through combinational cells to
+the registers, and stops unless every register of the cone with a live reset pin hangs on the one
+core reset net. For each such register it then
+
+1. takes the free NAND2 and inverter of the nearest spare group that has both,
+2. gives the NAND2 the register's D net and its reset leaf, and the inverter the NAND2's
+   output, and moves the register's D input onto the inverter's output, and
+3. moves the register's reset pin onto the tie-high net of the nearest register without a
+   reset.
+
+The registers, spares and routes of each design are given in the following table (run R26).
+The distance is from the register to the spare NAND2.
+
+================= =========== ======= ================= ==================
+Design            Registers   Spares  Farthest spare    Nets routed again
+================= =========== ======= ================= ==================
+rev A             4           8       55.0 um           22
+rev B             4           8       56.8 um           22
+160 MHz grade     4           8       73.9 um           23
+rev C             6           12      49.7 um           34
+rev D             6           12      49.7 um           34
+one lane          4           8       31.1 um           21
+one lane rev B    4           8       31.1 um           21
+================= =========== ======= ================= ==================
+
+Rev B's grant takes group 133, since rev B's own change uses group 134's NAND2. The derivative's
+rev B uses the same groups as the derivative, whose NAND2 and inverters its round-limit change
+left free.
+
+24.4 Tests
+----------
+
+The project's bench of the change (``tests/coef_reset``, ``make coef-tests``) drives the ports
+of each design's changed RTL and lets rst_n fall 1, 2, 3.5, 5 and 6 ns after a clk edge in three
+cases: in the grant cycle of a coefficient write to bin 42, while a pair is read, and, from rev C
+on, while a lane's pair reuses its held word with the memory disabled. It fails a run in which
+any lane's enable, write or address changes between clk edges from the fall onwards, or in
+which the case did not hold at the fall. Rev A's released RTL, the derivative's sources before
+the change and rev C's changed sources with the held flag cleared asynchronously again must fail
+it, the last in the held-word case (``make coef-tests-bad``). The cone check (``make coef-cone``,
+``signoff/coef_cone.py``) traces every coefficient memory's control pins in each routed netlist
+and fails on a register whose reset or set pin is not tied. It fails on the derivative's and its
+rev B's layouts before the change (``make coef-cone-bad``). Sign-off's equivalence proves each
+changed netlist against the synthesis of the changed sources, and the project's proof proves it
+against the changed RTL.

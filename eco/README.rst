@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------
-.. README.rst: rev B source patch and how make applies it
+.. README.rst: ECO source patches and how make applies them
 .. ----------------------------------------------------------------
 
 ==========================================
-Ushuaia-SMA rev B sources
+Ushuaia-SMA ECO sources
 ==========================================
 
 1 Patch
@@ -110,3 +110,33 @@ the signal that crosses between them is carried by spare buffers along the east 
 No cell is added, moved or resized, and fill stays where it is. The stage routes every net whose
 pins changed, extracts the routes at the corners' wire values and reports the spares used, the
 length of every new net and the ownership loop's slack before and after.
+
+5 Coefficient-reset change
+==========================
+
+Every design carries a second metal-only change, which clears the registers that drive the
+coefficient memories' enable, write and address at a clk edge of the core reset (specification,
+section 24). ``eco/coef_reset.patch`` applies to rev A's RTL and to the copies of rev B and the
+160 MHz grade, and ``eco/coef_reset_revc.patch`` to the copies of rev C, rev D, the derivative
+and its rev B, which also clear each lane's held flag. The targets of ``eco/coef_reset.mk`` are
+given in the following table, where D is one of reva, revb, g160, revc, revd, l1 and l1b.
+
+====================== ===========================================================================
+Target                 Result
+====================== ===========================================================================
+coef-src-D             the design's patched copy (rev A's checkout for reva) copied to
+                       build/coef/D/src with the change's patch applied exactly after a dry run,
+                       and build/coef/D/design.json naming the copy
+coef-synth-D           synthesis of the changed sources, as the design's own, for sign-off's
+                       equivalence and the project's proof
+coef-layout-D          the flow's ECO stage with ``eco/coef_reset.tcl`` on the design's signed-off
+                       database, written beside it as sma_<input>_coef.*
+coef-cone-D            the cone check of the changed routed netlist
+coef-tests             the bench of the change on the seven changed sources
+====================== ===========================================================================
+
+The script traces each coefficient memory's control pins to the registers that drive them,
+stops unless every register with a live reset pin hangs on the one core reset net, and for each
+one moves its D input behind a spare NAND2 and inverter that take the register's reset leaf, and
+its reset pin onto the nearest tie-high net of a register without reset. No cell is added,
+moved or resized.

@@ -200,8 +200,9 @@ coef-cone-bad:
 # ----------------------------------------------------------------
 
 # The bench passes on every design's changed sources, with the held-word
-# case required from rev C on, and fails on rev A's released RTL and on
-# the derivative's sources before the change.
+# case required from rev C on, and fails on rev A's released RTL, on the
+# derivative's sources before the change and on a held flag cleared
+# asynchronously.
 .PHONY: coef-tests coef-tests-bad
 coef-tests: $(addprefix $(COEF_DIR)/,$(addsuffix /design.json,$(COEF_DESIGNS)))
 	@failed=""; \
@@ -214,6 +215,17 @@ coef-tests: $(addprefix $(COEF_DIR)/,$(addsuffix /design.json,$(COEF_DESIGNS)))
 	done; \
 	if [ -n "$$failed" ]; then echo "coef-tests: failed:$$failed"; exit 1; fi
 
-coef-tests-bad: $(L1_DIR)/design.json
+# The third input is rev C's changed sources with the held flag cleared
+# asynchronously again, which only the held-word case can catch.
+coef-tests-bad: $(L1_DIR)/design.json $(COEF_DIR)/revc/design.json
 	@$(MAKE) --no-print-directory coef-reset-test-bad COEF_BAD_DIR=$(COEF_DIR)/bad-reva
 	@$(MAKE) --no-print-directory coef-reset-test-bad COEF_BAD_DIR=$(COEF_DIR)/bad-l1 COEF_BAD_RTL="$(L1_RTL)"
+	@rm -rf $(COEF_DIR)/bad-held && mkdir -p $(COEF_DIR)/bad-held
+	@cp -r $(COEF_DIR)/revc/src/rtl $(COEF_DIR)/bad-held/
+	@perl -0pi -e 's/always_ff \@\(posedge clk\)\n    if \(!rst_n\)\n      held_valid/always_ff \@(posedge clk or negedge rst_n)\n    if (!rst_n)\n      held_valid/ or die "no held flag\n"' \
+	    $(COEF_DIR)/bad-held/rtl/sma_lane.sv
+	@$(MAKE) --no-print-directory coef-reset-test-bad COEF_BAD_DIR=$(COEF_DIR)/bad-held/run COEF_TEST_HELD_WORD=1 \
+	    COEF_BAD_RTL="$(patsubst $(COEF_DIR)/revc/src/%,$(COEF_DIR)/bad-held/%,$(call coef_rtl,revc))"
+	@grep -q "FAIL case 3 fall" $(COEF_DIR)/bad-held/run/run.log || \
+	    { echo "coef-tests-bad: the held-word case did not fail on an asynchronous held flag"; exit 1; }
+	@echo "coef-tests-bad: the held-word case fails on an asynchronous held flag"
