@@ -241,8 +241,9 @@ SIGNOFF_FLAGS ?=
 
 # make signoff builds and signs off every design: rev A and rev B at
 # 140 MHz, the 160 MHz grade, rev C, rev D on rev C's database, the
-# one-lane derivative and its rev B on the derivative's database. Each
-# part can run alone.
+# one-lane derivative and its rev B on the derivative's database, each
+# with the coefficient-reset change, and then runs the change's own
+# checks on all seven. Each part can run alone.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-140 || failed="$$failed signoff-140"; \
@@ -251,6 +252,7 @@ signoff:
 	$(MAKE) --no-print-directory revd-signoff || failed="$$failed revd-signoff"; \
 	$(MAKE) --no-print-directory l1-signoff || failed="$$failed l1-signoff"; \
 	$(MAKE) --no-print-directory l1b-signoff || failed="$$failed l1b-signoff"; \
+	$(MAKE) --no-print-directory coef-checks || failed="$$failed coef-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every design signed off, own checks passed"
 

@@ -169,7 +169,7 @@ coef-layout-$(1): $(COEF_BEFORE_$(1))
 
 coef-cone-$(1):
 	@test -f $(call coef_layout,$(1)).v || { echo "coef-cone $(1): $(call coef_layout,$(1)).v is not built"; exit 1; }
-	@python3 signoff/coef_cone.py $(call coef_layout,$(1)).v $(COEF_LEF)
+	@python3 signoff/coef_cone.py $(call coef_layout,$(1)).v $$(COEF_LEF)
 endef
 $(foreach design,$(COEF_DESIGNS),$(eval $(call coef_targets,$(design))))
 
@@ -229,3 +229,12 @@ coef-tests-bad: $(L1_DIR)/design.json $(COEF_DIR)/revc/design.json
 	@grep -q "FAIL case 3 fall" $(COEF_DIR)/bad-held/run/run.log || \
 	    { echo "coef-tests-bad: the held-word case did not fail on an asynchronous held flag"; exit 1; }
 	@echo "coef-tests-bad: the held-word case fails on an asynchronous held flag"
+
+# Every own check of the change, in make signoff
+.PHONY: coef-checks
+coef-checks:
+	@failed=""; \
+	for check in coef-tests coef-tests-bad coef-cone coef-cone-bad; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "coef-checks: failed:$$failed"; exit 1; fi
