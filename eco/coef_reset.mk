@@ -238,3 +238,28 @@ coef-checks:
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "coef-checks: failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------
+
+# The change's spare cells and wires on rev A's layout
+COEF_PICTURE     := runs/sma_coef_reset_layout.png
+COEF_PICTURE_RUN := QT_QPA_PLATFORM=offscreen $(or $(PYTHON_EXE),python3) eco/coef_reset_picture.py
+
+.PHONY: coef-picture
+coef-picture:
+	@test -f $(FINAL_DEF) || { echo "coef-picture: $(FINAL_DEF) is not built"; exit 1; }
+	@mkdir -p $(COEF_DIR)
+	@$(COEF_PICTURE_RUN) $(FINAL_DEF) $(COEF_DIR)/picture.png $(REVD_PICTURE_LEF) > $(COEF_DIR)/picture.log 2>&1 || \
+	    { cat $(COEF_DIR)/picture.log; exit 1; }
+	@convert $(COEF_DIR)/picture.png -colors 32 PNG8:$(COEF_PICTURE)
+	@tail -1 $(COEF_DIR)/picture.log
+
+# Bad input: rev A's layout before the change, which has no such net
+.PHONY: coef-picture-bad
+coef-picture-bad:
+	@test -f $(FLOW_DIR)/sma_final.def || { echo "coef-picture-bad: $(FLOW_DIR)/sma_final.def is not built"; exit 1; }
+	@if $(COEF_PICTURE_RUN) $(FLOW_DIR)/sma_final.def $(COEF_DIR)/picture_bad.png $(REVD_PICTURE_LEF) \
+	    > $(COEF_DIR)/picture_bad.log 2>&1; then echo "coef-picture-bad: drew a layout without the change"; exit 1; fi
+	@tail -1 $(COEF_DIR)/picture_bad.log
