@@ -20,7 +20,12 @@ EXTRACT_SET_slow := max
 EXTRACT_SET_typ  := nom
 EXTRACT_SET_fast := min
 
-# Release 1.0 sign-off of each layout, run R08
+# The signed-off layouts of rev A and rev B, with the coefficient-reset
+# change, which the hand-off reads, and the release 1.0 layouts that the
+# tables compare with that release's sign-off (run R08)
+EXTRACT_LAYOUTS := final_coef revb_coef final revb
+EXTRACT_TABLES  := final revb
+
 EXTRACT_SIGNOFF        ?= build/signoff-r08
 EXTRACT_SIGNOFF_final  := sma
 EXTRACT_SIGNOFF_revb   := sma_revb
@@ -71,7 +76,7 @@ $(EXTRACT_DIR)/$(1)/sma_$(2).spef: $(EXTRACT_DIR)/$(1)/work/spef_$(2).sha256
 	@grep -h "^extract \|RCX-0045" $(EXTRACT_DIR)/$(1)/work/spef_$(2).log
 endef
 
-$(foreach layout,final revb,$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_corner,$(layout),$(corner)))))
+$(foreach layout,$(EXTRACT_LAYOUTS),$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_corner,$(layout),$(corner)))))
 
 # ----------------------------------------------------------------
 # Block timing on each SPEF
@@ -104,7 +109,7 @@ $$(EXTRACT_TIMING_$(1)_$(2)_$(3)) &: $(EXTRACT_DIR)/$(1)/timing/$(3)_$(2).sha256
 	@echo "$(1) $(3): `grep -h '^spef timing' $(EXTRACT_DIR)/$(1)/timing/$(3)_$(2).log | tail -1 | cut -c13-`"
 endef
 
-$(foreach layout,final revb,$(foreach corner,$(EXTRACT_CORNERS),$(foreach source,scaled extracted, \
+$(foreach layout,$(EXTRACT_LAYOUTS),$(foreach corner,$(EXTRACT_CORNERS),$(foreach source,scaled extracted, \
     $(eval $(call extract_timing,$(layout),$(corner),$(source))))))
 
 # ----------------------------------------------------------------
@@ -134,16 +139,15 @@ $(EXTRACT_DIR)/table_$(1).txt $(EXTRACT_DIR)/table_$(1).rst &: $(EXTRACT_DIR)/ta
 	    || { rm -f $(EXTRACT_DIR)/table_$(1).txt $(EXTRACT_DIR)/table_$(1).rst; exit 1; }
 endef
 
-$(foreach layout,final revb,$(eval $(call extract_table,$(layout))))
+$(foreach layout,$(EXTRACT_TABLES),$(eval $(call extract_table,$(layout))))
 
 # ----------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------
 
-.PHONY: extract extract-final extract-revb extract-table
-extract-final: $(EXTRACT_CORNERS:%=$(EXTRACT_DIR)/final/sma_%.spef)
-extract-revb:  $(EXTRACT_CORNERS:%=$(EXTRACT_DIR)/revb/sma_%.spef)
-extract:       extract-final extract-revb
+.PHONY: extract extract-table $(EXTRACT_LAYOUTS:%=extract-%)
+$(foreach layout,$(EXTRACT_LAYOUTS),$(eval extract-$(layout): $(EXTRACT_CORNERS:%=$(EXTRACT_DIR)/$(layout)/sma_%.spef)))
+extract: $(EXTRACT_LAYOUTS:%=extract-%)
 
 extract-table: $(EXTRACT_DIR)/table_final.txt $(EXTRACT_DIR)/table_revb.txt
 	@cat $(EXTRACT_DIR)/table_final.txt $(EXTRACT_DIR)/table_revb.txt

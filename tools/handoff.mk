@@ -58,35 +58,41 @@ HANDOFF_GRADE_READ     := $(HANDOFF_DIR)/sma_160/work/constraints
 HANDOFF_REVC_FLOW     ?= build/sma_revc/flow
 HANDOFF_REVC_SETTINGS := flow/sma_revc.tcl
 
-# Rev D, written by the ECO stage beside rev C's final layout
-HANDOFF_REVD_DB := $(HANDOFF_REVC_FLOW)/sma_revd.odb
+# Rev D, in rev C's flow folder
+HANDOFF_REVD_DB := $(HANDOFF_REVC_FLOW)/sma_revd_coef.odb
 
 # The one-lane derivative, laid out by onelane/sma_1lane.mk on an outline
-# of its own and closed by its ECO stage (sma_closure), with rev A's mode constraints and its own layout settings.
+# of its own, with rev A's mode constraints and its own layout settings.
 # Its pins keep rev A's edges and order at other places, so its abstract
 # is not compared with rev A's.
 HANDOFF_L1_FLOW     ?= build/sma_1lane/flow
 HANDOFF_L1_SETTINGS := flow/sma_1lane.tcl
 
-# The derivative's rev B, written by the ECO stage beside the
-# derivative's closure layout. Its pins are the derivative's.
-HANDOFF_L1B_DB := $(HANDOFF_L1_FLOW)/sma_1lane_revb.odb
+# The derivative's rev B, in the derivative's flow folder. Its pins are
+# the derivative's.
+HANDOFF_L1B_DB := $(HANDOFF_L1_FLOW)/sma_1lane_revb_coef.odb
 
+# Every design is handed off from the layout that its sign-off
+# configuration names: the one that the ECO stage writes with the
+# coefficient-reset change, as sma_<input>_coef beside its input.
 # Layouts as HANDOFF_REV names them, views folder and sign-off name
-HANDOFF_REVISIONS := final:reva:sma revb:revb:sma_revb sma_160:sma_160:sma_160 sma_revc:sma_revc:sma_revc \
+HANDOFF_REVISIONS := final_coef:reva:sma revb_coef:revb:sma_revb sma_160:sma_160:sma_160 sma_revc:sma_revc:sma_revc \
                      sma_revd:sma_revd:sma_revd sma_1lane:sma_1lane:sma_1lane \
                      sma_1lane_revb:sma_1lane_revb:sma_1lane_revb
 
-# Rev B and rev D are handed off once the ECO stage has written their
-# layouts, and the grade, rev C and the derivative once their flows have.
-# HANDOFF_REV=final, revb, sma_160, sma_revc, sma_revd, sma_1lane or
-# sma_1lane_revb asks for one layout alone.
-HANDOFF_REV ?= final $(if $(wildcard $(FLOW_DIR)/sma_revb.odb),revb) \
-               $(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),sma_160) \
-               $(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),sma_revc) \
+# The other designs are handed off once the ECO stage has written their
+# layouts. HANDOFF_REV=final_coef, revb_coef, sma_160, sma_revc,
+# sma_revd, sma_1lane or sma_1lane_revb asks for one layout alone.
+HANDOFF_REV ?= final_coef $(if $(wildcard $(FLOW_DIR)/sma_revb_coef.odb),revb_coef) \
+               $(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final_coef.odb),sma_160) \
+               $(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final_coef.odb),sma_revc) \
                $(if $(wildcard $(HANDOFF_REVD_DB)),sma_revd) \
-               $(if $(wildcard $(HANDOFF_L1_FLOW)/sma_closure.odb),sma_1lane) \
+               $(if $(wildcard $(HANDOFF_L1_FLOW)/sma_closure_coef.odb),sma_1lane) \
                $(if $(wildcard $(HANDOFF_L1B_DB)),sma_1lane_revb)
+HANDOFF_UNKNOWN := $(filter-out $(foreach rev,$(HANDOFF_REVISIONS),$(firstword $(subst :, ,$(rev)))),$(HANDOFF_REV))
+ifneq ($(HANDOFF_UNKNOWN),)
+$(error HANDOFF_REV names no layout of the hand-off: $(HANDOFF_UNKNOWN))
+endif
 HANDOFF_FOLDERS := $(foreach rev,$(HANDOFF_REV),$(word 2,$(subst :, ,$(filter $(rev):%,$(HANDOFF_REVISIONS)))))
 
 # Only rev A and rev B have an extraction per corner.
@@ -285,26 +291,27 @@ $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).tsv: $(HANDOFF_DIR)/$(2)/work/block_$(3
 	@grep -h "^block " $(HANDOFF_DIR)/$(2)/work/block_$(3)_$(4).log
 endef
 
-$(eval $(call handoff_revision,final,reva,sma,,$(FLOW_DIR),constraints,$(HANDOFF_SDCS),))
-$(eval $(call handoff_revision,revb,revb,sma_revb,reva,$(FLOW_DIR),constraints,$(HANDOFF_SDCS),))
-$(eval $(call handoff_revision,final,sma_160,sma_160,reva,$(HANDOFF_GRADE_FLOW),$(HANDOFF_GRADE_READ), \
+$(eval $(call handoff_revision,final_coef,reva,sma,,$(FLOW_DIR),constraints,$(HANDOFF_SDCS),))
+$(eval $(call handoff_revision,revb_coef,revb,sma_revb,reva,$(FLOW_DIR),constraints,$(HANDOFF_SDCS),))
+$(eval $(call handoff_revision,final_coef,sma_160,sma_160,reva,$(HANDOFF_GRADE_FLOW),$(HANDOFF_GRADE_READ), \
     $(HANDOFF_GRADE_SDCS:constraints/%.sdc=%) sma,$(HANDOFF_GRADE_SETTINGS)))
-$(foreach rev,final:reva revb:revb,$(foreach corner,$(HANDOFF_CORNERS), \
+$(foreach rev,final_coef:reva revb_coef:revb,$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_spef_$(HANDOFF_PARASITICS),$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(corner)))))
-$(eval $(call handoff_revision,final,sma_revc,sma_revc,reva,$(HANDOFF_REVC_FLOW),constraints, \
+$(eval $(call handoff_revision,final_coef,sma_revc,sma_revc,reva,$(HANDOFF_REVC_FLOW),constraints, \
     $(HANDOFF_SDCS),$(HANDOFF_REVC_SETTINGS)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_160,$(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final,sma_revc,$(corner))))
-$(eval $(call handoff_revision,revd,sma_revd,sma_revd,reva,$(HANDOFF_REVC_FLOW),constraints, \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final_coef,sma_160,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,final_coef,sma_revc,$(corner))))
+$(eval $(call handoff_revision,revd_coef,sma_revd,sma_revd,reva,$(HANDOFF_REVC_FLOW),constraints, \
     $(HANDOFF_SDCS),$(HANDOFF_REVC_SETTINGS)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,revd,sma_revd,$(corner))))
-$(eval $(call handoff_revision,closure,sma_1lane,sma_1lane,,$(HANDOFF_L1_FLOW),constraints, \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,revd_coef,sma_revd,$(corner))))
+$(eval $(call handoff_revision,closure_coef,sma_1lane,sma_1lane,,$(HANDOFF_L1_FLOW),constraints, \
     $(HANDOFF_SDCS),$(HANDOFF_L1_SETTINGS)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,closure,sma_1lane,$(corner))))
-$(eval $(call handoff_revision,1lane_revb,sma_1lane_revb,sma_1lane_revb,sma_1lane,$(HANDOFF_L1_FLOW),constraints, \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,closure_coef,sma_1lane,$(corner))))
+$(eval $(call handoff_revision,1lane_revb_coef,sma_1lane_revb,sma_1lane_revb,sma_1lane,$(HANDOFF_L1_FLOW),constraints, \
     $(HANDOFF_SDCS),$(HANDOFF_L1_SETTINGS)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,1lane_revb,sma_1lane_revb,$(corner))))
-$(foreach rev,final:reva revb:revb final:sma_160 final:sma_revc revd:sma_revd closure:sma_1lane 1lane_revb:sma_1lane_revb, \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_scaled,1lane_revb_coef,sma_1lane_revb,$(corner))))
+$(foreach rev,final_coef:reva revb_coef:revb final_coef:sma_160 final_coef:sma_revc revd_coef:sma_revd \
+    closure_coef:sma_1lane 1lane_revb_coef:sma_1lane_revb, \
     $(foreach view,$(HANDOFF_VIEWS), \
     $(eval $(call handoff_view_rules,$(call handoff_word,1,$(rev)),$(call handoff_word,2,$(rev)),$(call handoff_word,1,$(view)),$(call handoff_word,2,$(view))))))
 
@@ -350,7 +357,7 @@ HANDOFF_L1B_TEXT   := sma_1lane_revb/     views of the derivative's rev B, the s
 handoff: $(HANDOFF_FOLDERS:%=handoff-%)
 	@printf '%s\n' \
 	    "reva/, revb/        views of each revision, each folder holding:" \
-	    "sma.gds             layout of the routed block" \
+	    "sma.gds             signed-off layout of the block, with the coefficient-reset change" \
 	    "sma.lef             abstract: outline, pins, obstructions on Metal1 to TopMetal1" \
 	    "sma_slow.lib        timing model, mode func, slow corner (1.08 V, 125 C), from sma_slow.spef" \
 	    "sma_typ.lib         timing model, mode func, typical corner (1.20 V, 25 C), from sma_typ.spef" \
@@ -372,11 +379,11 @@ handoff: $(HANDOFF_FOLDERS:%=handoff-%)
 	    $(if $(filter sma_1lane,$(HANDOFF_FOLDERS)),"$(HANDOFF_L1_TEXT)") \
 	    $(if $(filter sma_1lane_revb,$(HANDOFF_FOLDERS)),"$(HANDOFF_L1B_TEXT)") \
 	    > $(HANDOFF_DIR)/views.txt
-	$(if $(filter revb,$(HANDOFF_FOLDERS)),,@echo "handoff: no rev B layout ($(FLOW_DIR)/sma_revb.odb) yet, so rev B has no views and its pins were not compared")
-	$(if $(filter sma_160,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final.odb),,@echo "handoff: no layout of the 160 MHz grade ($(HANDOFF_GRADE_FLOW)/sma_final.odb) yet, so it has no views"))
-	$(if $(filter sma_revc,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final.odb),,@echo "handoff: no layout of rev C ($(HANDOFF_REVC_FLOW)/sma_final.odb) yet, so it has no views"))
+	$(if $(filter revb,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(FLOW_DIR)/sma_revb_coef.odb),,@echo "handoff: no rev B layout ($(FLOW_DIR)/sma_revb_coef.odb) yet, so rev B has no views and its pins were not compared"))
+	$(if $(filter sma_160,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_GRADE_FLOW)/sma_final_coef.odb),,@echo "handoff: no layout of the 160 MHz grade ($(HANDOFF_GRADE_FLOW)/sma_final_coef.odb) yet, so it has no views"))
+	$(if $(filter sma_revc,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVC_FLOW)/sma_final_coef.odb),,@echo "handoff: no layout of rev C ($(HANDOFF_REVC_FLOW)/sma_final_coef.odb) yet, so it has no views"))
 	$(if $(filter sma_revd,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_REVD_DB)),,@echo "handoff: no layout of rev D ($(HANDOFF_REVD_DB)) yet, so it has no views"))
-	$(if $(filter sma_1lane,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_L1_FLOW)/sma_closure.odb),,@echo "handoff: no layout of the derivative ($(HANDOFF_L1_FLOW)/sma_closure.odb) yet, so it has no views"))
+	$(if $(filter sma_1lane,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_L1_FLOW)/sma_closure_coef.odb),,@echo "handoff: no layout of the derivative ($(HANDOFF_L1_FLOW)/sma_closure_coef.odb) yet, so it has no views"))
 	$(if $(filter sma_1lane_revb,$(HANDOFF_FOLDERS)),,$(if $(wildcard $(HANDOFF_L1B_DB)),,@echo "handoff: no layout of the derivative's rev B ($(HANDOFF_L1B_DB)) yet, so it has no views"))
 
 handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
@@ -386,17 +393,18 @@ handoff-check: $(HANDOFF_FOLDERS:%=handoff-check-%)
 # ----------------------------------------------------------------
 
 # The checks must stop on each broken input, made here from rev A's
-# views and layout: a pin moved off its edge and another put on
-# TopMetal1 in the abstract, an output turned into an input in every
-# func view, the slow view renamed as the fast one, a func view handed
-# off as the shift view, the fast view checked against the slow block,
-# a fast view written from the slow parasitics, a slow view written
-# with laypnr's default joint inputs, the func view checked against the
-# block in shift, a pin shape moved in the other revision's abstract, a
-# failed sign-off verdict, a signal wire on TopMetal1, and a pin off
-# the die edge in the DEF.
-HANDOFF_A   := $(HANDOFF_DIR)/reva
-HANDOFF_BAD := $(HANDOFF_DIR)/bad
+# views and signed-off layout: a pin moved off its edge and another
+# put on TopMetal1 in the abstract, an output turned into an input in
+# every func view, the slow view renamed as the fast one, a func view
+# handed off as the shift view, the fast view checked against the slow
+# block, a fast view written from the slow parasitics, a slow view
+# written with laypnr's default joint inputs, the func view checked
+# against the block in shift, a pin shape moved in the other
+# revision's abstract, a failed sign-off verdict, a signal wire on
+# TopMetal1, and a pin off the die edge in the DEF.
+HANDOFF_A        := $(HANDOFF_DIR)/reva
+HANDOFF_A_LAYOUT := $(FLOW_DIR)/sma_final_coef
+HANDOFF_BAD      := $(HANDOFF_DIR)/bad
 
 #   $(1) case   $(2) text that the check's log must hold
 define handoff_bad_check
@@ -444,12 +452,12 @@ handoff-bad: $(HANDOFF_VIEWS_reva) $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_A)/
 	$(call handoff_bad_check,mode,sma_shift_slow: reset rst_n has recovery or setup arcs from clk)
 	$(call handoff_bad_model,model,func,slow,$(HANDOFF_A)/sma_fast.lib)
 	@HANDOFF_STEP=timing HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_BAD)/spef HANDOFF_SPEF=$(HANDOFF_A)/sma_slow.spef \
-	    HANDOFF_ODB=$(FLOW_DIR)/sma_final.odb HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_TIMER="$(HANDOFF_TIMER)" \
+	    HANDOFF_ODB=$(HANDOFF_A_LAYOUT).odb HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_TIMER="$(HANDOFF_TIMER)" \
 	    $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF_BAD)/spef/timing.log 2>&1 || { tail -20 $(HANDOFF_BAD)/spef/timing.log; exit 1; }
 	@grep -q "^view sma_fast: parasitics sma_slow.spef" $(HANDOFF_BAD)/spef/timing.log
 	$(call handoff_bad_model,spef,func,fast,$(HANDOFF_BAD)/spef/sma_fast.lib)
 	@HANDOFF_STEP=timing HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_BAD)/timer HANDOFF_SPEF=$(HANDOFF_A)/sma_slow.spef \
-	    HANDOFF_ODB=$(FLOW_DIR)/sma_final.odb HANDOFF_SDC=$(HANDOFF_SDC) \
+	    HANDOFF_ODB=$(HANDOFF_A_LAYOUT).odb HANDOFF_SDC=$(HANDOFF_SDC) \
 	    $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF_BAD)/timer/timing.log 2>&1 || { tail -20 $(HANDOFF_BAD)/timer/timing.log; exit 1; }
 	@! grep -q "timer settings" $(HANDOFF_BAD)/timer/timing.log
 	$(call handoff_bad_model,timer,func,slow,$(HANDOFF_BAD)/timer/sma_slow.lib)
@@ -464,25 +472,25 @@ handoff-bad: $(HANDOFF_VIEWS_reva) $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_A)/
 	@echo "revision: `grep -m1 '^fault:' $(HANDOFF_BAD)/revision/pins.log | cut -c8-`"
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["verdict"] = "FAIL"; \
 	    json.dump(report, open(sys.argv[2], "w"))' build/signoff/sma/report.json $(HANDOFF_BAD)/verdict/report.json
-	@if python3 signoff/check_handoff.py verdict $(HANDOFF_BAD)/verdict/report.json sma $(FLOW_DIR)/sma_final.def \
-	    $(FLOW_DIR)/sma_final.gds $(HANDOFF_BAD)/verdict/signoff.json > $(HANDOFF_BAD)/verdict/verdict.log 2>&1; then \
+	@if python3 signoff/check_handoff.py verdict $(HANDOFF_BAD)/verdict/report.json sma $(HANDOFF_A_LAYOUT).def \
+	    $(HANDOFF_A_LAYOUT).gds $(HANDOFF_BAD)/verdict/signoff.json > $(HANDOFF_BAD)/verdict/verdict.log 2>&1; then \
 	    echo "handoff-bad: the verdict passed a failed sign-off"; exit 1; fi
 	@grep -q "^fault: signoff: verdict FAIL" $(HANDOFF_BAD)/verdict/verdict.log
 	@echo "verdict: `grep -m1 '^fault:' $(HANDOFF_BAD)/verdict/verdict.log | cut -c8-`"
 	@mkdir -p $(HANDOFF_BAD)/wiring $(HANDOFF_BAD)/pins
 	@awk '/^NETS / { nets = 1 } nets && !raised && sub(/NEW Metal5 \(/, "NEW TopMetal1 (") { raised = 1 } { print }' \
-	    $(FLOW_DIR)/sma_final.def > $(HANDOFF_BAD)/wiring/sma_final.def
-	@! cmp -s $(FLOW_DIR)/sma_final.def $(HANDOFF_BAD)/wiring/sma_final.def
-	@DEF_IN=$(HANDOFF_BAD)/wiring/sma_final.def DB_OUT=$(HANDOFF_BAD)/wiring/sma_final.odb \
+	    $(HANDOFF_A_LAYOUT).def > $(HANDOFF_BAD)/wiring/sma_final_coef.def
+	@! cmp -s $(HANDOFF_A_LAYOUT).def $(HANDOFF_BAD)/wiring/sma_final_coef.def
+	@DEF_IN=$(HANDOFF_BAD)/wiring/sma_final_coef.def DB_OUT=$(HANDOFF_BAD)/wiring/sma_final_coef.odb \
 	    $(HANDOFF_PNR) flow/def_to_db.tcl > $(HANDOFF_BAD)/wiring/def_to_db.log 2>&1
-	@if HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_BAD)/wiring HANDOFF_ODB=$(HANDOFF_BAD)/wiring/sma_final.odb \
+	@if HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_BAD)/wiring HANDOFF_ODB=$(HANDOFF_BAD)/wiring/sma_final_coef.odb \
 	    $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF_BAD)/wiring/abstract.log 2>&1; then \
 	    echo "handoff-bad: the abstract was written from a layout with a signal on TopMetal1"; exit 1; fi
 	@test ! -e $(HANDOFF_BAD)/wiring/sma.lef
 	@echo "wiring: `grep -m1 'has wiring on' $(HANDOFF_BAD)/wiring/abstract.log`"
-	@sed '0,/+ PLACED ( \([0-9]*\) 360 ) N ;/s//+ PLACED ( \1 5360 ) N ;/' $(FLOW_DIR)/sma_final.def > $(HANDOFF_BAD)/pins/sma_final.def
-	@! cmp -s $(FLOW_DIR)/sma_final.def $(HANDOFF_BAD)/pins/sma_final.def
-	@if python3 flow/pin_order.py $(HANDOFF_BAD)/pins/sma_final.def $(HANDOFF_BAD)/pins/sma_pins.txt \
+	@sed '0,/+ PLACED ( \([0-9]*\) 360 ) N ;/s//+ PLACED ( \1 5360 ) N ;/' $(HANDOFF_A_LAYOUT).def > $(HANDOFF_BAD)/pins/sma_final_coef.def
+	@! cmp -s $(HANDOFF_A_LAYOUT).def $(HANDOFF_BAD)/pins/sma_final_coef.def
+	@if python3 flow/pin_order.py $(HANDOFF_BAD)/pins/sma_final_coef.def $(HANDOFF_BAD)/pins/sma_pins.txt \
 	    > $(HANDOFF_BAD)/pins/pin_order.log 2>&1; then \
 	    echo "handoff-bad: the pin order passed a pin off the edge"; exit 1; fi
 	@echo "pins: `head -1 $(HANDOFF_BAD)/pins/pin_order.log`"
