@@ -894,3 +894,16 @@ checked as in section 8.4. The pins check compares rev B's abstract with the der
 only when every pin matches. In release run R24 the views of rev B agree with the block within 2.9 ps in both modes at
 every corner, and its abstract has the derivative's 192 pins and 231 shapes with 0
 differences.
+
+16 Coefficient-reset change
+===========================
+
+Every design carries the change of specification section 24, so a core reset at any moment
+leaves every coefficient word as it was, and a coefficient write whose grant cycle the reset
+falls in completes although its frame reports error (interface specification, section 5.2). The
+controller therefore rewrites, after a core reset, only the bin of a coefficient frame that
+reported error, and needs no full rewrite of the tables. Nothing else changes at the pins: the
+ports, pin positions, clocks, constraints and power straps are those of each design's earlier
+sections. The change rewires 8 or 12 spare cells by metal alone and routes 21 to 34 nets again,
+so each design's views are built again from its changed layout (section 8), and a chip top is
+timed again with them. The sign-off figures of the changed layouts are those of run R26.

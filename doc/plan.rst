@@ -2648,3 +2648,25 @@ and fails on a register whose reset or set pin is not tied. It fails on the deri
 rev B's layouts before the change (``make coef-cone-bad``). Sign-off's equivalence proves each
 changed netlist against the synthesis of the changed sources, and the project's proof proves it
 against the changed RTL.
+
+24.5 Results
+------------
+
+Every design with the change gave SIGNOFF PASS against its own limits in run R26, with 0 cells
+added, removed, moved or resized against the layout it starts from, and passed every own check.
+Its figures are given in the following table.
+
+=============== =========== ==================== ========== ========== ============
+Design          Setup, slow Hold, fast and slow  Shift      Power      Loop reserve
+=============== =========== ==================== ========== ========== ============
+rev A           +0.755 ns   +0.102, +0.229 ns    +1.937 ns  38.34 mW   1.388 ns
+rev B           +0.755 ns   +0.102, +0.229 ns    +1.937 ns  38.34 mW   1.388 ns
+160 MHz grade   +0.038 ns   +0.049, +0.141 ns    +1.190 ns  45.42 mW   1.128 ns
+rev C           +0.838 ns   +0.074, +0.250 ns    +1.678 ns  28.11 mW   1.507 ns
+rev D           +0.838 ns   +0.073, +0.250 ns    +1.633 ns  28.11 mW   1.502 ns
+one lane        +0.448 ns   +0.093, +0.304 ns    +1.353 ns  23.35 mW   1.989 ns
+one lane rev B  +0.448 ns   +0.093, +0.304 ns    +1.343 ns  23.35 mW   1.989 ns
+=============== =========== ==================== ========== ========== ============
+
+The new paths from the reset tree through the spare NAND2 and inverter to the registers' D
+inputs meet setup and hold at every corner, and no worst endpoint of any design moved to them.

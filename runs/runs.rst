@@ -44,6 +44,7 @@ R22 release 1.4                    sign-off   +0.383       0        +0.068   1,3
 R23 one lane rev B: ECO            sign-off   +0.383       0        +0.068   --        0     461,545
 R24 release 1.5                    sign-off   +0.383       0        +0.068   --        0     461,545
 R25 document runs: intervals, ring simulation n/a          n/a      n/a      n/a       n/a   n/a
+R26 coefficient-reset change     sign-off   +0.569       0        +0.050   --        0     510,610
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
@@ -65,7 +66,8 @@ rebuilt it. The hold figure of R21 and R22 is the closure stage's of the layout 
 (+0.068 ns); it read +0.076 ns before, from an earlier trial's log. R23's row is rev B of the
 derivative, cut into the derivative's closure layout by the ECO stage, and R24's is that layout
 as the release run rebuilt it. R25 is a simulation of the RTL of every design, with no
-layout.
+layout. R26 cut the coefficient-reset change into all seven signed-off layouts and signed them
+off, and its row is rev A's; the other six designs' figures are in its record.
 
 2 Records
 =========
@@ -78,8 +80,9 @@ MHz grade, R12 Release 1.1 and the 160 MHz grade, R13 Where rev B's power goes, 
 first layout, R15 Rev C: layout targets and sign-off, R16 Release 1.2, R17 Rev D: ECO and
 sign-off, R18 Release 1.3, R19 One-lane derivative: synthesis and outline, R20 One-lane
 derivative: floorplan trials, R21 One-lane derivative: layout and sign-off, R22 Release 1.4,
-R23 Rev B of the one-lane derivative: ECO and sign-off, R24 Release 1.5, and R25 Document runs:
-event intervals and ring outcomes.
+R23 Rev B of the one-lane derivative: ECO and sign-off, R24 Release 1.5, R25 Document runs:
+event intervals and ring outcomes, and R26 Coefficient memory controls at a core reset: ECO and
+sign-off.
 The picture of the routed layout of R07 and
 R08 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map
 (``sma_congestion.png``) by ``make congestion-picture``, and the sign-off command's recorded
@@ -92,4 +95,6 @@ routed layout (``sma_revd_layout.png``), by ``make revd-picture``. The derivativ
 ``make l1-picture`` and ``make l1-congestion-picture``, and its recorded figures were written in
 run R21. The picture of the change of rev B of the derivative, its spare cells and their wires
 (``sma_1lane_revb_layout.png``), is drawn by ``make l1b-picture``, and its recorded figures were
-written in run R23.
+written in run R23. The picture of the coefficient-reset change on rev A's layout, its spare cells and their
+wires (``sma_coef_reset_layout.png``), is drawn by ``make coef-picture``, and the recorded figures
+of all seven designs were written again in run R26.
