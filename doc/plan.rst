@@ -2668,5 +2668,7 @@ one lane        +0.448 ns   +0.093, +0.304 ns    +1.353 ns  23.35 mW   1.989 ns
 one lane rev B  +0.448 ns   +0.093, +0.304 ns    +1.343 ns  23.35 mW   1.989 ns
 =============== =========== ==================== ========== ========== ============
 
-The new paths from the reset tree through the spare NAND2 and inverter to the registers' D
-inputs meet setup and hold at every corner, and no worst endpoint of any design moved to them.
+The worst endpoints of func mode are those of the layouts before the change. In shift mode the
+worst setup endpoint of every design is now coef_write's D input, from ring_coefficient through
+the spare NAND2 and inverter, with 4.263 ns of slack in the grade and 5.445 to 5.527 ns in the
+others, far above the recovery checks that set the shift figure.

@@ -111,7 +111,11 @@ one lane rev B  +0.448 ns (+0.443)    +0.093, +0.304 ns     +1.343 ns  23.35 mW 
                                                             (+1.345)
 =============== ===================== ===================== ========== ========== ========= =======
 
-The frozen table of every design shows 0 cells added, removed, moved or resized. Rev B's,
+The worst func-mode endpoints are those of release 1.5. In shift mode the worst setup
+endpoint of every design is now u_regs.coef_write's D input through the spare NAND2 and inverter
+(5.527 ns rev A, 4.263 ns grade, 5.454 ns rev C, 5.445 ns derivative), which stays far above the
+recovery checks that set the shift figure. The frozen table of every design shows 0 cells
+added, removed, moved or resized. Rev B's,
 rev D's and the derivative's rev B's nets rerouted count both of their changes against their
 start. The record moved in each design's excepted endpoints, 8 fewer in rev A's family and the
 one-lane designs and 12 fewer in rev C's, since the cleared registers' reset pins are tied and
