@@ -876,8 +876,8 @@ status is that of run R23.
        proof are built with LANES = 1, as finding L2 requires for the derivative.
      - low
      - Section 23.1 states LANES = 1 for all three. The floorplan check finds ten memories and
-       no second lane in rev B's layout, the proof's stamp records one lane, and the bench gives
-       2,078 cycles a worst-case event (run R23).
+       no second lane in rev B's layout, the proof's stamp records one lane, and the bench's
+       workload run gives 2,078 cycles an event (run R23).
      - passed
 
 The reviewer worked the following cases without finding a fault. An empty or a discarded event
