@@ -160,6 +160,12 @@ reva-equiv: coef-synth-reva
 # The project's own checks that the sign-off command does not make
 SIGNOFF_CHECKS += check-floorplan utilization-final checks check-revb check-loop reva-equiv
 
+# Rev A's own checks on its changed RTL, whose file list is read when
+# this target runs, after the changed sources are built
+.PHONY: reva-checks
+reva-checks: coef-src-reva
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CHECK_RTL="$(call coef_rtl,reva)"
+
 # Arrival, tree path and place of every clk sink, the spread by cause,
 # the worst pairs and the spare-only leaves' power, on sign-off's SPEF
 CLOCK_DIR        := build/clock
@@ -262,7 +268,7 @@ signoff-140: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory layout coef-synth-reva coef-layout-reva || failed="$$failed reva-build"; \
 	$(MAKE) --no-print-directory feed-points || failed="$$failed feed-points"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sma"; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CHECK_RTL="$(call coef_rtl,reva)" || failed="$$failed own-checks-a"; \
+	$(MAKE) --no-print-directory reva-checks || failed="$$failed own-checks-a"; \
 	$(MAKE) --no-print-directory revb-src revb-synth revb-layout coef-synth-revb coef-layout-revb || failed="$$failed revb-build"; \
 	signoff run signoff/sma_revb.toml $(SIGNOFF_FLAGS) || failed="$$failed sma_revb"; \
 	$(MAKE) --no-print-directory checks-revb || failed="$$failed own-checks-b"; \
