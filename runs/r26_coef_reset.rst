@@ -2,9 +2,9 @@
 .. r26_coef_reset.rst: run R26, the coefficient-reset change on every design
 .. ----------------------------------------------------------------
 
-================================================================
+=================================================================
 R26 Coefficient memory controls at a core reset: ECO and sign-off
-================================================================
+=================================================================
 
 1 Cause
 =======

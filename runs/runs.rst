@@ -44,7 +44,7 @@ R22 release 1.4                    sign-off   +0.383       0        +0.068   1,3
 R23 one lane rev B: ECO            sign-off   +0.383       0        +0.068   --        0     461,545
 R24 release 1.5                    sign-off   +0.383       0        +0.068   --        0     461,545
 R25 document runs: intervals, ring simulation n/a          n/a      n/a      n/a       n/a   n/a
-R26 coefficient-reset change     sign-off   +0.569       0        +0.050   --        0     510,610
+R26 coefficient-reset change       sign-off   +0.569       0        +0.050   --        0     510,610
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
