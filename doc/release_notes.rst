@@ -28,6 +28,7 @@ Release Added                                              Sign-off run Release 
 1.3     rev D (sma_revd)                                   R17          R18         3e5fd3a
 1.4     one-lane derivative (sma_1lane)                    R21          R22         d3efbcf
 1.5     rev B of the one-lane derivative (sma_1lane_revb)  R23          R24         b23745e
+1.6     coefficient-reset change in every design           R26          R27         968388d
 ======= ================================================== ============ =========== =======
 
 Every figure names the run that made it. The power figures are estimates, because they come
@@ -1381,3 +1382,75 @@ following items of rev B are open or known as well.
   complete but does not pair registers one to one, since it leaves them free.
 - The capture check holds rst_n released, so the core reset's clear of the two flops is covered
   by the core_reset run alone.
+
+9 Release 1.6
+=============
+
+9.1 Content
+-----------
+
+Release 1.6 adds no design. It carries the coefficient-reset change into all seven designs of
+release 1.5, and corrects the documents' worst-case event interval and ring outcomes (run R25).
+The core reset cleared the registers that drive the coefficient memories' enable, write and
+address asynchronously, so a reset that fell near a clk edge could move those pins inside the
+memory's setup or hold window and spoil a coefficient word in use. Those registers are now
+cleared at a clk edge (specification, section 24). Each design's signed-off routed database is
+changed by one ECO script (``eco/coef_reset.tcl``) that rewires spare cells only, and each
+design's sources take a patch (``eco/coef_reset.patch``, ``eco/coef_reset_revc.patch``). Rev A's
+RTL and every earlier script stay as they are, so make rebuilds each layout of release 1.5 and
+then the change on it. Each sign-off configuration now names the changed layout and sources,
+with a frozen table against the layout it starts from.
+
+9.2 Change
+----------
+
+The registers, spares and routes of each design are given in the following table (run R26). No
+cell is added, removed, moved or resized, and every ECO stage left 0 route and antenna
+violations.
+
+================= =========== ======= ================= ==================
+Design            Registers   Spares  Farthest spare    Nets routed again
+================= =========== ======= ================= ==================
+rev A             4           8       55.0 um           22
+rev B             4           8       56.8 um           22
+160 MHz grade     4           8       73.9 um           23
+rev C             6           12      49.7 um           34
+rev D             6           12      49.7 um           34
+one lane          4           8       31.1 um           21
+one lane rev B    4           8       31.1 um           21
+================= =========== ======= ================= ==================
+
+A coefficient write whose grant cycle a core reset falls in now completes, and its frame still
+reports error (interface specification, section 5.2). Nothing else changes at the ports.
+
+9.3 Sign-off and own checks
+---------------------------
+
+In run R26 all seven configurations gave SIGNOFF PASS with ``--record``, each with the frozen
+table's 0 cells added, removed, moved or resized, and every own check passed. The figures are
+those of specification section 24.5: setup and hold as in release 1.5 apart from the
+derivative's setup, +0.448 ns (+0.443 before), and rev C's fast hold, +0.074 ns (+0.073). The
+bench of the change passed on all seven changed sources and failed on its three failing inputs,
+and the cone check passed on all seven changed routed netlists and failed on the two layouts
+before the change. ``make handoff`` built and checked the views of all seven from the changed
+layouts, within 3.6 ps of the block.
+
+9.4 Release run
+---------------
+
+In run R27 a fresh clone of commit 968388d beside the lock ran ``make signoff`` in 110 min 29 s
+and ``make handoff`` in 2 min 52 s, both exit 0. All seven designs gave SIGNOFF PASS with 31
+checks passed each, the record compared against run R26's, and every own check passed. The
+layouts of release 1.5 were rebuilt with their digests, and the changed layouts equal run R26's
+(rev A 2b1b2887..., rev B cf3007b7..., grade 47ef17b9..., rev C e9c10677..., rev D 2b49a3ea...,
+derivative 356c1827..., its rev B eeeb36f0...). The release's figures come from commit 968388d;
+the commits after it change documents only.
+
+9.5 Open items
+--------------
+
+The open items of release 1.5 stay. The change adds one weakness: its script and the cone
+check accept a tie-high net through any number of inverters, and the script does not check that
+the one reset net it finds is the core reset. In every design the net is the core reset's scan
+bypass and the ties are even (run R26). The power windows, fill and density of the changed
+layouts were not run.

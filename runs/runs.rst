@@ -45,6 +45,7 @@ R23 one lane rev B: ECO            sign-off   +0.383       0        +0.068   -- 
 R24 release 1.5                    sign-off   +0.383       0        +0.068   --        0     461,545
 R25 document runs: intervals, ring simulation n/a          n/a      n/a      n/a       n/a   n/a
 R26 coefficient-reset change       sign-off   +0.569       0        +0.050   --        0     510,610
+R27 release 1.6                    sign-off   +0.569       0        +0.050   --        0     510,610
 === ============================== ========== ============ ======== ======== ========= ===== =========
 
 R01's slack is the synthesis tool's estimate with ideal clocks and wires by fan-out. R02's
@@ -67,7 +68,8 @@ rebuilt it. The hold figure of R21 and R22 is the closure stage's of the layout 
 derivative, cut into the derivative's closure layout by the ECO stage, and R24's is that layout
 as the release run rebuilt it. R25 is a simulation of the RTL of every design, with no
 layout. R26 cut the coefficient-reset change into all seven signed-off layouts and signed them
-off, and its row is rev A's; the other six designs' figures are in its record.
+off, and its row is rev A's; the other six designs' figures are in its record. R27's row is
+that layout as the release run rebuilt it.
 
 2 Records
 =========
@@ -81,8 +83,8 @@ first layout, R15 Rev C: layout targets and sign-off, R16 Release 1.2, R17 Rev D
 sign-off, R18 Release 1.3, R19 One-lane derivative: synthesis and outline, R20 One-lane
 derivative: floorplan trials, R21 One-lane derivative: layout and sign-off, R22 Release 1.4,
 R23 Rev B of the one-lane derivative: ECO and sign-off, R24 Release 1.5, R25 Document runs:
-event intervals and ring outcomes, and R26 Coefficient memory controls at a core reset: ECO and
-sign-off.
+event intervals and ring outcomes, R26 Coefficient memory controls at a core reset: ECO and
+sign-off, and R27 Release 1.6.
 The picture of the routed layout of R07 and
 R08 (``sma_layout.png``) is drawn by ``make picture`` and its congestion map
 (``sma_congestion.png``) by ``make congestion-picture``, and the sign-off command's recorded
